@@ -1,0 +1,211 @@
+chalkline-MMU design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+recomputed its budgets. A second review of the revised plan looked at the
+walk, invalidation and recovery rules and at what the lockstep compare
+leaves unprotected. Every fault they could show is listed below with its
+fix, and the plan and interface specification already carry the fixes.
+
+Bench tests are named by their plusarg (``+test=NAME``). The bench checks
+the error pair on every cycle of every test, so rows that depend on that
+check name the test that reaches the case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a single release register, ``dresp_ready`` low for one cycle
+       lets the next released response overwrite the waiting one. Stalling
+       the hold line instead makes the checker see the stall two cycles late
+       and report a mismatch. ``axi_arready`` low has the same effect on AR.
+     - high
+     - The hold line never stalls. A released response waits in its own
+       port-queue entry and a released AR in a four-place buffer indexed by
+       ID, both reserved when the request was accepted.
+     - ``+test=random`` (random gaps in ``iresp_ready``, ``dresp_ready`` and
+       ``axi_arready``)
+   * - R2
+     - Four loads to one new page on consecutive edges all miss and take
+       four walk slots, and the page is installed in several ways. A later
+       lookup then hits two ways.
+     - high
+     - A new miss is compared with the walks in flight and with refills not
+       yet written, and waits on a match.
+     - ``+test=hazards`` (AXI read count and single-way hits, one port and
+       both), and the pipeline model in the plan's section on protocol
+       models
+   * - R3
+     - A refill that leaves the copy at edge E is sampled by the SRAM at
+       E+4, so lookups in between read the old set, and a read issued at
+       E+3 would meet the write at the single SRAM port.
+     - medium
+     - The copy issues no read at E+3, so the port is free at E+4, and a
+       miss in that window joins the held refill instead of walking.
+     - ``+test=hazards`` (lookups of the refilled set issued at every edge
+       from E+1 to E+5)
+   * - R4
+     - The kit's fakeram simulation model ORs each write into the old word.
+       The sweep then leaves power-up X in place, a refill over an old page
+       stores the OR of both, and March C- fails at its first read.
+     - high
+     - The project keeps its own simulation model of both macros with plain
+       overwrite, and sign-off uses it.
+     - ``+test=mbist`` and ``+test=resets`` on RTL and netlists
+   * - R5
+     - Walk-cache entries are tagged with the context index. After entry 3
+       is rewritten from ASID 5 to ASID 9, a walk for ASID 9 uses ASID 5's
+       table descriptors, and both copies agree on the wrong result.
+     - high
+     - A context write clears the whole walk cache before its acknowledge,
+       and walks in flight install nothing.
+     - ``+test=invalidate`` (context rewrite between two walks of one VA)
+   * - R6
+     - Both copies leave reset on the same edge and start the sweep
+       together, so every reset ends in a false mismatch, and recovery does
+       not rerun the sweep.
+     - medium
+     - The checker's reset release and every sweep command pass through the
+       same two-cycle delay as its other inputs.
+     - ``+test=resets``
+   * - R7
+     - A two-rail checker tree follows the parity of its inputs, so the pair
+       sits at 10 in idle stretches and follows data in traffic.
+     - high
+     - Both rails are corrected at the output register by a parity
+       predicted from hold stage 2 and a toggle bit. A non-code value stays
+       until recovery ends.
+     - every test, with the error paths in ``+test=errors``
+   * - R8
+     - With ``trst_n`` low and ``tck`` stopped at power-up, a synchronous
+       TAP reset never acts, and the MBIST control may take the SRAMs. A
+       March C- stopped part way leaves all-ones words, which are valid
+       codewords of both codes.
+     - high
+     - The TAP and MBIST control registers use asynchronously cleared
+       flops. MBIST starts on an Update-DR pulse, and the sweep runs after
+       every MBIST exit.
+     - ``+test=mbist`` (random start state with ``tck`` stopped, and a run
+       aborted by ``trst_n`` followed by traffic), and the four-state
+       reset simulation
+   * - R9
+     - A walk for ASID 5 in flight during an invalidation of ASID 5 refills
+       after the sweep has passed its set. A mismatch during a sweep drops
+       its held writes, and the sweep is never restarted.
+     - high
+     - Each walk carries the invalidation generation and installs nothing
+       when it has changed. Commands sit in a pending register that
+       recovery restarts, and they are acknowledged when their last write is
+       released.
+     - ``+test=invalidate``, ``+test=errors`` (mismatch during an
+       invalidation and during the reset sweep), and the message model
+   * - R10
+     - A synchronous reset leaves ready at 1 for an edge after ``rst_n``
+       falls. AXI reads outstanding at the reset return after the sweep to
+       walks that reuse their IDs.
+     - high
+     - Ready and acknowledge outputs are gated at once by the
+       asynchronously asserted reset. ``rst_n`` is the AXI ARESETn, and an R
+       beat with no outstanding read is dropped and logged in
+       ``STATUS.STRAY_R``.
+     - ``+test=resets`` (four walks outstanding with an L2 latency longer
+       than the sweep, and a request in the first cycle after reset)
+   * - R11
+     - Parity on a port-queue entry finds a flipped VA bit but cannot
+       restore it, so recovery replays the same bad entry forever and both
+       ports hang.
+     - high
+     - Each entry is stored SEC-DED (80,72) and corrected on every read. A
+       double error is answered with fault 4'hD.
+     - ``+test=errors`` (single and double injection into a queued request)
+   * - R12
+     - Over the 84 um SRAM row only M6 runs east and west, with M2, M4 and
+       M6 in the strips above and below. The first plan put about 2,400
+       signals across a cut with about 2,200 usable tracks.
+     - high
+     - No M6 straps over the row, a shadow of the translation registers in
+       each copy, and a count of signals per cut in the plan. The outline is
+       made taller if a cut is above 70% of its tracks.
+     - first floorplan global route, with its congestion map
+   * - R13
+     - The SRAMs alone give about 2.5 W/mm2 over the row at 1.25 times the
+       storm power, which scales to a drop of 2.0% to 4.1% against 3%, and
+       the first grid had no M7 straps.
+     - medium
+     - M7 straps, bumps modeled as pad-sized sources over the row as well,
+       and a storm power estimate with its expected drop in the plan.
+     - power and IR checks of the first full sign-off
+   * - R14
+     - Each main-TLB hit holds its port-queue entry from accept to release
+       at edge 8, so eight entries allow at most 8/9 lookups a cycle.
+     - medium
+     - Twelve entries a port, derived in the plan.
+     - ``+test=latency`` (main-TLB hit stream on one port, releases per
+       cycle)
+   * - R15
+     - A release at edge 5 needs a third hold stage, about a thousand more
+       flops. Hold buffers on the 1,252 SRAM input pins and in scan shift
+       can add up to 10,000 cells, so the placed count can reach 60,000 and
+       pass 53% utilization after the outline is fixed.
+     - medium
+     - Three hold stages, SRAM clock pins tapped early for hold, and the
+       outline set from the first full pass with these allowances.
+     - trial synthesis cell count, and the first full pass's placed area
+       and utilization
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A request accepted just after an invalidation misses and finds an
+       older walk of the same page still in flight. It joins that walk and
+       returns the translation that the invalidation removed.
+     - high
+     - A miss joins a walk only within the current generation, and context
+       writes advance the generation as invalidations do.
+     - ``+test=invalidate``
+   * - S2
+     - An upset in one copy's shadow of the context table survives the
+       flush, so the replayed walk mismatches again and recovery never ends.
+     - high
+     - Register writes are held while recovery runs, and both shadows are
+       reloaded from the SEC-DED protected copy in the register file before
+       replay.
+     - ``+test=errors`` (shadow upset through ``ERR_INJ`` bit 7)
+   * - S3
+     - A replay after a mismatch walks a page whose refill had already been
+       released, and the second refill installs it in another way of the
+       set.
+     - high
+     - A refill rereads the set and overwrites the way that already holds
+       the page.
+     - ``+test=hazards``
+   * - S4
+     - Values are unprotected between the compare and the port or SRAM, so
+       an upset in hold stage 3, a response entry or the AR buffer leaves
+       the block unnoticed.
+     - medium
+     - Check bits are computed from hold stage 2 in parallel with the
+       compare and carried through stage 3 into the SRAMs, the response
+       entries and the AR buffer. Responses and AR requests are checked
+       before they leave, and an error starts recovery.
+     - ``+test=errors``, and the count of protected bits in the plan
