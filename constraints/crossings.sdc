@@ -1,0 +1,27 @@
+# Crossings and asynchronous inputs of the functional modes
+
+# Request and acknowledge of the register port
+# The handshake holds cfg_write, cfg_addr and cfg_wdata stable until the synchronized
+# request is seen, so a crossing wire only has to beat one clk period. We bound it
+# instead of cutting it, and drop the hold check, which means nothing between unrelated clocks.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# MBIST start toggle and status
+# The start is a tck toggle into a synchronizer and the status is quasi-static while
+# tck reads it, so the same one-period bound applies in both directions.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# Resets
+# Each reset is asserted asynchronously and released through its synchronizer (trst_n
+# also through a clk synchronizer that stops MBIST), so only the wire to those flops
+# needs a bound. One clk period keeps the assertion prompt across the block.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
+set_false_path -hold -from [get_ports {rst_n trst_n}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports cfg_rst_n]

@@ -1,0 +1,14 @@
+# MBIST mode
+# The engine runs on clk at speed and takes the SRAM pins through the wrappers'
+# own multiplexers, so the clocks, ports and crossings are those of the functional mode.
+set test_clocks 0
+set sdc_dir [file dirname [info script]]
+source $sdc_dir/clocks.sdc
+
+# Test controls held off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source $sdc_dir/ports.sdc
+source $sdc_dir/crossings.sdc
+source $sdc_dir/derates.sdc

@@ -1,0 +1,11 @@
+# Scan capture mode
+set test_clocks 1
+set sdc_dir [file dirname [info script]]
+source $sdc_dir/clocks.sdc
+
+# Test mode on, flops capturing
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source $sdc_dir/ports.sdc
+source $sdc_dir/derates.sdc
