@@ -1,0 +1,43 @@
+"""Write the equivalence job and its copy of the netlist into a run folder.
+
+Usage: job.py RUN_DIR NETLIST SCAN WALL_S LIBERTY...
+"""
+import re
+import sys
+
+run_dir, netlist, scan, wall = sys.argv[1], sys.argv[2], sys.argv[3] == "1", sys.argv[4]
+libraries = sys.argv[5:]
+
+# Stitched chains drive scan_out, which the RTL ties low, so it becomes an inner wire
+text = open(netlist).read()
+if scan:
+    header = re.search(r"module\s+chalkline_mmu\s*\((.*?)\);", text, re.S)
+    ports = [port.strip() for port in header.group(1).split(",")]
+    kept = ", ".join(port for port in ports if port != "scan_out")
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    text = re.sub(r"\boutput(\s*\[19:0\]\s*scan_out\s*;)", r"wire\1", text, count=1)
+open(f"{run_dir}/in/net.v", "w").write(text)
+
+def quoted(names):
+    return "[" + ", ".join(f"'{name}'" for name in names) + "]"
+
+# Three unrelated clocks, so the pulse rule is off and crossings go unchecked here
+job = f"""input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'chalkline_mmu'
+verilog_design2_top: 'chalkline_mmu'
+liberty_files: {quoted(libraries)}
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'cfg_clk', 'tck']
+control_rule: off
+constants: {{scan_en: 0, test_mode: 0}}
+hints: ['in/stages']
+threads: 4
+budget_wall_s: {wall}
+report_json: equiv.json
+log_file: eqcheck.log
+"""
+open(f"{run_dir}/job.yaml", "w").write(job)
