@@ -1,0 +1,560 @@
+==================
+chalkline-MMU plan
+==================
+
+chalkline-MMU is the memory-management unit of one application core. It
+translates instruction and data addresses on two ports, with a micro-TLB per
+port, a 2,048-entry main TLB, a 512-entry walk cache and a walker that keeps
+four page-table walks in flight over a 64-bit AXI4 read port. Two copies of
+the translation logic run in lockstep. The checker copy sees every input two
+cycles after the main copy, and every value that the main copy sends out of
+the block waits in a hold line until the checker has produced the same value.
+The arrays and their SEC-DED logic are shared by the two copies. The block is
+one flat level, ``chalkline_mmu``, in ASAP7 at 800 MHz, with about 60,000
+cells and ten SRAM macros.
+
+What is seen at the ports and registers is specified in the interface
+specification, and the faults found in review, with their fixes, are in the
+design review. This plan explains how the block works inside and derives its
+sizes and margins.
+
+Units
+=====
+
+====================  ======================  ============  =======================================================
+unit                  module                  copies        contents
+====================  ======================  ============  =======================================================
+translation copy      ``mmu_core``            ``u_main``,   two micro-TLBs, main-TLB lookup and refill, walker,
+                                              ``u_check``   invalidation sequencer, request buffers, shadow of the
+                                                            context table and ``CTRL``
+port queues           ``port_queue``          2, shared     12 requests a port as SEC-DED (80,72) codewords, the
+                                                            released responses, the issue and output registers
+lockstep shell        ``lockstep_*``          shared        checker input delay, hold line, two-rail compare,
+                                                            release, error pair, recovery, pending command
+main TLB array        ``tlb_array``           shared        eight SRAM wrappers, bank select, SEC-DED (128,120)
+walk-cache array      ``wcache_array``        shared        two SRAM wrappers, SEC-DED (64,57)
+AXI port              ``axi_read_port``       shared        four-place AR buffer indexed by ID, R input register
+register file         ``reg_file``            shared        ``cfg_clk`` handshake, registers, counters, status,
+                                                            error injection, protected context copy
+TAP                   ``jtag_tap``            shared        IEEE 1149.1 controller, IDCODE, MBIST registers
+MBIST                 ``mbist_ctrl``          shared        March C- on all ten SRAMs at once
+wrappers              ``sram_256x128``,                     the only modules that name a kit cell or macro
+                      ``sram_256x64``,
+                      ``clock_gate``,
+                      ``sync_cell``,
+                      ``reset_sync``
+====================  ======================  ============  =======================================================
+
+Floorplan
+=========
+
+The block sits between the core's load-store unit (north) and the L2 slice
+(south), so the outline is long and narrow. The ten SRAMs stand upright in
+one row along the middle. Their pins are all on the west edge on M4, so they
+are placed in five facing pairs, one macro of each pair mirrored, around a
+pin channel that holds the pair's bank select, SEC-DED and MBIST compare
+logic. From west to east the block holds:
+
+#. a strip for the register file, TAP, MBIST sequencer and the error pair pins,
+#. the main-copy region,
+#. the walk-cache pair,
+#. the four main-TLB way pairs, way 0 first,
+#. the comparator with hold stages 2 and 3, release, recovery, the AR buffer
+   and the checker input delay,
+#. the checker-copy region at the east end.
+
+The two copies are placed in exclusive regions, and buffers added on their
+nets join their region. The SRAM row alone keeps them far more than the
+required 10 um apart. The comparator sits next to the checker, so the
+checker's values travel a few microns, and the main copy's values cross the
+block between hold stages 1 and 2, which is a full cycle of wire.
+
+The port queues have two halves that we place apart. The request entries and
+the issue register sit next to the main copy under the request pins, so the
+micro-TLB lookup path stays short. The response entries and output registers
+sit by the comparator under the response pins, so released responses do not
+cross the row twice. Only the issue bus to the checker delay and a few
+pointer wires connect the halves.
+
+==========================  ======  ======================
+pins                        edge    position
+==========================  ======  ======================
+``ireq_*``, ``dreq_*``      north   over the main copy
+``iresp_*``, ``dresp_*``    north   over the comparator
+``clk``, ``rst_n``          north   middle
+``axi_*``                   south   below the comparator
+``cfg_*``, TAP, scan,       west
+``err_pair``
+==========================  ======  ======================
+
+Over the SRAM row only M6 runs east and west, because the macros block M1 to
+M4 and M5 and M7 are vertical. M2, M4 and M6 are free in the strips above and
+below the row. No M6 power strap is placed over the row or its strips. The
+busiest cut is counted in the sizes below, and it sets the height of the
+outline.
+
+Clocks and power
+================
+
+``clk`` enters in the middle of the north edge and runs east and west on a
+trunk above the SRAM row, with register trees under it. The SRAM clock pins
+hang on the register tree, tapped early enough that the 50 ps hold
+requirement at the SRAM inputs is met by skew instead of buffer chains. This
+also gives the read path the SRAM's own clock-to-output early. ``cfg_clk``
+and ``tck`` enter on the west edge and drive only the register port's
+request side and the TAP.
+
+==============================  ==========  ==========  =============================================
+crossing                        from        to          method
+==============================  ==========  ==========  =============================================
+``cfg_req``                     cfg_clk     clk         two-flop synchronizer, address and data
+                                                        stable while it is high
+acknowledge                     clk         cfg_clk     two-flop synchronizer, read data stable
+                                                        while it is high
+``clk`` reset                   clk         cfg_clk     two-flop synchronizer, holds ``cfg_ack`` low
+MBIST start                     tck         clk         toggle, two-flop synchronizer, edge detect
+MBIST status                    clk         tck         two-flop synchronizers, quasi-static
+``trst_n``                      tck         clk         two-flop synchronizer, aborts MBIST
+``rst_n``, ``cfg_rst_n``        pin         own clock   ``reset_sync``, asynchronous assert
+==============================  ==========  ==========  =============================================
+
+The power grid keeps M1 and M2 as follow-pin rails, M5 straps over the whole
+core reaching the SRAMs' M4 supply pins, M6 straps only in the logic regions
+west and east of the row, and M7 straps over the whole core, placed above M5
+straps so that the two join through stacked vias along their length. The M8
+and M9 mesh is fed from bumps at 50 um pitch for each rail, modeled as
+pad-sized source areas, over the SRAM row as well.
+
+Pipeline
+========
+
+Latency counts edges from the accepting edge, as the interface
+specification defines it. A core output at edge E enters hold stage 1 at
+E+1 and stage 2 at E+2, where it is compared with the checker's output
+registered at the same edge. The compare result is registered with stage 3
+at E+3, and the value is released at E+4. A released SRAM write is sampled
+by the SRAM at E+4, a released response is loaded into the port's output
+register at E+4 if it is next in order, and a released AR goes into its
+buffer place at E+4.
+
+====  ===============================================  ===============================================
+edge  micro-TLB hit                                    main-TLB hit
+====  ===============================================  ===============================================
+0     request accepted, issue register loaded          same
+1     micro-TLB result registered in the main copy     micro-TLB miss, main-TLB read issued
+2     hold stage 1                                     SRAMs sample the set
+3     hold stage 2, checker result registered          corrected read data sampled in the copy
+4     compare registered, hold stage 3                 way compare, result registered
+5     response loaded into the output register         hold stage 1
+6                                                      hold stage 2, checker result registered
+7                                                      compare registered, hold stage 3
+8                                                      response loaded into the output register
+====  ===============================================  ===============================================
+
+This gives 5 against the limit of 7, and 8 against 9. If the SRAM
+clock-to-output and the correction do not fit one cycle, a separate
+correction stage costs the one spare cycle of the main-TLB hit.
+
+A refill that leaves the core at edge E is sampled by the SRAM at E+4, so
+the core issues no main-TLB read at E+3. A read issued at R sees the refill
+only if R is E+4 or later, and its miss is known at R+3. The core therefore
+keeps each refill in its list of unwritten refills from E to E+5, and a miss
+that matches the list waits for that refill instead of walking. The same
+rule holds for the walk cache.
+
+A miss walks from the deepest level found in the walk cache. Each level
+issues its AR at the core output, releases it four edges later, and waits
+for the R beat, which enters the shared R input register and reaches the
+main copy on the next edge and the checker two edges after that. A walk
+level therefore costs the L2 latency plus about six edges.
+
+Memories
+========
+
+==========  ===========================  =========================  ==================  ==================
+array       organization                 macros                     size (LEF)          word
+==========  ===========================  =========================  ==================  ==================
+main TLB    4 ways x 512 sets of pages   8 x ``fakeram_256x128``    16.72 x 84.00 um    120 data, 8 check
+walk cache  2 ways x 256 sets of table   2 x ``fakeram_256x64``     16.72 x 42.00 um    57 data, 7 check
+            descriptors
+==========  ===========================  =========================  ==================  ==================
+
+Way w of the main TLB uses macro 2w + b, where b is set bit 8 (VA[20]). The
+core owns the TLB word layout, with bit 0 as the valid bit, so the all-zero
+word is an invalid entry. A page needs 90 of the 120 bits (valid, VA[47:21],
+ASID, VMID, PPN and attributes). A walk-cache entry carries the index of its
+context entry instead of the ASID and VMID, so that it fits 57 bits.
+
+The kit's macros have typical timing only, and their simulation model ORs a
+write into the old word. The project keeps its own simulation model of both
+macros with a plain overwrite, and sign-off uses it. The model drives X on
+``rd_out`` in a cycle without a read, so the array wrappers mask the read
+data outside the cycle after a read.
+
+The SRAM contents are unknown after power-up, and the all-ones words that a
+March C- pass leaves are valid codewords. An invalidation sweep of all 512
+TLB sets and 256 walk-cache sets therefore runs after every reset of the
+``clk`` domain and after every MBIST run, complete or aborted, with the
+translation ports not ready. The sweep writes one set a cycle and the
+walk-cache sets alongside, so it takes about 520 cycles with the hold line.
+
+Translation and commands
+========================
+
+A miss is compared with the four walk slots and with the unwritten refills
+(VA[47:12], ASID, VMID). On a match it waits for that walk, otherwise it
+takes a free slot. When all four slots are busy, misses wait in the request
+buffer of the core, which has room for every request that the port queues
+can hold. A walk looks up the context table when it starts, reads the walk
+cache, and issues one AXI read at a time with its slot number as the ID. A
+fault ends the walk without a refill.
+
+Every command, from ``INV_CMD``, a context write or the sweep, advances the
+invalidation generation. A walk carries the generation from its start. When
+the generation has changed, the walk still answers its waiting requests but
+installs nothing, and a new miss never joins it. Only current and not
+current matter, so a stale flag per walk slot, set by every command, is
+enough. A context write also clears the whole walk cache, because walk-cache
+entries name a context by its index.
+
+Commands reach both copies from the pending command register of the shell.
+A command stays there until its ``cmd_done`` has been released, so that
+recovery can restart it, and the register-port write that started it is
+acknowledged only then.
+
+Lockstep and recovery
+=====================
+
+The checker's inputs are the main copy's inputs delayed by exactly two
+flops. This covers the port-queue issue buses, the R input register, the
+corrected TLB and walk-cache read data, the register write stream, the
+commands and the release of the ``clk`` reset. Flush reaches both copies at
+the same edge. The checker's SRAM read addresses drive nothing and are only
+compared. A copy has no free-running state, so a copy flushed two cycles
+before the other still matches it.
+
+Every core output is compared bit by bit in a tree of two-rail checkers,
+registered once. A two-rail tree follows the parity of its inputs, so both
+rails are corrected at the output register by a parity predicted from hold
+stage 2 and a toggle bit. That makes ``err_pair`` alternate every cycle while
+the copies agree.
+
+Check bits are computed from hold stage 2 in parallel with the compare and
+carried through stage 3. The SRAM writes take them as their SEC-DED check
+bits, and the response entries and the AR buffer keep them with the value.
+A response or AR request is checked just before it leaves the block, and a
+failed check starts recovery like a mismatch.
+
+Recovery runs these steps:
+
+#. The error is registered, ``err_pair`` leaves the code and the sticky
+   status bit is set. From this edge nothing is released.
+#. Both copies, the hold line and the delay line are flushed at one edge.
+   Register operations are held.
+#. The shell waits until the AR buffer is empty and every outstanding AXI
+   read has returned. Those R beats are dropped.
+#. The register file reloads both shadows from its SEC-DED protected copy of
+   the context table and ``CTRL``.
+#. A pending command is restarted.
+#. Each port queue replays, in order, every entry that has not reached its
+   output register. ``err_pair`` then alternates again and register
+   operations resume.
+
+An uncorrectable error in a stored request does not start recovery. Both
+copies decode the same codeword, so they stay in step, and the request is
+answered with fault 4'hD.
+
+Resets and modes
+================
+
+The reset of each domain alone is specified in the interface specification.
+Inside the block, ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously at
+their ``reset_sync`` and released through two flops. The synchronized reset
+drives synchronous resets, because the ASAP7 scan flops have no reset pin, and
+it gates every ready and acknowledge output at once. The TAP state, the
+instruction register and the MBIST control register use asynchronously
+cleared flops, because IEEE 1149.1 requires ``trst_n`` to act with ``tck``
+stopped. These flops stay out of the scan chains.
+
+==================  =======================================  ==============================================
+mode                clocks                                   held by case analysis
+==================  =======================================  ==============================================
+``func``            clk 1.25 ns, cfg_clk 10 ns, tck 40 ns    ``test_mode`` 0, ``scan_en`` 0
+``mbist``           as ``func``                              ``test_mode`` 0, ``scan_en`` 0, MBIST owns the
+                                                             SRAM pins
+``scan_shift``      clk and cfg_clk 10 ns, timed together    ``test_mode`` 1, ``scan_en`` 1
+``scan_capture``    as ``scan_shift``                        ``test_mode`` 1, ``scan_en`` 0
+==================  =======================================  ==============================================
+
+Every port budget of the requirements holds in ``func`` and ``mbist``. In
+the scan modes every port has 4 ns of the 10 ns test clock.
+
+Test
+====
+
+Scan is full scan with 20 chains ordered by placement. A chain stays within
+one copy's region or within the shared logic, and a lockup latch sits
+wherever a chain changes clock. ``scan_en`` gets its own buffer tree.
+
+MBIST is started and read back through the TAP, as the interface
+specification describes. It runs March C- on all ten SRAMs at once at
+800 MHz, with the compare logic in each SRAM wrapper.
+
+The self-checking testbench ``tb_chalkline_mmu`` drives both translation
+ports, models the L2 with random latency and checks every response against
+the reference model in ``mmu_ref_pkg``. It checks ``err_pair`` on every
+cycle of every test.
+
+====================  =========================================================================
+test                  what it does
+====================  =========================================================================
+``+test=workload``    sustained mixed traffic with a translation storm, the throughput figure
+``+test=latency``     uncontended micro-TLB and main-TLB hits, a main-TLB hit stream on one port
+``+test=random``      random traffic with random gaps in every ready input
+``+test=invalidate``  invalidations and context writes against walks in flight
+``+test=errors``      every ``ERR_INJ`` case, mismatches during an invalidation and the sweep
+``+test=resets``      each reset alone in mid-traffic, and an access in the first cycle after it
+``+test=mbist``       MBIST through the TAP from a random start, and a run aborted by ``trst_n``
+``+test=hazards``     same page on both ports, lookups at every offset around a held refill
+====================  =========================================================================
+
+The bench prints these figures for sign-off:
+
+================================  =====================================================================
+figure                            definition
+================================  =====================================================================
+``hit_translations_per_cycle``    responses per cycle on the slower port over a stream of micro-TLB
+                                  hits, from the first response to the last
+``utlb_hit_latency_cycles``       largest uncontended micro-TLB hit latency
+``tlb_hit_latency_cycles``        largest uncontended main-TLB hit latency
+``mbist_clk_cycles``              ``clk`` cycles from the first ``tck`` edge of the start instruction
+                                  to the last edge of the status readback
+``storm_start_ns``,               bounds of the storm in the workload test, where every request
+``storm_end_ns``                  misses both micro-TLBs with four walks in flight
+================================  =====================================================================
+
+.. include:: protocol_models.rst
+
+Sizes and margins
+=================
+
+Every figure in this section is an estimate made before synthesis. Figures
+that rest on the typical-only SRAM model or on the activity assumed for
+logic say so. The measured figures go in the last section as runs produce
+them.
+
+Flops and cells
+---------------
+
+=========================================  ==============  ===================
+unit                                       flops           other cells
+=========================================  ==============  ===================
+``mmu_core``, each copy                    5,000           9,000
+port queues, both                          3,770           4,000
+checker input delay                        1,950           100
+hold line and compare                      1,200           3,500
+``tlb_array`` and ``wcache_array``         40              8,450
+AXI port                                   270             700
+register file                              860             1,800
+recovery, MBIST, TAP, wrappers             230             1,100
+total                                      18,300          37,650
+=========================================  ==============  ===================
+
+A copy's 5,000 flops are the two micro-TLBs (2 x 8 entries of 99 bits),
+the request buffers (2 x 12 requests of 76 bits), four walk slots of about
+110 bits, the context shadow (8 x 53 bits), the lookup pipeline and the 393
+output bits. The port queues hold 2 x 12 entries of 144 bits. The checker
+delay is two flops on each of the 973 checker input bits, of which the four
+ways of TLB read data are 488.
+
+With about 1,000 cells for the clock tree and gates and 3,000 hold buffers,
+the placed count comes to about 60,000 cells, above the 50,000 of the
+requirements. ``UTLB_ENTRIES`` moves about 840 cells per entry (four
+micro-TLBs of 99 flops and their compare), so 6 entries save about 1,700.
+We set it after trial synthesis and correct the outline from what is
+measured, without cutting function.
+
+Area and outline
+----------------
+
+==============================================  ================
+item                                            um2
+==============================================  ================
+18,300 scan flops at 0.3645 um2 (SDFHx1)        6,670
+37,650 other cells at 0.09 um2                  3,390
+clock tree, gates and hold buffers              370
+SRAMs, 8 x 16.72 x 84 + 2 x 16.72 x 42          12,640
+total placed                                    23,070
+core at 53% utilization                         43,530
+==============================================  ================
+
+The track count below needs a core at least 108 um high. We take 110 um, so
+the core is 110 x 396 um, a ratio of 3.6 to 1.
+
+Held bits
+---------
+
+========================================  ========  ===============  =================
+core output                               bits      in stage 3       check bits
+========================================  ========  ===============  =================
+responses, 2 x (valid, tag, pa, attr,     118       118              2 x 7
+fault)
+main-TLB read (en, set)                   10        no
+main-TLB write (en, set, ways, data)      134       134              8
+walk-cache read (en, set)                 9         no
+walk-cache write (en, set, ways, data)    68        68               7
+AR (valid, id, addr)                      43        43               7
+``cmd_done``, ``busy``, events            11        11
+total                                     393       374              36
+========================================  ========  ===============  =================
+
+The compare sees 393 pairs, so the two-rail tree has 786 inputs and nine
+levels. Stages 1 and 2 hold 393 bits each and stage 3 holds 410, so the hold
+line has about 1,200 flops. The check bits cover 327 released data bits
+(responses 2 x 54, TLB data 120, walk-cache data 57, AR ID and address 42).
+The other 47 bits of stage 3 are valids, tags, set and way selects and
+events, and they are not covered by a check. An upset there can write a good
+word to the wrong set or release a response under the wrong tag.
+
+Tracks at the SRAM row
+----------------------
+
+Over the 84 um macros only M6 is free for east-west signals, at a pitch of
+0.064 um, which gives 1,312 tracks. A core of height H leaves H - 86 um of
+strips above and below, after a 1 um keep-out on each side. The strips offer
+M2 (pitch 0.036 um, counted at half because it serves the cells), M4
+(0.048 um) and M6 (0.064 um), or 50.3 tracks per um.
+
+The busiest cuts lie between way pairs, where the TLB read data of the ways
+west of the cut goes to the checker and that of the ways east of it to the
+main copy, 488 bits either way.
+
+======================================================  ========  =========
+signals across a cut between way pairs                  east      west
+======================================================  ========  =========
+main-copy outputs into hold stage 2                     393
+port-queue issue buses to the checker delay             170
+register write stream to the checker delay              58
+commands to the checker delay                           68
+TLB read request to the ways                            10
+TLB read data and its error flags, four ways            245       244
+walk-cache read data to the checker delay               119
+released TLB write                                                142
+released walk-cache write                                         75
+R input register to the main copy                                 69
+port-queue pointers, recovery, reload, flush, reset     19        19
+events, status, commands done, error pair, injection              27
+MBIST bus and fail flags, scan                          19        10
+total                                                   1,101     586
+======================================================  ========  =========
+
+==========  ===============  ===========
+height      usable tracks    cut load
+==========  ===============  ===========
+105 um      2,269            74%
+108 um      2,420            70%
+110 um      2,521            67%
+==========  ===============  ===========
+
+The cut carries 1,687 signals. At the first estimate's 105 um it would be
+above the 70% at which we make the outline taller, so we start at 110 um.
+The first floorplan's global route checks this.
+
+Port-queue depth
+----------------
+
+A main-TLB hit stream holds each entry from its accept at edge 0 to the
+handshake of its response. The response is loaded at edge 8 and taken at
+edge 9 with ``iresp_ready`` high, which frees the entry at edge 9. Ready is
+registered, so the freed entry can take a new request at edge 10. An entry
+thus serves one request every 10 edges, and one lookup per cycle needs 10
+entries. We use 12, which leaves two entries for short response stalls and
+for contention between the ports at the main TLB.
+
+Storm power and IR drop
+-----------------------
+
+In a storm every request misses both micro-TLBs, the main TLB is read every
+cycle and four walks are in flight.
+
+=======================================================================  ========
+part                                                                     mW
+=======================================================================  ========
+SRAMs, 8 x 3.0 + 2 x 1.8                                                 27.6
+clock, 70% of 18,300 flops clocked at 1.5 fJ each (pin, internal, tree)  15.4
+logic, 55,900 cells at 0.15 toggles a cycle and 1.0 fJ a toggle           6.7
+leakage                                                                  1.0
+storm                                                                    50.7
+1.25 times the storm                                                     63.3
+=======================================================================  ========
+
+The logic part and its activity are our estimate, and the SRAM part uses
+the figures that the requirements give for this analysis. At 0.7 V the
+current at 1.25 times the storm is 90 mA per rail. Over the SRAM row it is
+3.9 uA/um2.
+
+We estimate the drop at the middle of the row, between bumps. The M8 and M9
+mesh is taken as 1 um straps at 10 um pitch per rail with the sheet
+resistance of M7 (0.40 ohm/sq), which gives 4.0 ohm/sq. A uniformly loaded
+sheet fed from bumps at pitch p drops about 0.15 x J x p\ :sup:`2` x Rs,
+which is 5.8 mV for p = 50 um and J = 3.9 uA/um2.
+An M7 strap of 0.288 um (1.39 ohm/um) between M8 straps 10 um apart adds
+0.3 mV, and the via stacks about 1 mV. The total of about 7.1 mV is 1.0% of
+0.7 V at 1.25 times the storm, against the limit of 3%. This simple model
+leaves out the SRAMs' internal grid and local peaks on the M1 and M2 rails,
+so we expect the analysis to report more.
+
+Scan chains
+-----------
+
+Of the 18,300 flops, the 70 TAP flops are not scanned, which leaves 18,217
+in 20 chains: 17 chains of 911 flops and 3 of 910. Each copy fills six
+chains (5,466 flops, its own 5,000 topped up with 466 shared flops next to
+its region), and the other eight chains hold the remaining 7,285 shared
+flops. At 100 MHz a full shift takes 911 cycles, 9.1 us.
+
+MBIST cycles
+------------
+
+March C- makes 10 operations a word, so a pass over the 256 words that all
+ten macros share takes 2,560 ``clk`` cycles, about 2,600 with the element
+changes and the start synchronizer. Through the TAP at 25 MHz, one ``tck``
+cycle is 32 ``clk`` cycles.
+
+================================================  ==========  ===========
+step                                              tck edges   clk cycles
+================================================  ==========  ===========
+IR scan of MBIST_CTRL                             10          320
+DR scan with start = 1                            7           224
+wait in Run-Test/Idle                             70          2,240
+IR scan of MBIST_STATUS                           10          320
+DR scan of the 12 status bits                     17          544
+total                                             114         3,648
+================================================  ==========  ===========
+
+The status is captured about 82 ``tck`` cycles (2,620 ``clk`` cycles) after
+the start pulse, just after the pass has ended. A bench that polls instead adds 17 ``tck`` cycles (544 ``clk``) for
+each extra readback. Either way the figure stays far below the limit of
+29,999.
+
+Measured results
+================
+
+This section takes the figures of each run that decides something. A figure
+stays in the estimate column until a run replaces it, and figures that rest
+on the typical-only SRAM model stay marked as estimates.
+
+==============================  ==================  ==========  ==========
+figure                          estimate            measured    run
+==============================  ==================  ==========  ==========
+placed cells                    60,000              not run
+flops                           18,300              not run
+core outline                    110 x 396 um        not run
+busiest cut load                67%                 not run
+storm power                     50.7 mW             not run
+IR drop at 1.25 times storm     1.0%                not run
+micro-TLB hit latency           5                   not run
+main-TLB hit latency            8                   not run
+hit translations per cycle      1.0                 not run
+MBIST clk cycles                3,648               not run
+==============================  ==================  ==========  ==========
