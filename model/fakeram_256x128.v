@@ -1,0 +1,32 @@
+// Simulation model of the 256x128 SRAM macro (plain overwrite on write)
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg  [127:0] rd_out;
+  input       [7:0]   addr_in;
+  input               we_in;
+  input       [127:0] wd_in;
+  input               clk;
+  input               ce_in;
+
+  reg [127:0] memory [0:255];
+
+  // A read returns the word held before this edge, also when it is written.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+// 256x128 single-port SRAM with MBIST access and compare
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         rst,
+
+  // function side
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata,
+
+  // MBIST side
+  input  logic         mbist_active,
+  input  logic         mbist_ce,
+  input  logic         mbist_we,
+  input  logic [7:0]   mbist_addr,
+  input  logic         mbist_data,
+  input  logic         mbist_compare,
+  input  logic         mbist_expect,
+  input  logic         mbist_clear,
+  output logic         mbist_fail
+);
+
+  logic         macro_ce;
+  logic         macro_we;
+  logic [7:0]   macro_addr;
+  logic [127:0] macro_wdata;
+
+  // port select
+  assign macro_ce    = mbist_active ? mbist_ce : ce;
+  assign macro_we    = mbist_active ? mbist_we : we;
+  assign macro_addr  = mbist_active ? mbist_addr : addr;
+  assign macro_wdata = mbist_active ? {128{mbist_data}} : wdata;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+  // MBIST compare
+  always_ff @(posedge clk) begin
+    if (rst || mbist_clear) begin
+      mbist_fail <= 1'b0;
+    end else if (mbist_compare && rdata != {128{mbist_expect}}) begin
+      mbist_fail <= 1'b1;
+    end
+  end
+
+endmodule
