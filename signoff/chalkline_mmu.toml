@@ -1,0 +1,41 @@
+include = "signoff/chalkline_mmu.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/chalkline_mmu.v"
+def = "build/flow/results/asap7/chalkline_mmu/base/6_final.def"
+gds = "build/flow/results/asap7/chalkline_mmu/base/6_final.gds"
+
+# Modes, each with its own SDC
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/scan_capture.sdc"]
+
+# SRAMs with the project's own simulation model, which overwrites on write
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/fakeram_256x64.v"]
+
+# Scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement after global placement"
