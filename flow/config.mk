@@ -1,0 +1,50 @@
+# chalkline_mmu on asap7
+
+export DESIGN_NAME     = chalkline_mmu
+export DESIGN_NICKNAME = chalkline_mmu
+export PLATFORM        = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+RAM_LEF_DIR = $(PLATFORM_DIR)/lef
+RAM_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export ADDITIONAL_LEFS = $(RAM_LEF_DIR)/fakeram_256x128.lef $(RAM_LEF_DIR)/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(RAM_LIB_DIR)/fakeram_256x128.lib $(RAM_LIB_DIR)/fakeram_256x64.lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# Core of 7741 sites by 389 rows (418.014 x 105.03 um), 1.08 um inside the die.
+export CORE_AREA = 1.08 1.08 419.094 106.11
+export DIE_AREA  = 0 0 420.174 107.19
+
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/bumps.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/regions_update.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,116 @@
+# Copy membership and exclusive regions for u_main and u_check
+
+proc copy_sequential {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} {
+    return 1
+  }
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)} [$master getName]]
+}
+
+proc copy_by_name {name} {
+  if {[regexp {^(u_main|u_check)[./\\]} $name -> copy]} {
+    return $copy
+  }
+  return shared
+}
+
+# Flat synthesis names only registers by hierarchy, so every unnamed gate gets
+# the label of the registers it feeds. A gate that feeds one copy alone joins
+# that copy, and a gate that feeds both copies or the shell stays shared.
+proc copy_labels {block} {
+  array set seen {}
+  foreach label {u_main u_check shared} {
+    set queue($label) {}
+  }
+  foreach inst [$block getInsts] {
+    if {[copy_sequential $inst]} {
+      lappend queue([copy_by_name [$inst getName]]) $inst
+    } elseif {[copy_by_name [$inst getName]] ne "shared"} {
+      set label [copy_by_name [$inst getName]]
+      set seen($label,[$inst getId]) 1
+      lappend queue($label) $inst
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        if {![copy_sequential $driver]} {
+          set seen(shared,[$driver getId]) 1
+          lappend queue(shared) $driver
+        }
+      }
+    }
+  }
+
+  foreach label {u_main u_check shared} {
+    set work $queue($label)
+    while {[llength $work] > 0} {
+      set next {}
+      foreach inst $work {
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set net [$iterm getNet]
+          if {$net eq "NULL"} {
+            continue
+          }
+          foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} {
+              continue
+            }
+            set driver [$other getInst]
+            set key $label,[$driver getId]
+            if {[info exists seen($key)] || [copy_sequential $driver]} {
+              continue
+            }
+            set seen($key) 1
+            lappend next $driver
+          }
+        }
+      }
+      set work $next
+    }
+  }
+
+  set labels {}
+  foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {[copy_sequential $inst]} {
+      set label [copy_by_name [$inst getName]]
+    } elseif {[info exists seen(shared,$id)]} {
+      set label shared
+    } elseif {[info exists seen(u_main,$id)] && ![info exists seen(u_check,$id)]} {
+      set label u_main
+    } elseif {[info exists seen(u_check,$id)] && ![info exists seen(u_main,$id)]} {
+      set label u_check
+    } else {
+      set label shared
+    }
+    dict set labels $id $label
+  }
+  return $labels
+}
+
+proc copy_group_members {block labels} {
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set label [dict get $labels [$inst getId]]
+    if {$label eq "shared"} {
+      continue
+    }
+    [$block findGroup $label] addInst $inst
+    incr count
+  }
+  return $count
+}
