@@ -1,0 +1,29 @@
+// Two-flop synchronizer
+module sync_cell #(
+  parameter int       WIDTH = 1,
+  parameter bit [0:0] RESET_VALUE = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  // Every synchronizer flop in the design is one of these two, so layout and timing
+  // scripts find them by the names stage1 and stage2 under a u_sync instance.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= {WIDTH{RESET_VALUE}};
+      stage2 <= {WIDTH{RESET_VALUE}};
+    end else begin
+      stage1 <= d;
+      stage2 <= stage1;
+    end
+  end
+
+  assign q = stage2;
+
+endmodule
