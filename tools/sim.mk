@@ -1,0 +1,67 @@
+# Simulator runs with Poppy: scan shift on the final netlist, four-state reset check of the RTL
+# Included by the top Makefile from the project root; `make -f tools/sim.mk TARGET` works too.
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+SIM_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_SRAM_MODELS = model/fakeram_256x128.v model/fakeram_256x64.v
+SIM_WORK = build/scan
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
+	echo rtl/chalkline_pkg.sv $(filter-out rtl/chalkline_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+POPPY = poppy sim --threads 4 --build-threads 4
+
+.PHONY: scan-sim scan-sim-broken xcheck xcheck-broken
+
+# Cell models of all three Vt flavours, with a delay on flop outputs
+$(SIM_WORK)/cells.v: tests/scan/cell_models.tcl
+	mkdir -p $(SIM_WORK)
+	tclsh tests/scan/cell_models.tcl $(SIM_CELL_MODELS) $@
+
+# Scan shift through every chain of the routed netlist
+SCAN_RESULTS ?= build/flow/results/asap7/chalkline_mmu/base
+SCAN_NETLIST ?= $(SCAN_RESULTS)/6_final.v
+SCAN_DESCRIPTION ?= $(SCAN_RESULTS)/scan_chains.txt
+SCAN_DIR ?= $(SIM_WORK)/shift
+
+scan-sim: $(SIM_WORK)/cells.v
+	mkdir -p $(SCAN_DIR)
+	tclsh tests/scan/gen_tb.tcl $(SCAN_DESCRIPTION) $(SCAN_NETLIST) $(SCAN_DIR)
+	$(POPPY) -nospecify +incdir+$(SCAN_DIR) $(SIM_WORK)/cells.v $(SIM_SRAM_MODELS) $(SCAN_NETLIST) \
+		tests/scan/tb_scan_shift.sv --top tb_scan_shift 2>&1 | tee $(SCAN_DIR)/sim.log; exit $${PIPESTATUS[0]}
+
+# The same run on a copy of the netlist with the SI nets of two flops in chain 0 swapped; it must fail
+SCAN_BROKEN_DIR = $(SIM_WORK)/shift_broken
+
+scan-sim-broken: $(SIM_WORK)/cells.v
+	mkdir -p $(SCAN_BROKEN_DIR)
+	tclsh tests/scan/swap_si.tcl $(SCAN_DESCRIPTION) $(SCAN_NETLIST) $(SCAN_BROKEN_DIR)/netlist.v 0 3 6
+	$(MAKE) -f tools/sim.mk scan-sim SCAN_NETLIST=$(SCAN_BROKEN_DIR)/netlist.v SCAN_DIR=$(SCAN_BROKEN_DIR) \
+		> $(SCAN_BROKEN_DIR)/make.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|FATAL)" $(SCAN_BROKEN_DIR)/make.log | head -8; \
+	if [ $$status -eq 0 ]; then echo "scan-sim-broken: the broken chain passed"; exit 1; fi; \
+	echo "scan-sim-broken: the broken chain failed, as it must"
+
+# Four-state run of the RTL from unknown flops through reset
+XCHECK_DIR = $(SIM_WORK)/xcheck
+
+xcheck: $(SIM_WORK)/cells.v
+	mkdir -p $(XCHECK_DIR)
+	$(POPPY) $(SIM_WORK)/cells.v $(SIM_SRAM_MODELS) $(RTL_FILES) tests/xcheck/tb_xcheck.sv --top tb_xcheck \
+		2>&1 | tee $(XCHECK_DIR)/sim.log; exit $${PIPESTATUS[0]}
+
+# The same run on a copy of the RTL whose clk reset synchronizer never sees rst_n; it must fail
+XCHECK_BROKEN_DIR = $(SIM_WORK)/xcheck_broken
+
+xcheck-broken: $(SIM_WORK)/cells.v
+	rm -rf $(XCHECK_BROKEN_DIR)
+	mkdir -p $(XCHECK_BROKEN_DIR)/rtl
+	cp $(RTL_FILES) $(XCHECK_BROKEN_DIR)/rtl/
+	sed -i '/u_clk_reset_sync/,/);/s/(rst_n)/(1'"'"'b1)/' $(XCHECK_BROKEN_DIR)/rtl/chalkline_mmu.sv
+	! cmp -s rtl/chalkline_mmu.sv $(XCHECK_BROKEN_DIR)/rtl/chalkline_mmu.sv
+	$(POPPY) $(SIM_WORK)/cells.v $(SIM_SRAM_MODELS) $(addprefix $(XCHECK_BROKEN_DIR)/,$(RTL_FILES)) \
+		tests/xcheck/tb_xcheck.sv --top tb_xcheck > $(XCHECK_BROKEN_DIR)/sim.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|FATAL)" $(XCHECK_BROKEN_DIR)/sim.log | head -8; \
+	if [ $$status -eq 0 ]; then echo "xcheck-broken: the RTL without the clk reset passed"; exit 1; fi; \
+	echo "xcheck-broken: the RTL without the clk reset failed, as it must"
