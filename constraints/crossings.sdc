@@ -9,6 +9,13 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
+# The register port's inputs go straight into the clk side (cfg_req into a
+# synchronizer, the rest into registers that the synchronized request loads).
+# Their bound counts from the cfg_clk edge outside, so it is the 4 ns port
+# budget plus the same one clk period.
+set_max_delay 5250 -ignore_clock_latency -from [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set_false_path -hold -from [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+
 # MBIST start toggle and status
 # The start is a tck toggle into a synchronizer and the status is quasi-static while
 # tck reads it, so the same one-period bound applies in both directions.
