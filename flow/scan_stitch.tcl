@@ -287,7 +287,7 @@ proc scan_release_port {block bterm} {
     if {$loads > 0 || [llength [$net getBTerms]] > 0} {
       return
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|TIE)} [[$driver getMaster] getName]]} {
       return
     }
     set next NULL
@@ -317,6 +317,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $in_term connect $net
+  }
+
+  # A port buffer that reads nothing yet becomes the head of the chain
+  set port_loads [$net getITerms]
+  if {[llength $port_loads] == 1} {
+    set head [[lindex $port_loads 0] getInst]
+    if {[regexp {^(BUF|HB)} [[$head getMaster] getName]]} {
+      set head_net [[$head findITerm Y] getNet]
+      if {$head_net eq "NULL"} {
+        set head_net [scan_pin_net $block $head Y "scan_in_${chain}_buffered"]
+      }
+      if {[llength [$head_net getITerms]] == 1} {
+        set net $head_net
+      }
+    }
   }
 
   set lines {}
