@@ -93,7 +93,7 @@ foreach statement [split [string range $text $top end] ";"] {
       dict lappend loads $net $master
     }
   }
-  if {[regexp {^BUF} $master] && $output ne ""} {
+  if {[regexp {^(BUF|HB)} $master] && $output ne ""} {
     dict lappend buffer_out [lindex $inputs 0] $output
   }
 }
