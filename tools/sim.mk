@@ -56,11 +56,11 @@ XCHECK_BROKEN_DIR = $(SIM_WORK)/xcheck_broken
 
 xcheck-broken: $(SIM_WORK)/cells.v
 	rm -rf $(XCHECK_BROKEN_DIR)
-	mkdir -p $(XCHECK_BROKEN_DIR)/rtl
-	cp $(RTL_FILES) $(XCHECK_BROKEN_DIR)/rtl/
-	sed -i '/u_clk_reset_sync/,/);/s/(rst_n)/(1'"'"'b1)/' $(XCHECK_BROKEN_DIR)/rtl/chalkline_mmu.sv
-	! cmp -s rtl/chalkline_mmu.sv $(XCHECK_BROKEN_DIR)/rtl/chalkline_mmu.sv
-	$(POPPY) $(SIM_WORK)/cells.v $(SIM_SRAM_MODELS) $(addprefix $(XCHECK_BROKEN_DIR)/,$(RTL_FILES)) \
+	mkdir -p $(XCHECK_BROKEN_DIR)
+	cp $(RTL_FILES) $(XCHECK_BROKEN_DIR)/
+	sed -i '/u_clk_reset_sync/,/);/s/(rst_n)/(1'"'"'b1)/' $(XCHECK_BROKEN_DIR)/chalkline_mmu.sv
+	! cmp -s rtl/chalkline_mmu.sv $(XCHECK_BROKEN_DIR)/chalkline_mmu.sv
+	$(POPPY) $(SIM_WORK)/cells.v $(SIM_SRAM_MODELS) $(addprefix $(XCHECK_BROKEN_DIR)/,$(notdir $(RTL_FILES))) \
 		tests/xcheck/tb_xcheck.sv --top tb_xcheck > $(XCHECK_BROKEN_DIR)/sim.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|FATAL)" $(XCHECK_BROKEN_DIR)/sim.log | head -8; \
 	if [ $$status -eq 0 ]; then echo "xcheck-broken: the RTL without the clk reset passed"; exit 1; fi; \
