@@ -105,7 +105,9 @@ foreach inst [$block getInsts] {
   if {$source eq "tck"} {
     set reason "TAP flop on tck; the TAP stays out of the chains"
   } elseif {[$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL"} {
-    if {[regexp {stage[12]} $name]} {
+    if {[regexp {reset_sync\w*\.stage[12]} $name]} {
+      set reason "reset synchronizer flop with asynchronous reset; no scan flop has one"
+    } elseif {[regexp {stage[12]} $name]} {
       set reason "synchronizer flop with asynchronous reset; no scan flop has one"
     } else {
       set reason "asynchronous set or reset; no scan flop has one"
@@ -125,19 +127,43 @@ foreach name $scan_flops {
   }
 }
 
+# Synchronizer pairs
+# A synchronizer's first stage may feed only its second stage, so the two sit
+# next to each other in a chain, first stage ahead, and move as one unit
+# through the grouping and the cut into chains. sync_cell flops are found by
+# their names, stage1 and stage2 under a u_sync instance.
+set sync_first {^(.*u_sync\w*\.)stage1(.*)$}
+foreach name $scan_flops {
+  set is_scan($name) 1
+}
+set units {}
+foreach name $scan_flops {
+  if {[regexp {^(.*u_sync\w*\.)stage2(.*)$} $name -> head tail] && [info exists is_scan(${head}stage1$tail)] \
+      && $domain_of(${head}stage1$tail) eq $domain_of($name)} {
+    continue
+  }
+  if {[regexp $sync_first $name -> head tail] && [info exists is_scan(${head}stage2$tail)] \
+      && $domain_of(${head}stage2$tail) eq $domain_of($name)} {
+    set partner($name) ${head}stage2$tail
+    lappend units [list $name $partner($name)]
+  } else {
+    lappend units [list $name]
+  }
+}
+
 # Copy groups
 # A flop belongs to a copy by its name, the same rule the regions follow.
-set members(u_main) {}
-set members(u_check) {}
-set members(shared) {}
+array set members {u_main {} u_check {} shared {}}
+array set member_flops {u_main 0 u_check 0 shared 0}
 foreach name $scan_flops {
   lassign [scan_center [$block findInst $name]] x y
   set location($name) [list $x $y]
-  if {[regexp {^(u_main|u_check)[./\\]} $name -> copy]} {
-    lappend members($copy) $name
-  } else {
-    lappend members(shared) $name
-  }
+}
+foreach unit $units {
+  set copy shared
+  regexp {^(u_main|u_check)[./\\]} [lindex $unit 0] -> copy
+  lappend members($copy) $unit
+  incr member_flops($copy) [llength $unit]
 }
 
 foreach copy {u_main u_check} {
@@ -146,8 +172,8 @@ foreach copy {u_main u_check} {
     set box [lindex [$region getBoundaries] 0]
     set region_box($copy) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } elseif {[llength $members($copy)] > 0} {
-    set xs [lmap name $members($copy) {lindex $location($name) 0}]
-    set ys [lmap name $members($copy) {lindex $location($name) 1}]
+    set xs [lmap unit $members($copy) {lindex $location([lindex $unit 0]) 0}]
+    set ys [lmap unit $members($copy) {lindex $location([lindex $unit 0]) 1}]
     set region_box($copy) [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
       [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
   }
@@ -168,9 +194,8 @@ set next_chain 0
 set group_chains(u_main) {}
 set group_chains(u_check) {}
 foreach copy {u_main u_check} {
-  set need [llength $members($copy)]
   set capacity 0
-  while {$capacity < $need} {
+  while {$capacity < $member_flops($copy)} {
     if {$next_chain >= $chain_count} {
       utl::error FLW 933 "Copy $copy needs more than $chain_count chains"
     }
@@ -178,51 +203,87 @@ foreach copy {u_main u_check} {
     incr capacity [lindex $lengths $next_chain]
     incr next_chain
   }
-  set topup($copy) [expr {$capacity - $need}]
+  set topup($copy) [expr {$capacity - $member_flops($copy)}]
 }
 set group_chains(shared) {}
 for {set i $next_chain} {$i < $chain_count} {incr i} {
   lappend group_chains(shared) $i
 }
-if {$topup(u_main) + $topup(u_check) > [llength $members(shared)]} {
-  utl::error FLW 934 "Too few shared flops ([llength $members(shared)]) to top up the copy chains"
+if {$topup(u_main) + $topup(u_check) > $member_flops(shared)} {
+  utl::error FLW 934 "Too few shared flops ($member_flops(shared)) to top up the copy chains"
 }
 
 set remaining $members(shared)
 foreach copy {u_main u_check} {
-  if {$topup($copy) == 0} {
-    continue
-  }
-  set ranked [lsort -real -index 1 [lmap name $remaining {
-    list $name [scan_box_distance $region_box($copy) {*}$location($name)]
+  set ranked [lsort -real -index 1 [lmap unit $remaining {
+    list $unit [scan_box_distance $region_box($copy) {*}$location([lindex $unit 0])]
   }]]
-  set taken [lmap item [lrange $ranked 0 [expr {$topup($copy) - 1}]] {lindex $item 0}]
-  lappend members($copy) {*}$taken
-  set remaining [lmap item [lrange $ranked $topup($copy) end] {lindex $item 0}]
+  set taken 0
+  set remaining {}
+  foreach item $ranked {
+    set unit [lindex $item 0]
+    if {$taken + [llength $unit] <= $topup($copy)} {
+      lappend members($copy) $unit
+      incr taken [llength $unit]
+    } else {
+      lappend remaining $unit
+    }
+  }
+  if {$taken != $topup($copy)} {
+    utl::error FLW 934 "Copy $copy topped up with $taken shared flops of $topup($copy)"
+  }
 }
 set members(shared) $remaining
 
 # Placement order
 # The column width sqrt(3 A / n) roughly balances the wire along the columns
-# against the wire between them.
+# against the wire between them. A synchronizer pair that does not fit in the
+# last place of a chain goes into the next one.
 foreach group {u_main shared u_check} {
   if {[llength $group_chains($group)] == 0} {
     continue
   }
-  set items [lmap name $members($group) {list $name {*}$location($name)}]
+  set items {}
+  set index 0
+  foreach unit $members($group) {
+    lappend items [list $index {*}$location([lindex $unit 0])]
+    incr index
+  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + $dbu) * \
     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + $dbu)}]
   set column [expr {max(2 * $dbu, min(20 * $dbu, int(sqrt(3.0 * $area / [llength $items]))))}]
-  set path [scan_serpentine $items $column]
+  set path [lmap index [scan_serpentine $items $column] {lindex $members($group) $index}]
 
-  set first 0
+  set pending {}
+  set next 0
   foreach chain $group_chains($group) {
-    set last [expr {$first + [lindex $lengths $chain] - 1}]
+    set target [lindex $lengths $chain]
+    set flops {}
+    set deferred {}
+    while {[llength $flops] < $target} {
+      if {[llength $pending] > 0} {
+        set unit [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+      } elseif {$next < [llength $path]} {
+        set unit [lindex $path $next]
+        incr next
+      } else {
+        utl::error FLW 937 "Chain $chain cannot be filled to $target flops"
+      }
+      if {[llength $flops] + [llength $unit] > $target} {
+        lappend deferred $unit
+      } else {
+        lappend flops {*}$unit
+      }
+    }
+    set pending [concat $deferred $pending]
     set chain_group($chain) $group
-    set chain_flops($chain) [lrange $path $first $last]
-    set first [expr {$last + 1}]
+    set chain_flops($chain) $flops
+  }
+  if {[llength $pending] > 0 || $next < [llength $path]} {
+    utl::error FLW 937 "Flops of group $group left over after the cut into chains"
   }
 }
 
@@ -246,20 +307,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set sorted [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]]
   set order [lmap item $sorted {lindex $item 3}]
 
-  # The last flop drives scan_out, so it must not be a synchronizer's first
-  # stage, whose output may feed only the second stage.
+  # The last flop drives scan_out, so a lone first stage moves back a place
   set end [expr {[llength $order] - 1}]
-  if {[regexp {stage1} [lindex $order $end]]} {
+  if {[regexp $sync_first [lindex $order $end]]} {
     for {set k [expr {$end - 1}]} {$k >= 0} {incr k -1} {
       set other [lindex $order $k]
-      if {![regexp {stage1} $other] && $domain_of($other) eq $domain_of([lindex $order $end])} {
+      if {![regexp $sync_first $other] && $domain_of($other) eq $domain_of([lindex $order $end])} {
         set order [lreplace $order $k $k [lindex $order $end]]
         set order [lreplace $order $end $end $other]
         break
       }
     }
-    if {[regexp {stage1} [lindex $order $end]]} {
-      utl::error FLW 935 "Chain $chain ends on the synchronizer stage [lindex $order $end]"
+  }
+  for {set k 0} {$k <= $end} {incr k} {
+    set name [lindex $order $k]
+    if {![regexp $sync_first $name]} {
+      continue
+    }
+    if {$k == $end || ([info exists partner($name)] && [lindex $order [expr {$k + 1}]] ne $partner($name))} {
+      utl::error FLW 935 "Chain $chain: synchronizer stage $name is not followed by its second stage"
     }
   }
   set chain_flops($chain) $order
