@@ -93,7 +93,7 @@ foreach statement [split [string range $text $top end] ";"] {
       dict lappend loads $net $master
     }
   }
-  if {[regexp {^(BUF|HB)} $master] && $output ne ""} {
+  if {[regexp {^(BUF|HB|INV)} $master] && $output ne ""} {
     dict lappend buffer_out [lindex $inputs 0] $output
   }
 }
@@ -120,7 +120,7 @@ while {[llength $tree] > 0} {
   }
   set tree $next
 }
-puts "scan_en tree: $buffers buffers, depth $depth, largest fanout $largest"
+puts "scan_en tree: $buffers buffers and inverters, depth $depth, largest fanout $largest"
 
 # Parameters and the DUT
 set lengths [lmap chain $chains {set length_of($chain)}]
