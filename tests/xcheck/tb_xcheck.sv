@@ -86,6 +86,9 @@ module tb_xcheck;
   );
 
   int errors = 0;
+  int ready_cycle = -1;
+  int err_pair_changes = 0;
+  logic [1:0] last_err_pair;
 
   // One-bit outputs arrive zero-extended
   task automatic check(string name, logic [1:0] value, int cycle);
@@ -118,10 +121,18 @@ module tb_xcheck;
       check("cfg_ack", cfg_ack, cycle);
       check("err_pair", err_pair, cycle);
       check("tdo", tdo, cycle);
+      if (ready_cycle < 0 && ireq_ready === 1'b1 && dreq_ready === 1'b1) begin
+        ready_cycle = cycle;
+      end
+      if (cycle > 0 && err_pair !== last_err_pair) begin
+        err_pair_changes++;
+      end
+      last_err_pair = err_pair;
     end
 
     if (errors == 0) begin
       $display("PASS xcheck: 9 control outputs known at each of %0d clk cycles after reset release", CYCLES_AFTER_RESET);
+      $display("     both ports ready from cycle %0d, err_pair changed %0d times", ready_cycle, err_pair_changes);
       $finish;
     end
     $fatal(1, "xcheck: %0d unknown control output samples", errors);
