@@ -1,4 +1,4 @@
-# Simulator runs with Poppy: scan shift on the final netlist, four-state reset check of the RTL
+# Scan and reset checks: Poppy runs the scan shift and the four-state reset check, laypnr traces the chains
 # Included by the top Makefile from the project root; `make -f tools/sim.mk TARGET` works too.
 
 SHELL := /bin/bash
@@ -12,7 +12,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 POPPY = poppy sim --threads 4 --build-threads 4
 
-.PHONY: scan-sim scan-sim-broken xcheck xcheck-broken
+.PHONY: scan-sim scan-sim-broken scan-check xcheck xcheck-broken
 
 # Cell models of all three Vt flavours, with a delay on flop outputs
 $(SIM_WORK)/cells.v: tests/scan/cell_models.tcl
@@ -65,3 +65,11 @@ xcheck-broken: $(SIM_WORK)/cells.v
 	grep -E "^(PASS|FAIL|FATAL)" $(XCHECK_BROKEN_DIR)/sim.log | head -8; \
 	if [ $$status -eq 0 ]; then echo "xcheck-broken: the RTL without the clk reset passed"; exit 1; fi; \
 	echo "xcheck-broken: the RTL without the clk reset failed, as it must"
+
+# Chain structure on a layout: ports, lengths, copies, lockup latches and chain ends
+SCAN_LAYOUT ?= $(SCAN_RESULTS)/6_final.odb
+
+scan-check:
+	mkdir -p $(SIM_WORK)
+	CHECK_LAYOUT=$(abspath $(SCAN_LAYOUT)) laypnr -exit -no_splash tests/scan/check_chains.tcl 2>&1 | \
+		grep -v '^\[INFO' | tee $(SIM_WORK)/check_chains.log; exit $${PIPESTATUS[0]}
