@@ -80,4 +80,66 @@ package chalkline_pkg;
     return r + 1;
   endfunction
 
+  // mmu_core outputs in hold-line and compare order
+  typedef struct packed {
+    logic [PORTS-1:0]                resp_valid;
+    logic [PORTS-1:0][TAG_W-1:0]     resp_tag;
+    logic [PORTS-1:0][PA_W-1:0]      resp_pa;
+    logic [PORTS-1:0][ATTR_W-1:0]    resp_attr;
+    logic [PORTS-1:0][FAULT_W-1:0]   resp_fault;
+    logic                            tlb_rd_en;
+    logic [TLB_SET_W-1:0]            tlb_rd_set;
+    logic                            tlb_wr_en;
+    logic [TLB_SET_W-1:0]            tlb_wr_set;
+    logic [TLB_WAYS-1:0]             tlb_wr_ways;
+    logic [TLB_DATA_W-1:0]           tlb_wr_data;
+    logic                            wc_rd_en;
+    logic [WC_SET_W-1:0]             wc_rd_set;
+    logic                            wc_wr_en;
+    logic [WC_SET_W-1:0]             wc_wr_set;
+    logic [WC_WAYS-1:0]              wc_wr_ways;
+    logic [WC_DATA_W-1:0]            wc_wr_data;
+    logic                            ar_valid;
+    logic [AXI_ID_W-1:0]             ar_id;
+    logic [PA_W-1:0]                 ar_addr;
+    logic                            cmd_done;
+    logic                            busy;
+    logic [EVENT_W-1:0]              events;
+  } core_out_t;
+
+  // mmu_core inputs carried by the checker delay line (rst travels separately)
+  typedef struct packed {
+    logic [PORTS-1:0]                req_valid;
+    logic [PORTS-1:0][TAG_W-1:0]     req_tag;
+    logic [PORTS-1:0][REQ_CODE_W-1:0] req_code;
+    logic                            tlb_rd_valid;
+    logic [TLB_WAYS-1:0][TLB_DATA_W-1:0] tlb_rd_data;
+    logic [TLB_WAYS-1:0]             tlb_rd_ce;
+    logic [TLB_WAYS-1:0]             tlb_rd_ue;
+    logic                            wc_rd_valid;
+    logic [WC_WAYS-1:0][WC_DATA_W-1:0] wc_rd_data;
+    logic [WC_WAYS-1:0]              wc_rd_ce;
+    logic [WC_WAYS-1:0]              wc_rd_ue;
+    logic                            r_valid;
+    logic [AXI_ID_W-1:0]             r_id;
+    logic [63:0]                     r_data;
+    logic [1:0]                      r_resp;
+    logic                            reg_wr_valid;
+    logic [REG_INDEX_W-1:0]          reg_wr_index;
+    logic [CTX_DATA_W-1:0]           reg_wr_data;
+    logic                            cmd_valid;
+    logic [2:0]                      cmd_kind;
+    logic [ASID_W-1:0]               cmd_asid;
+    logic [VMID_W-1:0]               cmd_vmid;
+    logic [VPN_W-1:0]                cmd_vpn;
+    logic [2:0]                      cmd_ctx;
+  } core_in_t;
+
+  // released response codeword {check, pa, attr, fault}
+  localparam int RESP_CHECK_W = 7;
+  localparam int RESP_CODE_W = RESP_W + RESP_CHECK_W;
+
+  // released AR codeword over {id, addr}
+  localparam int AR_CHECK_W = 7;
+
 endpackage
