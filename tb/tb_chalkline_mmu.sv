@@ -1,0 +1,1750 @@
+// Top-level testbench of chalkline_mmu against the reference translation
+module tb_chalkline_mmu;
+
+  import mmu_ref_pkg::*;
+
+  typedef struct {
+    logic [47:0] va;
+    logic [15:0] asid;
+    logic [7:0] vmid;
+  } request_t;
+
+  typedef struct {
+    request_t request;
+    int gap;
+  } stimulus_t;
+
+  typedef struct {
+    request_t request;
+    result_t allowed[4];
+    int allowed_count;
+    longint accept_edge;
+  } expectation_t;
+
+  typedef struct {
+    logic [1:0] id;
+    logic [39:0] address;
+    logic [63:0] data;
+    logic [1:0] response;
+    longint due_edge;
+  } axi_read_t;
+
+  // register map
+  localparam logic [7:0] REG_CTRL = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h01;
+  localparam logic [7:0] REG_INV_CMD = 8'h02;
+  localparam logic [7:0] REG_INV_ID = 8'h03;
+  localparam logic [7:0] REG_INV_VA_LO = 8'h04;
+  localparam logic [7:0] REG_INV_VA_HI = 8'h05;
+  localparam logic [7:0] REG_CTX_BASE = 8'h08;
+  localparam logic [7:0] REG_ERR_INJ = 8'h18;
+  localparam logic [7:0] REG_CNT_UTLB_HIT = 8'h19;
+  localparam logic [7:0] REG_CNT_TLB_HIT = 8'h1A;
+  localparam logic [7:0] REG_CNT_WALK = 8'h1B;
+  localparam logic [7:0] REG_CNT_FAULT = 8'h1C;
+  localparam logic [7:0] REG_CNT_RECOVERY = 8'h1D;
+  localparam logic [7:0] REG_CNT_CE = 8'h1E;
+  localparam logic [7:0] REG_CNT_UE = 8'h1F;
+  localparam logic [7:0] REG_ID = 8'h20;
+
+  // STATUS bits
+  localparam int ST_LOCKSTEP_ERR = 0;
+  localparam int ST_TLB_CE = 1;
+  localparam int ST_TLB_UE = 2;
+  localparam int ST_WC_CE = 3;
+  localparam int ST_WC_UE = 4;
+  localparam int ST_PQ_CE = 5;
+  localparam int ST_PQ_UE = 6;
+  localparam int ST_STRAY_R = 7;
+  localparam int ST_RECOVERY_ACTIVE = 16;
+  localparam int ST_SWEEP_ACTIVE = 17;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  localparam logic [31:0] EXPECTED_ID = 32'h0C1A_0001;
+  localparam logic [31:0] EXPECTED_IDCODE = 32'h1C1A_0001;
+
+  // contexts of every test
+  localparam logic [7:0] VMID_A = 8'h01;
+  localparam logic [7:0] VMID_B = 8'h02;
+  localparam logic [15:0] ASID_A = 16'h0011;
+  localparam logic [15:0] ASID_B = 16'h0022;
+  localparam logic [15:0] ASID_NONE = 16'h0033;
+
+  localparam int CFG_TIMEOUT = 6000;
+  localparam int CFG_ACK_LIMIT = 9;
+
+  // ---------------------------------------------------------------------------------------------
+  // clocks and resets
+
+  real clk_period = 1.25;
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic tck = 1'b0;
+  bit tck_running = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    #0.17;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // Phase offsets keep cfg_clk and tck edges away from clk edges for any clk period near 1.25 ns.
+  initial begin
+    #0.31;
+    forever #5.0 cfg_clk = ~cfg_clk;
+  end
+
+  initial begin
+    #1.73;
+    forever begin
+      #20.0;
+      if (tck_running || tck) tck = ~tck;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // design under test
+
+  logic req_valid[2];
+  logic [47:0] req_va[2];
+  logic [15:0] req_asid[2];
+  logic [7:0] req_vmid[2];
+  logic resp_ready[2];
+  wire req_ready[2];
+  wire resp_valid[2];
+  wire [39:0] resp_pa[2];
+  wire [9:0] resp_attr[2];
+  wire [3:0] resp_fault[2];
+
+  wire axi_arvalid;
+  logic axi_arready;
+  wire [39:0] axi_araddr;
+  wire [1:0] axi_arid;
+  wire [7:0] axi_arlen;
+  wire [2:0] axi_arsize;
+  wire [1:0] axi_arburst;
+  wire [3:0] axi_arcache;
+  wire [2:0] axi_arprot;
+  logic axi_rvalid;
+  wire axi_rready;
+  logic [63:0] axi_rdata;
+  logic [1:0] axi_rid;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  wire tdo;
+  wire [1:0] err_pair;
+  wire [19:0] scan_out;
+
+  chalkline_mmu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ireq_valid(req_valid[0]),
+    .ireq_ready(req_ready[0]),
+    .ireq_va(req_va[0]),
+    .ireq_asid(req_asid[0]),
+    .ireq_vmid(req_vmid[0]),
+    .iresp_valid(resp_valid[0]),
+    .iresp_ready(resp_ready[0]),
+    .iresp_pa(resp_pa[0]),
+    .iresp_attr(resp_attr[0]),
+    .iresp_fault(resp_fault[0]),
+    .dreq_valid(req_valid[1]),
+    .dreq_ready(req_ready[1]),
+    .dreq_va(req_va[1]),
+    .dreq_asid(req_asid[1]),
+    .dreq_vmid(req_vmid[1]),
+    .dresp_valid(resp_valid[1]),
+    .dresp_ready(resp_ready[1]),
+    .dresp_pa(resp_pa[1]),
+    .dresp_attr(resp_attr[1]),
+    .dresp_fault(resp_fault[1]),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arid(axi_arid),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rid(axi_rid),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .tdo(tdo),
+    .err_pair(err_pair),
+    .scan_in(20'h0),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_out(scan_out)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // run state
+
+  mmu_ref model;
+  string test_name = "workload";
+  int seed = 1;
+  int misses = 0;
+  longint edge_count = 0;
+  real watchdog_ns = 60000.0;
+
+  bit reset_acted = 1'b0;
+  int edges_since_release = 0;
+  logic err_check_enable = 1'b0;
+  logic recovery_allowed = 1'b0;
+  int err_violations;
+  int err_noncode_cycles;
+  bit cfg_relaxed = 1'b0;
+
+  tb_err_pair_monitor u_err_monitor (
+    .clk(clk),
+    .check_enable(err_check_enable),
+    .recovery_allowed(recovery_allowed),
+    .err_pair(err_pair),
+    .violations(err_violations),
+    .noncode_cycles(err_noncode_cycles)
+  );
+
+  task automatic miss(string text);
+    misses++;
+    if (misses <= 40) $display("MISS %0t test=%s: %s", $realtime, test_name, text);
+    if (misses == 40) $display("further misses are counted but not printed");
+  endtask
+
+  function automatic string request_text(request_t r);
+    return $sformatf("va=%012h asid=%04h vmid=%02h", r.va, r.asid, r.vmid);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // translation ports: stimulus, scoreboard, figures
+
+  stimulus_t stimulus[2][$];
+  expectation_t expected[2][$];
+  bit accepted_last_edge[2];
+  int resp_ready_percent[2];
+  int fault_d_allowed = 0;
+  int fault_d_seen = 0;
+  int fault_responses = 0;
+  int responses_total[2];
+
+  longint head_valid_edge[2];
+  bit head_valid_seen[2];
+  int latency_max[2];
+  int latency_last[2];
+  longint release_first[2];
+  longint release_last[2];
+  int release_count[2];
+
+  logic previous_resp_valid[2];
+  logic [53:0] previous_response[2];
+  logic previous_resp_ready[2];
+  logic previous_req_valid[2];
+  logic [71:0] previous_request[2];
+  logic previous_req_ready[2];
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      req_valid[p] = 1'b0;
+      req_va[p] = '0;
+      req_asid[p] = '0;
+      req_vmid[p] = '0;
+      resp_ready[p] = 1'b1;
+      resp_ready_percent[p] = 100;
+      accepted_last_edge[p] = 1'b0;
+      head_valid_seen[p] = 1'b0;
+      latency_max[p] = 0;
+      latency_last[p] = 0;
+      release_count[p] = 0;
+      responses_total[p] = 0;
+      previous_resp_valid[p] = 1'b0;
+      previous_req_valid[p] = 1'b0;
+    end
+  end
+
+  function automatic expectation_t expect_for(request_t r);
+    expectation_t e;
+    e.request = r;
+    e.allowed[0] = model.lookup(r.va, r.asid, r.vmid, 1'b0);
+    e.allowed_count = 1;
+    if (model.change_open) allow_result(e, model.lookup(r.va, r.asid, r.vmid, 1'b1));
+    e.accept_edge = edge_count;
+    return e;
+  endfunction
+
+  function automatic void allow_result(ref expectation_t e, input result_t r);
+    for (int i = 0; i < e.allowed_count; i++) if (e.allowed[i] === r) return;
+    if (e.allowed_count < 4) begin
+      e.allowed[e.allowed_count] = r;
+      e.allowed_count++;
+    end
+  endfunction
+
+  function automatic string allowed_text(expectation_t e);
+    string text;
+    text = result_text(e.allowed[0]);
+    for (int i = 1; i < e.allowed_count; i++) text = {text, " or ", result_text(e.allowed[i])};
+    return text;
+  endfunction
+
+  task automatic check_response(int p);
+    expectation_t e;
+    result_t seen;
+    bit ok;
+    int latency;
+
+    seen.pa = resp_pa[p];
+    seen.attr = resp_attr[p];
+    seen.fault = resp_fault[p];
+    responses_total[p]++;
+    if (seen.fault != 4'h0) fault_responses++;
+
+    if (expected[p].size() == 0) begin
+      miss($sformatf("port %0d response %s with no request outstanding", p, result_text(seen)));
+      return;
+    end
+    e = expected[p].pop_front();
+    ok = 1'b0;
+    for (int i = 0; i < e.allowed_count; i++) if (seen === e.allowed[i]) ok = 1'b1;
+    if (!ok && fault_d_allowed > 0 && seen.fault == FAULT_QUEUE_ECC && seen.pa == '0 && seen.attr == '0) begin
+      fault_d_allowed--;
+      fault_d_seen++;
+      ok = 1'b1;
+    end
+    if (!ok)
+      miss($sformatf("port %0d %s accepted at edge %0d: expected %s, seen %s", p, request_text(e.request),
+                     e.accept_edge, allowed_text(e), result_text(seen)));
+
+    // latency counts from the accepting edge to the edge that loaded the response
+    latency = int'(head_valid_edge[p] - e.accept_edge);
+    latency_last[p] = latency;
+    if (latency > latency_max[p]) latency_max[p] = latency;
+
+    if (release_count[p] == 0) release_first[p] = edge_count;
+    release_last[p] = edge_count;
+    release_count[p]++;
+  endtask
+
+  // handshakes, sampled before the edge takes effect
+  always @(posedge clk) begin
+    edge_count++;
+    for (int p = 0; p < 2; p++) begin
+      accepted_last_edge[p] = 1'b0;
+
+      if (reset_acted && rst_n && (req_ready[p] === 1'bx || resp_valid[p] === 1'bx))
+        miss($sformatf("port %0d ready or response valid is unknown", p));
+
+      if (!rst_n) begin
+        if (reset_acted && (req_ready[p] !== 1'b0 || resp_valid[p] !== 1'b0))
+          miss($sformatf("port %0d ready or response valid high while rst_n is low", p));
+        head_valid_seen[p] = 1'b0;
+        previous_resp_valid[p] = 1'b0;
+        previous_req_valid[p] = 1'b0;
+        continue;
+      end
+
+      // request side
+      if (req_valid[p] && req_ready[p] === 1'b1) begin
+        accepted_last_edge[p] = 1'b1;
+        expected[p].push_back(expect_for('{req_va[p], req_asid[p], req_vmid[p]}));
+      end
+
+      // response must hold until taken
+      if (previous_resp_valid[p] && !previous_resp_ready[p]) begin
+        if (resp_valid[p] !== 1'b1)
+          miss($sformatf("port %0d dropped a response before it was taken", p));
+        else if ({resp_pa[p], resp_attr[p], resp_fault[p]} !== previous_response[p])
+          miss($sformatf("port %0d changed a response before it was taken", p));
+      end
+      previous_resp_valid[p] = resp_valid[p];
+      previous_response[p] = {resp_pa[p], resp_attr[p], resp_fault[p]};
+      previous_resp_ready[p] = resp_ready[p];
+
+      if (resp_valid[p] === 1'b1 && !head_valid_seen[p]) begin
+        head_valid_seen[p] = 1'b1;
+        head_valid_edge[p] = edge_count - 1;
+      end
+      if (resp_valid[p] === 1'b1 && resp_ready[p]) begin
+        check_response(p);
+        head_valid_seen[p] = 1'b0;
+      end
+    end
+  end
+
+  // drive requests and response ready between edges
+  always @(negedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      resp_ready[p] <= ($urandom_range(99) < resp_ready_percent[p]);
+      if (!rst_n) begin
+        req_valid[p] <= 1'b0;
+        continue;
+      end
+      if (req_valid[p] && !accepted_last_edge[p]) continue;
+      if (stimulus[p].size() == 0) begin
+        req_valid[p] <= 1'b0;
+      end else if (stimulus[p][0].gap > 0) begin
+        stimulus[p][0].gap--;
+        req_valid[p] <= 1'b0;
+      end else begin
+        stimulus_t s;
+        s = stimulus[p].pop_front();
+        req_valid[p] <= 1'b1;
+        req_va[p] <= s.request.va;
+        req_asid[p] <= s.request.asid;
+        req_vmid[p] <= s.request.vmid;
+      end
+    end
+  end
+
+  task automatic send(int p, request_t r, int gap = 0);
+    stimulus[p].push_back('{r, gap});
+  endtask
+
+  function automatic bit port_idle(int p);
+    return stimulus[p].size() == 0 && expected[p].size() == 0 && !req_valid[p];
+  endfunction
+
+  task automatic drain(int limit_edges = 40000);
+    int edges;
+    edges = 0;
+    while (!(port_idle(0) && port_idle(1)) && edges < limit_edges) begin
+      @(posedge clk);
+      edges++;
+    end
+    if (edges >= limit_edges)
+      miss($sformatf("ports did not drain: %0d and %0d responses outstanding, %0d and %0d requests waiting",
+                     expected[0].size(), expected[1].size(), stimulus[0].size(), stimulus[1].size()));
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic wait_ports_ready(int limit_edges = 20000);
+    int edges;
+    edges = 0;
+    while (!(req_ready[0] === 1'b1 && req_ready[1] === 1'b1) && edges < limit_edges) begin
+      @(posedge clk);
+      edges++;
+    end
+    if (edges >= limit_edges) miss("translation ports never became ready");
+  endtask
+
+  task automatic start_measure();
+    for (int p = 0; p < 2; p++) begin
+      latency_max[p] = 0;
+      release_count[p] = 0;
+    end
+  endtask
+
+  function automatic real releases_per_cycle(int p);
+    if (release_count[p] == 0) return 0.0;
+    return real'(release_count[p]) / real'(release_last[p] - release_first[p] + 1);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // AXI memory: page tables from the model, data taken when AR is accepted
+
+  axi_read_t axi_outstanding[$];
+  axi_read_t axi_beat;
+  bit axi_beat_valid = 1'b0;
+  int axi_read_count[logic [39:0]];
+  int axi_latency_min = 4;
+  int axi_latency_max = 24;
+  int axi_arready_percent = 100;
+  int axi_rvalid_percent = 100;
+  bit axi_reorder = 1'b0;
+  bit axi_hold_r = 1'b0;
+  int axi_slow_address[logic [39:0]];
+  int axi_max_outstanding = 0;
+  int axi_reads_total = 0;
+  bit axi_stray_request = 1'b0;
+  logic [1:0] axi_stray_id;
+  logic previous_arvalid = 1'b0;
+  logic [59:0] previous_ar;
+  logic previous_arready = 1'b0;
+  int axi_okay_variant_percent = 0;
+
+  initial begin
+    axi_arready = 1'b0;
+    axi_rvalid = 1'b0;
+    axi_rdata = '0;
+    axi_rid = '0;
+    axi_rresp = '0;
+    axi_rlast = 1'b1;
+  end
+
+  function automatic bit axi_id_busy(logic [1:0] id);
+    foreach (axi_outstanding[i]) if (axi_outstanding[i].id == id) return 1'b1;
+    return axi_beat_valid && axi_beat.id == id;
+  endfunction
+
+  always @(posedge clk) begin
+    if (reset_acted && rst_n && (axi_arvalid === 1'bx || axi_rready === 1'bx)) miss("AXI arvalid or rready is unknown");
+    if (!rst_n) begin
+      if (reset_acted && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0)) miss("AXI arvalid or rready high while rst_n is low");
+      previous_arvalid = 1'b0;
+    end else begin
+
+      // AR must hold until accepted
+      if (previous_arvalid && !previous_arready &&
+          (axi_arvalid !== 1'b1 || {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot} !== previous_ar))
+        miss("AXI read request dropped or changed before arready");
+      previous_arvalid = axi_arvalid;
+      previous_ar = {axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot};
+      previous_arready = axi_arready;
+
+      // R beat taken
+      if (axi_rvalid && axi_rready === 1'b1) axi_beat_valid = 1'b0;
+
+      // AR taken
+      if (axi_arvalid === 1'b1 && axi_arready) begin
+        axi_read_t read;
+        int latency;
+        if (axi_arlen !== 8'd0 || axi_arsize !== 3'd3 || axi_arburst !== 2'b01 || axi_arcache !== 4'b0010 ||
+            axi_arprot !== 3'b001 || axi_araddr[2:0] !== 3'b000)
+          miss($sformatf("AXI read request fields len=%0d size=%0d burst=%b cache=%b prot=%b addr=%010h", axi_arlen,
+                         axi_arsize, axi_arburst, axi_arcache, axi_arprot, axi_araddr));
+        if (axi_id_busy(axi_arid)) miss($sformatf("AXI id %0d reused before its R beat", axi_arid));
+        latency = $urandom_range(axi_latency_max, axi_latency_min);
+        if (axi_slow_address.exists(axi_araddr)) latency = axi_slow_address[axi_araddr];
+        read.id = axi_arid;
+        read.address = axi_araddr;
+        read.data = model.read_word(axi_araddr);
+        read.response = model.read_response(axi_araddr);
+        read.due_edge = edge_count + latency;
+        axi_outstanding.push_back(read);
+        if (axi_read_count.exists(axi_araddr)) axi_read_count[axi_araddr]++;
+        else axi_read_count[axi_araddr] = 1;
+        axi_reads_total++;
+        if (axi_outstanding.size() + int'(axi_beat_valid) > axi_max_outstanding)
+          axi_max_outstanding = axi_outstanding.size() + int'(axi_beat_valid);
+        if (axi_outstanding.size() + int'(axi_beat_valid) > 4) miss("more than four AXI reads outstanding");
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      axi_arready <= ($urandom_range(99) < axi_arready_percent);
+
+      if (!axi_beat_valid && axi_stray_request) begin
+        axi_stray_request = 1'b0;
+        axi_beat = '{axi_stray_id, 40'h0, 64'h0123_4567_89AB_CDEF, RESP_OKAY, edge_count};
+        axi_beat_valid = 1'b1;
+      end else if (!axi_beat_valid && !axi_hold_r && $urandom_range(99) < axi_rvalid_percent) begin
+        int pick;
+        pick = -1;
+        foreach (axi_outstanding[i]) begin
+          if (axi_outstanding[i].due_edge <= edge_count) begin
+            if (pick < 0) pick = i;
+            else if (axi_reorder && $urandom_range(1) == 1) pick = i;
+          end
+        end
+        if (pick >= 0) begin
+          axi_beat = axi_outstanding[pick];
+          axi_outstanding.delete(pick);
+          axi_beat_valid = 1'b1;
+        end
+      end
+
+      axi_rvalid <= axi_beat_valid;
+      axi_rid <= axi_beat_valid ? axi_beat.id : 2'b00;
+      axi_rdata <= axi_beat_valid ? axi_beat.data : 64'h0;
+      if (axi_beat_valid && axi_beat.response == RESP_OKAY && $urandom_range(99) < axi_okay_variant_percent)
+        axi_rresp <= 2'b01;
+      else
+        axi_rresp <= axi_beat_valid ? axi_beat.response : 2'b00;
+      axi_rlast <= 1'b1;
+    end
+  end
+
+  // rst_n is also ARESETn, so the memory forgets its reads at once
+  always @(negedge rst_n) begin
+    axi_outstanding.delete();
+    axi_beat_valid = 1'b0;
+    axi_rvalid = 1'b0;
+    axi_arready = 1'b0;
+  end
+
+  function automatic int reads_of(logic [39:0] address);
+    return axi_read_count.exists(address) ? axi_read_count[address] : 0;
+  endfunction
+
+  task automatic wait_reads(logic [39:0] address, int count, string what);
+    int edges;
+    edges = 0;
+    while (reads_of(address) < count && edges < 5000) begin
+      @(posedge clk);
+      edges++;
+    end
+    if (reads_of(address) < count) miss($sformatf("%s: descriptor %010h was read %0d times, expected %0d", what, address, reads_of(address), count));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // resets: ready outputs must drop at once
+
+  always @(negedge rst_n) begin
+    #0.05;
+    if (reset_acted && (req_ready[0] !== 1'b0 || req_ready[1] !== 1'b0 || cfg_ack !== 1'b0 ||
+                        axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
+      miss("a ready, acknowledge or AXI output is still high 50 ps after rst_n fell");
+  end
+
+  always @(negedge cfg_rst_n) begin
+    #0.05;
+    if (reset_acted && cfg_ack !== 1'b0) miss("cfg_ack is still high 50 ps after cfg_rst_n fell");
+  end
+
+  always @(posedge cfg_clk) begin
+    if (reset_acted && !cfg_rst_n && cfg_ack !== 1'b0) miss("cfg_ack high while cfg_rst_n is low");
+    if (reset_acted && cfg_rst_n && rst_n && cfg_ack === 1'bx) miss("cfg_ack is unknown");
+  end
+
+  // err_pair is 00 in reset and alternates from the first edge after the internal release
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      err_check_enable <= 1'b0;
+      edges_since_release = 0;
+    end else begin
+      if (edges_since_release < 100) edges_since_release++;
+      err_check_enable <= (edges_since_release >= 4);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_acted && !rst_n && err_pair !== 2'b00) miss($sformatf("err_pair is %b while rst_n is low", err_pair));
+  end
+
+  context_t contexts_saved[8];
+
+  task automatic assert_rst_n(int edges);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      stimulus[p].delete();
+      expected[p].delete();
+    end
+
+    // the register file returns to its reset values
+    contexts_saved = model.contexts;
+    for (int i = 0; i < 8; i++) model.set_context(i, '0);
+    repeat (edges) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // register port: four-phase handshake on cfg_clk
+
+  bit cfg_busy = 1'b0;
+
+  task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, input int ack_limit, input bit immediate = 1'b0);
+    int cycles;
+    while (cfg_busy) @(negedge cfg_clk);
+    cfg_busy = 1'b1;
+    @(negedge cfg_clk);
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+    if (!immediate) @(negedge cfg_clk);
+    cfg_req = 1'b1;
+    cycles = 0;
+    do begin
+      @(negedge cfg_clk);
+      cycles++;
+    end while (cfg_ack !== 1'b1 && cycles < CFG_TIMEOUT);
+    if (cycles >= CFG_TIMEOUT) miss($sformatf("no cfg_ack for %s of register %02h", write ? "write" : "read", address));
+    else if (ack_limit > 0 && !cfg_relaxed && cycles > ack_limit)
+      miss($sformatf("cfg_ack for register %02h came after %0d cfg_clk cycles", address, cycles));
+    read_data = cfg_rdata;
+    cfg_req = 1'b0;
+    cycles = 0;
+    do begin
+      @(negedge cfg_clk);
+      cycles++;
+    end while (cfg_ack !== 1'b0 && cycles < CFG_TIMEOUT);
+    if (cycles >= CFG_TIMEOUT) miss("cfg_ack did not fall");
+    cfg_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit command;
+    command = (address == REG_INV_CMD) || (address >= REG_CTX_BASE && address < REG_ERR_INJ);
+    cfg_access(1'b1, address, data, unused, command ? 0 : CFG_ACK_LIMIT);
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    cfg_access(1'b0, address, 32'h0, data, CFG_ACK_LIMIT);
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      miss($sformatf("%s: register %02h reads %08h, expected %08h under mask %08h", what, address, data, value, mask));
+  endtask
+
+  task automatic program_context(int index);
+    context_t entry;
+    entry = model.contexts[index];
+    reg_write(REG_CTX_BASE + 8'(2 * index + 1), {4'h0, entry.root});
+    reg_write(REG_CTX_BASE + 8'(2 * index), {entry.valid, 7'h0, entry.vmid, entry.asid});
+  endtask
+
+  task automatic invalidate(logic [1:0] kind, logic [15:0] asid, logic [7:0] vmid, logic [47:0] va);
+    reg_write(REG_INV_ID, {8'h0, vmid, asid});
+    reg_write(REG_INV_VA_LO, {va[31:12], 12'h0});
+    reg_write(REG_INV_VA_HI, {16'h0, va[47:32]});
+    reg_write(REG_INV_CMD, {30'h0, kind});
+  endtask
+
+  task automatic wait_recovery_end();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[ST_RECOVERY_ACTIVE] && polls < 200);
+    if (polls >= 200) miss("recovery did not end");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // TAP driver: tms and tdi change on falling tck, tdo is taken on rising tck
+
+  realtime tap_first_edge;
+  realtime tap_last_edge;
+
+  task automatic tap_cycle(bit tms_value, bit tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+    tap_last_edge = $realtime;
+  endtask
+
+  task automatic tap_reset();
+    logic unused;
+    repeat (5) tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_shift_ir(logic [3:0] instruction, output logic [3:0] captured);
+    logic unused;
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_first_edge = tap_last_edge;
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) tap_cycle(i == 3, instruction[i], captured[i]);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_shift_dr(int length, logic [31:0] data_in, output logic [31:0] data_out);
+    logic unused;
+    data_out = '0;
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) tap_cycle(i == length - 1, data_in[i], data_out[i]);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_shift_ir(instruction, captured);
+    if (captured !== 4'b0001) miss($sformatf("Capture-IR loaded %b, expected 0001", captured));
+  endtask
+
+  task automatic start_tck();
+    tck_running = 1'b1;
+    repeat (2) @(posedge tck);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // page tables and requests
+
+  function automatic logic [47:0] make_va(int l0, int l1, int l2, int l3);
+    return {9'(l0), 9'(l1), 9'(l2), 9'(l3), 12'($urandom_range(4095))};
+  endfunction
+
+  function automatic logic [27:0] random_page();
+    return 28'({$urandom_range(255), $urandom_range(65535), $urandom_range(15)});
+  endfunction
+
+  function automatic request_t context_request(int index, logic [47:0] va);
+    return '{va, model.contexts[index].asid, model.contexts[index].vmid};
+  endfunction
+
+  function automatic request_t new_page(int index, int l0, int l1, int l2, int l3);
+    request_t r;
+    r = context_request(index, make_va(l0, l1, l2, l3));
+    model.map_page(model.contexts[index].root, r.va, random_page(), 10'($urandom_range(1023)));
+    return r;
+  endfunction
+
+  function automatic request_t same_page(request_t r);
+    request_t other;
+    other = r;
+    other.va[11:0] = 12'($urandom_range(4095));
+    return other;
+  endfunction
+
+  function automatic logic [39:0] leaf_of(request_t r);
+    int index;
+    index = model.find_context(r.asid, r.vmid, 1'b0);
+    return model.leaf_address(model.contexts[index].root, r.va, 3);
+  endfunction
+
+  function automatic void remap(request_t r);
+    int index;
+    index = model.find_context(r.asid, r.vmid, 1'b0);
+    model.map_page(model.contexts[index].root, r.va, random_page(), 10'($urandom_range(1023)));
+  endfunction
+
+  task automatic standard_contexts();
+    model.set_context(0, '{1'b1, VMID_A, ASID_A, model.allocate_table()});
+    model.set_context(1, '{1'b1, VMID_A, ASID_B, model.allocate_table()});
+    model.set_context(2, '{1'b1, VMID_B, ASID_A, model.allocate_table()});
+    for (int i = 0; i < 3; i++) program_context(i);
+  endtask
+
+  task automatic restore_contexts();
+    for (int i = 0; i < 8; i++) begin
+      model.set_context(i, contexts_saved[i]);
+      if (contexts_saved[i].valid) program_context(i);
+    end
+  endtask
+
+  // Requests already accepted when the tables change may see either mapping.
+  task automatic apply_change();
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < expected[p].size(); i++)
+        allow_result(expected[p][i], model.lookup(expected[p][i].request.va, expected[p][i].request.asid,
+                                                  expected[p][i].request.vmid, 1'b0));
+  endtask
+
+  task automatic expect_status(int bit_index, bit value, string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[bit_index] !== value) miss($sformatf("%s: STATUS[%0d] is %b, STATUS=%08h", what, bit_index, status[bit_index], status));
+  endtask
+
+  task automatic read_counter(logic [7:0] address, output int value);
+    logic [31:0] data;
+    reg_read(address, data);
+    value = int'(data);
+  endtask
+
+  task automatic clear_counters();
+    for (logic [7:0] a = REG_CNT_UTLB_HIT; a <= REG_CNT_UE; a++) reg_write(a, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // test: workload
+
+  task automatic test_workload();
+    request_t hot[2][$];
+    request_t storm[2][$];
+    int walks;
+    real slower;
+
+    standard_contexts();
+
+    // micro-TLB hit stream
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 4; i++) hot[p].push_back(new_page(p, 1, 0, 0, 4 * p + i));
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < 4; i++) send(p, hot[p][i]);
+    drain();
+
+    start_measure();
+    for (int n = 0; n < 400; n++)
+      for (int p = 0; p < 2; p++) send(p, same_page(hot[p][n % 4]));
+    drain();
+    slower = releases_per_cycle(0) < releases_per_cycle(1) ? releases_per_cycle(0) : releases_per_cycle(1);
+    $display("FIGURE hit_translations_per_cycle %0.3f", slower);
+    if (slower < 1.0) miss($sformatf("micro-TLB hit stream gave %0.3f translations per cycle", slower));
+
+    // translation storm: every request is a new page
+    for (int n = 0; n < 160; n++) begin
+      storm[0].push_back(new_page(0, 2, n / 32, n % 4, n));
+      storm[1].push_back(new_page(1, 3, n / 32, n % 4, 160 + n));
+    end
+    axi_latency_min = 20;
+    axi_latency_max = 40;
+    clear_counters();
+    axi_max_outstanding = 0;
+    $display("FIGURE storm_start_ns %0d", longint'($realtime));
+    for (int n = 0; n < 160; n++)
+      for (int p = 0; p < 2; p++) send(p, storm[p][n]);
+    drain();
+    $display("FIGURE storm_end_ns %0d", longint'($realtime));
+    if (axi_max_outstanding != 4) miss($sformatf("storm reached %0d walks in flight, not 4", axi_max_outstanding));
+    read_counter(REG_CNT_WALK, walks);
+    if (walks != 320) miss($sformatf("storm of 320 new pages counted %0d walks", walks));
+    for (int p = 0; p < 2; p++)
+      for (int n = 0; n < storm[p].size(); n++)
+        if (reads_of(leaf_of(storm[p][n])) != 1)
+          miss($sformatf("storm page %s has %0d leaf reads", request_text(storm[p][n]), reads_of(leaf_of(storm[p][n]))));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // test: latency and registers
+
+  task automatic test_latency();
+    request_t pages[$];
+    int worst;
+    int hits;
+    real rate;
+
+    standard_contexts();
+    for (int i = 0; i < 8; i++) pages.push_back(new_page(i % 3, 1, 1, 0, 32 + i));
+    foreach (pages[i]) send(i % 2, pages[i]);
+    drain();
+    foreach (pages[i]) send(1 - i % 2, pages[i]);
+    drain();
+
+    // micro-TLB hits, one at a time
+    worst = 0;
+    for (int i = 0; i < 16; i++) begin
+      send(i % 2, same_page(pages[i % 8]));
+      drain();
+      if (latency_last[i % 2] > worst) worst = latency_last[i % 2];
+    end
+    $display("FIGURE utlb_hit_latency_cycles %0d", worst);
+    if (worst > 7) miss($sformatf("micro-TLB hit latency %0d above 7", worst));
+
+    // main-TLB hits with the micro-TLBs off
+    reg_write(REG_CTRL, 32'h2);
+    clear_counters();
+    worst = 0;
+    for (int i = 0; i < 16; i++) begin
+      send(i % 2, same_page(pages[i % 8]));
+      drain();
+      if (latency_last[i % 2] > worst) worst = latency_last[i % 2];
+    end
+    $display("FIGURE tlb_hit_latency_cycles %0d", worst);
+    if (worst > 9) miss($sformatf("main-TLB hit latency %0d above 9", worst));
+    read_counter(REG_CNT_TLB_HIT, hits);
+    if (hits != 16) miss($sformatf("CNT_TLB_HIT is %0d after 16 main-TLB hits", hits));
+    read_counter(REG_CNT_UTLB_HIT, hits);
+    if (hits != 0) miss($sformatf("CNT_UTLB_HIT is %0d with the micro-TLBs off", hits));
+
+    // main-TLB hit stream on one port
+    reg_write(REG_CNT_TLB_HIT, 32'h0);
+    start_measure();
+    for (int n = 0; n < 96; n++) send(0, same_page(pages[n % 8]));
+    drain();
+    rate = releases_per_cycle(0);
+    $display("FIGURE tlb_hit_translations_per_cycle %0.3f", rate);
+    if (rate < 1.0) miss($sformatf("main-TLB hit stream gave %0.3f translations per cycle", rate));
+    reg_write(REG_CTRL, 32'h3);
+
+    // register map
+    reg_expect(REG_ID, 32'hFFFF_FFFF, EXPECTED_ID, "ID");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL");
+    reg_write(8'h30, 32'hFFFF_FFFF);
+    reg_expect(8'h30, 32'hFFFF_FFFF, 32'h0, "unlisted address");
+    reg_write(REG_INV_ID, 32'hFFAB_CDEF);
+    reg_expect(REG_INV_ID, 32'hFFFF_FFFF, 32'h00AB_CDEF, "INV_ID");
+    reg_write(REG_INV_VA_LO, 32'h1234_5678);
+    reg_expect(REG_INV_VA_LO, 32'hFFFF_F000, 32'h1234_5000, "INV_VA_LO");
+    reg_write(REG_INV_VA_HI, 32'h8765_4321);
+    reg_expect(REG_INV_VA_HI, 32'hFFFF_FFFF, 32'h0000_4321, "INV_VA_HI");
+    reg_expect(REG_CTX_BASE + 8'd2, 32'hFFFF_FFFF, {1'b1, 7'h0, VMID_A, ASID_B}, "CTX_ID(1)");
+    reg_expect(REG_CTX_BASE + 8'd5, 32'hFFFF_FFFF, {4'h0, model.contexts[2].root}, "CTX_ROOT(2)");
+    reg_expect(REG_STATUS, 32'h0007_01FF, 32'h0, "STATUS after clean traffic");
+    reg_expect(REG_CNT_RECOVERY, 32'hFFFF_FFFF, 32'h0, "CNT_RECOVERY");
+    reg_expect(REG_CNT_TLB_HIT, 32'hFFFF_FFFF, 32'd96, "CNT_TLB_HIT after the stream");
+    reg_write(REG_CNT_TLB_HIT, 32'h5);
+    reg_expect(REG_CNT_TLB_HIT, 32'hFFFF_FFFF, 32'h0, "CNT_TLB_HIT after a clearing write");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // test: random traffic with faults and AXI errors
+
+  request_t pool[$];
+  request_t good_pages[$];
+
+  task automatic build_random_pool();
+    request_t r;
+    logic [47:0] va;
+
+    // pages, at most four to a main-TLB set so that nothing is evicted
+    for (int i = 0; i < 24; i++) begin
+      r = new_page(i % 3, 4, i % 2, i / 8, 100 + i);
+      pool.push_back(r);
+      good_pages.push_back(r);
+    end
+
+    // blocks at levels 1 and 2, two pages of each
+    for (int i = 0; i < 2; i++) begin
+      va = make_va(5, 10 + i, 0, 0);
+      model.map_block(model.contexts[0].root, va, 1, random_page(), 10'($urandom_range(1023)));
+      pool.push_back(context_request(0, va));
+      pool.push_back(context_request(0, {va[47:30], 9'(3 + i), 9'(140 + i), 12'h010}));
+      va = make_va(5, 20, 4 + i, 0);
+      model.map_block(model.contexts[1].root, va, 2, random_page(), 10'($urandom_range(1023)));
+      pool.push_back(context_request(1, {va[47:21], 9'(150 + i), 12'h020}));
+      pool.push_back(context_request(1, {va[47:21], 9'(160 + i), 12'h030}));
+    end
+
+    // translation faults at every level
+    pool.push_back(context_request(0, make_va(200, 0, 0, 0)));
+    va = make_va(6, 1, 0, 0);
+    void'(model.table_at(model.contexts[0].root, va, 1));
+    pool.push_back(context_request(0, va));
+    va = make_va(6, 2, 3, 0);
+    void'(model.table_at(model.contexts[0].root, va, 2));
+    pool.push_back(context_request(0, va));
+    va = make_va(6, 3, 1, 170);
+    void'(model.table_at(model.contexts[0].root, va, 3));
+    pool.push_back(context_request(0, va));
+    va = make_va(6, 3, 1, 171);
+    model.write_leaf(model.contexts[0].root, va, 3, page_descriptor(random_page(), 10'h155) & ~64'h2);
+    pool.push_back(context_request(0, va));
+    va = make_va(7, 0, 0, 0);
+    model.write_word(descriptor_address(model.contexts[1].root, va, 0), block_descriptor(0, random_page(), 10'h0AA));
+    pool.push_back(context_request(1, va));
+
+    // no context
+    pool.push_back('{make_va(4, 0, 0, 100), ASID_NONE, VMID_A});
+    pool.push_back('{make_va(4, 0, 0, 101), ASID_B, VMID_B});
+
+    // external aborts at every level
+    va = make_va(8, 0, 0, 0);
+    model.set_read_error(descriptor_address(model.contexts[2].root, va, 0), RESP_SLVERR);
+    pool.push_back(context_request(2, va));
+    va = make_va(9, 5, 0, 0);
+    model.set_read_error(model.leaf_address(model.contexts[2].root, va, 1), RESP_DECERR);
+    pool.push_back(context_request(2, va));
+    va = make_va(9, 6, 7, 0);
+    model.set_read_error(model.leaf_address(model.contexts[2].root, va, 2), RESP_SLVERR);
+    pool.push_back(context_request(2, va));
+    r = new_page(2, 9, 7, 0, 180);
+    model.set_read_error(leaf_of(r), RESP_DECERR);
+    pool.push_back(r);
+  endtask
+
+  task automatic test_random();
+    request_t first;
+    request_t second;
+    int faults_counted;
+    int pick;
+
+    standard_contexts();
+    build_random_pool();
+
+    // one walk per page, on one port and on both
+    axi_latency_min = 30;
+    axi_latency_max = 60;
+    first = new_page(0, 10, 0, 0, 200);
+    second = new_page(1, 10, 0, 1, 201);
+    for (int i = 0; i < 4; i++) send(0, same_page(first));
+    for (int i = 0; i < 2; i++) begin
+      send(0, same_page(second));
+      send(1, same_page(second));
+    end
+    drain();
+    if (reads_of(leaf_of(first)) != 1) miss($sformatf("four misses to one page on one port made %0d leaf reads", reads_of(leaf_of(first))));
+    if (reads_of(leaf_of(second)) != 1) miss($sformatf("misses to one page on both ports made %0d leaf reads", reads_of(leaf_of(second))));
+
+    // random traffic with backpressure everywhere
+    reg_write(REG_CNT_FAULT, 32'h0);
+    fault_responses = 0;
+    axi_latency_min = 2;
+    axi_latency_max = 50;
+    axi_arready_percent = 60;
+    axi_rvalid_percent = 80;
+    axi_reorder = 1'b1;
+    axi_okay_variant_percent = 10;
+    resp_ready_percent[0] = 70;
+    resp_ready_percent[1] = 55;
+    for (int n = 0; n < 700; n++) begin
+      pick = $urandom_range(pool.size() - 1);
+      send(0, same_page(pool[pick]), $urandom_range(3) == 0 ? $urandom_range(3) : 0);
+      if ($urandom_range(3) != 0) pick = $urandom_range(pool.size() - 1);
+      send(1, same_page(pool[pick]), $urandom_range(3) == 0 ? $urandom_range(3) : 0);
+    end
+    drain();
+    resp_ready_percent[0] = 100;
+    resp_ready_percent[1] = 100;
+    axi_arready_percent = 100;
+
+    read_counter(REG_CNT_FAULT, faults_counted);
+    if (faults_counted != fault_responses)
+      miss($sformatf("CNT_FAULT is %0d, %0d fault responses were seen", faults_counted, fault_responses));
+    foreach (good_pages[i])
+      if (reads_of(leaf_of(good_pages[i])) > 1)
+        miss($sformatf("page %s was walked %0d times", request_text(good_pages[i]), reads_of(leaf_of(good_pages[i]))));
+    reg_expect(REG_STATUS, 32'h0007_01FF, 32'h0, "STATUS after random traffic");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // test: invalidation
+
+  bit background_on = 1'b0;
+  request_t background_pool[$];
+
+  task automatic background_traffic();
+    while (background_on) begin
+      for (int p = 0; p < 2; p++)
+        if (stimulus[p].size() < 4)
+          send(p, same_page(background_pool[$urandom_range(background_pool.size() - 1)]), $urandom_range(2));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic start_background();
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+  endtask
+
+  task automatic stop_background();
+    background_on = 1'b0;
+    drain();
+  endtask
+
+  task automatic test_invalidate();
+    request_t pages_a[$];
+    request_t pages_b[$];
+    request_t slow_pages[$];
+    request_t late;
+    request_t shared_va;
+    logic [27:0] root_old;
+    logic [27:0] root_new;
+    int reads_before;
+
+    standard_contexts();
+    for (int i = 0; i < 8; i++) begin
+      pages_a.push_back(new_page(0, 11, 0, 0, i));
+      pages_b.push_back(new_page(1, 11, 0, 0, 8 + i));
+      pages_a.push_back(new_page(2, 11, 0, 1, 16 + i));
+    end
+    foreach (pages_a[i]) background_pool.push_back(pages_a[i]);
+    foreach (pages_b[i]) background_pool.push_back(pages_b[i]);
+    resp_ready_percent[0] = 80;
+    resp_ready_percent[1] = 90;
+    start_background();
+    repeat (300) @(posedge clk);
+
+    // by VA
+    model.open_change();
+    remap(pages_a[0]);
+    apply_change();
+    invalidate(2'd2, pages_a[0].asid, pages_a[0].vmid, pages_a[0].va);
+    model.close_change();
+    repeat (200) @(posedge clk);
+
+    // by ASID and VMID
+    model.open_change();
+    foreach (pages_b[i]) if (i % 2 == 0) remap(pages_b[i]);
+    apply_change();
+    invalidate(2'd1, ASID_B, VMID_A, 48'h0);
+    model.close_change();
+    repeat (200) @(posedge clk);
+
+    // all
+    model.open_change();
+    foreach (pages_a[i]) if (i % 3 == 1) remap(pages_a[i]);
+    remap(pages_b[1]);
+    apply_change();
+    invalidate(2'd0, 16'h0, 8'h0, 48'h0);
+    model.close_change();
+    repeat (200) @(posedge clk);
+    stop_background();
+
+    // walks in flight during an invalidation by ASID
+    axi_latency_min = 150;
+    axi_latency_max = 250;
+    for (int i = 0; i < 6; i++) slow_pages.push_back(new_page(0, 12, 0, 0, i));
+    foreach (slow_pages[i]) send(i % 2, slow_pages[i]);
+    repeat (60) @(posedge clk);
+    model.open_change();
+    foreach (slow_pages[i]) remap(slow_pages[i]);
+    apply_change();
+    invalidate(2'd1, ASID_A, VMID_A, 48'h0);
+    model.close_change();
+    foreach (slow_pages[i]) send(1 - i % 2, same_page(slow_pages[i]));
+    drain();
+    foreach (slow_pages[i]) send(i % 2, same_page(slow_pages[i]));
+    drain();
+    axi_latency_min = 4;
+    axi_latency_max = 24;
+
+    // a request after the acknowledge must not join an older walk of its page
+    late = new_page(0, 12, 0, 1, 9);
+    axi_slow_address[leaf_of(late)] = 500;
+    send(0, late);
+    wait_reads(leaf_of(late), 1, "walk before the invalidation");
+    model.open_change();
+    remap(late);
+    apply_change();
+    invalidate(2'd2, late.asid, late.vmid, late.va);
+    model.close_change();
+    send(1, same_page(late));
+    send(0, same_page(late));
+    drain();
+    send(1, same_page(late));
+    drain();
+    axi_slow_address.delete();
+
+    // context rewrite between two walks of one VA
+    root_old = model.allocate_table();
+    root_new = model.allocate_table();
+    model.set_context(3, '{1'b1, 8'h03, 16'h0005, root_old});
+    program_context(3);
+    shared_va = context_request(3, make_va(13, 1, 2, 3));
+    model.map_page(root_old, shared_va.va, random_page(), 10'h111);
+    model.map_page(root_new, shared_va.va, random_page(), 10'h222);
+    send(0, shared_va);
+    drain();
+    model.set_context(3, '{1'b1, 8'h03, 16'h0009, root_new});
+    program_context(3);
+    shared_va.asid = 16'h0009;
+    reads_before = reads_of(descriptor_address(root_new, shared_va.va, 0));
+    send(1, shared_va);
+    drain();
+    if (reads_of(descriptor_address(root_new, shared_va.va, 0)) != reads_before + 1)
+      miss("the walk after a context rewrite did not read level 0 of the new root");
+    invalidate(2'd1, 16'h0005, 8'h03, 48'h0);
+    shared_va.asid = 16'h0005;
+    send(0, shared_va);
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // test: error injection and recovery
+
+  int next_region = 40;
+
+  function automatic request_t fresh_region_page(int index);
+    next_region++;
+    return new_page(index, next_region, 0, 0, 0);
+  endfunction
+
+  task automatic walk_beside(int index, int p);
+    send(p, new_page(index, next_region, 1, 0, 0));
+    drain();
+    send(p, new_page(index, next_region, 0, 1, 0));
+    drain();
+    send(p, new_page(index, next_region, 0, 0, 1));
+    drain();
+  endtask
+
+  task automatic expect_counter(logic [7:0] address, int minimum, int maximum, string what);
+    int value;
+    read_counter(address, value);
+    if (value < minimum || value > maximum)
+      miss($sformatf("%s counter %02h is %0d, expected %0d to %0d", what, address, value, minimum, maximum));
+  endtask
+
+  task automatic recovery_window_open();
+    cfg_relaxed = 1'b1;
+    recovery_allowed = 1'b1;
+  endtask
+
+  task automatic recovery_window_close(int noncode_before, string what);
+    int edges;
+    edges = 0;
+    while (err_noncode_cycles == noncode_before && edges < 4000) begin
+      @(posedge clk);
+      edges++;
+    end
+    if (err_noncode_cycles == noncode_before) miss($sformatf("%s: err_pair never left the alternating code", what));
+    wait_recovery_end();
+    repeat (8) @(posedge clk);
+    recovery_allowed = 1'b0;
+    cfg_relaxed = 1'b0;
+  endtask
+
+  task automatic test_errors();
+    request_t pages[$];
+    request_t r;
+    request_t s;
+    int noncode_before;
+
+    standard_contexts();
+    for (int i = 0; i < 12; i++) pages.push_back(new_page(i % 3, 14, 0, 0, i));
+    foreach (pages[i]) background_pool.push_back(pages[i]);
+
+    // mismatch in mid-traffic
+    clear_counters();
+    resp_ready_percent[0] = 75;
+    resp_ready_percent[1] = 85;
+    axi_arready_percent = 70;
+    start_background();
+    repeat (200) @(posedge clk);
+    noncode_before = err_noncode_cycles;
+    recovery_window_open();
+    for (int i = 0; i < 4; i++) send(i % 2, fresh_region_page(i % 3));
+    reg_write(REG_ERR_INJ, 32'h01);
+    recovery_window_close(noncode_before, "injected mismatch");
+    repeat (200) @(posedge clk);
+    stop_background();
+    expect_status(ST_LOCKSTEP_ERR, 1'b1, "after an injected mismatch");
+    expect_counter(REG_CNT_RECOVERY, 1, 1, "recoveries after one mismatch");
+    reg_write(REG_STATUS, 32'h1);
+    expect_status(ST_LOCKSTEP_ERR, 1'b0, "after clearing LOCKSTEP_ERR");
+    axi_arready_percent = 100;
+    resp_ready_percent[0] = 100;
+    resp_ready_percent[1] = 100;
+
+    // port-queue single error
+    clear_counters();
+    reg_write(REG_ERR_INJ, 32'h20);
+    send(0, same_page(pages[0]));
+    drain();
+    expect_status(ST_PQ_CE, 1'b1, "after a port-queue single error");
+    expect_counter(REG_CNT_CE, 1, 1, "corrected errors after a port-queue single error");
+
+    // port-queue double error: fault 4'hD and no recovery
+    clear_counters();
+    reg_write(REG_ERR_INJ, 32'h40);
+    r = same_page(pages[1]);
+    send(1, r);
+    fault_d_allowed = 1;
+    fault_d_seen = 0;
+    drain();
+    if (fault_d_seen != 1) miss("a port-queue double error was not answered with fault 4'hD");
+    fault_d_allowed = 0;
+    expect_status(ST_PQ_UE, 1'b1, "after a port-queue double error");
+    expect_status(ST_LOCKSTEP_ERR, 1'b0, "after a port-queue double error");
+    expect_counter(REG_CNT_UE, 1, 1, "uncorrectable errors after a port-queue double error");
+    expect_counter(REG_CNT_RECOVERY, 0, 0, "recoveries after a port-queue double error");
+
+    // port-queue double error in mid-traffic: one fault 4'hD, order kept
+    start_background();
+    repeat (100) @(posedge clk);
+    fault_d_seen = 0;
+    fault_d_allowed = 1;
+    reg_write(REG_ERR_INJ, 32'h40);
+    repeat (300) @(posedge clk);
+    stop_background();
+    if (fault_d_seen != 1) miss($sformatf("port-queue double error in traffic gave %0d fault 4'hD responses", fault_d_seen));
+    fault_d_allowed = 0;
+
+    // main-TLB single and double errors, looked up with the micro-TLBs off
+    reg_write(REG_CTRL, 32'h2);
+    reg_write(REG_STATUS, 32'h1FF);
+    clear_counters();
+    reg_write(REG_ERR_INJ, 32'h02);
+    r = fresh_region_page(0);
+    send(0, r);
+    drain();
+    send(1, same_page(r));
+    send(0, same_page(r));
+    drain();
+    expect_status(ST_TLB_CE, 1'b1, "after a main-TLB single error");
+    expect_counter(REG_CNT_CE, 2, 2, "corrected errors after two lookups of a single-error entry");
+    reg_write(REG_ERR_INJ, 32'h04);
+    r = fresh_region_page(1);
+    send(1, r);
+    drain();
+    send(0, same_page(r));
+    drain();
+    send(1, same_page(r));
+    drain();
+    expect_status(ST_TLB_UE, 1'b1, "after a main-TLB double error");
+    expect_counter(REG_CNT_UE, 1, 1, "uncorrectable errors after a main-TLB double error");
+    expect_status(ST_LOCKSTEP_ERR, 1'b0, "after main-TLB errors");
+    reg_write(REG_CTRL, 32'h3);
+
+    // walk-cache single and double errors
+    reg_write(REG_STATUS, 32'h1FF);
+    reg_write(REG_ERR_INJ, 32'h08);
+    r = fresh_region_page(2);
+    send(0, r);
+    drain();
+    walk_beside(2, 0);
+    expect_status(ST_WC_CE, 1'b1, "after a walk-cache single error");
+    reg_write(REG_ERR_INJ, 32'h10);
+    r = fresh_region_page(0);
+    send(1, r);
+    drain();
+    walk_beside(0, 1);
+    expect_status(ST_WC_UE, 1'b1, "after a walk-cache double error");
+    expect_status(ST_LOCKSTEP_ERR, 1'b0, "after walk-cache errors");
+
+    // main-copy shadow upset, found at the next walk under context 0
+    clear_counters();
+    reg_write(REG_ERR_INJ, 32'h80);
+    noncode_before = err_noncode_cycles;
+    recovery_window_open();
+    send(0, fresh_region_page(0));
+    send(1, same_page(pages[1]));
+    drain();
+    recovery_window_close(noncode_before, "shadow upset");
+    expect_counter(REG_CNT_RECOVERY, 1, 1, "recoveries after a shadow upset");
+    send(1, fresh_region_page(0));
+    drain();
+    expect_counter(REG_CNT_RECOVERY, 1, 1, "recoveries after the reload of the shadow");
+
+    // mismatch during an invalidation
+    reg_write(REG_STATUS, 32'h1FF);
+    reg_write(REG_ERR_INJ, 32'h80);
+    noncode_before = err_noncode_cycles;
+    recovery_window_open();
+    r = fresh_region_page(0);
+    model.open_change();
+    remap(pages[0]);
+    remap(pages[3]);
+    apply_change();
+    fork
+      invalidate(2'd0, 16'h0, 8'h0, 48'h0);
+      begin
+        while (!(cfg_req && cfg_addr == REG_INV_CMD)) @(posedge clk);
+        repeat (40) @(posedge clk);
+        send(0, r);
+      end
+    join
+    model.close_change();
+    drain();
+    recovery_window_close(noncode_before, "mismatch during an invalidation");
+    send(1, same_page(pages[0]));
+    send(0, same_page(pages[3]));
+    drain();
+
+    // mismatch during the reset sweep
+    noncode_before = err_noncode_cycles;
+    recovery_window_open();
+    assert_rst_n(6);
+    reg_write(REG_ERR_INJ, 32'h01);
+    wait_ports_ready();
+    recovery_window_close(noncode_before, "mismatch during the reset sweep");
+    restore_contexts();
+    foreach (pages[i]) send(i % 2, same_page(pages[i]));
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // test: resets of one domain
+
+  task automatic test_resets();
+    request_t pages[$];
+    logic [31:0] data;
+    logic [31:0] idcode;
+    logic unused;
+    int edges;
+
+    standard_contexts();
+    for (int i = 0; i < 12; i++) pages.push_back(new_page(i % 3, 15, 0, 0, i));
+    foreach (pages[i]) background_pool.push_back(pages[i]);
+
+    // rst_n with four walks outstanding and reads slower than the sweep
+    axi_latency_min = 700;
+    axi_latency_max = 800;
+    for (int i = 0; i < 8; i++) send(i % 2, new_page(0, 16, 0, 0, i));
+    edges = 0;
+    while (axi_outstanding.size() < 4 && edges < 2000) begin
+      @(posedge clk);
+      edges++;
+    end
+    if (axi_outstanding.size() < 4) miss("four walks were not outstanding before rst_n");
+    assert_rst_n(10);
+
+    // a request in the first cycle after the reset: the context table is back to invalid
+    send(0, pages[0]);
+    send(1, pages[1]);
+    wait_ports_ready();
+    drain();
+    axi_latency_min = 4;
+    axi_latency_max = 24;
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL after rst_n");
+    reg_expect(REG_CTX_BASE, 32'hFFFF_FFFF, 32'h0, "CTX_ID(0) after rst_n");
+    restore_contexts();
+    foreach (pages[i]) send(i % 2, same_page(pages[i]));
+    drain();
+
+    // stray R beat
+    expect_status(ST_STRAY_R, 1'b0, "before a stray R beat");
+    axi_stray_id = 2'd2;
+    axi_stray_request = 1'b1;
+    repeat (20) @(posedge clk);
+    expect_status(ST_STRAY_R, 1'b1, "after a stray R beat");
+    foreach (pages[i]) send(1 - i % 2, same_page(pages[i]));
+    drain();
+
+    // cfg_rst_n alone in mid-traffic, then a register read in the first cfg_clk cycle after it
+    start_background();
+    repeat (100) @(posedge clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (6) @(negedge cfg_clk);
+    #4.1;
+    cfg_rst_n = 1'b1;
+    cfg_access(1'b0, REG_CTX_BASE + 8'd1, 32'h0, data, CFG_ACK_LIMIT, 1'b1);
+    if (data !== {4'h0, model.contexts[0].root}) miss($sformatf("CTX_ROOT(0) reads %08h after cfg_rst_n", data));
+    repeat (100) @(posedge clk);
+    stop_background();
+    reg_expect(REG_STATUS, 32'h0000_017F, 32'h0, "STATUS after cfg_rst_n");
+
+    // trst_n alone during the memory test, then traffic
+    start_tck();
+    tap_reset();
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(2, 32'h1, data);
+    repeat (600) @(posedge clk);
+    #3.3;
+    trst_n = 1'b0;
+    repeat (3) @(posedge tck);
+    #7.1;
+    trst_n = 1'b1;
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_shift_dr(32, 32'h0, idcode);
+    if (idcode !== EXPECTED_IDCODE) miss($sformatf("IDCODE after trst_n reads %08h", idcode));
+    tap_instruction(IR_MBIST_STATUS);
+    tap_shift_dr(12, 32'h0, data);
+    if (data[1] !== 1'b0) miss("the memory test still runs after trst_n");
+    wait_ports_ready();
+    foreach (pages[i]) send(i % 2, same_page(pages[i]));
+    drain();
+    reg_expect(REG_STATUS, 32'h0000_017F, 32'h0000_0080, "STATUS after trst_n");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // test: memory test through the TAP
+
+  task automatic test_mbist();
+    request_t pages[$];
+    logic [31:0] data;
+    logic [3:0] captured;
+    realtime start_time;
+    int polls;
+
+    standard_contexts();
+    for (int i = 0; i < 8; i++) pages.push_back(new_page(i % 3, 17, 0, 0, i));
+    foreach (pages[i]) send(i % 2, pages[i]);
+    drain();
+
+    // IDCODE after reset, then BYPASS
+    start_tck();
+    tap_reset();
+    tap_shift_dr(32, 32'h0, data);
+    if (data !== EXPECTED_IDCODE) miss($sformatf("IDCODE reads %08h", data));
+    tap_instruction(IR_BYPASS);
+    tap_shift_dr(8, 32'hA5, data);
+    if (data[7:0] !== 8'h4A) miss($sformatf("BYPASS shifted A5 out as %02h", data[7:0]));
+
+    // start with traffic queued, then poll until done
+    foreach (pages[i]) send(i % 2, same_page(pages[i]));
+    tap_shift_ir(IR_MBIST_CTRL, captured);
+    start_time = tap_first_edge;
+    tap_shift_dr(2, 32'h1, data);
+    tap_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      tap_shift_dr(12, 32'h0, data);
+      polls++;
+    end while (data[0] !== 1'b1 && polls < 60);
+    $display("FIGURE mbist_clk_cycles %0d", int'((tap_last_edge - start_time) / clk_period + 0.999));
+    if (data[0] !== 1'b1) miss("the memory test never reported done");
+    if (data[1] !== 1'b0) miss("the memory test reports done and running");
+    if (data[11:2] !== 10'h0) miss($sformatf("the memory test failed macros %b", data[11:2]));
+
+    // clear, then traffic after the sweep
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(2, 32'h2, data);
+    tap_instruction(IR_MBIST_STATUS);
+    tap_shift_dr(12, 32'h0, data);
+    if (data[11:0] !== 12'h0) miss($sformatf("MBIST_STATUS reads %03h after clear", data[11:0]));
+    wait_ports_ready();
+    reg_expect(REG_ID, 32'hFFFF_FFFF, EXPECTED_ID, "ID after the memory test");
+    for (int n = 0; n < 64; n++) send(n % 2, same_page(pages[n % 8]));
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // test: refill hazards and stale entries
+
+  task automatic test_hazards();
+    request_t set_pages[$];
+    request_t incoming;
+    request_t stale;
+    int noncode_before;
+
+    standard_contexts();
+    reg_write(REG_CTRL, 32'h2);
+    axi_latency_min = 12;
+    axi_latency_max = 12;
+
+    // refill of a set with lookups of that set around the held write
+    for (int trial = 0; trial < 8; trial++) begin
+      set_pages.delete();
+      for (int w = 0; w < 3; w++) set_pages.push_back(new_page(0, 18, trial, w, 300 + trial));
+      foreach (set_pages[i]) send(0, set_pages[i]);
+      drain();
+      incoming = new_page(1, 18, trial, 3, 300 + trial);
+      send(0, incoming);
+      for (int n = 0; n < 120; n++) send(1, same_page(set_pages[n % 3]), n == 0 ? trial : 0);
+      for (int n = 0; n < 8; n++) send(0, same_page(incoming), 2);
+      drain();
+      if (reads_of(leaf_of(incoming)) != 1)
+        miss($sformatf("refill trial %0d walked its page %0d times", trial, reads_of(leaf_of(incoming))));
+      for (int n = 0; n < 4; n++) send(n % 2, same_page(incoming));
+      drain();
+    end
+
+    // stale entry, changed descriptor, mismatch during a walk of another page of the set
+    stale = new_page(0, 19, 0, 0, 400);
+    send(0, stale);
+    drain();
+    model.open_change();
+    remap(stale);
+    apply_change();
+    incoming = new_page(0, 19, 0, 1, 400);
+    axi_slow_address[leaf_of(incoming)] = 200;
+    noncode_before = err_noncode_cycles;
+    recovery_window_open();
+    send(1, incoming);
+    wait_reads(leaf_of(incoming), 1, "walk beside the stale entry");
+    reg_write(REG_ERR_INJ, 32'h01);
+    for (int n = 0; n < 6; n++) send(n % 2, same_page(stale), 3);
+    drain();
+    recovery_window_close(noncode_before, "mismatch during a walk beside a stale entry");
+    for (int n = 0; n < 6; n++) send(n % 2, same_page(stale));
+    drain();
+    invalidate(2'd2, stale.asid, stale.vmid, stale.va);
+    model.close_change();
+    send(0, same_page(stale));
+    send(1, same_page(stale));
+    drain();
+
+    // uncorrectable entry, changed descriptor, mismatch during the walk that replaces it
+    reg_write(REG_ERR_INJ, 32'h04);
+    stale = new_page(1, 19, 0, 2, 401);
+    send(0, stale);
+    drain();
+    model.open_change();
+    remap(stale);
+    apply_change();
+    axi_slow_address[leaf_of(stale)] = 200;
+    noncode_before = err_noncode_cycles;
+    recovery_window_open();
+    send(1, same_page(stale));
+    wait_reads(leaf_of(stale), 2, "walk over the uncorrectable entry");
+    reg_write(REG_ERR_INJ, 32'h01);
+    for (int n = 0; n < 6; n++) send(n % 2, same_page(stale), 3);
+    drain();
+    recovery_window_close(noncode_before, "mismatch during the walk over an uncorrectable entry");
+    for (int n = 0; n < 6; n++) send(n % 2, same_page(stale));
+    drain();
+    axi_slow_address.delete();
+    invalidate(2'd2, stale.asid, stale.vmid, stale.va);
+    model.close_change();
+    send(0, same_page(stale));
+    send(1, same_page(stale));
+    drain();
+    reg_write(REG_CTRL, 32'h3);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // run control
+
+  task automatic finish_run();
+    misses += err_violations;
+    $display("responses: port 0 %0d, port 1 %0d; AXI reads %0d; err_pair non-code cycles %0d",
+             responses_total[0], responses_total[1], axi_reads_total, err_noncode_cycles);
+    if (misses == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d misses in test=%s", misses, test_name);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    #1.0;
+    #(watchdog_ns);
+    miss($sformatf("watchdog expired after %0.0f ns with %0d and %0d responses due, %0d and %0d requests waiting, %0d AXI reads outstanding",
+                   watchdog_ns, expected[0].size(), expected[1].size(), stimulus[0].size(), stimulus[1].size(),
+                   axi_outstanding.size() + int'(axi_beat_valid)));
+    finish_run();
+  end
+
+  initial begin
+    $timeformat(-9, 2, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    case (test_name)
+      "workload": watchdog_ns = 30000.0;
+      "latency": watchdog_ns = 20000.0;
+      "random": watchdog_ns = 40000.0;
+      "invalidate": watchdog_ns = 40000.0;
+      "errors": watchdog_ns = 60000.0;
+      "resets": watchdog_ns = 60000.0;
+      "mbist": watchdog_ns = 60000.0;
+      "hazards": watchdog_ns = 40000.0;
+      default: watchdog_ns = 1000.0;
+    endcase
+
+    // power-up: every reset low and tck stopped
+    repeat (4) @(posedge clk);
+    reset_acted = 1'b1;
+    #20.0;
+    trst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    @(negedge cfg_clk);
+    #2.2;
+    cfg_rst_n = 1'b1;
+    wait_ports_ready();
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "invalidate": test_invalidate();
+      "errors": test_errors();
+      "resets": test_resets();
+      "mbist": test_mbist();
+      "hazards": test_hazards();
+      default: miss($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(posedge clk);
+    finish_run();
+  end
+
+endmodule
