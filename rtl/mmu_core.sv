@@ -797,7 +797,7 @@ module mmu_core
     end
   end
 
-  // responses, command status and events
+  // responses, command status and events; refill and invalidation reads count no array errors
   logic [1:0]                                       pq_ce_pending;
   logic [1:0]                                       pq_ue_pending;
   logic [1:0]                                       array_ce_pending;
@@ -809,8 +809,8 @@ module mmu_core
   logic                                             tlb_ce_event;
   logic                                             tlb_ue_event;
 
-  assign tlb_ce_event = s3_valid & |s3_ce;
-  assign tlb_ue_event = s3_valid & |s3_ue;
+  assign tlb_ce_event = s3_lookup & |s3_ce;
+  assign tlb_ue_event = s3_lookup & |s3_ue;
   assign pq_ce_merge = merge_event(pq_ce_pending, {1'b0, req_valid[0] & req_single[0]} + {1'b0, req_valid[1] & req_single[1]});
   assign pq_ue_merge = merge_event(pq_ue_pending, {1'b0, req_valid[0] & req_double[0]} + {1'b0, req_valid[1] & req_double[1]});
   assign array_ce_merge = merge_event(array_ce_pending, {1'b0, tlb_ce_event} + {1'b0, wc_ce_event});
