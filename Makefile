@@ -1,0 +1,36 @@
+# chalkline-MMU build: RTL checks, synthesis, layout and sign-off
+# Tool command lines live in tools/*.mk; this file only names the steps.
+
+SHELL := /bin/bash
+CONFIG := signoff/chalkline_mmu.toml
+
+.PHONY: all bench synth place ci early signoff model clean
+
+all: place
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+-include mk/model.mk
+
+# Testbench on the RTL, as sign-off runs it
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+
+# Flow through global placement, with the project's floorplan and flow checks
+place: synth
+	$(MAKE) pnr-place-ci
+
+# Constraints and taps on the placed layout
+early: place
+	signoff run $(CONFIG) --early $(PNR_RESULTS)/3_3_place_gp.def --out build/signoff-early
+
+# The whole sign-off on the routed layout
+signoff:
+	signoff run $(CONFIG) --out build/signoff/chalkline_mmu
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/*
