@@ -1,0 +1,143 @@
+Scan
+====
+
+chalkline-MMU has full scan with 20 chains. Every flop without an
+asynchronous reset is swapped for its scan twin after the floorplan, with SI
+tied back to its own QN so that it holds its value in shift. Once global
+placement has put the flops where they belong, ``flow/scan_stitch.tcl``
+threads them into chains by location and writes the chain description
+``scan_chains.txt`` next to the placed layout. Detailed placement then
+legalizes the few cells the script adds, and the repair step after placement
+builds the ``scan_en`` tree.
+
+Chains
+------
+
+The chains follow the copy regions. Each translation copy takes just enough
+chains for its own flops, and the spare places in those chains are filled
+with the shared flops nearest the copy's region. The rest of the chains hold
+the shared logic. A chain therefore never holds flops of both ``u_main`` and
+``u_check``, and the separation that the dependent-failure analysis relies on
+survives test mode.
+
+Within a group the flops are ordered along a serpentine of columns, west to
+east, running up one column and down the next. The column width is
+sqrt(3A/n) for n flops over an area A, which roughly balances the wire along
+a column against the wire between columns. The
+serpentine is then cut into consecutive chains. If the group holds N flops
+in all, the first N mod 20 chains get one flop more than the others, so all
+lengths are within one flop.
+
+========================  ==========  ========  ======
+group                     chains      lengths   flops
+========================  ==========  ========  ======
+``u_main`` and top-up     0 to 5      972       5,832
+``u_check`` and top-up    6 to 11     971, 972  5,830
+shared                    12 to 19    971       7,768
+========================  ==========  ========  ======
+
+These figures come from the synthesized netlist placed on a core widened to
+478.9 um, since the committed floorplan was still too narrow for it (see the
+run record on the scan checks). The split into 6, 6 and 8 chains follows the
+plan's sizes.
+
+Clocks and lockup latches
+-------------------------
+
+In both scan modes ``clk`` and ``cfg_clk`` come from the tester at 100 MHz and
+rise together. Inside a chain the flops are grouped by clock, so a chain
+changes clock at most once in practice, and a lockup latch is placed at every
+change. The latch is ``DLLx1_ASAP7_75t_R``, transparent while the launching
+clock is low and clocked by it, so the bit launched at a rising edge reaches
+the next domain half a cycle later and the capture at the same edge still
+sees the old bit. A latch adds no shift stage. Falling-edge flops would be
+placed ahead of the rising-edge flops of the same clock, which needs no latch.
+The placed netlist has two latches, in chains 13 and 14, where the register
+file's ``cfg_clk`` flops meet ``clk`` flops. Sign-off must allow these
+latches (instances ``scan_lockup_*``).
+
+Synchronizer flops of ``sync_cell`` (``stage1`` and ``stage2`` under a
+``u_sync*`` instance) that have become scan flops are kept together, first
+stage ahead of second, so the first stage feeds nothing but its own second
+stage. No chain ends on a first stage.
+
+Flops left out
+--------------
+
+======================================================  =====  =====================================
+flops                                                   count  reason
+======================================================  =====  =====================================
+TAP on ``tck`` (state, IR, data and status registers)   71     the TAP is not in the chains, and
+                                                               most of it is cleared by ``trst_n``
+TAP control on ``clk`` cleared by ``trst_n``            4      asynchronous clear, no scan twin
+synchronizers with an asynchronous reset                8      asynchronous reset, no scan twin
+``reset_sync`` of ``clk`` and ``cfg_clk``               4      asynchronous reset, no scan twin
+======================================================  =====  =====================================
+
+The description lists each of them by name with its reason.
+
+Polarity
+--------
+
+The ASAP7 scan flops ``SDFHx*`` have only a QN output, and the chain runs
+from QN to the next SI. Each flop therefore holds the complement of what the
+flop before it holds. The description marks every flop with ``+`` when it
+holds the bit that entered at ``scan_in`` and ``-`` when it holds the
+complement. ``scan_out`` shows the bit that entered ``length`` shifts
+earlier, inverted when the length is odd. For example, a pattern 1, 0, 0 fed
+into a chain of 971 flops leaves stage 0 holding 0 (``+``), stage 1 holding
+1 (``-``, the complement of 0) and stage 2 holding 1 (``+``, the first 1
+shifted twice and inverted twice), and the first 1 appears at ``scan_out``
+as 0 after 971 shifts.
+
+Chain description
+-----------------
+
+The file has one section per chain, with its ports, its group, its length,
+the output inversion, each change of clock with the latch, and the flops in
+shift order. Below is part of chain 13 from the placed netlist.
+
+::
+
+    chain 13
+      scan_in    scan_in[13]
+      scan_out   scan_out[13]
+      group      shared
+      length     971
+      inversion  1
+      lockup     scan_lockup_13_0 after stage 22, cfg_clk to clk
+      order
+            0 + cfg_clk    u_reg_file.rdata_hold[15]$_DFFE_PP_
+            1 - cfg_clk    u_reg_file.rdata_hold[18]$_DFFE_PP_
+          ...
+           22 + cfg_clk    u_reg_file.rdata_hold[19]$_DFFE_PP_
+            L - cfg_clk    scan_lockup_13_0
+           23 - clk        u_recovery.core_cmd_vpn[22]$_SDFFE_PP0P_
+          ...
+          970 + clk        u_reg_file.read_value[25]$_SDFFE_PP0P_
+    end
+
+A closing section lists the sequential cells that are not in any chain.
+
+Checks
+------
+
+``make scan-sim`` generates a testbench from the description and the routed
+netlist and runs it in the simulator with the kit's cell models, with
+``test_mode`` and ``scan_en`` at 1. It shifts a pseudo-random pattern of the
+longest length plus 64 bits through all 20 chains at once, checks every
+``scan_out`` bit from the moment the chain is full, and then checks that every
+flop holds the bit and polarity that the description gives it. The cell
+models get a 10 ps delay on flop and latch outputs in a copy under
+``build/scan``, because in a zero-delay run a flop behind a clock gate or a
+tree buffer would otherwise take its neighbour's new value.
+``make scan-sim-broken`` runs the same test on a copy of the netlist with
+the SI nets of two flops of chain 0 swapped, and passes only if that run
+fails.
+
+``make scan-check`` traces every chain of a layout back from ``scan_out``
+through buffers, inverters and latches and checks the scan targets of the
+requirements: ``scan_in[i]`` to ``scan_out[i]``, lengths within one flop, no
+chain across the copies, a latch at every change of clock, and no chain
+ending on a synchronizer's first stage. It works on the placed layout as well
+as the routed one.
