@@ -15,7 +15,12 @@ make command line. Nothing else was changed. The stitch took 7 seconds::
     Scan chain groups: u_main 6 chains, shared 8, u_check 6
 
 The repair step after placement built the ``scan_en`` tree out of buffers and
-inverter pairs: 745 cells, 14 levels, at most 57 pins a net.
+inverter pairs: 745 cells, 14 levels, at most 57 pins a net. The shift test
+stops before simulating when a net of that tree has more than 100 pins. On a
+small placed test block without the repair step it stopped as it should::
+
+    scan_en tree: 1 buffers and inverters, depth 1, largest fanout 192
+    gen_tb: a net of the scan_en tree drives 192 pins, so scan_en was not buffered
 
 Both checks then ran on the placed layout and its netlist, and each was run
 once more on a deliberately broken copy to show that it fails. The broken

@@ -99,8 +99,8 @@ foreach statement [split [string range $text $top end] ";"] {
 }
 
 # scan_en buffer tree
-# Report the largest fanout in the tree; a flat net of thousands of SE pins
-# means the flow never buffered it.
+# The repair after placement gives scan_en a tree of buffers and inverter
+# pairs. More than 100 pins on one of its nets means it was never buffered.
 set tree [list scan_en]
 set largest 0
 set buffers 0
@@ -121,6 +121,10 @@ while {[llength $tree] > 0} {
   set tree $next
 }
 puts "scan_en tree: $buffers buffers and inverters, depth $depth, largest fanout $largest"
+if {$largest > 100} {
+  puts stderr "gen_tb: a net of the scan_en tree drives $largest pins, so scan_en was not buffered"
+  exit 1
+}
 
 # Parameters and the DUT
 set lengths [lmap chain $chains {set length_of($chain)}]
