@@ -103,14 +103,14 @@ foreach inst [$block getInsts] {
     continue
   }
   if {$source eq "tck"} {
-    set reason "TAP flop on tck; the TAP stays out of the chains"
+    set reason "TAP flop on tck, kept out of the chains"
   } elseif {[$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL"} {
     if {[regexp {reset_sync\w*\.stage[12]} $name]} {
-      set reason "reset synchronizer flop with asynchronous reset; no scan flop has one"
+      set reason "reset synchronizer flop with an asynchronous reset, which no scan flop has"
     } elseif {[regexp {stage[12]} $name]} {
-      set reason "synchronizer flop with asynchronous reset; no scan flop has one"
+      set reason "synchronizer flop with an asynchronous reset, which no scan flop has"
     } else {
-      set reason "asynchronous set or reset; no scan flop has one"
+      set reason "asynchronous set or reset, which no scan flop has"
     }
   } else {
     set reason "$master has no scan twin"
