@@ -1,11 +1,10 @@
 #!/usr/bin/env tclsh
-# Cell models of the three Vt flavours for netlist simulation
-#
-# The kit ships RVT models only. We write LVT and SLVT copies under their own
-# names, keep one definition of each shared primitive, and give every flop and
-# latch output a 10 ps delay. Without that delay a flop behind a clock gate or
-# buffer sees its clock a few delta cycles late in a zero-delay run and takes
-# its neighbour's new value, which breaks the shift.
+# Cell models of all three Vt flavours for netlist simulation
+
+# The kit ships RVT models only, so the LVT and SLVT copies are renamed ones,
+# with each shared primitive defined once. Flop and latch outputs get 10 ps:
+# in a zero-delay run a flop behind a clock gate or tree buffer sees its clock
+# a few delta cycles late and would take its neighbour's new value.
 
 lassign $argv model_dir output
 set primitives_seen {}

@@ -1,8 +1,4 @@
-# Scan targets on a placed or routed layout, traced from the netlist alone
-#
-# Each chain is followed backwards from scan_out through buffers, inverters
-# and lockup latches to its scan_in, so repair buffers on the chain nets are
-# allowed. Run with CHECK_LAYOUT set to an .odb or .def.
+# Scan targets on a layout (CHECK_LAYOUT, .odb or .def), tracing each chain back from scan_out
 
 set layout $::env(CHECK_LAYOUT)
 if {[file extension $layout] eq ".def"} {
@@ -70,7 +66,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   set net [expr {$out_term eq "NULL" ? "NULL" : [$out_term getNet]}]
 
-  # Walk back to an input port, newest element first
+  # Walk back to an input port through repair buffers and latches
   set elements {}
   set inversions 0
   set start ""
