@@ -86,9 +86,9 @@ module tb_chalkline_mmu;
   logic cfg_clk = 1'b0;
   logic tck = 1'b0;
   bit tck_running = 1'b0;
-  logic rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic trst_n = 1'b1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -600,6 +600,11 @@ module tb_chalkline_mmu;
     return axi_read_count.exists(address) ? axi_read_count[address] : 0;
   endfunction
 
+  function automatic bit read_in_flight(logic [39:0] address);
+    foreach (axi_outstanding[i]) if (axi_outstanding[i].address == address) return 1'b1;
+    return axi_beat_valid && axi_beat.address == address;
+  endfunction
+
   task automatic wait_reads(logic [39:0] address, int count, string what);
     int edges;
     edges = 0;
@@ -615,9 +620,9 @@ module tb_chalkline_mmu;
 
   always @(negedge rst_n) begin
     #0.05;
-    if (reset_acted && (req_ready[0] !== 1'b0 || req_ready[1] !== 1'b0 || cfg_ack !== 1'b0 ||
-                        axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
-      miss("a ready, acknowledge or AXI output is still high 50 ps after rst_n fell");
+    if (reset_acted && (req_ready[0] !== 1'b0 || req_ready[1] !== 1'b0 || resp_valid[0] !== 1'b0 ||
+                        resp_valid[1] !== 1'b0 || cfg_ack !== 1'b0 || axi_arvalid !== 1'b0 || axi_rready !== 1'b0))
+      miss("a ready, valid, acknowledge or AXI output is still high 50 ps after rst_n fell");
   end
 
   always @(negedge cfg_rst_n) begin
@@ -628,6 +633,7 @@ module tb_chalkline_mmu;
   always @(posedge cfg_clk) begin
     if (reset_acted && !cfg_rst_n && cfg_ack !== 1'b0) miss("cfg_ack high while cfg_rst_n is low");
     if (reset_acted && cfg_rst_n && rst_n && cfg_ack === 1'bx) miss("cfg_ack is unknown");
+    if (reset_acted && cfg_ack === 1'b0 && cfg_rdata !== 32'h0) miss($sformatf("cfg_rdata is %08h with cfg_ack low", cfg_rdata));
   end
 
   // err_pair is 00 in reset and alternates from the first edge after the internal release
@@ -641,8 +647,17 @@ module tb_chalkline_mmu;
     end
   end
 
+  bit noncode_during_command = 1'b0;
+  longint release_edge = 0;
+  longint first_noncode_edge = 0;
+
   always @(posedge clk) begin
     if (reset_acted && !rst_n && err_pair !== 2'b00) miss($sformatf("err_pair is %b while rst_n is low", err_pair));
+    if (err_check_enable && err_pair !== 2'b01 && err_pair !== 2'b10) begin
+      if (cfg_req && cfg_addr == REG_INV_CMD) noncode_during_command = 1'b1;
+      if (first_noncode_edge == 0) first_noncode_edge = edge_count;
+    end
+    if (rst_n && edges_since_release == 1) release_edge = edge_count;
   end
 
   context_t contexts_saved[8];
@@ -757,9 +772,11 @@ module tb_chalkline_mmu;
   endtask
 
   task automatic tap_reset();
-    logic unused;
-    repeat (5) tap_cycle(1'b1, 1'b0, unused);
-    tap_cycle(1'b0, 1'b0, unused);
+    logic out;
+    for (int i = 0; i < 6; i++) begin
+      tap_cycle(i == 5 ? 1'b0 : 1'b1, 1'b0, out);
+      if (i > 0 && out !== 1'b0) miss($sformatf("tdo is %b outside the shift states", out));
+    end
   endtask
 
   task automatic tap_shift_ir(logic [3:0] instruction, output logic [3:0] captured);
@@ -941,6 +958,7 @@ module tb_chalkline_mmu;
     drain();
 
     // micro-TLB hits, one at a time
+    clear_counters();
     worst = 0;
     for (int i = 0; i < 16; i++) begin
       send(i % 2, same_page(pages[i % 8]));
@@ -949,6 +967,10 @@ module tb_chalkline_mmu;
     end
     $display("FIGURE utlb_hit_latency_cycles %0d", worst);
     if (worst > 7) miss($sformatf("micro-TLB hit latency %0d above 7", worst));
+    read_counter(REG_CNT_UTLB_HIT, hits);
+    if (hits != 16) miss($sformatf("CNT_UTLB_HIT is %0d after 16 requests to pages filled into both micro-TLBs", hits));
+    read_counter(REG_CNT_WALK, hits);
+    if (hits != 0) miss($sformatf("CNT_WALK is %0d after micro-TLB hits only", hits));
 
     // main-TLB hits with the micro-TLBs off
     reg_write(REG_CTRL, 32'h2);
@@ -1151,6 +1173,7 @@ module tb_chalkline_mmu;
     request_t shared_va;
     logic [27:0] root_old;
     logic [27:0] root_new;
+    logic [39:0] level0;
     int reads_before;
 
     standard_contexts();
@@ -1212,7 +1235,7 @@ module tb_chalkline_mmu;
 
     // a request after the acknowledge must not join an older walk of its page
     late = new_page(0, 12, 0, 1, 9);
-    axi_slow_address[leaf_of(late)] = 500;
+    axi_slow_address[leaf_of(late)] = 1500;
     send(0, late);
     wait_reads(leaf_of(late), 1, "walk before the invalidation");
     model.open_change();
@@ -1220,9 +1243,12 @@ module tb_chalkline_mmu;
     apply_change();
     invalidate(2'd2, late.asid, late.vmid, late.va);
     model.close_change();
+    if (!read_in_flight(leaf_of(late))) miss("the older walk was no longer in flight at the invalidation acknowledge");
     send(1, same_page(late));
     send(0, same_page(late));
     drain();
+    if (reads_of(leaf_of(late)) != 2)
+      miss($sformatf("the page read its leaf %0d times, expected one walk before and one after the invalidation", reads_of(leaf_of(late))));
     send(1, same_page(late));
     drain();
     axi_slow_address.delete();
@@ -1249,6 +1275,24 @@ module tb_chalkline_mmu;
     shared_va.asid = 16'h0005;
     send(0, shared_va);
     drain();
+
+    // walks from level 0 after an invalidation and with the walk cache off
+    send(0, new_page(0, 20, 1, 1, 1));
+    drain();
+    level0 = descriptor_address(model.contexts[0].root, make_va(20, 1, 1, 2), 0);
+    reads_before = reads_of(level0);
+    invalidate(2'd0, 16'h0, 8'h0, 48'h0);
+    send(1, new_page(0, 20, 1, 1, 2));
+    drain();
+    if (reads_of(level0) != reads_before + 1) miss("the first walk after an invalidation did not start at level 0");
+    reg_write(REG_CTRL, 32'h1);
+    reads_before = reads_of(level0);
+    send(0, new_page(0, 20, 1, 1, 3));
+    drain();
+    send(1, new_page(0, 20, 1, 1, 4));
+    drain();
+    if (reads_of(level0) != reads_before + 2) miss("walks with the walk cache off did not each start at level 0");
+    reg_write(REG_CTRL, 32'h3);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1299,8 +1343,8 @@ module tb_chalkline_mmu;
   task automatic test_errors();
     request_t pages[$];
     request_t r;
-    request_t s;
     int noncode_before;
+    longint sweep_edges;
 
     standard_contexts();
     for (int i = 0; i < 12; i++) pages.push_back(new_page(i % 3, 14, 0, 0, i));
@@ -1322,6 +1366,7 @@ module tb_chalkline_mmu;
     stop_background();
     expect_status(ST_LOCKSTEP_ERR, 1'b1, "after an injected mismatch");
     expect_counter(REG_CNT_RECOVERY, 1, 1, "recoveries after one mismatch");
+    expect_status(ST_STRAY_R, 1'b0, "after a recovery with walks in flight");
     reg_write(REG_STATUS, 32'h1);
     expect_status(ST_LOCKSTEP_ERR, 1'b0, "after clearing LOCKSTEP_ERR");
     axi_arready_percent = 100;
@@ -1424,6 +1469,7 @@ module tb_chalkline_mmu;
     noncode_before = err_noncode_cycles;
     recovery_window_open();
     r = fresh_region_page(0);
+    noncode_during_command = 1'b0;
     model.open_change();
     remap(pages[0]);
     remap(pages[3]);
@@ -1439,17 +1485,26 @@ module tb_chalkline_mmu;
     model.close_change();
     drain();
     recovery_window_close(noncode_before, "mismatch during an invalidation");
+    if (!noncode_during_command) miss("the shadow upset was not found while the invalidation command was pending");
     send(1, same_page(pages[0]));
     send(0, same_page(pages[3]));
     drain();
 
-    // mismatch during the reset sweep
+    // mismatch during the reset sweep, timed against a clean sweep
+    assert_rst_n(6);
+    wait_ports_ready();
+    sweep_edges = edge_count - release_edge;
     noncode_before = err_noncode_cycles;
     recovery_window_open();
     assert_rst_n(6);
+    first_noncode_edge = 0;
+    send(0, pages[0]);
     reg_write(REG_ERR_INJ, 32'h01);
     wait_ports_ready();
     recovery_window_close(noncode_before, "mismatch during the reset sweep");
+    if (first_noncode_edge == 0 || first_noncode_edge - release_edge >= sweep_edges)
+      miss($sformatf("the injected mismatch came %0d edges after the reset, the sweep takes %0d",
+                     first_noncode_edge - release_edge, sweep_edges));
     restore_contexts();
     foreach (pages[i]) send(i % 2, same_page(pages[i]));
     drain();
@@ -1522,7 +1577,9 @@ module tb_chalkline_mmu;
     tap_reset();
     tap_instruction(IR_MBIST_CTRL);
     tap_shift_dr(2, 32'h1, data);
-    repeat (600) @(posedge clk);
+    tap_instruction(IR_MBIST_STATUS);
+    tap_shift_dr(12, 32'h0, data);
+    if (data[1:0] !== 2'b10) miss($sformatf("MBIST_STATUS reads %03h just after the start", data[11:0]));
     #3.3;
     trst_n = 1'b0;
     repeat (3) @(posedge tck);
@@ -1538,6 +1595,20 @@ module tb_chalkline_mmu;
     foreach (pages[i]) send(i % 2, same_page(pages[i]));
     drain();
     reg_expect(REG_STATUS, 32'h0000_017F, 32'h0000_0080, "STATUS after trst_n");
+
+    // rst_n during the memory test
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(2, 32'h1, data);
+    tap_instruction(IR_MBIST_STATUS);
+    tap_shift_dr(12, 32'h0, data);
+    if (data[1:0] !== 2'b10) miss($sformatf("MBIST_STATUS reads %03h just after the second start", data[11:0]));
+    assert_rst_n(8);
+    wait_ports_ready();
+    tap_shift_dr(12, 32'h0, data);
+    if (data[1:0] !== 2'b00) miss($sformatf("MBIST_STATUS reads %03h after rst_n stopped the test", data[11:0]));
+    restore_contexts();
+    foreach (pages[i]) send(1 - i % 2, same_page(pages[i]));
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1569,6 +1640,7 @@ module tb_chalkline_mmu;
     tap_shift_ir(IR_MBIST_CTRL, captured);
     start_time = tap_first_edge;
     tap_shift_dr(2, 32'h1, data);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, EXPECTED_ID, "ID during the memory test");
     tap_instruction(IR_MBIST_STATUS);
     polls = 0;
     do begin
@@ -1576,7 +1648,7 @@ module tb_chalkline_mmu;
       polls++;
     end while (data[0] !== 1'b1 && polls < 60);
     $display("FIGURE mbist_clk_cycles %0d", int'((tap_last_edge - start_time) / clk_period + 0.999));
-    if (data[0] !== 1'b1) miss("the memory test never reported done");
+    if (data[0] !== 1'b1) miss($sformatf("the memory test never reported done, MBIST_STATUS reads %03h", data[11:0]));
     if (data[1] !== 1'b0) miss("the memory test reports done and running");
     if (data[11:2] !== 10'h0) miss($sformatf("the memory test failed macros %b", data[11:2]));
 
@@ -1719,7 +1791,12 @@ module tb_chalkline_mmu;
       default: watchdog_ns = 1000.0;
     endcase
 
-    // power-up: every reset low and tck stopped
+    // Power-up with tck stopped. The resets fall shortly after time 0 because an asynchronous
+    // clear in simulation needs a falling edge, and the TAP has no clock to clear it otherwise.
+    #0.05;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    trst_n = 1'b0;
     repeat (4) @(posedge clk);
     reset_acted = 1'b1;
     #20.0;
