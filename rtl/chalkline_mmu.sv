@@ -673,7 +673,8 @@ module chalkline_mmu
     .inj_pq_taken     (|pq_inj_taken)
   );
 
-  assign cfg_ack = cfg_ack_raw & cfg_rst_sync_n;
+  // A reset of either domain takes the acknowledge down at once.
+  assign cfg_ack = cfg_ack_raw & cfg_rst_sync_n & clk_rst_n;
 
   // TAP and memory test
   jtag_tap u_tap (
