@@ -58,7 +58,19 @@ ahead of a lockup latch, so the first stage fed the latch as well as its
 second stage. The stitch now keeps both stages of a ``sync_cell`` next to
 each other, first stage ahead, and the placed netlist shows them paired.
 
+The same run then went on through the clock tree, where repair added 13,369
+hold buffers, and both checks passed again on that netlist, with its clock
+tree buffers in the simulation::
+
+    PASS chain lengths: 971 to 972 flops, 19430 in all
+    PASS scan shift: 20 chains, 19430 flops, 1036 shifts, 1310 scan_out samples and every flop as described
+
+Global route then stopped, because 2,414 SRAM pins had no access point in
+this widened floorplan. That belongs to the floorplan, not to scan.
+
 Not checked yet: the routed netlist, which needs the stitch hook in the flow
 configuration and a floorplan that fits the netlist, and shift timing, which
 is left to sign-off in the ``scan_shift`` mode. The shift simulation runs
-without timing, with a 10 ps delay on flop outputs only.
+without timing, with a 10 ps delay on flop outputs only. The flow's
+constraints hold ``scan_en`` at 0, so hold on the shift paths is not repaired
+in the layout yet.
