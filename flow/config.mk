@@ -38,6 +38,7 @@ export POST_PDN_TCL        = $(FLOW_DIR)/bumps.tcl
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/regions_update.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
 
