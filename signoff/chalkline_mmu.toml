@@ -39,3 +39,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement after global placement"
+
+# Lockup latches between clock domains along a scan chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain crosses from cfg_clk flops to clk flops through a negative-level lockup latch, which holds the last bit for the half period"
