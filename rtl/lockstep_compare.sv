@@ -1,8 +1,8 @@
 // Two-rail comparator of the main copy's stage-2 outputs against the checker's outputs.
-// Each bit pair enters a tree of two-rail checkers as (main, not checker), so the root pair
-// is complementary exactly when every pair agrees. The root follows the parity of the main
-// bits, so both rails are corrected at the register by that parity and by a phase bit, which
-// makes a healthy err_pair alternate 01/10 on every cycle, starting with 01 after reset.
+// Each bit pair enters a tree of two-rail checkers as (main, not checker), so the root pair is
+// complementary only while every pair agrees. The root follows the parity of the main bits,
+// so both rails are corrected at the register by that parity and a phase bit, which makes a
+// healthy err_pair alternate 01/10 on every cycle.
 module lockstep_compare #(
   parameter int WIDTH = 8
 ) (

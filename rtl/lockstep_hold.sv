@@ -1,8 +1,7 @@
-// Hold line of the main copy's outputs: three stages, with SEC-DED check bits added at stage 3.
-// Stage 2 meets the checker's registered outputs at the comparator. The check bits are
-// encoded from stage 2 while that compare runs, so a flip in stage 3 or later is caught by
-// the decoder in front of whatever takes the value after release. The read requests and
-// busy are compared only, so they stop at stage 2. The line never stalls.
+// Hold line of the main copy's outputs, three stages deep, never stalled.
+// Stage 2 meets the checker's registered outputs at the comparator. Check bits are encoded
+// from stage 2 during that compare, so a flip in stage 3 or later is caught by the decoder in
+// front of whatever takes the value after release. Read requests and busy stop at stage 2.
 module lockstep_hold
   import chalkline_pkg::*;
 (
