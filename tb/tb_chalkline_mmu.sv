@@ -1088,7 +1088,6 @@ module tb_chalkline_mmu;
     request_t first;
     request_t second;
     int faults_counted;
-    int pick;
 
     standard_contexts();
     build_random_pool();
@@ -1118,17 +1117,8 @@ module tb_chalkline_mmu;
     axi_okay_variant_percent = 10;
     resp_ready_percent[0] = 70;
     resp_ready_percent[1] = 55;
-    for (int n = 0; n < 700; n++) begin
-      pick = $urandom_range(pool.size() - 1);
-      send(0, same_page(pool[pick]), $urandom_range(3) == 0 ? $urandom_range(3) : 0);
-      if ($urandom_range(3) != 0) pick = $urandom_range(pool.size() - 1);
-      send(1, same_page(pool[pick]), $urandom_range(3) == 0 ? $urandom_range(3) : 0);
-    end
+    random_requests(1500);
     drain();
-    resp_ready_percent[0] = 100;
-    resp_ready_percent[1] = 100;
-    axi_arready_percent = 100;
-
     read_counter(REG_CNT_FAULT, faults_counted);
     if (faults_counted != fault_responses)
       miss($sformatf("CNT_FAULT is %0d, %0d fault responses were seen", faults_counted, fault_responses));
@@ -1136,6 +1126,60 @@ module tb_chalkline_mmu;
       if (reads_of(leaf_of(good_pages[i])) > 1)
         miss($sformatf("page %s was walked %0d times", request_text(good_pages[i]), reads_of(leaf_of(good_pages[i]))));
     reg_expect(REG_STATUS, 32'h0007_01FF, 32'h0, "STATUS after random traffic");
+
+    // the same with page-table changes, invalidations and CTRL writes in between
+    reg_write(REG_CNT_FAULT, 32'h0);
+    fault_responses = 0;
+    axi_latency_max = 20;
+    random_requests(700);
+    while (!(port_idle(0) && port_idle(1))) begin
+      repeat ($urandom_range(300, 60)) @(posedge clk);
+      random_change();
+    end
+    drain();
+    reg_write(REG_CTRL, 32'h3);
+    read_counter(REG_CNT_FAULT, faults_counted);
+    if (faults_counted != fault_responses)
+      miss($sformatf("CNT_FAULT is %0d after the changes, %0d fault responses were seen", faults_counted, fault_responses));
+    resp_ready_percent[0] = 100;
+    resp_ready_percent[1] = 100;
+    axi_arready_percent = 100;
+  endtask
+
+  task automatic random_requests(int count);
+    int pick;
+    for (int n = 0; n < count; n++) begin
+      pick = $urandom_range(pool.size() - 1);
+      send(0, same_page(pool[pick]), $urandom_range(3) == 0 ? $urandom_range(3) : 0);
+      if ($urandom_range(3) != 0) pick = $urandom_range(pool.size() - 1);
+      send(1, same_page(pool[pick]), $urandom_range(3) == 0 ? $urandom_range(3) : 0);
+    end
+  endtask
+
+  // A page is moved or unmapped and then invalidated by VA, by its ASID and VMID, or entirely.
+  task automatic random_change();
+    request_t r;
+    int index;
+    logic [1:0] kind;
+
+    if ($urandom_range(3) == 0) begin
+      reg_write(REG_CTRL, 32'($urandom_range(3)));
+      return;
+    end
+    kind = 2'($urandom_range(2));
+    r = good_pages[$urandom_range(good_pages.size() - 1)];
+    model.open_change();
+    foreach (good_pages[i]) begin
+      if (kind == 2'd2 && good_pages[i].va != r.va) continue;
+      if (kind == 2'd1 && (good_pages[i].asid != r.asid || good_pages[i].vmid != r.vmid)) continue;
+      if (good_pages[i].va != r.va && $urandom_range(2) != 0) continue;
+      index = model.find_context(good_pages[i].asid, good_pages[i].vmid, 1'b0);
+      if ($urandom_range(3) == 0) model.write_leaf(model.contexts[index].root, good_pages[i].va, 3, 64'h0);
+      else model.map_page(model.contexts[index].root, good_pages[i].va, random_page(), 10'($urandom_range(1023)));
+    end
+    apply_change();
+    invalidate(kind, r.asid, r.vmid, r.va);
+    model.close_change();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1369,6 +1413,22 @@ module tb_chalkline_mmu;
     expect_status(ST_STRAY_R, 1'b0, "after a recovery with walks in flight");
     reg_write(REG_STATUS, 32'h1);
     expect_status(ST_LOCKSTEP_ERR, 1'b0, "after clearing LOCKSTEP_ERR");
+
+    // mismatches at random moments, with walks starting around them
+    reg_write(REG_CNT_RECOVERY, 32'h0);
+    start_background();
+    for (int k = 0; k < 6; k++) begin
+      repeat ($urandom_range(200, 20)) @(posedge clk);
+      for (int i = 0; i < 3; i++) send(i % 2, fresh_region_page(i % 3));
+      repeat ($urandom_range(40)) @(posedge clk);
+      noncode_before = err_noncode_cycles;
+      recovery_window_open();
+      reg_write(REG_ERR_INJ, 32'h01);
+      recovery_window_close(noncode_before, "mismatch at a random moment");
+    end
+    stop_background();
+    expect_counter(REG_CNT_RECOVERY, 6, 6, "recoveries after six mismatches");
+    reg_write(REG_STATUS, 32'h1FF);
     axi_arready_percent = 100;
     resp_ready_percent[0] = 100;
     resp_ready_percent[1] = 100;
@@ -1782,7 +1842,7 @@ module tb_chalkline_mmu;
     case (test_name)
       "workload": watchdog_ns = 30000.0;
       "latency": watchdog_ns = 20000.0;
-      "random": watchdog_ns = 40000.0;
+      "random": watchdog_ns = 80000.0;
       "invalidate": watchdog_ns = 40000.0;
       "errors": watchdog_ns = 60000.0;
       "resets": watchdog_ns = 60000.0;
