@@ -779,27 +779,41 @@ module tb_chalkline_mmu;
     end
   endtask
 
-  task automatic tap_shift_ir(logic [3:0] instruction, output logic [3:0] captured);
+  // Shifts from Shift-IR or Shift-DR, leaving through Pause after bit pause_at - 1 when pause_at is set.
+  task automatic tap_shift(int length, logic [31:0] data_in, output logic [31:0] data_out, input int pause_at);
     logic unused;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_cycle(i == length - 1 || i == pause_at - 1, data_in[i], data_out[i]);
+      if (i == pause_at - 1 && i != length - 1) begin
+        tap_cycle(1'b0, 1'b0, unused);
+        tap_cycle(1'b0, 1'b0, unused);
+        tap_cycle(1'b1, 1'b0, unused);
+        tap_cycle(1'b0, 1'b0, unused);
+      end
+    end
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_shift_ir(logic [3:0] instruction, output logic [3:0] captured, input int pause_at = 0);
+    logic unused;
+    logic [31:0] shifted;
     tap_cycle(1'b1, 1'b0, unused);
     tap_first_edge = tap_last_edge;
     tap_cycle(1'b1, 1'b0, unused);
     tap_cycle(1'b0, 1'b0, unused);
     tap_cycle(1'b0, 1'b0, unused);
-    for (int i = 0; i < 4; i++) tap_cycle(i == 3, instruction[i], captured[i]);
-    tap_cycle(1'b1, 1'b0, unused);
-    tap_cycle(1'b0, 1'b0, unused);
+    tap_shift(4, {28'h0, instruction}, shifted, pause_at);
+    captured = shifted[3:0];
   endtask
 
-  task automatic tap_shift_dr(int length, logic [31:0] data_in, output logic [31:0] data_out);
+  task automatic tap_shift_dr(int length, logic [31:0] data_in, output logic [31:0] data_out, input int pause_at = 0);
     logic unused;
-    data_out = '0;
     tap_cycle(1'b1, 1'b0, unused);
     tap_cycle(1'b0, 1'b0, unused);
     tap_cycle(1'b0, 1'b0, unused);
-    for (int i = 0; i < length; i++) tap_cycle(i == length - 1, data_in[i], data_out[i]);
-    tap_cycle(1'b1, 1'b0, unused);
-    tap_cycle(1'b0, 1'b0, unused);
+    tap_shift(length, data_in, data_out, pause_at);
   endtask
 
   task automatic tap_instruction(logic [3:0] instruction);
@@ -949,6 +963,8 @@ module tb_chalkline_mmu;
     int worst;
     int hits;
     real rate;
+    int reads_before;
+    logic [31:0] data;
 
     standard_contexts();
     for (int i = 0; i < 8; i++) pages.push_back(new_page(i % 3, 1, 1, 0, 32 + i));
@@ -1016,6 +1032,11 @@ module tb_chalkline_mmu;
     reg_expect(REG_CNT_TLB_HIT, 32'hFFFF_FFFF, 32'd96, "CNT_TLB_HIT after the stream");
     reg_write(REG_CNT_TLB_HIT, 32'h5);
     reg_expect(REG_CNT_TLB_HIT, 32'hFFFF_FFFF, 32'h0, "CNT_TLB_HIT after a clearing write");
+    reads_before = axi_reads_total;
+    cfg_access(1'b1, REG_INV_CMD, 32'h3, data, CFG_ACK_LIMIT);
+    foreach (pages[i]) send(i % 2, same_page(pages[i]));
+    drain();
+    if (axi_reads_total != reads_before) miss("INV_CMD kind 3 removed translations");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1440,6 +1461,14 @@ module tb_chalkline_mmu;
     drain();
     expect_status(ST_PQ_CE, 1'b1, "after a port-queue single error");
     expect_counter(REG_CNT_CE, 1, 1, "corrected errors after a port-queue single error");
+    clear_counters();
+    reg_write(REG_ERR_INJ, 32'h20);
+    reg_write(REG_ERR_INJ, 32'h20);
+    send(1, same_page(pages[2]));
+    drain();
+    send(0, same_page(pages[4]));
+    drain();
+    expect_counter(REG_CNT_CE, 1, 1, "corrected errors after two writes of one injection");
 
     // port-queue double error: fault 4'hD and no recovery
     clear_counters();
@@ -1465,6 +1494,19 @@ module tb_chalkline_mmu;
     repeat (300) @(posedge clk);
     stop_background();
     if (fault_d_seen != 1) miss($sformatf("port-queue double error in traffic gave %0d fault 4'hD responses", fault_d_seen));
+
+    // fault 4'hD while main-TLB results of the same port are leaving
+    reg_write(REG_CTRL, 32'h2);
+    for (int k = 0; k < 3; k++) begin
+      fault_d_seen = 0;
+      fault_d_allowed = 1;
+      for (int n = 0; n < 150; n++) send(k % 2, same_page(pages[n % 12]));
+      repeat (20 + 7 * k) @(posedge clk);
+      reg_write(REG_ERR_INJ, 32'h40);
+      drain();
+      if (fault_d_seen != 1) miss($sformatf("port-queue double error in a main-TLB stream gave %0d fault 4'hD responses", fault_d_seen));
+    end
+    reg_write(REG_CTRL, 32'h3);
     fault_d_allowed = 0;
 
     // main-TLB single and double errors, looked up with the micro-TLBs off
@@ -1632,6 +1674,31 @@ module tb_chalkline_mmu;
     stop_background();
     reg_expect(REG_STATUS, 32'h0000_017F, 32'h0, "STATUS after cfg_rst_n");
 
+    // cfg_rst_n with an acknowledge high, and with a read on its way
+    @(negedge cfg_clk);
+    cfg_write = 1'b1;
+    cfg_addr = REG_INV_ID;
+    cfg_wdata = 32'h0055_1234;
+    cfg_req = 1'b1;
+    while (cfg_ack !== 1'b1) @(negedge cfg_clk);
+    #1.3;
+    cfg_rst_n = 1'b0;
+    repeat (2) @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    repeat (2) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    reg_expect(REG_INV_ID, 32'hFFFF_FFFF, 32'h0055_1234, "INV_ID written before cfg_rst_n");
+    @(negedge cfg_clk);
+    cfg_write = 1'b0;
+    cfg_addr = REG_ID;
+    cfg_req = 1'b1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    repeat (3) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    reg_expect(REG_ID, 32'hFFFF_FFFF, EXPECTED_ID, "ID after cfg_rst_n during a read");
+
     // trst_n alone during the memory test, then traffic
     start_tck();
     tap_reset();
@@ -1694,6 +1761,13 @@ module tb_chalkline_mmu;
     tap_instruction(IR_BYPASS);
     tap_shift_dr(8, 32'hA5, data);
     if (data[7:0] !== 8'h4A) miss($sformatf("BYPASS shifted A5 out as %02h", data[7:0]));
+    tap_shift_ir(4'b0101, captured, 2);
+    if (captured !== 4'b0001) miss($sformatf("Capture-IR loaded %b through a pause", captured));
+    tap_shift_dr(8, 32'h3C, data, 3);
+    if (data[7:0] !== 8'h78) miss($sformatf("unused code 0101 shifted 3C out as %02h, expected BYPASS", data[7:0]));
+    tap_instruction(IR_IDCODE);
+    tap_shift_dr(32, 32'h0, data, 13);
+    if (data !== EXPECTED_IDCODE) miss($sformatf("IDCODE read through a pause is %08h", data));
 
     // start with traffic queued, then poll until done
     foreach (pages[i]) send(i % 2, same_page(pages[i]));
@@ -1721,6 +1795,25 @@ module tb_chalkline_mmu;
     wait_ports_ready();
     reg_expect(REG_ID, 32'hFFFF_FFFF, EXPECTED_ID, "ID after the memory test");
     for (int n = 0; n < 64; n++) send(n % 2, same_page(pages[n % 8]));
+    drain();
+
+    // a start that must wait for walks in flight
+    axi_latency_min = 300;
+    axi_latency_max = 400;
+    for (int i = 0; i < 8; i++) send(i % 2, new_page(i % 3, 17, 1, 0, i));
+    while (axi_outstanding.size() < 2) @(posedge clk);
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(2, 32'h1, data);
+    for (int i = 0; i < 8; i++) send(i % 2, same_page(pages[i]));
+    tap_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      tap_shift_dr(12, 32'h0, data);
+      polls++;
+    end while (data[0] !== 1'b1 && polls < 60);
+    if (data[11:0] !== 12'h001) miss($sformatf("MBIST_STATUS reads %03h after a start behind walks in flight", data[11:0]));
+    axi_latency_min = 4;
+    axi_latency_max = 24;
     drain();
   endtask
 
@@ -1813,6 +1906,7 @@ module tb_chalkline_mmu;
 
   task automatic finish_run();
     misses += err_violations;
+    $display("FIGURE cycles %0d", edge_count);
     $display("responses: port 0 %0d, port 1 %0d; AXI reads %0d; err_pair non-code cycles %0d",
              responses_total[0], responses_total[1], axi_reads_total, err_noncode_cycles);
     if (misses == 0) begin
