@@ -129,7 +129,7 @@ module reg_file
   logic [3:0]  reload_index;
   logic        op_blocked;
 
-  assign op_blocked = recovery_active | reload_pending | reload_running;
+  assign op_blocked = recovery_active | reload_busy;
 
   // address decode
   logic       op_is_ctx;
@@ -178,8 +178,8 @@ module reg_file
 
   // new word for a write
   always_comb begin
-    encode_data = decoded;
-    if (!reload_running) begin
+    encode_data = reg_wr_data;
+    if (!reload_streaming) begin
       if (op_is_ctx && op_is_root) begin
         encode_data = {op_word[52:28], op_wdata[27:0]};
       end else if (op_is_ctx) begin
@@ -319,8 +319,13 @@ module reg_file
         reload_pending <= 1'b1;
       end
 
+      // The corrected word goes out on the stream first and is written back one cycle
+      // later, to keep the decoder and encoder out of one path.
+      if (reload_streaming) begin
+        copy[reg_wr_index] <= {encode_check, encode_data};
+      end
+
       if (reload_running) begin
-        copy[reload_index] <= {encode_check, encode_data};
         reg_wr_valid <= 1'b1;
         reg_wr_index <= reload_index;
         reg_wr_data <= decoded;
