@@ -48,6 +48,7 @@ module inv_sequencer
   seq_state_t                 state;
   logic [2:0]                 kind;
   logic [1:0]                 settle;
+  logic                       pace;
   logic [1:0]                 quiet;
   logic [TLB_SET_W-1:0]       cmd_set_q;
   logic [TLB_SET_W:0]         read_count;
@@ -68,7 +69,9 @@ module inv_sequencer
   // TLB part
   assign read_req = (state == Q_RUN) & reads_sets & (read_count != tlb_total);
   assign read_set = (kind == CMD_INV_VA) ? cmd_set_q : read_count[TLB_SET_W-1:0];
-  assign sweep_write = (state == Q_RUN) & writes_all & ~tlb_finished;
+  // INV_ALL writes every other cycle, because a write blocks the read three cycles later and
+  // lookups must go on while it runs. The sweep has no traffic beside it and writes every cycle.
+  assign sweep_write = (state == Q_RUN) & writes_all & ~tlb_finished & ((kind == CMD_SWEEP) | pace);
   assign sweep_set = result_count[TLB_SET_W-1:0];
 
   always_comb begin
@@ -95,6 +98,7 @@ module inv_sequencer
       state <= Q_IDLE;
       kind <= CMD_SWEEP;
       settle <= '0;
+      pace <= 1'b0;
       quiet <= '0;
       read_count <= '0;
       result_count <= '0;
@@ -119,6 +123,7 @@ module inv_sequencer
           end
         end
         Q_RUN: begin
+          pace <= ~pace;
           if (read_grant) begin
             read_count <= read_count + 1'b1;
           end
@@ -142,6 +147,7 @@ module inv_sequencer
       if (cmd_valid) begin
         state <= Q_SETTLE;
         kind <= cmd_kind;
+        pace <= 1'b1;
         settle <= 2'd2;
         read_count <= '0;
         result_count <= '0;

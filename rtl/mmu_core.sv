@@ -413,7 +413,10 @@ module mmu_core
   assign refill_wrote = refill_write;
   assign seq_read_result = s3_inv;
 
-  // candidates for the main-TLB read, per port: a waiting entry first, else the new request
+  // Candidates for the main-TLB read, per port: a waiting entry first, else the new request.
+  // A new request asks before its decode is known, so the read of a corrupted one is dropped.
+  // A micro-TLB hit that loses the response register to a main-TLB hit waits in the table,
+  // which keeps the way compare out of the arbiter.
   logic [PORTS-1:0]                                 fast_hit;
   logic [PORTS-1:0]                                 lookup_out;
   logic [PORTS-1:0]                                 new_hit_out;
@@ -428,21 +431,18 @@ module mmu_core
       fast_hit[p] = req_valid[p] & utlb_en & utlb_hit[p] & ~req_single[p] & ~req_double[p];
       lookup_out[p] = lookup_answer & (s3_port == p[0]);
       new_hit_out[p] = fast_hit[p] & ~lookup_out[p];
-      new_wants_read[p] = req_valid[p] & ~req_single[p] & ~req_double[p] & ~new_hit_out[p];
+      new_wants_read[p] = req_valid[p] & ~(utlb_en & utlb_hit[p]);
       pick_valid[p] = 1'b0;
       pick_tag[p] = '0;
+      port_key[p] = req_code[p][REQ_W-1:REQ_W-KEY_W];
       for (int i = DEPTH - 1; i >= 0; i--) begin
         if (entry_state[p][i] == E_LOOKUP) begin
           pick_valid[p] = 1'b1;
           pick_tag[p] = TAG_W'(i);
+          port_key[p] = entry_req[p][i][REQ_W-1:REQ_W-KEY_W];
         end
       end
       port_wants[p] = pick_valid[p] | new_wants_read[p];
-      if (pick_valid[p]) begin
-        port_key[p] = entry_req[p][pick_tag[p]][REQ_W-1:REQ_W-KEY_W];
-      end else begin
-        port_key[p] = req_code[p][REQ_W-1:REQ_W-KEY_W];
-      end
     end
   end
 
@@ -457,6 +457,7 @@ module mmu_core
   logic [TAG_W-1:0]                                 read_tag;
   logic [KEY_W-1:0]                                 read_key;
   logic                                             read_clean;
+  logic                                             read_dropped;
 
   assign read_free = ~tlb_wr_d2;
   assign recent_write = tlb_wr_en | tlb_wr_d1 | tlb_wr_d2;
@@ -496,12 +497,15 @@ module mmu_core
       end
     end
     read_clean = settled;
+    read_dropped = |port_grant & ~pick_valid[read_port] & (req_single[read_port] | req_double[read_port]);
   end
 
-  // answers from walks, and double-error faults waiting for their port
+  // answers from walks, double-error faults waiting for their port, and page offsets
   logic [PORTS-1:0]                                 answer_valid;
   logic [PORTS-1:0][TAG_W-1:0]                      answer_tag;
   logic [PORTS-1:0][SLOT_W-1:0]                     answer_slot;
+  logic [PORTS-1:0][11:0]                           answer_offset;
+  logic [PORTS-1:0][11:0]                           lookup_offset;
   logic [PORTS-1:0]                                 held_valid;
   logic [PORTS-1:0][TAG_W-1:0]                      held_tag;
 
@@ -512,17 +516,24 @@ module mmu_core
       answer_tag[p] = '0;
       held_valid[p] = 1'b0;
       held_tag[p] = '0;
+      answer_slot[p] = '0;
+      answer_offset[p] = '0;
+      lookup_offset[p] = '0;
       for (int i = DEPTH - 1; i >= 0; i--) begin
         if ((entry_state[p][i] == E_WAIT) & slot_answer[entry_slot[p][i]]) begin
           answer_valid[p] = 1'b1;
           answer_tag[p] = TAG_W'(i);
+          answer_slot[p] = entry_slot[p][i];
+          answer_offset[p] = entry_req[p][i][11:0];
         end
         if (entry_state[p][i] == E_FAULT_D) begin
           held_valid[p] = 1'b1;
           held_tag[p] = TAG_W'(i);
         end
+        if (s3_tag == TAG_W'(i)) begin
+          lookup_offset[p] = entry_req[p][i][11:0];
+        end
       end
-      answer_slot[p] = entry_slot[p][answer_tag[p]];
       for (int i = 0; i < DEPTH; i++) begin
         if (entry_state[p][i] == E_WAIT) begin
           slot_waiting[entry_slot[p][i]] = 1'b1;
@@ -566,7 +577,7 @@ module mmu_core
       resp_next_fault[p] = FAULT_NONE;
       if (lookup_out[p]) begin
         resp_next_tag[p] = s3_tag;
-        resp_next_pa[p] = {s3_ppn, entry_req[p][s3_tag][11:0]};
+        resp_next_pa[p] = {s3_ppn, lookup_offset[p]};
         resp_next_attr[p] = s3_attr;
       end else if (new_hit_out[p]) begin
         resp_next_tag[p] = req_tag[p];
@@ -579,7 +590,7 @@ module mmu_core
         resp_next_tag[p] = answer_tag[p];
         resp_next_fault[p] = answer_fault;
         if (answer_fault == FAULT_NONE) begin
-          resp_next_pa[p] = {slot_ppn[answer_slot[p]], entry_req[p][answer_tag[p]][11:0]};
+          resp_next_pa[p] = {slot_ppn[answer_slot[p]], answer_offset[p]};
           resp_next_attr[p] = slot_attr[answer_slot[p]];
         end
       end else if (held_out[p]) begin
@@ -652,7 +663,7 @@ module mmu_core
               entry_state[p][i] <= new_fault_out[p] ? E_FREE : E_FAULT_D;
             end else if (new_hit_out[p]) begin
               entry_state[p][i] <= E_FREE;
-            end else if (port_grant[p] & ~pick_valid[p]) begin
+            end else if (port_grant[p] & ~pick_valid[p] & ~req_single[p]) begin
               entry_state[p][i] <= E_INFLIGHT;
             end else begin
               entry_state[p][i] <= E_LOOKUP;
@@ -715,7 +726,7 @@ module mmu_core
     end else begin
       tlb_rd_en <= read_grant;
       tlb_rd_set <= read_key[TLB_SET_W-1:0];
-      s1_valid <= read_grant;
+      s1_valid <= read_grant & ~read_dropped;
       s1_kind <= read_kind;
       s1_port <= read_port;
       s1_tag <= read_tag;

@@ -356,7 +356,12 @@ module walker
     wc_fill_lvl = wc_fill_level[wc_fill_slot];
     wc_fill_valid = |wc_fill_want & wcache_en & ~cmd_valid & ~cmd_active;
     wc_fill_set = wc_set_of(key[wc_fill_slot][VPN_W-2:0], wc_fill_lvl);
-    wc_fill_ways = fill_way[wc_fill_slot][wc_fill_lvl] ? 2'b10 : 2'b01;
+    wc_fill_ways = 2'b01;
+    for (int l = 0; l < 3; l++) begin
+      if ((wc_fill_lvl == 2'(l)) & fill_way[wc_fill_slot][l]) begin
+        wc_fill_ways = 2'b10;
+      end
+    end
     wc_fill_data = {4'h0, table_page[wc_fill_slot], wc_tag_of(key[wc_fill_slot][VPN_W-1:17], wc_fill_lvl),
                     ctx[wc_fill_slot], wc_fill_lvl, 1'b1};
   end
@@ -436,7 +441,11 @@ module walker
           state[s] <= S_PROBE_WAIT;
         end
         if (wc_s3_valid & (wc_s3_slot == SLOT_W'(s))) begin
-          fill_way[s][probe_level] <= probe_way;
+          for (int l = 0; l < 3; l++) begin
+            if (probe_level == 2'(l)) begin
+              fill_way[s][l] <= probe_way;
+            end
+          end
           if (|probe_hit) begin
             table_page[s] <= probe_next;
             level[s] <= probe_level + 1'b1;
