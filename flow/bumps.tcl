@@ -8,8 +8,8 @@ foreach obstruction [$block getObstructions] {
 }
 
 # Bumps sit at 50 um pitch for each rail, VSS offset by 25 um in x from VDD,
-# on two rows 50 um apart centred on the block. Each bump is a 16 um pad, fed
-# to sign-off as points on every M9 strap of its net under the pad.
+# in rows 50 um apart about the middle of the block. Each bump is a 16 um pad,
+# fed to sign-off as points on every M9 strap of its net under the pad.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_ux [expr {[$die xMax] / double($dbu)}]
@@ -17,7 +17,10 @@ set die_uy [expr {[$die yMax] / double($dbu)}]
 set pitch 50.0
 set pad 16.0
 set middle_y [expr {$die_uy / 2.0}]
-set bump_rows [list [expr {$middle_y - $pitch / 2.0}] [expr {$middle_y + $pitch / 2.0}]]
+set bump_rows {}
+for {set y [expr {$middle_y - floor(($middle_y - $pad / 2.0) / $pitch) * $pitch}]} {$y <= $die_uy - $pad / 2.0} {set y [expr {$y + $pitch}]} {
+  lappend bump_rows $y
+}
 
 set table [open $::env(RESULTS_DIR)/power_sources.toml w]
 puts $table "\[power\]"

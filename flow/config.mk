@@ -23,9 +23,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# Core of 7741 sites by 389 rows (418.014 x 105.03 um), 1.08 um inside the die.
-export CORE_AREA = 1.08 1.08 419.094 106.11
-export DIE_AREA  = 0 0 420.174 107.19
+# Core of 8426 sites by 420 rows (455.004 x 113.4 um), 1.08 um inside the die.
+export CORE_AREA = 1.08 1.08 456.084 114.48
+export DIE_AREA  = 0 0 457.164 115.56
 
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -13,10 +13,9 @@ foreach inst [$block getInsts] {
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 utl::report [format "Placed utilization %.1f%% (%.0f of %.0f um2)" [expr {100.0 * $cell_area / $core_area}] $cell_area $core_area]
 
-foreach corner [sta::corners] {
-  set name [$corner name]
-  report_wns -corner $name
-  report_tns -corner $name
-}
-report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 5 -format end

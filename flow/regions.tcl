@@ -8,9 +8,14 @@ proc copy_sequential {inst} {
   return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)} [$master getName]]
 }
 
+# The last stage of the checker's input delay line joins the checker, so that
+# the wire across the block lies between the two stages with a full cycle.
 proc copy_by_name {name} {
   if {[regexp {^(u_main|u_check)[./\\]} $name -> copy]} {
     return $copy
+  }
+  if {[regexp {^u_(input|reset)_delay[./\\]stage2} $name]} {
+    return u_check
   }
   return shared
 }
