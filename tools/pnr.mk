@@ -7,6 +7,7 @@ PNR_THREADS ?= 8
 PNR_NETLIST ?= $(PNR_PROJECT)/build/synth/chalkline_mmu.v
 PNR_SDC     ?= $(PNR_PROJECT)/constraints/func.sdc
 PNR_WORK    ?= $(PNR_PROJECT)/build/flow
+PNR_PICTURES ?= $(PNR_PROJECT)/doc/img
 PNR_RESULTS  = $(PNR_WORK)/results/asap7/chalkline_mmu/base
 PNR_LOGS     = $(PNR_WORK)/logs/asap7/chalkline_mmu/base
 
@@ -23,13 +24,17 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: pnr-inputs pnr-floorplan pnr-place pnr-place-ci pnr-route-check pnr-checks pnr-picture pnr-generated pnr-clean
 
-# A new netlist or SDC restarts the flow from synthesis import
+# A new netlist or SDC restarts the flow from synthesis import. The SDC is
+# sourced from its own folder, since it finds its parts next to itself.
+PNR_SDC_FILES = $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc)
 pnr-inputs:
 	@mkdir -p $(PNR_RESULTS) $(PNR_LOGS)
-	@if ! cmp -s $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v || ! cmp -s $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc; then \
+	@cat $(PNR_NETLIST) $(PNR_SDC_FILES) | md5sum > $(PNR_RESULTS)/inputs.md5.new
+	@if ! cmp -s $(PNR_RESULTS)/inputs.md5.new $(PNR_RESULTS)/inputs.md5; then \
 	  rm -f $(PNR_RESULTS)/1_* $(PNR_RESULTS)/2_* $(PNR_RESULTS)/3_* $(PNR_RESULTS)/4_* $(PNR_RESULTS)/5_*; \
 	  cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v; \
-	  cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc; \
+	  echo "source $(PNR_SDC)" > $(PNR_RESULTS)/1_2_yosys.sdc; \
+	  mv $(PNR_RESULTS)/inputs.md5.new $(PNR_RESULTS)/inputs.md5; \
 	fi
 
 pnr-floorplan: pnr-inputs
@@ -38,24 +43,31 @@ pnr-floorplan: pnr-inputs
 pnr-place: pnr-inputs
 	$(PNR_FLOW) place
 
-# CI stops after global placement and runs the project's checks there
-pnr-place-ci: pnr-inputs
-	$(PNR_FLOW) $(PNR_RESULTS)/3_3_place_gp.odb
-	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/check_flow.tcl CHECK_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=check_flow
-	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/check_floorplan.tcl CHECK_LAYOUT=$(PNR_RESULTS)/3_3_place_gp.odb RUN_LOG_NAME_STEM=check_floorplan
+# CI runs the flow through placement and the project's checks on it. Cells
+# touch the rails only once legal, so the checks read detailed placement.
+PNR_RUN = $(PNR_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$(2) CHECK_STAGE=$(2) \
+	CHECK_LAYOUT=$(PNR_RESULTS)/$(2).odb
+
+pnr-place-ci: pnr-place pnr-checks
 
 pnr-checks:
-	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/check_flow.tcl CHECK_STAGE=3_5_place_dp RUN_LOG_NAME_STEM=check_flow
-	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/check_floorplan.tcl CHECK_LAYOUT=$(PNR_RESULTS)/3_5_place_dp.odb RUN_LOG_NAME_STEM=check_floorplan
+	$(call PNR_RUN,odb_to_def,3_3_place_gp)
+	$(call PNR_RUN,odb_to_def,3_5_place_dp)
+	$(call PNR_RUN,check_flow,3_5_place_dp)
+	$(call PNR_RUN,check_floorplan,3_5_place_dp)
 
 # Global route of the detailed placement, for congestion only
 pnr-route-check: pnr-place
 	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/flow/route_check.tcl RUN_LOG_NAME_STEM=route_check
 
-# Pictures come from openroad, which reads the DEF that the router writes
+# Pictures are drawn by KLayout from the DEF of the route check
+PNR_REPORTS = $(PNR_WORK)/reports/asap7/chalkline_mmu/base
 pnr-picture:
-	cd $(PNR_RESULTS) && QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(PNR_PROJECT)/doc/img \
-	  PNR_PROJECT=$(PNR_PROJECT) openroad -no_init -no_splash -exit -gui $(PNR_PROJECT)/scripts/layout_picture.tcl
+	mkdir -p $(PNR_PICTURES)
+	klayout -zz -r $(PNR_PROJECT)/scripts/layout_picture.py -rd def_file=$(PNR_RESULTS)/route_check.def \
+	  -rd congestion_file= -rd out_file=$(PNR_PICTURES)/layout.png
+	klayout -zz -r $(PNR_PROJECT)/scripts/layout_picture.py -rd def_file=$(PNR_RESULTS)/route_check.def \
+	  -rd congestion_file=$(PNR_REPORTS)/route_check_congestion.rpt -rd out_file=$(PNR_PICTURES)/congestion.png
 
 # Generated tables that are committed
 pnr-generated:
