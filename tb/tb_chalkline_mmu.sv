@@ -913,6 +913,7 @@ module tb_chalkline_mmu;
     request_t hot[2][$];
     request_t storm[2][$];
     int walks;
+    int storm_reads;
     real slower;
 
     standard_contexts();
@@ -941,6 +942,7 @@ module tb_chalkline_mmu;
     axi_latency_max = 40;
     clear_counters();
     axi_max_outstanding = 0;
+    storm_reads = axi_reads_total;
     $display("FIGURE storm_start_ns %0d", longint'($realtime));
     for (int n = 0; n < 160; n++)
       for (int p = 0; p < 2; p++) send(p, storm[p][n]);
@@ -949,6 +951,8 @@ module tb_chalkline_mmu;
     if (axi_max_outstanding != 4) miss($sformatf("storm reached %0d walks in flight, not 4", axi_max_outstanding));
     read_counter(REG_CNT_WALK, walks);
     if (walks != 320) miss($sformatf("storm of 320 new pages counted %0d walks", walks));
+    if (axi_reads_total - storm_reads > 800)
+      miss($sformatf("storm of 320 walks in 40 leaf tables made %0d reads, the walk cache saved few", axi_reads_total - storm_reads));
     for (int p = 0; p < 2; p++)
       for (int n = 0; n < storm[p].size(); n++)
         if (reads_of(leaf_of(storm[p][n])) != 1)
@@ -1230,6 +1234,22 @@ module tb_chalkline_mmu;
     drain();
   endtask
 
+  bit stream_on = 1'b0;
+
+  task automatic eviction_stream(request_t hot, request_t others[$], int round);
+    int n;
+    n = 0;
+    while (stream_on) begin
+      if (stimulus[0].size() < 2) begin
+        if (n % 5 == 0) send(0, same_page(hot));
+        else send(0, same_page(others[(n + round) % 16]));
+        if (n % 7 == 0) send(1, same_page(hot));
+        n++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
   task automatic test_invalidate();
     request_t pages_a[$];
     request_t pages_b[$];
@@ -1239,6 +1259,8 @@ module tb_chalkline_mmu;
     logic [27:0] root_old;
     logic [27:0] root_new;
     logic [39:0] level0;
+    request_t hot;
+    request_t others[$];
     int reads_before;
 
     standard_contexts();
@@ -1254,31 +1276,58 @@ module tb_chalkline_mmu;
     start_background();
     repeat (300) @(posedge clk);
 
-    // by VA
-    model.open_change();
-    remap(pages_a[0]);
-    apply_change();
-    invalidate(2'd2, pages_a[0].asid, pages_a[0].vmid, pages_a[0].va);
-    model.close_change();
-    repeat (200) @(posedge clk);
+    // each kind twice, the second time with every lookup in the main TLB
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) reg_write(REG_CTRL, 32'h2);
 
-    // by ASID and VMID
-    model.open_change();
-    foreach (pages_b[i]) if (i % 2 == 0) remap(pages_b[i]);
-    apply_change();
-    invalidate(2'd1, ASID_B, VMID_A, 48'h0);
-    model.close_change();
-    repeat (200) @(posedge clk);
+      // by VA
+      model.open_change();
+      remap(pages_a[pass]);
+      apply_change();
+      invalidate(2'd2, pages_a[pass].asid, pages_a[pass].vmid, pages_a[pass].va);
+      model.close_change();
+      repeat (200) @(posedge clk);
 
-    // all
-    model.open_change();
-    foreach (pages_a[i]) if (i % 3 == 1) remap(pages_a[i]);
-    remap(pages_b[1]);
-    apply_change();
-    invalidate(2'd0, 16'h0, 8'h0, 48'h0);
-    model.close_change();
-    repeat (200) @(posedge clk);
+      // by ASID and VMID
+      model.open_change();
+      foreach (pages_b[i]) if (i % 2 == pass) remap(pages_b[i]);
+      apply_change();
+      invalidate(2'd1, ASID_B, VMID_A, 48'h0);
+      model.close_change();
+      repeat (200) @(posedge clk);
+
+      // all
+      model.open_change();
+      foreach (pages_a[i]) if (i % 3 == 1 + pass) remap(pages_a[i]);
+      remap(pages_b[1 + pass]);
+      apply_change();
+      invalidate(2'd0, 16'h0, 8'h0, 48'h0);
+      model.close_change();
+      repeat (200) @(posedge clk);
+    end
+    reg_write(REG_CTRL, 32'h3);
     stop_background();
+
+    // One page mixed into a stream that evicts it from the micro-TLB every few uses, so that some
+    // of its main-TLB lookups are in flight when an invalidation of it arrives.
+    hot = new_page(0, 21, 0, 0, 0);
+    for (int i = 0; i < 16; i++) others.push_back(new_page(i % 3, 21, 1, 0, 1 + i));
+    for (int round = 0; round < 16; round++) begin
+      stream_on = 1'b1;
+      fork
+        eviction_stream(hot, others, round);
+      join_none
+      repeat ($urandom_range(60, 10)) @(posedge clk);
+      model.open_change();
+      remap(hot);
+      apply_change();
+      invalidate(2'd2, hot.asid, hot.vmid, hot.va);
+      model.close_change();
+      repeat (30) @(posedge clk);
+      stream_on = 1'b0;
+      for (int n = 0; n < 6; n++) send(n % 2, same_page(hot), 1);
+      drain();
+    end
 
     // walks in flight during an invalidation by ASID
     axi_latency_min = 150;
@@ -1845,7 +1894,11 @@ module tb_chalkline_mmu;
       if (reads_of(leaf_of(incoming)) != 1)
         miss($sformatf("refill trial %0d walked its page %0d times", trial, reads_of(leaf_of(incoming))));
       for (int n = 0; n < 4; n++) send(n % 2, same_page(incoming));
+      foreach (set_pages[i]) send(1, same_page(set_pages[i]));
       drain();
+      foreach (set_pages[i])
+        if (reads_of(leaf_of(set_pages[i])) != 1)
+          miss($sformatf("refill trial %0d evicted a page from a set with a free way", trial));
     end
 
     // stale entry, changed descriptor, mismatch during a walk of another page of the set
