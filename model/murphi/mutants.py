@@ -7,7 +7,8 @@ import subprocess
 import sys
 import time
 
-# name, model, text to replace, replacement, expected failure
+# name, model, text to replace, replacement, expected failure. A list of
+# pairs replaces several places at once.
 MUTANTS = [
     ("join_old_walk", "messages",
      "walk[s].page = page & walk[s].current then",
@@ -36,8 +37,10 @@ MUTANTS = [
      "phase = P_DRAIN",
      "R beat with no walk waiting for it"),
     ("axi_id_reused", "messages",
-     "if !started & walk[s].state = W_IDLE & !axi_busy[s] then",
-     "if !started & walk[s].state = W_IDLE then",
+     [("if !started & walk[s].state = W_IDLE & !axi_busy[s] then", "if !started & walk[s].state = W_IDLE then"),
+      ("phase = P_DRAIN & !(exists s: Slot do axi_busy[s] end)", "phase = P_DRAIN"),
+      ('      error "R beat with no walk waiting for it";\n', "")],
+     None,
      "AXI id owned by two reads"),
     ("walk_slot_reused", "messages",
      "if !started & walk[s].state = W_IDLE & !axi_busy[s] then",
@@ -66,7 +69,7 @@ MUTANTS = [
     ("sweep_blind_to_held_refill", "pipeline",
      "      if write_pipe[a].valid & write_pipe[a].refill & write_pipe[a].page = cmd_page then",
      "      if false then",
-     "response is not a translation of its window"),
+     "micro-TLB holds an invalidated page"),
     ("pipeline_out_of_order", "pipeline",
      "queue[port][k].state = E_DONE & queue[port][k].age = 0\n",
      "queue[port][k].state = E_DONE\n",
@@ -83,12 +86,15 @@ DEADLOCK = {"messages": "stuck", "pipeline": "off"}
 
 def run(name, model, old, new, expected, source, build, threads, cflags):
     text = (source / f"{model}.m").read_text()
-    if text.count(old) != 1:
-        return f"{name}: the text to replace is not found exactly once in {model}.m"
+    changes = old if isinstance(old, list) else [(old, new)]
+    for before, after in changes:
+        if text.count(before) != 1:
+            return f"{name}: the text to replace is not found exactly once in {model}.m"
+        text = text.replace(before, after)
     folder = build / name
     folder.mkdir(parents=True, exist_ok=True)
     broken = folder / f"{model}.m"
-    broken.write_text(text.replace(old, new))
+    broken.write_text(text)
     verifier = folder / model
     subprocess.run(["rumur", "--threads", str(threads), "--deadlock-detection", DEADLOCK[model],
                     "--output", str(folder / f"{model}.c"), str(broken)], check=True)
