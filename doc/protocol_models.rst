@@ -18,7 +18,7 @@ A request enters its port queue, looks up the main TLB and answers on a hit. On 
 refill of the same page, or starts a walk on a free slot, whose AXI id is the slot number. The R beat answers every
 request waiting on the walk, fills the walk cache and leaves a pending refill, which is later written into the set.
 Software writes page tables, context entries and invalidation commands. A mismatch flushes both copies and recovery
-runs the contract's sequence: wait for every outstanding read, reload both shadows, restart the pending command and
+runs the specified sequence: wait for every outstanding read, reload both shadows, restart the pending command and
 replay the queue.
 
 Each page belongs to its own ASID and has its own page table. The one context entry maps one of the two ASIDs, so a
@@ -28,8 +28,8 @@ the context entry. A leaf value is 0 or 1, and the third response value stands f
 Pipeline model
 --------------
 
-One rule firing is one clk edge, and the rules in between stand for what arrives during the cycle. The timing is the
-contract's:
+One rule firing is one clk edge, and the rules in between stand for what arrives during the cycle. The timing is that
+of the specification:
 
 ==========================================  =======================================
 event                                       edge
@@ -108,8 +108,8 @@ context entries is needed to check it directly.
 Rules of the design
 -------------------
 
-These rules come out of the models. The RTL must follow them, and those marked new are not in the interface
-contract.
+These rules come out of the models. The RTL must follow them, and those marked new are not yet in the
+specification.
 
 #. A miss joins only walks and pending refills of the current generation. Every invalidation, sweep and context
    write advances the generation at its input edge. The generation of a walk must not wrap while the walk is in
@@ -129,7 +129,7 @@ contract.
    A command drops matching micro-TLB entries at its input edge.
 #. Recovery clears the checker's register delay line, so it reloads both shadows from the protected copy before the
    replay (review case 2). No register operation starts while recovery runs.
-#. A replayed request walks again without a main-TLB lookup, as the plan states, which is why rule 7 is needed.
+#. A replayed request walks again without a main-TLB lookup, as the specification states, which is why rule 7 is needed.
 #. A context write invalidates the walk cache only. Software must invalidate the ASID in the main TLB itself, and
    until then an old translation is a correct answer.
 
