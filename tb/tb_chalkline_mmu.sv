@@ -630,8 +630,14 @@ module tb_chalkline_mmu;
     if (reset_acted && cfg_ack !== 1'b0) miss("cfg_ack is still high 50 ps after cfg_rst_n fell");
   end
 
+  logic previous_cfg_ack = 1'b0;
+  logic previous_cfg_req = 1'b0;
+
   always @(posedge cfg_clk) begin
     if (reset_acted && !cfg_rst_n && cfg_ack !== 1'b0) miss("cfg_ack high while cfg_rst_n is low");
+    if (reset_acted && cfg_ack === 1'b1 && previous_cfg_ack !== 1'b1 && !previous_cfg_req) miss("cfg_ack rose with no request");
+    previous_cfg_ack = cfg_ack;
+    previous_cfg_req = cfg_req;
     if (reset_acted && cfg_rst_n && rst_n && cfg_ack === 1'bx) miss("cfg_ack is unknown");
     if (reset_acted && cfg_ack === 1'b0 && cfg_rdata !== 32'h0) miss($sformatf("cfg_rdata is %08h with cfg_ack low", cfg_rdata));
   end
@@ -1669,6 +1675,7 @@ module tb_chalkline_mmu;
     logic [31:0] data;
     logic [31:0] idcode;
     logic unused;
+    request_t ones_page;
     int edges;
 
     standard_contexts();
@@ -1748,7 +1755,12 @@ module tb_chalkline_mmu;
     cfg_rst_n = 1'b1;
     reg_expect(REG_ID, 32'hFFFF_FFFF, EXPECTED_ID, "ID after cfg_rst_n during a read");
 
-    // trst_n alone during the memory test, then traffic
+    // trst_n alone during the memory test, then traffic. The all-ones page matches the tag of an
+    // all-ones word, which an aborted March C- leaves behind unless the sweep follows.
+    model.set_context(3, '{1'b1, 8'hFF, 16'hFFFF, model.allocate_table()});
+    program_context(3);
+    ones_page = context_request(3, 48'hFFFF_FFFF_F123);
+    model.map_page(model.contexts[3].root, ones_page.va, random_page(), 10'h2AA);
     start_tck();
     tap_reset();
     tap_instruction(IR_MBIST_CTRL);
@@ -1768,6 +1780,8 @@ module tb_chalkline_mmu;
     tap_shift_dr(12, 32'h0, data);
     if (data[1] !== 1'b0) miss("the memory test still runs after trst_n");
     wait_ports_ready();
+    send(0, same_page(ones_page));
+    send(1, same_page(ones_page));
     foreach (pages[i]) send(i % 2, same_page(pages[i]));
     drain();
     reg_expect(REG_STATUS, 32'h0000_017F, 32'h0000_0080, "STATUS after trst_n");
