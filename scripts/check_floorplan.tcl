@@ -302,18 +302,22 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^SDF[HL]x} $master]} {
     incr scan
     set net [[$inst findITerm SE] getNet]
-    # scan_en may reach SE through a buffer tree
+    # scan_en may reach SE through a tree of buffers and inverter pairs
+    set inversions 0
     set hops 0
-    while {$net ne "NULL" && $net ne $scan_enable_net && $hops < 20} {
+    while {$net ne "NULL" && $net ne $scan_enable_net && $hops < 30} {
       set driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
         }
       }
-      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] kind]} {
         set net NULL
         break
+      }
+      if {$kind eq "INV"} {
+        incr inversions
       }
       foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal]} {
@@ -321,6 +325,9 @@ foreach inst [$block getInsts] {
         }
       }
       incr hops
+    }
+    if {$inversions % 2} {
+      set net NULL
     }
     if {$net ne $scan_enable_net} {
       incr loose

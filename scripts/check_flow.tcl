@@ -32,6 +32,9 @@ result "constraints match the design" [expr {[llength $::sdc_warnings] == 0}] \
   "[llength $::sdc_warnings] warnings[expr {[llength $::sdc_warnings] ? ": [lrange $::sdc_warnings 0 4]" : ""}]"
 
 # Unconstrained endpoints and unclocked registers
+# The first timing update prints the library's own warnings, which must not
+# land in the report below.
+report_tns -max
 set report $::env(REPORTS_DIR)/check_flow_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock > $report
 set channel [open $report]
