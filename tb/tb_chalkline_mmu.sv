@@ -535,6 +535,8 @@ module tb_chalkline_mmu;
           miss($sformatf("AXI read request fields len=%0d size=%0d burst=%b cache=%b prot=%b addr=%010h", axi_arlen,
                          axi_arsize, axi_arburst, axi_arcache, axi_arprot, axi_araddr));
         if (axi_id_busy(axi_arid)) miss($sformatf("AXI id %0d reused before its R beat", axi_arid));
+        if (axi_araddr[39:12] < 28'h00100 || axi_araddr[39:12] >= model.next_free_page)
+          miss($sformatf("AXI read of %010h, which is in no page table", axi_araddr));
         latency = $urandom_range(axi_latency_max, axi_latency_min);
         if (axi_slow_address.exists(axi_araddr)) latency = axi_slow_address[axi_araddr];
         read.id = axi_arid;
@@ -1314,6 +1316,21 @@ module tb_chalkline_mmu;
     reg_write(REG_CTRL, 32'h3);
     stop_background();
 
+    // invalidations remove only what they match
+    foreach (pages_a[i]) send(i % 2, same_page(pages_a[i]));
+    foreach (pages_b[i]) send(1 - i % 2, same_page(pages_b[i]));
+    drain();
+    reads_before = axi_reads_total;
+    invalidate(2'd2, pages_a[5].asid, pages_a[5].vmid, pages_a[5].va);
+    foreach (pages_a[i]) if (i != 5) send(i % 2, same_page(pages_a[i]));
+    foreach (pages_b[i]) send(1 - i % 2, same_page(pages_b[i]));
+    drain();
+    if (axi_reads_total != reads_before) miss("an invalidation by VA made other pages walk again");
+    invalidate(2'd1, ASID_B, VMID_A, 48'h0);
+    foreach (pages_a[i]) if (i != 5) send(i % 2, same_page(pages_a[i]));
+    drain();
+    if (axi_reads_total != reads_before) miss("an invalidation by ASID and VMID made pages of other contexts walk again");
+
     // One page mixed into a stream that evicts it from the micro-TLB every few uses, so that some
     // of its main-TLB lookups are in flight when an invalidation of it arrives.
     hot = new_page(0, 21, 0, 0, 0);
@@ -2004,7 +2021,7 @@ module tb_chalkline_mmu;
       "workload": watchdog_ns = 30000.0;
       "latency": watchdog_ns = 20000.0;
       "random": watchdog_ns = 80000.0;
-      "invalidate": watchdog_ns = 40000.0;
+      "invalidate": watchdog_ns = 80000.0;
       "errors": watchdog_ns = 60000.0;
       "resets": watchdog_ns = 60000.0;
       "mbist": watchdog_ns = 60000.0;
