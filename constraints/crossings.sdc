@@ -16,6 +16,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay 5250 -ignore_clock_latency -from [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set_false_path -hold -from [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 
+# cfg_ack is also held low by the clk reset, at once and without a clock, so that the
+# port never acknowledges while the clk side is in reset. That path ends at a port
+# with the 4 ns budget, so it gets the same bound as the inputs above.
+set_max_delay 5250 -ignore_clock_latency -from [get_clocks clk] -to [get_ports cfg_ack]
+set_max_delay 5250 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports cfg_ack]
+
 # MBIST start toggle and status
 # The start is a tck toggle into a synchronizer and the status is quasi-static while
 # tck reads it, so the same one-period bound applies in both directions.
