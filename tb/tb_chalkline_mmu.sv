@@ -490,7 +490,7 @@ module tb_chalkline_mmu;
   bit axi_stray_request = 1'b0;
   logic [1:0] axi_stray_id;
   logic previous_arvalid = 1'b0;
-  logic [59:0] previous_ar;
+  logic [61:0] previous_ar;
   logic previous_arready = 1'b0;
   int axi_okay_variant_percent = 0;
 
@@ -1064,6 +1064,13 @@ module tb_chalkline_mmu;
     // pages, at most four to a main-TLB set so that nothing is evicted
     for (int i = 0; i < 24; i++) begin
       r = new_page(i % 3, 4, i % 2, i / 8, 100 + i);
+      pool.push_back(r);
+      good_pages.push_back(r);
+    end
+
+    // the bottom of the address space, where every walk-cache set index is zero
+    for (int i = 0; i < 6; i++) begin
+      r = new_page(i % 3, 0, 0, i / 3, 130 + i);
       pool.push_back(r);
       good_pages.push_back(r);
     end
