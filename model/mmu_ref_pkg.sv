@@ -1,4 +1,4 @@
-// Reference translation of chalkline-MMU: page-table walk over a word memory and context lookup
+// Reference translation of chalkline-MMU, a page-table walk over a word memory with the context lookup
 package mmu_ref_pkg;
 
   typedef struct packed {
@@ -59,7 +59,7 @@ package mmu_ref_pkg;
 
   class mmu_ref;
 
-    // memory by 8-byte word (pa[39:3]); a word never written reads 0
+    // memory by 8-byte word (pa[39:3]), zero where never written
     logic [63:0] memory[logic [36:0]];
     logic [1:0] read_error[logic [36:0]];
     context_t contexts[8];
@@ -160,7 +160,7 @@ package mmu_ref_pkg;
       return descriptor_address(table_at(root, va, level), va, level);
     endfunction
 
-    // context lookup: lowest valid index with equal vmid and asid
+    // lowest valid context with equal vmid and asid
     function int find_context(logic [15:0] asid, logic [7:0] vmid, bit prior);
       context_t entry;
       for (int i = 0; i < 8; i++) begin
@@ -170,7 +170,7 @@ package mmu_ref_pkg;
       return -1;
     endfunction
 
-    // The walk; descriptor addresses read are appended to reads.
+    // The walk, which lists every descriptor address it reads in reads.
     function result_t translate(logic [47:0] va, logic [15:0] asid, logic [7:0] vmid, bit prior,
                                 ref logic [39:0] reads[$]);
       result_t result;

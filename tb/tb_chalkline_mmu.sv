@@ -78,9 +78,7 @@ module tb_chalkline_mmu;
   localparam int CFG_TIMEOUT = 6000;
   localparam int CFG_ACK_LIMIT = 9;
 
-  // ---------------------------------------------------------------------------------------------
   // clocks and resets
-
   real clk_period = 1.25;
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -110,9 +108,7 @@ module tb_chalkline_mmu;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // design under test
-
   logic req_valid[2];
   logic [47:0] req_va[2];
   logic [15:0] req_asid[2];
@@ -211,9 +207,7 @@ module tb_chalkline_mmu;
     .scan_out(scan_out)
   );
 
-  // ---------------------------------------------------------------------------------------------
   // run state
-
   mmu_ref model;
   string test_name = "workload";
   int seed = 1;
@@ -248,9 +242,7 @@ module tb_chalkline_mmu;
     return $sformatf("va=%012h asid=%04h vmid=%02h", r.va, r.asid, r.vmid);
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
-  // translation ports: stimulus, scoreboard, figures
-
+  // translation ports
   stimulus_t stimulus[2][$];
   expectation_t expected[2][$];
   bit accepted_last_edge[2];
@@ -471,9 +463,7 @@ module tb_chalkline_mmu;
     return real'(release_count[p]) / real'(release_last[p] - release_first[p] + 1);
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
-  // AXI memory: page tables from the model, data taken when AR is accepted
-
+  // AXI memory, which reads the model's words when it accepts AR
   axi_read_t axi_outstanding[$];
   axi_read_t axi_beat;
   bit axi_beat_valid = 1'b0;
@@ -617,9 +607,7 @@ module tb_chalkline_mmu;
     if (reads_of(address) < count) miss($sformatf("%s: descriptor %010h was read %0d times, expected %0d", what, address, reads_of(address), count));
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // resets: ready outputs must drop at once
-
+  // ready outputs drop at once in reset
   always @(negedge rst_n) begin
     #0.05;
     if (reset_acted && (req_ready[0] !== 1'b0 || req_ready[1] !== 1'b0 || resp_valid[0] !== 1'b0 ||
@@ -686,9 +674,7 @@ module tb_chalkline_mmu;
     rst_n = 1'b1;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // register port: four-phase handshake on cfg_clk
-
+  // register port
   bit cfg_busy = 1'b0;
 
   task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
@@ -764,9 +750,7 @@ module tb_chalkline_mmu;
     if (polls >= 200) miss("recovery did not end");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // TAP driver: tms and tdi change on falling tck, tdo is taken on rising tck
-
+  // TAP driver, changing tms and tdi on falling tck and taking tdo on rising tck
   realtime tap_first_edge;
   realtime tap_last_edge;
 
@@ -835,9 +819,7 @@ module tb_chalkline_mmu;
     repeat (2) @(posedge tck);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // page tables and requests
-
   function automatic logic [47:0] make_va(int l0, int l1, int l2, int l3);
     return {9'(l0), 9'(l1), 9'(l2), 9'(l3), 12'($urandom_range(4095))};
   endfunction
@@ -914,9 +896,7 @@ module tb_chalkline_mmu;
     for (logic [7:0] a = REG_CNT_UTLB_HIT; a <= REG_CNT_UE; a++) reg_write(a, 32'h0);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // test: workload
-
+  // workload run
   task automatic test_workload();
     request_t hot[2][$];
     request_t storm[2][$];
@@ -941,7 +921,7 @@ module tb_chalkline_mmu;
     $display("FIGURE hit_translations_per_cycle %0.3f", slower);
     if (slower < 1.0) miss($sformatf("micro-TLB hit stream gave %0.3f translations per cycle", slower));
 
-    // translation storm: every request is a new page
+    // translation storm, every request a new page
     for (int n = 0; n < 160; n++) begin
       storm[0].push_back(new_page(0, 2, n / 32, n % 4, n));
       storm[1].push_back(new_page(1, 3, n / 32, n % 4, 160 + n));
@@ -967,9 +947,7 @@ module tb_chalkline_mmu;
           miss($sformatf("storm page %s has %0d leaf reads", request_text(storm[p][n]), reads_of(leaf_of(storm[p][n]))));
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // test: latency and registers
-
+  // latency and register run
   task automatic test_latency();
     request_t pages[$];
     int worst;
@@ -1051,9 +1029,7 @@ module tb_chalkline_mmu;
     if (axi_reads_total != reads_before) miss("INV_CMD kind 3 removed translations");
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // test: random traffic with faults and AXI errors
-
+  // random run with faults and AXI errors
   request_t pool[$];
   request_t good_pages[$];
 
@@ -1222,9 +1198,7 @@ module tb_chalkline_mmu;
     model.close_change();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // test: invalidation
-
+  // invalidation run
   bit background_on = 1'b0;
   request_t background_pool[$];
 
@@ -1439,9 +1413,7 @@ module tb_chalkline_mmu;
     reg_write(REG_CTRL, 32'h3);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // test: error injection and recovery
-
+  // error injection run
   int next_region = 40;
 
   function automatic request_t fresh_region_page(int index);
@@ -1549,7 +1521,7 @@ module tb_chalkline_mmu;
     drain();
     expect_counter(REG_CNT_CE, 1, 1, "corrected errors after two writes of one injection");
 
-    // port-queue double error: fault 4'hD and no recovery
+    // port-queue double error, answered with fault 4'hD and no recovery
     clear_counters();
     reg_write(REG_ERR_INJ, 32'h40);
     r = same_page(pages[1]);
@@ -1564,7 +1536,7 @@ module tb_chalkline_mmu;
     expect_counter(REG_CNT_UE, 1, 1, "uncorrectable errors after a port-queue double error");
     expect_counter(REG_CNT_RECOVERY, 0, 0, "recoveries after a port-queue double error");
 
-    // port-queue double error in mid-traffic: one fault 4'hD, order kept
+    // one fault 4'hD in mid-traffic, order kept
     start_background();
     repeat (100) @(posedge clk);
     fault_d_seen = 0;
@@ -1691,9 +1663,7 @@ module tb_chalkline_mmu;
     drain();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // test: resets of one domain
-
+  // resets of one domain
   task automatic test_resets();
     request_t pages[$];
     logic [31:0] data;
@@ -1718,7 +1688,7 @@ module tb_chalkline_mmu;
     if (axi_outstanding.size() < 4) miss("four walks were not outstanding before rst_n");
     assert_rst_n(10);
 
-    // a request in the first cycle after the reset: the context table is back to invalid
+    // A request in the first cycle after the reset finds the context table cleared.
     send(0, pages[0]);
     send(1, pages[1]);
     wait_ports_ready();
@@ -1825,9 +1795,7 @@ module tb_chalkline_mmu;
     drain();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // test: memory test through the TAP
-
+  // memory test through the TAP
   task automatic test_mbist();
     request_t pages[$];
     logic [31:0] data;
@@ -1904,9 +1872,7 @@ module tb_chalkline_mmu;
     drain();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // test: refill hazards and stale entries
-
+  // refill hazards and stale entries
   task automatic test_hazards();
     request_t set_pages[$];
     request_t incoming;
@@ -1992,9 +1958,7 @@ module tb_chalkline_mmu;
     reg_write(REG_CTRL, 32'h3);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // run control
-
   task automatic finish_run();
     misses += err_violations;
     $display("FIGURE cycles %0d", edge_count);

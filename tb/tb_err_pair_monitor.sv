@@ -1,4 +1,4 @@
-// Error pair checker: strict 01/10 alternation on every clk edge while enabled
+// Error pair checker for strict 01/10 alternation at every clk edge while enabled
 module tb_err_pair_monitor (
   input  logic       clk,
   input  logic       check_enable,
