@@ -291,17 +291,18 @@ module tb_chalkline_mmu;
     e.request = r;
     e.allowed[0] = model.lookup(r.va, r.asid, r.vmid, 1'b0);
     e.allowed_count = 1;
-    if (model.change_open) allow_result(e, model.lookup(r.va, r.asid, r.vmid, 1'b1));
+    if (model.change_open) e = allow_result(e, model.lookup(r.va, r.asid, r.vmid, 1'b1));
     e.accept_edge = edge_count;
     return e;
   endfunction
 
-  function automatic void allow_result(ref expectation_t e, input result_t r);
-    for (int i = 0; i < e.allowed_count; i++) if (e.allowed[i] === r) return;
+  function automatic expectation_t allow_result(expectation_t e, result_t r);
+    for (int i = 0; i < e.allowed_count; i++) if (e.allowed[i] === r) return e;
     if (e.allowed_count < 4) begin
       e.allowed[e.allowed_count] = r;
       e.allowed_count++;
     end
+    return e;
   endfunction
 
   function automatic string allowed_text(expectation_t e);
@@ -876,8 +877,9 @@ module tb_chalkline_mmu;
   task automatic apply_change();
     for (int p = 0; p < 2; p++)
       for (int i = 0; i < expected[p].size(); i++)
-        allow_result(expected[p][i], model.lookup(expected[p][i].request.va, expected[p][i].request.asid,
-                                                  expected[p][i].request.vmid, 1'b0));
+        expected[p][i] = allow_result(expected[p][i], model.lookup(expected[p][i].request.va,
+                                                                   expected[p][i].request.asid,
+                                                                   expected[p][i].request.vmid, 1'b0));
   endtask
 
   task automatic expect_status(int bit_index, bit value, string what);
