@@ -77,8 +77,11 @@
    "+test=latency",
    "+test=random +seed=1",
    "+test=random +seed=2",
+   "+test=random +seed=3",
+   "+test=random +seed=4",
    "+test=invalidate",
-   "+test=errors",
+   "+test=errors +seed=1",
+   "+test=errors +seed=2",
    "+test=resets",
    "+test=mbist",
    "+test=hazards"
