@@ -1,4 +1,4 @@
-include = "signoff/chalkline_mmu.limits.toml"
+include = ["signoff/chalkline_mmu.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 patience = 3
 
