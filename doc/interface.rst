@@ -90,7 +90,7 @@ taken at edge 106 at the earliest. Its latency is 5.
 case                   latency  limit
 =====================  =======  =====
 micro-TLB hit          5        7
-main-TLB hit           8        9
+main-TLB hit           9        9
 =====================  =======  =====
 
 These hold without contention, with ``iresp_ready`` high and no earlier
@@ -191,7 +191,7 @@ any invalidation or context write, the first walk of each page reads all its
 levels from level 0, because those commands clear the whole walk cache.
 
 ``CTRL.UTLB_EN = 0`` stops lookups and fills of both micro-TLBs, so a hit in
-the main TLB takes 8 cycles. ``CTRL.WCACHE_EN = 0`` stops lookups and fills
+the main TLB takes 9 cycles. ``CTRL.WCACHE_EN = 0`` stops lookups and fills
 of the walk cache, so every walk reads from level 0. Invalidations still
 clear both structures while they are disabled, and they can be enabled again
 at any time. A ``CTRL`` write applies to requests accepted after its

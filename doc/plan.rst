@@ -143,22 +143,30 @@ edge  micro-TLB hit                                    main-TLB hit
 0     request accepted, issue register loaded          same
 1     micro-TLB result registered in the main copy     micro-TLB miss, main-TLB read issued
 2     hold stage 1                                     SRAMs sample the set
-3     hold stage 2, checker result registered          corrected read data sampled in the copy
-4     compare registered, hold stage 3                 way compare, result registered
-5     response loaded into the output register         hold stage 1
-6                                                      hold stage 2, checker result registered
-7                                                      compare registered, hold stage 3
-8                                                      response loaded into the output register
+3     hold stage 2, checker result registered          data and syndrome registered in the array
+4     compare registered, hold stage 3                 corrected read data sampled in the copy
+5     response loaded into the output register         way compare, result registered
+6                                                      hold stage 1
+7                                                      hold stage 2, checker result registered
+8                                                      compare registered, hold stage 3
+9                                                      response loaded into the output register
 ====  ===============================================  ===============================================
 
-This gives 5 against the limit of 7, and 8 against 9. If the SRAM
-clock-to-output and the correction do not fit one cycle, a separate
-correction stage costs the one spare cycle of the main-TLB hit.
+This gives 5 against the limit of 7, and 9 against 9. The SRAM
+clock-to-output and the SEC-DED correction did not fit one cycle at the
+first placement, so ``tlb_array`` registers each way's data and syndrome
+right after the macros and corrects the data from that register. This stage
+takes the one spare cycle of the main-TLB hit. The register holds the
+syndrome instead of the check bits, so it is still 128 bits a way, and the
+cycle that carries the read data across the block to the main copy holds
+only the correction. The walk cache keeps its correction in the cycle after
+the SRAM, because its pair sits next to the main-copy region and the first
+placement found no failing path from it.
 
 A refill that leaves the core at edge E is sampled by the SRAM at E+4, so
 the core issues no main-TLB read at E+3. A read issued at R sees the refill
-only if R is E+4 or later, and its miss is known at R+3. The core therefore
-keeps each refill in its list of unwritten refills from E to E+5, and a miss
+only if R is E+4 or later, and its miss is known at R+4. The core therefore
+keeps each refill in its list of unwritten refills from E to E+6, and a miss
 that matches the list waits for that refill instead of walking. The same
 rule holds for the walk cache.
 
@@ -464,11 +472,11 @@ Port-queue depth
 ----------------
 
 A main-TLB hit stream holds each entry from its accept at edge 0 to the
-handshake of its response. The response is loaded at edge 8 and taken at
-edge 9 with ``iresp_ready`` high, which frees the entry at edge 9. Ready is
-registered, so the freed entry can take a new request at edge 10. An entry
-thus serves one request every 10 edges, and one lookup per cycle needs 10
-entries. We use 12, which leaves two entries for short response stalls and
+handshake of its response. The response is loaded at edge 9 and taken at
+edge 10 with ``iresp_ready`` high, which frees the entry at edge 10. Ready is
+registered, so the freed entry can take a new request at edge 11. An entry
+thus serves one request every 11 edges, and one lookup per cycle needs 11
+entries. We use 12, which leaves one entry for short response stalls and
 for contention between the ports at the main TLB.
 
 Storm power and IR drop
@@ -554,7 +562,7 @@ busiest cut load                67%                 not run
 storm power                     50.7 mW             not run
 IR drop at 1.25 times storm     1.0%                not run
 micro-TLB hit latency           5                   not run
-main-TLB hit latency            8                   not run
+main-TLB hit latency            9                   not run
 hit translations per cycle      1.0                 not run
 MBIST clk cycles                3,648               not run
 ==============================  ==================  ==========  ==========

@@ -2,7 +2,7 @@
 // the invalidation sequencer and the shadow of the translation registers.
 // Each issued request is corrected, written into its port's request table by tag and looked up
 // in the port's micro-TLB in the same cycle. A miss reads the main TLB through a single arbiter
-// (ports, refills, invalidations), the way compare answers three cycles later, and a main-TLB
+// (ports, refills, invalidations), the way compare answers four cycles later, and a main-TLB
 // miss joins or starts a walk. Responses leave one per port per cycle, in any order of tags.
 module mmu_core
   import chalkline_pkg::*;
@@ -236,6 +236,12 @@ module mmu_core
   logic [TAG_W-1:0]                                 s2_tag;
   logic [KEY_W-1:0]                                 s2_key;
   logic                                             s2_clean;
+  logic                                             sc_valid;
+  read_kind_t                                       sc_kind;
+  logic                                             sc_port;
+  logic [TAG_W-1:0]                                 sc_tag;
+  logic [KEY_W-1:0]                                 sc_key;
+  logic                                             sc_clean;
   logic                                             s3_valid;
   read_kind_t                                       s3_kind;
   logic                                             s3_port;
@@ -345,7 +351,7 @@ module mmu_core
     .r_resp         (r_resp)
   );
 
-  // way compare of the data read three cycles ago
+  // way compare of the data read four cycles ago
   // Main-TLB word: [0] valid, [27:1] VA[47:21], [43:28] ASID, [51:44] VMID, [79:52] PPN,
   // [89:80] attributes, [119:90] zero. The set is VA[20:12].
   logic [TLB_WAYS-1:0]                              way_match;
@@ -703,6 +709,12 @@ module mmu_core
       s2_tag <= '0;
       s2_key <= '0;
       s2_clean <= 1'b0;
+      sc_valid <= 1'b0;
+      sc_kind <= K_LOOKUP;
+      sc_port <= 1'b0;
+      sc_tag <= '0;
+      sc_key <= '0;
+      sc_clean <= 1'b0;
       s3_valid <= 1'b0;
       s3_kind <= K_LOOKUP;
       s3_port <= 1'b0;
@@ -738,12 +750,18 @@ module mmu_core
       s2_tag <= s1_tag;
       s2_key <= s1_key;
       s2_clean <= s1_clean & ~cmd_valid;
-      s3_valid <= s2_valid & tlb_rd_valid;
-      s3_kind <= s2_kind;
-      s3_port <= s2_port;
-      s3_tag <= s2_tag;
-      s3_key <= s2_key;
-      s3_clean <= s2_clean & ~cmd_valid;
+      sc_valid <= s2_valid;
+      sc_kind <= s2_kind;
+      sc_port <= s2_port;
+      sc_tag <= s2_tag;
+      sc_key <= s2_key;
+      sc_clean <= s2_clean & ~cmd_valid;
+      s3_valid <= sc_valid & tlb_rd_valid;
+      s3_kind <= sc_kind;
+      s3_port <= sc_port;
+      s3_tag <= sc_tag;
+      s3_key <= sc_key;
+      s3_clean <= sc_clean & ~cmd_valid;
       s3_data <= tlb_rd_data;
       s3_ce <= tlb_rd_ce;
       s3_ue <= tlb_rd_ue;

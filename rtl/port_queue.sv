@@ -133,7 +133,7 @@ module port_queue
 
   // Ready looks at the count after this edge, so an entry freed by a response handshake
   // can be taken at the next edge. A main-TLB hit holds its entry from accept to the
-  // handshake at edge 9, so 9 entries carry one hit a cycle and 3 cover response stalls.
+  // handshake at edge 10, so 11 entries carry one hit a cycle and one covers response stalls.
   assign count_next = count + COUNT_W'(accept) - COUNT_W'(resp_fire);
 
   // entry state

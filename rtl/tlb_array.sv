@@ -1,9 +1,8 @@
 // Main-TLB storage: four ways in eight 256x128 SRAMs with SEC-DED (128,120).
-// Way w keeps set[8] = b in macro 2*w+b, so one read enables the four macros of a bank and
-// each way's codeword is corrected on its own after the macro output. The macro drives X in
-// a cycle after no read, so read data and flags are forced to zero unless a read was sampled
-// at the last edge. An injection request flips codeword bits of the next write (one bit for
-// single, two for double), for every way that write touches.
+// Way w keeps set[8] = b in macro 2*w+b, so one read enables the four macros of a bank. Each
+// way's data and syndrome are registered right after the macro and corrected from that
+// register, so read data reaches the copies two edges after the SRAM samples the set. An
+// injection request flips codeword bits of the next write (one bit for single, two for double).
 module tlb_array (
   input  logic               clk,
   input  logic               rst,
@@ -40,10 +39,23 @@ module tlb_array (
 
   logic               read_issue;
   logic               read_sampled;
-  logic               read_bank;
   logic [127:0]       write_code;
   logic [127:0]       flip_mask;
   logic [7:0][127:0]  macro_rdata;
+  logic               read_valid;
+
+  // Data bit i sits at the i-th codeword position that is not a power of two.
+  function automatic int data_position(int index);
+    int position;
+    int count;
+    position = 0;
+    count = -1;
+    while (count < index) begin
+      position++;
+      if ((position & (position - 1)) != 0) count++;
+    end
+    return position;
+  endfunction
 
   // Write wins over read when both arrive in one cycle.
   assign read_issue = rd_en & ~wr_en & ~mbist_active;
@@ -51,10 +63,10 @@ module tlb_array (
   always_ff @(posedge clk) begin
     if (rst) begin
       read_sampled <= 1'b0;
-      read_bank <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
       read_sampled <= read_issue;
-      read_bank <= rd_set[8];
+      read_valid <= read_sampled;
     end
   end
 
@@ -94,27 +106,53 @@ module tlb_array (
       );
     end
 
-    // correction
+    // syndrome
+    // The check bits are replaced by the syndrome before the register, which keeps the
+    // register at 128 bits and leaves only the correction for the long wire to the copies.
+    logic         read_bank;
     logic [127:0] way_code;
-    logic [119:0] corrected;
-    logic         single_error;
-    logic         double_error;
+    logic [7:0]   expected_check;
+    logic [119:0] read_data;
+    logic [7:0]   read_syndrome;
+
+    // Each way keeps its own copy of the bank bit, which selects 128 bits of macro output.
+    always_ff @(posedge clk) begin
+      read_bank <= rd_set[8];
+    end
 
     assign way_code = read_bank ? macro_rdata[2 * way + 1] : macro_rdata[2 * way];
 
-    secded_decode #(.DATA_W(120)) u_decode (
-      .data         (way_code[119:0]),
-      .check        (way_code[127:120]),
-      .corrected    (corrected),
-      .single_error (single_error),
-      .double_error (double_error)
+    secded_encode #(.DATA_W(120)) u_encode (
+      .data  (way_code[119:0]),
+      .check (expected_check)
     );
 
-    assign rd_data[way] = read_sampled ? corrected : '0;
-    assign rd_ce[way] = read_sampled & single_error;
-    assign rd_ue[way] = read_sampled & double_error;
+    // read register
+    // No reset and no enable: the macro drives X after a cycle without a read, and read_valid
+    // masks everything behind this register.
+    always_ff @(posedge clk) begin
+      read_data <= way_code[119:0];
+      read_syndrome <= expected_check ^ way_code[127:120];
+    end
+
+    // correction
+    // Seven Hamming bits reach every position up to 127, so a nonzero syndrome with even
+    // parity is always a double error.
+    logic parity_error;
+    logic [119:0] corrected;
+
+    assign parity_error = ^read_syndrome;
+
+    for (genvar i = 0; i < 120; i++) begin : g_correct
+      localparam logic [6:0] POSITION = 7'(data_position(i));
+      assign corrected[i] = read_data[i] ^ (parity_error & (read_syndrome[6:0] == POSITION));
+    end
+
+    assign rd_data[way] = read_valid ? corrected : '0;
+    assign rd_ce[way] = read_valid & parity_error;
+    assign rd_ue[way] = read_valid & ~parity_error & (read_syndrome[6:0] != '0);
   end
 
-  assign rd_valid = read_sampled;
+  assign rd_valid = read_valid;
 
 endmodule

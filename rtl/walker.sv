@@ -493,7 +493,7 @@ module walker
         if (refill_done & (engine_slot == SLOT_W'(s))) begin
           state[s] <= S_ANSWER;
           if (refill_wrote) begin
-            linger[s] <= 3'd6;
+            linger[s] <= 3'd7;
             utlb_fill[s] <= ~cmd_valid;
           end
         end
