@@ -458,7 +458,9 @@ module chalkline_mmu
   assign port_hold = sweep_active | mbist_wait | mbist_active | recovery_active | |pq_replay_busy;
 
   // port queues; a queue injection goes to the instruction port when both accept at one edge
-  assign ireq_accept = ireq_valid & ireq_ready;
+  // Internal accepts use the registered ready alone. The reset gate acts only on the ports,
+  // and the synchronous reset clears everything behind them at the same edge.
+  assign ireq_accept = ireq_valid & pq_ready_i;
 
   port_queue u_iport (
     .clk          (clk),
@@ -543,7 +545,7 @@ module chalkline_mmu
     .ar_ready   (axi_arready),
     .ar_id      (axi_arid),
     .ar_addr    (axi_araddr),
-    .r_valid_in (axi_rvalid & clk_rst_n),
+    .r_valid_in (axi_rvalid),
     .r_id_in    (axi_rid),
     .r_data_in  (axi_rdata),
     .r_resp_in  (axi_rresp),

@@ -183,18 +183,21 @@ module port_queue
     if (rst | flush) begin
       issue_valid <= 1'b0;
       issue_tag <= '0;
-      issue_code <= '0;
     end else if (accept) begin
       issue_valid <= 1'b1;
       issue_tag <= tail;
-      issue_code <= stored_code;
     end else if (replay_issue) begin
       issue_valid <= 1'b1;
       issue_tag <= replay_ptr;
-      issue_code <= request_code[replay_ptr];
     end else begin
       issue_valid <= 1'b0;
     end
+  end
+
+  // The code takes no reset, so the accept behind it stays exactly req_valid & req_ready.
+  // With a reset, synthesis would fold the port's reset gate into the accept.
+  always_ff @(posedge clk) begin
+    issue_code <= accept ? stored_code : request_code[replay_ptr];
   end
 
   // replay
