@@ -34,3 +34,7 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Share of SLVT cells in the placed layout
+check-cells:
+	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/check_cells.tcl CHECK_LAYOUT=$(PNR_RESULTS)/3_5_place_dp.odb RUN_LOG_NAME_STEM=check_cells
