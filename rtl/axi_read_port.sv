@@ -101,14 +101,17 @@ module axi_read_port
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_valid <= 1'b0;
-      ar_id <= '0;
-      ar_addr <= '0;
     end else if (load) begin
       ar_valid <= 1'b1;
-      ar_id <= select_id;
-      ar_addr <= place_addr[select_id];
     end else if (ar_fire) begin
       ar_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      ar_id <= select_id;
+      ar_addr <= place_addr[select_id];
     end
   end
 
@@ -132,19 +135,18 @@ module axi_read_port
   always_ff @(posedge clk) begin
     if (rst) begin
       r_valid <= 1'b0;
-      r_id <= '0;
-      r_data <= '0;
-      r_resp <= '0;
       stray_r <= 1'b0;
     end else begin
       r_valid <= r_valid_in & beat_known & ~drop_r;
       stray_r <= r_valid_in & ~beat_known;
-      if (r_valid_in) begin
-        r_id <= r_id_in;
-        r_data <= r_data_in;
-        r_resp <= r_resp_in;
-      end
     end
+  end
+
+  // The beat itself is taken every cycle and used only behind r_valid.
+  always_ff @(posedge clk) begin
+    r_id <= r_id_in;
+    r_data <= r_data_in;
+    r_resp <= r_resp_in;
   end
 
   assign idle = ~|pending & ~ar_valid & ~|outstanding;

@@ -252,7 +252,12 @@ module chalkline_mmu
   assign main_in.cmd_ctx = core_cmd_ctx;
 
   // checker delay lines
-  lockstep_delay #(.WIDTH($bits(core_in_t))) u_input_delay (
+  localparam core_in_t DELAY_VALIDS = '{
+    req_valid: '1, tlb_rd_valid: 1'b1, wc_rd_valid: 1'b1, r_valid: 1'b1, reg_wr_valid: 1'b1,
+    cmd_valid: 1'b1, default: '0
+  };
+
+  lockstep_delay #(.WIDTH($bits(core_in_t)), .CLEAR_MASK(DELAY_VALIDS)) u_input_delay (
     .clk      (clk),
     .clear    (flush),
     .main_in  (main_in),

@@ -1,6 +1,7 @@
 // Two-flop delay line from the main copy's inputs to the checker copy
 module lockstep_delay #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] CLEAR_MASK = '1
 ) (
   input  logic             clk,
   input  logic             clear,
@@ -11,16 +12,12 @@ module lockstep_delay #(
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
 
-  // A flush clears both stages at the edge that flushes the copies, so the checker
-  // never replays an input that the main copy had taken before the flush.
+  // A flush clears the bits of CLEAR_MASK in both stages at the edge that flushes the copies,
+  // so the checker never replays an input that the main copy had taken before the flush.
+  // Only the valids need it, and the data bits shift on without a reset.
   always_ff @(posedge clk) begin
-    if (clear) begin
-      stage1 <= '0;
-      stage2 <= '0;
-    end else begin
-      stage1 <= main_in;
-      stage2 <= stage1;
-    end
+    stage1 <= main_in & ~(CLEAR_MASK & {WIDTH{clear}});
+    stage2 <= stage1 & ~(CLEAR_MASK & {WIDTH{clear}});
   end
 
   assign check_in = stage2;

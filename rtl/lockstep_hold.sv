@@ -75,51 +75,41 @@ module lockstep_hold
     .check (ar_check)
   );
 
-  // stage 3
+  // stage 3; the data behind each valid takes no reset
   always_ff @(posedge clk) begin
     if (rst) begin
       rel_resp_valid <= '0;
-      rel_resp_tag <= '0;
-      rel_resp_code <= '0;
       rel_tlb_wr_en <= 1'b0;
-      rel_tlb_wr_set <= '0;
-      rel_tlb_wr_ways <= '0;
-      rel_tlb_wr_data <= '0;
-      rel_tlb_wr_check <= '0;
       rel_wc_wr_en <= 1'b0;
-      rel_wc_wr_set <= '0;
-      rel_wc_wr_ways <= '0;
-      rel_wc_wr_data <= '0;
-      rel_wc_wr_check <= '0;
       rel_ar_valid <= 1'b0;
-      rel_ar_id <= '0;
-      rel_ar_addr <= '0;
-      rel_ar_check <= '0;
       rel_cmd_done <= 1'b0;
       rel_events <= '0;
     end else begin
       rel_resp_valid <= stage2.resp_valid;
-      rel_resp_tag <= stage2.resp_tag;
-      for (int p = 0; p < PORTS; p++) begin
-        rel_resp_code[p] <= {resp_check[p], resp_data[p]};
-      end
       rel_tlb_wr_en <= stage2.tlb_wr_en;
-      rel_tlb_wr_set <= stage2.tlb_wr_set;
-      rel_tlb_wr_ways <= stage2.tlb_wr_ways;
-      rel_tlb_wr_data <= stage2.tlb_wr_data;
-      rel_tlb_wr_check <= tlb_check;
       rel_wc_wr_en <= stage2.wc_wr_en;
-      rel_wc_wr_set <= stage2.wc_wr_set;
-      rel_wc_wr_ways <= stage2.wc_wr_ways;
-      rel_wc_wr_data <= stage2.wc_wr_data;
-      rel_wc_wr_check <= wc_check;
       rel_ar_valid <= stage2.ar_valid;
-      rel_ar_id <= stage2.ar_id;
-      rel_ar_addr <= stage2.ar_addr;
-      rel_ar_check <= ar_check;
       rel_cmd_done <= stage2.cmd_done;
       rel_events <= stage2.events;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rel_resp_tag <= stage2.resp_tag;
+    for (int p = 0; p < PORTS; p++) begin
+      rel_resp_code[p] <= {resp_check[p], resp_data[p]};
+    end
+    rel_tlb_wr_set <= stage2.tlb_wr_set;
+    rel_tlb_wr_ways <= stage2.tlb_wr_ways;
+    rel_tlb_wr_data <= stage2.tlb_wr_data;
+    rel_tlb_wr_check <= tlb_check;
+    rel_wc_wr_set <= stage2.wc_wr_set;
+    rel_wc_wr_ways <= stage2.wc_wr_ways;
+    rel_wc_wr_data <= stage2.wc_wr_data;
+    rel_wc_wr_check <= wc_check;
+    rel_ar_id <= stage2.ar_id;
+    rel_ar_addr <= stage2.ar_addr;
+    rel_ar_check <= ar_check;
   end
 
 endmodule

@@ -681,14 +681,10 @@ module mmu_core
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      entry_req <= '0;
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        for (int i = 0; i < DEPTH; i++) begin
-          if (req_valid[p] & (req_tag[p] == TAG_W'(i))) begin
-            entry_req[p][i] <= req_data[p];
-          end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (req_valid[p] & (req_tag[p] == TAG_W'(i))) begin
+          entry_req[p][i] <= req_data[p];
         end
       end
     end
@@ -698,36 +694,10 @@ module mmu_core
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       s1_valid <= 1'b0;
-      s1_kind <= K_LOOKUP;
-      s1_port <= 1'b0;
-      s1_tag <= '0;
-      s1_key <= '0;
-      s1_clean <= 1'b0;
       s2_valid <= 1'b0;
-      s2_kind <= K_LOOKUP;
-      s2_port <= 1'b0;
-      s2_tag <= '0;
-      s2_key <= '0;
-      s2_clean <= 1'b0;
       sc_valid <= 1'b0;
-      sc_kind <= K_LOOKUP;
-      sc_port <= 1'b0;
-      sc_tag <= '0;
-      sc_key <= '0;
-      sc_clean <= 1'b0;
       s3_valid <= 1'b0;
-      s3_kind <= K_LOOKUP;
-      s3_port <= 1'b0;
-      s3_tag <= '0;
-      s3_key <= '0;
-      s3_clean <= 1'b0;
-      s3_data <= '0;
-      s3_ce <= '0;
-      s3_ue <= '0;
       s4_valid <= 1'b0;
-      s4_port <= 1'b0;
-      s4_tag <= '0;
-      s4_key <= '0;
       tlb_rd_en <= 1'b0;
       tlb_rd_set <= '0;
       tlb_wr_d1 <= 1'b0;
@@ -739,36 +709,10 @@ module mmu_core
       tlb_rd_en <= read_grant;
       tlb_rd_set <= read_key[TLB_SET_W-1:0];
       s1_valid <= read_grant & ~read_dropped;
-      s1_kind <= read_kind;
-      s1_port <= read_port;
-      s1_tag <= read_tag;
-      s1_key <= read_key;
-      s1_clean <= read_clean;
       s2_valid <= s1_valid;
-      s2_kind <= s1_kind;
-      s2_port <= s1_port;
-      s2_tag <= s1_tag;
-      s2_key <= s1_key;
-      s2_clean <= s1_clean & ~cmd_valid;
       sc_valid <= s2_valid;
-      sc_kind <= s2_kind;
-      sc_port <= s2_port;
-      sc_tag <= s2_tag;
-      sc_key <= s2_key;
-      sc_clean <= s2_clean & ~cmd_valid;
       s3_valid <= sc_valid & tlb_rd_valid;
-      s3_kind <= sc_kind;
-      s3_port <= sc_port;
-      s3_tag <= sc_tag;
-      s3_key <= sc_key;
-      s3_clean <= sc_clean & ~cmd_valid;
-      s3_data <= tlb_rd_data;
-      s3_ce <= tlb_rd_ce;
-      s3_ue <= tlb_rd_ue;
       s4_valid <= lookup_miss;
-      s4_port <= s3_port;
-      s4_tag <= s3_tag;
-      s4_key <= s3_key;
       tlb_wr_d1 <= tlb_wr_en;
       tlb_wr_d2 <= tlb_wr_d1;
       if (refill_write & ~s3_hit & ~|way_empty) begin
@@ -781,6 +725,36 @@ module mmu_core
         cmd_turn <= ~cmd_turn;
       end
     end
+  end
+
+  // Stage payloads take no reset, because every use is qualified by the stage valid.
+  always_ff @(posedge clk) begin
+    s1_kind <= read_kind;
+    s1_port <= read_port;
+    s1_tag <= read_tag;
+    s1_key <= read_key;
+    s1_clean <= read_clean;
+    s2_kind <= s1_kind;
+    s2_port <= s1_port;
+    s2_tag <= s1_tag;
+    s2_key <= s1_key;
+    s2_clean <= s1_clean & ~cmd_valid;
+    sc_kind <= s2_kind;
+    sc_port <= s2_port;
+    sc_tag <= s2_tag;
+    sc_key <= s2_key;
+    sc_clean <= s2_clean & ~cmd_valid;
+    s3_kind <= sc_kind;
+    s3_port <= sc_port;
+    s3_tag <= sc_tag;
+    s3_key <= sc_key;
+    s3_clean <= sc_clean & ~cmd_valid;
+    s3_data <= tlb_rd_data;
+    s3_ce <= tlb_rd_ce;
+    s3_ue <= tlb_rd_ue;
+    s4_port <= s3_port;
+    s4_tag <= s3_tag;
+    s4_key <= s3_key;
   end
 
   // array writes

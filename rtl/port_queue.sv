@@ -221,14 +221,17 @@ module port_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-      out_tag <= '0;
-      out_data <= '0;
     end else if (load) begin
       out_valid <= 1'b1;
-      out_tag <= send_ptr;
-      out_data <= candidate_code[RESP_W-1:0];
     end else if (resp_fire) begin
       out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_tag <= send_ptr;
+      out_data <= candidate_code[RESP_W-1:0];
     end
   end
 

@@ -104,12 +104,9 @@ module utlb
     end
   end
 
+  // The payload takes no reset, because lookups and invalidations see it only behind valid.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      key <= '0;
-      ppn <= '0;
-      attr <= '0;
-    end else if (fill_valid) begin
+    if (fill_valid) begin
       key[next_fill] <= fill_key;
       ppn[next_fill] <= fill_ppn;
       attr[next_fill] <= fill_attr;
