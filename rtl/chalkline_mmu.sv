@@ -276,6 +276,7 @@ module chalkline_mmu
     .clk                (clk),
     .rst                (rst),
     .flush              (flush),
+    .scan_en            (scan_en),
     .req_valid          (main_in.req_valid),
     .req_tag            (main_in.req_tag),
     .req_code           (main_in.req_code),
@@ -330,6 +331,7 @@ module chalkline_mmu
     .clk                (clk),
     .rst                (check_rst),
     .flush              (flush),
+    .scan_en            (scan_en),
     .req_valid          (check_in.req_valid),
     .req_tag            (check_in.req_tag),
     .req_code           (check_in.req_code),
@@ -470,6 +472,7 @@ module chalkline_mmu
   port_queue u_iport (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .hold         (port_hold),
     .req_valid    (ireq_valid),
     .req_ready    (pq_ready_i),
@@ -503,6 +506,7 @@ module chalkline_mmu
   port_queue u_dport (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .hold         (port_hold),
     .req_valid    (dreq_valid),
     .req_ready    (pq_ready_d),
@@ -724,6 +728,6 @@ module chalkline_mmu
   assign scan_out = '0;
 
   logic unused_inputs;
-  assign unused_inputs = ^{scan_in, scan_en, axi_rlast};
+  assign unused_inputs = ^{scan_in, axi_rlast};
 
 endmodule

@@ -12,6 +12,7 @@ module mmu_core
   input  logic                                      clk,
   input  logic                                      rst,
   input  logic                                      flush,
+  input  logic                                      scan_en,
 
   // issued requests
   input  logic [PORTS-1:0]                          req_valid,
@@ -208,6 +209,7 @@ module mmu_core
       .clk         (clk),
       .rst         (rst),
       .clear       (flush),
+      .scan_en     (scan_en),
       .lookup_key  (req_code[p][REQ_W-1:REQ_W-KEY_W]),
       .hit         (utlb_hit[p]),
       .hit_ppn     (utlb_ppn[p]),
@@ -680,13 +682,24 @@ module mmu_core
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (req_valid[p] & (req_tag[p] == TAG_W'(i))) begin
-          entry_req[p][i] <= req_data[p];
-        end
+  // request data, one clock gate an entry
+  for (genvar p = 0; p < PORTS; p++) begin : g_table
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic             entry_clk;
+      logic [REQ_W-1:0] entry_data;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (req_valid[p] & (req_tag[p] == TAG_W'(i))),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_data <= req_data[p];
       end
+
+      assign entry_req[p][i] = entry_data;
     end
   end
 

@@ -9,6 +9,7 @@ module port_queue
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   hold,
 
   // translation port
@@ -168,14 +169,37 @@ module port_queue
     end
   end
 
-  // entry storage
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      request_code[tail] <= stored_code;
+  // entry storage, behind one clock gate for the request and one for the response
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic                   request_clk;
+    logic                   response_clk;
+    logic [REQ_CODE_W-1:0]  request_entry;
+    logic [RESP_CODE_W-1:0] response_entry;
+
+    clock_gate u_request_gate (
+      .clk     (clk),
+      .en      (accept & (tail == TAG_W'(i))),
+      .test_en (scan_en),
+      .gclk    (request_clk)
+    );
+
+    clock_gate u_response_gate (
+      .clk     (clk),
+      .en      (rel_valid & (rel_tag == TAG_W'(i))),
+      .test_en (scan_en),
+      .gclk    (response_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      request_entry <= stored_code;
     end
-    if (rel_valid) begin
-      response_code[rel_tag] <= {rel_check, rel_pa, rel_attr, rel_fault};
+
+    always_ff @(posedge response_clk) begin
+      response_entry <= {rel_check, rel_pa, rel_attr, rel_fault};
     end
+
+    assign request_code[i] = request_entry;
+    assign response_code[i] = response_entry;
   end
 
   // issue register

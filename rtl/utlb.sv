@@ -11,6 +11,7 @@ module utlb
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      clear,
+  input  logic                      scan_en,
 
   input  logic [VMID_W+ASID_W+VPN_W-1:0] lookup_key,
   output logic                      hit,
@@ -104,13 +105,30 @@ module utlb
     end
   end
 
-  // The payload takes no reset, because lookups and invalidations see it only behind valid.
-  always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      key[next_fill] <= fill_key;
-      ppn[next_fill] <= fill_ppn;
-      attr[next_fill] <= fill_attr;
+  // Entry payloads sit behind a clock gate each and take no reset, because lookups and
+  // invalidations see them only behind valid.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic              entry_clk;
+    logic [KEY_W-1:0]  entry_key;
+    logic [PPN_W-1:0]  entry_ppn;
+    logic [ATTR_W-1:0] entry_attr;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (fill_select[i]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_key <= fill_key;
+      entry_ppn <= fill_ppn;
+      entry_attr <= fill_attr;
     end
+
+    assign key[i] = entry_key;
+    assign ppn[i] = entry_ppn;
+    assign attr[i] = entry_attr;
   end
 
 endmodule
