@@ -35,7 +35,27 @@ plan's 16,400, and each costs about three cells in ASAP7: the flip-flop, an
 inverter (the flops that have a scan twin give only QN, and we keep every
 register in its RTL polarity for the equivalence and rtl checks) and a hold
 multiplexer (the kit has no flop with an enable). At eight entries the
-netlist has 19,277 DFFHQNx1, 15,034 INVx1 and 15,117 AO32x1.
+netlist has 19,747 DFFHQNx1, 15,840 INVx1 and 16,192 AO32x1 of the RVT flavour
+alone.
+
+The netlist is flat, so we gave each unnamed gate the unit of the first
+named register that it feeds. At eight entries the cells fall as follows.
+
+=============================================  ======  =========
+Unit                                            cells  registers
+=============================================  ======  =========
+each translation copy, with walker and shadow  25,000      5,700
+both port queues                               12,700      3,760
+checker input delay line                        4,900      1,630
+register file                                   4,300      1,140
+hold line                                       3,100      1,200
+main-TLB array logic                            2,800        400
+recovery, comparator, AXI port, TAP, MBIST      3,800        490
+=============================================  ======  =========
+
+The two copies hold 60% of the cells, so the planned size can only be
+reached by making each copy smaller, and the micro-TLBs are a small part of
+it.
 
 Turning the register enables into clock gates was tried once at eight
 entries: 73,351 cells, 1,076 gates over 6,115 bits. It was not adopted,
