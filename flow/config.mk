@@ -7,7 +7,10 @@ export PLATFORM        = asap7
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE ?= $(FLOW_DIR)/flow.sdc
+
+# The flow unsets SDC_FILE after synthesis, and the hooks read the SDC again
+export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Libraries and corners
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -39,12 +42,21 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/regions_update.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
+
+# Clock tree and repair
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 15
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_repair.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -21,6 +21,9 @@ proc snap {value grid origin} {
 # Scan flops
 source $flow_dir/scan_swap.tcl
 
+# The SDC read at synthesis import saw no SI pins, so it is read again now that they exist
+read_sdc $::env(FLOW_SDC_FILE)
+
 # Copy areas
 set labels [copy_labels $block]
 array set copy_area {u_main 0.0 u_check 0.0 shared 0.0}
@@ -69,6 +72,11 @@ if {$compare_width < 20.0} {
 # SRAM row
 # Five facing pairs, the west macro of each mirrored so that both pin edges
 # face the channel. Way w bank b is the (2w+b)th 256x128 macro in name order.
+# The pins are 24 nm squares on M4, which the router reaches only where an M4
+# track (y = 0.012 + 0.048 k) and an M5 track (x = 0.012 + 0.048 k) cross them.
+# Pin centres sit 0.012 um off a multiple of 0.048 um in the macro's own frame,
+# so a macro origin goes on the 0.048 um grid, a mirrored one 8 nm east of it.
+set track 0.048
 set tlb_rams [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
   $inst getName
@@ -89,12 +97,12 @@ foreach pair $pairs {
   foreach name $pair side {west east} {
     set inst [$block findInst $name]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set y [snap [expr {$row_center - $height / 2.0}] $row $core_ly]
+    set y [snap [expr {$row_center - $height / 2.0}] $track 0.0]
     if {$side eq "west"} {
-      set x $pair_lx
+      set x [snap $pair_lx $track 0.008]
       $inst setOrient MY
     } else {
-      set x [expr {$pair_lx + $ram_width + $channel_width}]
+      set x [snap [expr {$pair_lx + $ram_width + $channel_width}] $track 0.0]
       $inst setOrient R0
     }
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

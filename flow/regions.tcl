@@ -85,12 +85,16 @@ proc copy_labels {block} {
   }
 
   set labels {}
+  array unset ::copy_side
   foreach inst [$block getInsts] {
     set id [$inst getId]
     if {[copy_sequential $inst]} {
       set label [copy_by_name [$inst getName]]
     } elseif {[info exists seen(shared,$id)]} {
       set label shared
+      if {[info exists seen(u_main,$id)] != [info exists seen(u_check,$id)]} {
+        set ::copy_side($id) [expr {[info exists seen(u_main,$id)] ? "u_main" : "u_check"}]
+      }
     } elseif {[info exists seen(u_main,$id)] && ![info exists seen(u_check,$id)]} {
       set label u_main
     } elseif {[info exists seen(u_check,$id)] && ![info exists seen(u_main,$id)]} {
@@ -103,19 +107,48 @@ proc copy_labels {block} {
   return $labels
 }
 
+# Cells are labelled by what they feed, but a placed logic cell joins a copy's
+# group only where it lies inside that copy's region. Repairs rebuild cones of
+# logic and reuse names, and they put repeaters halfway across the block on
+# wires into one copy. Such cells leave their group and stay where they are,
+# since pulling them into the region would undo the repair. A shared cell that
+# feeds one copy and the shell, but never the other copy, may likewise stay
+# inside that copy's region. Registers keep the group of their name.
 proc copy_group_members {block labels} {
   set count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore] || [$inst getGroup] ne "NULL"} {
+    if {![$master isCore]} {
       continue
     }
-    set label [dict get $labels [$inst getId]]
-    if {$label eq "shared"} {
+    set group [$inst getGroup]
+    if {[copy_sequential $inst] && $group ne "NULL"} {
       continue
     }
-    [$block findGroup $label] addInst $inst
-    incr count
+    set id [$inst getId]
+    set label [dict get $labels $id]
+    set placed [expr {[$inst getPlacementStatus] ni {NONE UNPLACED}}]
+    if {$placed && $label eq "shared" && [info exists ::copy_side($id)]} {
+      set label $::copy_side($id)
+    }
+    if {$placed && $label ne "shared"} {
+      set box [lindex [[$block findRegion $label] getBoundaries] 0]
+      lassign [$inst getLocation] x y
+      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+        set label shared
+      }
+    }
+    set current [expr {$group eq "NULL" ? "shared" : [$group getName]}]
+    if {$label eq $current} {
+      continue
+    }
+    if {$group ne "NULL"} {
+      $group removeInst $inst
+    }
+    if {$label ne "shared"} {
+      [$block findGroup $label] addInst $inst
+      incr count
+    }
   }
   return $count
 }

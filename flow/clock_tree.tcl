@@ -1,0 +1,233 @@
+# Clock trunk and taps of clk
+
+# clk enters at the middle of the north edge. A root buffer there drives one
+# trunk buffer for each half of the block, placed in the strip above the SRAM
+# row, and each trunk buffer drives the taps of its half. Every tap takes an
+# equal share of one copy's registers (or of the shared ones) by x, so the
+# trees that the tree builder grows under the taps are of about one depth.
+# The SRAM clock pins are taken off the net here and hung on the taps once
+# the trees exist, so they see the clock a tree depth before the registers.
+set flow_dir [file dirname [info script]]
+source $flow_dir/regions.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set ::clock_buffer_master $buffer_master
+set sinks_per_tap 1200
+
+set_wire_rc -clock -layer M5
+
+proc clock_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_buffer {block name x y} {
+  set inst [odb::dbInst_create $block $::clock_buffer_master $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# Nets of a clock behind clock gates
+# Nets behind inverters are left out, because the flow copies those inverters
+# under new names right after this hook.
+proc clock_network_nets {net} {
+  set nets [list $net]
+  set work [list $net]
+  while {[llength $work] > 0} {
+    set next {}
+    foreach current $work {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^ICG} [$master getName]]} {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [lsearch -exact $nets [$output getNet]] < 0} {
+            lappend nets [$output getNet]
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set work $next
+  }
+  return $nets
+}
+
+# Keep-out of the copy regions, for taps of shared registers
+set region_spans {}
+foreach name {u_main u_check} {
+  set region [$block findRegion $name]
+  if {$region ne "NULL"} {
+    set box [lindex [$region getBoundaries] 0]
+    lappend region_spans [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Strip above the SRAM row
+set row_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+  }
+}
+set core [$block getCoreArea]
+set trunk_y [expr {($row_top + [$core yMax]) / 2}]
+
+# Sinks of clk by copy
+set port_net [[$block findBTerm clk] getNet]
+array set sinks {u_main {} u_check {} shared {}}
+set early_pins {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  lassign [clock_center $inst] x y
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend early_pins [list $iterm $x]
+    $iterm disconnect
+    continue
+  }
+  lappend sinks([copy_by_name [$inst getName]]) [list $iterm $x]
+}
+utl::report "Clock sinks: u_main [llength $sinks(u_main)], shared [llength $sinks(shared)], u_check [llength $sinks(u_check)], SRAM pins [llength $early_pins]"
+
+# Taps
+set taps {}
+set ::clock_tap_samples {}
+set tap_index 0
+foreach label {u_main shared u_check} {
+  set sorted [lsort -integer -index 1 $sinks($label)]
+  set count [llength $sorted]
+  if {$count == 0} {
+    continue
+  }
+  set tap_count [expr {max(1, round(double($count) / $sinks_per_tap))}]
+  for {set part 0} {$part < $tap_count} {incr part} {
+    set first [expr {$part * $count / $tap_count}]
+    set last [expr {($part + 1) * $count / $tap_count - 1}]
+    set members [lrange $sorted $first $last]
+    set x [lindex $members [expr {[llength $members] / 2}] 1]
+    if {$label eq "shared"} {
+      foreach span $region_spans {
+        lassign $span span_lx span_ux
+        if {$x >= $span_lx && $x <= $span_ux} {
+          set x [expr {$x - $span_lx < $span_ux - $x ? $span_lx - 2 * $dbu : $span_ux + 2 * $dbu}]
+        }
+      }
+    }
+    set tap [clock_buffer $block clk_tap_$tap_index $x $trunk_y]
+    set tap_net [[$tap findITerm Y] getNet]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    if {$label ne "shared"} {
+      [$block findGroup $label] addInst $tap
+    }
+    lappend taps [list $tap $label $x [llength $members]]
+    set step [expr {max(1, [llength $members] / 100)}]
+    set sample {}
+    for {set k 0} {$k < [llength $members]} {incr k $step} {
+      set iterm [lindex $members $k 0]
+      lappend sample "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend ::clock_tap_samples [list [$tap getName] $label $sample]
+    incr tap_index
+  }
+}
+
+# Root and trunk
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root [clock_buffer $block clk_root $root_x [expr {[$core yMax] - 2 * $dbu}]]
+[$root findITerm A] connect $port_net
+set trunk_buffers [list $root]
+foreach side {west east} {
+  set side_taps [lmap tap $taps {
+    if {($side eq "west") != ([lindex $tap 2] < $root_x)} continue
+    set tap
+  }]
+  if {[llength $side_taps] == 0} {
+    continue
+  }
+  set xs [lmap tap $side_taps {lindex $tap 2}]
+  set trunk_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set trunk [clock_buffer $block clk_trunk_$side $trunk_x $trunk_y]
+  [$trunk findITerm A] connect [[$root findITerm Y] getNet]
+  foreach tap $side_taps {
+    [[lindex $tap 0] findITerm A] connect [[$trunk findITerm Y] getNet]
+  }
+  lappend trunk_buffers $trunk
+  utl::report [format "Trunk %s at x %.1f um, %d taps" $side [expr {$trunk_x / double($dbu)}] [llength $side_taps]]
+}
+foreach tap $taps {
+  lassign $tap inst label x members
+  utl::report [format "Tap %s (%s) at x %.1f um, %d sinks" [$inst getName] $label [expr {$x / double($dbu)}] $members]
+}
+
+# The tree builder and repair keep the trunk as it is
+set kept_cells [concat $trunk_buffers [lmap tap $taps {lindex $tap 0}]]
+set_dont_touch [get_cells [lmap inst $kept_cells {$inst getName}]]
+
+# SRAM clock pins go on the shared tap nearest to them after the tree
+set ::clock_early_pins {}
+foreach pin $early_pins {
+  lassign $pin iterm x
+  set best ""
+  foreach tap $taps {
+    if {[lindex $tap 1] ne "shared"} {
+      continue
+    }
+    set distance [expr {abs([lindex $tap 2] - $x)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [[lindex $tap 0] getName]
+      set best_distance $distance
+    }
+  }
+  lappend ::clock_early_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $best]
+}
+
+# Repair buffers and the tree's own cells join no group, so during the tree
+# the regions only hold their members in. The repair after the tree labels
+# the new cells and closes the regions again.
+foreach name {u_main u_check} {
+  [$block findRegion $name] setRegionType INCLUSIVE
+}
+
+# Tree builder settings
+set tree_nets [lmap tap $taps {[[[lindex $tap 0] findITerm Y] getNet] getName}]
+foreach tap $taps {
+  foreach net [lrange [clock_network_nets [[[lindex $tap 0] findITerm Y] getNet]] 1 end] {
+    lappend tree_nets [$net getName]
+  }
+}
+foreach port {cfg_clk tck} {
+  foreach net [clock_network_nets [[$block findBTerm $port] getNet]] {
+    lappend tree_nets [$net getName]
+  }
+}
+set found_nets {}
+foreach name $tree_nets {
+  if {[llength [get_nets -quiet $name]] > 0} {
+    lappend found_nets $name
+  } else {
+    utl::warn FLW 941 "Clock net $name is not known to the timer and gets no tree"
+  }
+}
+set tree_nets $found_nets
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list [$buffer_master getName] -root_buf [$buffer_master getName] \
+  -sink_clustering_enable -repair_clock_nets]
+if {[info exists ::env(CTS_TOOL_ARGS)]} {
+  lappend ::env(CTS_ARGS) {*}$::env(CTS_TOOL_ARGS)
+}
+utl::report "Tree nets: $tree_nets"
