@@ -5,11 +5,20 @@ FLOW_HOME   ?= /opt/orfs/flow
 PNR_EXE     ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 8
 PNR_NETLIST ?= $(PNR_PROJECT)/build/synth/chalkline_mmu.v
-PNR_SDC     ?= $(PNR_PROJECT)/constraints/func.sdc
+PNR_SDC     ?= $(PNR_PROJECT)/flow/flow.sdc
 PNR_WORK    ?= $(PNR_PROJECT)/build/flow
 PNR_PICTURES ?= $(PNR_PROJECT)/doc/img
 PNR_RESULTS  = $(PNR_WORK)/results/asap7/chalkline_mmu/base
 PNR_LOGS     = $(PNR_WORK)/logs/asap7/chalkline_mmu/base
+
+# laypnr's tree builder spends skew on data paths unless it is bounded. The
+# bound keeps registers on port paths within sign-off's 30 ps of the mean.
+PNR_CTS_ARGS ?= -max_skew 30
+
+# laypnr's timing repair also moves cells along late paths, and it ignores
+# the copy regions when it does. Detailed placement then drags those cells
+# back into their regions, up to 300 um, so the hooks' repairs move none.
+PNR_REPAIR_ARGS ?= -skip_cell_moves
 
 # The netlist and SDC are copied in by hand and marked old (-o), so the
 # flow never tries to synthesize.
@@ -20,13 +29,15 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(PNR_NETLIST) \
 	SDC_FILE=$(PNR_SDC) \
+	CTS_TOOL_ARGS="$(PNR_CTS_ARGS)" \
+	REPAIR_TOOL_ARGS="$(PNR_REPAIR_ARGS)" \
 	-o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-inputs pnr-floorplan pnr-place pnr-place-ci pnr-route-check pnr-checks pnr-picture pnr-generated pnr-clean
+.PHONY: pnr-inputs pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-place-ci pnr-route-check pnr-checks pnr-picture pnr-generated pnr-clean
 
 # A new netlist or SDC restarts the flow from synthesis import. The SDC is
 # sourced from its own folder, since it finds its parts next to itself.
-PNR_SDC_FILES = $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))*.sdc)
+PNR_SDC_FILES = $(PNR_SDC) $(wildcard $(PNR_PROJECT)/constraints/*.sdc)
 pnr-inputs:
 	@mkdir -p $(PNR_RESULTS) $(PNR_LOGS)
 	@cat $(PNR_NETLIST) $(PNR_SDC_FILES) | md5sum > $(PNR_RESULTS)/inputs.md5.new
@@ -42,6 +53,17 @@ pnr-floorplan: pnr-inputs
 
 pnr-place: pnr-inputs
 	$(PNR_FLOW) place
+
+pnr-cts: pnr-inputs
+	$(PNR_FLOW) cts
+
+pnr-route: pnr-inputs
+	$(PNR_FLOW) route
+
+# Fill, final report, GDS, and a DEF of the final database for the open tools
+pnr-final: pnr-inputs
+	$(PNR_FLOW) finish
+	$(call PNR_RUN,odb_to_def,6_final)
 
 # CI runs the flow through placement and the project's checks on it. Cells
 # touch the rails only once legal, so the checks read detailed placement.
