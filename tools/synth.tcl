@@ -16,8 +16,10 @@ read_liberty $lib_dir/fakeram_256x64.lib
 
 # Cells kept out of the netlist
 # The layout swaps every flop for its scan twin, so only flops that have one may be used:
-# DFFHQx4 and DFFLQx4 have none. The rest follows the platform's own list.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+# DFFHQx4 and DFFLQx4 have none. FAx1 is barred because synthesis builds the SEC-DED
+# parity trees from it as three-input XORs, which cost 140 to 260 ps each at the slow
+# corner and left the port encoders 90 ps short. The rest follows the platform's own list.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* FAx1_*}
 
 # Registers as written
 # Synthesis would otherwise join the checker's delay lines and the hold stages that equal
