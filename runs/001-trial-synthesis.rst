@@ -122,12 +122,12 @@ required (ps)              -2,750      1,250
 slack, ideal clocks (ps)   -2,887      met
 =========================  ==========  ==========
 
-The early sign-off on the 3e07a02 netlist passed its constraint items in all
-four modes (sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3).
+The early sign-off passed its constraint items in all four modes on the
+3e07a02 netlist and again on the f8b58b5 netlist with the full adder barred
+(sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, 24 exceptions).
 
 Not checked
 -----------
 
-Hold, wires and the placed cell count were not measured here. The early
-sign-off was not repeated on the f8b58b5 netlist. The equivalence of the
-netlists with the RTL is recorded in the tools notes.
+Hold, wires and the placed cell count were not measured here. The
+equivalence of the netlists with the RTL is recorded in the tools notes.
