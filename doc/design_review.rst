@@ -208,4 +208,5 @@ Second review
        compare and carried through stage 3 into the SRAMs, the response
        entries and the AR buffer. Responses and AR requests are checked
        before they leave, and an error starts recovery.
-     - ``+test=errors``, and the count of protected bits in the plan
+     - ``+test=errors`` (held-value upset through ``ERR_INJ`` bit 8), and
+       the count of protected bits in the plan

@@ -318,7 +318,8 @@ Error injection
 ~~~~~~~~~~~~~~~
 
 Each bit of ``ERR_INJ`` written as 1 requests one injection. Bits 1 to 6 wait
-for the next write of their structure and are then taken. Writing a bit again
+for the next write of their structure, and bit 8 for the next response that
+passes the lockstep compare, and they are then taken. Writing a bit again
 before it is taken has no further effect.
 
 ===  ===============================================================================
@@ -333,6 +334,9 @@ bit  injection
 6    double-bit error in the next request accepted on either port
 7    flip of root bit 0 of context 0 in the main copy only, which starts recovery
      at the next walk under context 0
+8    flip of PA bit 12 in the next released response, after its check bits were
+     computed. The check before the response port finds it, sets
+     ``STATUS.INTERNAL_ERR`` and starts recovery, and the request is replayed
 ===  ===============================================================================
 
 Note that the next array write after an injection can be a sweep or

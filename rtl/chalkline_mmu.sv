@@ -204,6 +204,8 @@ module chalkline_mmu
   logic                              inj_pq_double;
   logic                              inj_tlb_taken;
   logic                              inj_wc_taken;
+  logic                              inj_held;
+  logic                              inj_held_taken;
   logic                              cfg_ack_raw;
 
   // memory test
@@ -387,6 +389,8 @@ module chalkline_mmu
     .clk              (clk),
     .rst              (rst),
     .main_out         (main_out),
+    .inj_held         (inj_held & release_enable),
+    .inj_held_taken   (inj_held_taken),
     .stage2           (stage2),
     .rel_resp_valid   (rel_resp_valid),
     .rel_resp_tag     (rel_resp_tag),
@@ -679,9 +683,11 @@ module chalkline_mmu
     .inj_wc_double    (inj_wc_double),
     .inj_pq_single    (inj_pq_single),
     .inj_pq_double    (inj_pq_double),
+    .inj_held         (inj_held),
     .inj_tlb_taken    (inj_tlb_taken),
     .inj_wc_taken     (inj_wc_taken),
-    .inj_pq_taken     (|pq_inj_taken)
+    .inj_pq_taken     (|pq_inj_taken),
+    .inj_held_taken   (inj_held_taken)
   );
 
   // A reset of either domain takes the acknowledge down at once.

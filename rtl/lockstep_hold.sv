@@ -8,6 +8,8 @@ module lockstep_hold
   input  logic                                 clk,
   input  logic                                 rst,
   input  core_out_t                            main_out,
+  input  logic                                 inj_held,
+  output logic                                 inj_held_taken,
 
   output core_out_t                            stage2,
 
@@ -38,6 +40,7 @@ module lockstep_hold
   logic [TLB_CHECK_W-1:0]                  tlb_check;
   logic [WC_CHECK_W-1:0]                   wc_check;
   logic [AR_CHECK_W-1:0]                   ar_check;
+  logic [PORTS-1:0]                        held_flip;
 
   // stages 1 and 2
   always_ff @(posedge clk) begin
@@ -75,6 +78,14 @@ module lockstep_hold
     .check (ar_check)
   );
 
+  // Injected held-value upset: PA bit 12 of one response is flipped on its way into stage 3,
+  // after its check bits were encoded, so the check in front of the port output must find it.
+  localparam int HELD_FLIP_BIT = ATTR_W + FAULT_W + 12;
+
+  assign held_flip[0] = inj_held & stage2.resp_valid[0];
+  assign held_flip[1] = inj_held & stage2.resp_valid[1] & ~stage2.resp_valid[0];
+  assign inj_held_taken = |held_flip;
+
   // stage 3; the data behind each valid takes no reset
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -97,7 +108,7 @@ module lockstep_hold
   always_ff @(posedge clk) begin
     rel_resp_tag <= stage2.resp_tag;
     for (int p = 0; p < PORTS; p++) begin
-      rel_resp_code[p] <= {resp_check[p], resp_data[p]};
+      rel_resp_code[p] <= {resp_check[p], resp_data[p] ^ (RESP_W'(held_flip[p]) << HELD_FLIP_BIT)};
     end
     rel_tlb_wr_set <= stage2.tlb_wr_set;
     rel_tlb_wr_ways <= stage2.tlb_wr_ways;

@@ -64,9 +64,11 @@ module reg_file
   output logic                    inj_wc_double,
   output logic                    inj_pq_single,
   output logic                    inj_pq_double,
+  output logic                    inj_held,
   input  logic                    inj_tlb_taken,
   input  logic                    inj_wc_taken,
-  input  logic                    inj_pq_taken
+  input  logic                    inj_pq_taken,
+  input  logic                    inj_held_taken
 );
 
   localparam int WORDS = CONTEXTS + 1;
@@ -432,6 +434,7 @@ module reg_file
       inj_wc_double <= 1'b0;
       inj_pq_single <= 1'b0;
       inj_pq_double <= 1'b0;
+      inj_held <= 1'b0;
     end else begin
       inj_mismatch <= inj_write & op_wdata[0];
       inj_shadow <= inj_write & op_wdata[7];
@@ -441,6 +444,7 @@ module reg_file
       inj_wc_double <= (inj_wc_double & ~inj_wc_taken) | (inj_write & op_wdata[4]);
       inj_pq_single <= (inj_pq_single & ~inj_pq_taken) | (inj_write & op_wdata[5]);
       inj_pq_double <= (inj_pq_double & ~inj_pq_taken) | (inj_write & op_wdata[6]);
+      inj_held <= (inj_held & ~inj_held_taken) | (inj_write & op_wdata[8]);
     end
   end
 
