@@ -284,6 +284,13 @@ instruction register and the MBIST control register use asynchronously
 cleared flops, because IEEE 1149.1 requires ``trst_n`` to act with ``tck``
 stopped. These flops stay out of the scan chains.
 
+The context words of the register file's protected copy and of both shadows
+have no reset. After every reset of the ``clk`` domain, the register file
+streams the reset values of the eight context entries and ``CTRL`` into its
+copy and to both shadows, as a reload does. The stream takes nine cycles and
+register accesses wait for it. No walk can start before the sweep ends, so
+every word is written before a copy uses it.
+
 ==================  =======================================  ==============================================
 mode                clocks                                   held by case analysis
 ==================  =======================================  ==============================================

@@ -649,6 +649,7 @@ module chalkline_mmu
     .cfg_rdata        (cfg_rdata),
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .reg_wr_valid     (reg_wr_valid),
     .reg_wr_index     (reg_wr_index),
     .reg_wr_data      (reg_wr_data),

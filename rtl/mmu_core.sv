@@ -122,6 +122,7 @@ module mmu_core
   ctx_shadow u_shadow (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .reg_wr_valid (reg_wr_valid),
     .reg_wr_index (reg_wr_index),
     .reg_wr_data  (reg_wr_data),
@@ -300,6 +301,7 @@ module mmu_core
     .clk            (clk),
     .rst            (rst),
     .flush          (flush),
+    .scan_en        (scan_en),
     .cmd_valid      (cmd_valid),
     .cmd_active     (seq_active),
     .settled        (settled),

@@ -3,8 +3,9 @@
 // an acknowledge level that is synchronized back; read data is captured on the cfg_clk side
 // when the acknowledge arrives. The context table and CTRL are kept as SEC-DED (60,53)
 // codewords, written to the copies' shadows on every change and streamed again, corrected,
-// when recovery asks for a reload. Invalidation and context writes are acknowledged only
-// after their command has completed.
+// when recovery asks for a reload. After each reset the stream writes the reset values into
+// the copy and both shadows, whose words take no reset. Invalidation and context writes are
+// acknowledged only after their command has completed.
 module reg_file
   import chalkline_pkg::*;
 (
@@ -20,6 +21,7 @@ module reg_file
 
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   // shadow register stream
   output logic                    reg_wr_valid,
@@ -127,6 +129,7 @@ module reg_file
 
   logic        reload_pending;
   logic        reload_running;
+  logic        initializing;
   logic        reload_streaming;
   logic [3:0]  reload_index;
   logic        op_blocked;
@@ -155,7 +158,8 @@ module reg_file
   logic                         unused_copy_ce;
   logic [52:0]                  encode_data;
   logic [6:0]                   encode_check;
-  logic [6:0]                   ctrl_reset_check;
+  logic [52:0]                  stream_word;
+  logic [WORDS-1:0]             copy_write;
 
   assign decode_index = reload_running ? reload_index : (op_is_ctx ? {1'b0, op_ctx} : 4'(REG_INDEX_CTRL));
   assign decode_code = copy[decode_index];
@@ -171,11 +175,6 @@ module reg_file
   secded_encode #(.DATA_W(CTX_DATA_W)) u_copy_encode (
     .data  (encode_data),
     .check (encode_check)
-  );
-
-  secded_encode #(.DATA_W(CTX_DATA_W)) u_ctrl_reset_encode (
-    .data  (53'h3),
-    .check (ctrl_reset_check)
   );
 
   // new word for a write
@@ -302,17 +301,17 @@ module reg_file
   end
 
   // copy, shadow stream and reload
+  // The stream carries reset values while initializing, and corrected copy words on a reload.
+  assign stream_word = initializing ? ((reload_index == 4'(REG_INDEX_CTRL)) ? 53'h3 : 53'h0) : decoded;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < CONTEXTS; i++) copy[i] <= '0;
-      copy[REG_INDEX_CTRL] <= {ctrl_reset_check, 53'h3};
       reload_pending <= 1'b0;
-      reload_running <= 1'b0;
+      reload_running <= 1'b1;
+      initializing <= 1'b1;
       reload_index <= '0;
       reload_streaming <= 1'b0;
       reg_wr_valid <= 1'b0;
-      reg_wr_index <= '0;
-      reg_wr_data <= '0;
     end else begin
       reg_wr_valid <= 1'b0;
       reload_streaming <= reload_running;
@@ -321,18 +320,11 @@ module reg_file
         reload_pending <= 1'b1;
       end
 
-      // The corrected word goes out on the stream first and is written back one cycle
-      // later, to keep the decoder and encoder out of one path.
-      if (reload_streaming) begin
-        copy[reg_wr_index] <= {encode_check, encode_data};
-      end
-
       if (reload_running) begin
         reg_wr_valid <= 1'b1;
-        reg_wr_index <= reload_index;
-        reg_wr_data <= decoded;
         if (reload_index == 4'(REG_INDEX_CTRL)) begin
           reload_running <= 1'b0;
+          initializing <= 1'b0;
         end else begin
           reload_index <= reload_index + 4'd1;
         end
@@ -341,12 +333,38 @@ module reg_file
         reload_running <= 1'b1;
         reload_index <= '0;
       end else if (state == EXECUTE && op_writes_copy) begin
-        copy[decode_index] <= {encode_check, encode_data};
         reg_wr_valid <= 1'b1;
-        reg_wr_index <= decode_index;
-        reg_wr_data <= encode_data;
       end
     end
+  end
+
+  // Stream payload, qualified by reg_wr_valid
+  always_ff @(posedge clk) begin
+    reg_wr_index <= decode_index;
+    reg_wr_data <= reload_running ? stream_word : encode_data;
+  end
+
+  // The corrected word goes out on the stream first and is written back one cycle later, to
+  // keep the decoder and encoder out of one path. Each word has its own clock gate.
+  for (genvar k = 0; k < WORDS; k++) begin : g_copy
+    logic              word_clk;
+    logic [CODE_W-1:0] word;
+
+    assign copy_write[k] = (reload_streaming & (reg_wr_index == 4'(k)))
+                         | ((state == EXECUTE) & op_writes_copy & (decode_index == 4'(k)));
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (copy_write[k]),
+      .test_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= {encode_check, encode_data};
+    end
+
+    assign copy[k] = word;
   end
 
   assign reload_busy = reload_pending | reload_running | reload_streaming;
@@ -373,7 +391,7 @@ module reg_file
   // status
   logic [8:0] status_set;
 
-  assign status_set = {internal_err | (reload_running & copy_ue), stray_r, pq_ue, pq_ce, wc_ue, wc_ce, tlb_ue, tlb_ce, lockstep_err};
+  assign status_set = {internal_err | (reload_running & ~initializing & copy_ue), stray_r, pq_ue, pq_ce, wc_ue, wc_ce, tlb_ue, tlb_ce, lockstep_err};
 
   always_ff @(posedge clk) begin
     if (rst) begin

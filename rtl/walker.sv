@@ -9,6 +9,7 @@ module walker
   input  logic                                 clk,
   input  logic                                 rst,
   input  logic                                 flush,
+  input  logic                                 scan_en,
 
   // control
   input  logic                                 cmd_valid,
@@ -380,14 +381,9 @@ module walker
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       state <= {WALK_SLOTS{S_FREE}};
-      port <= '0;
-      key <= '0;
-      ctx <= '0;
-      table_page <= '0;
       level <= '0;
       stale <= '0;
       fault <= '0;
-      attr <= '0;
       probed <= '0;
       fill_way <= '0;
       wc_fill <= '0;
@@ -407,12 +403,7 @@ module walker
 
         // start
         if (miss_start & (free_slot == SLOT_W'(s))) begin
-          port[s] <= miss_port;
-          key[s] <= miss_key;
-          ctx[s] <= ctx_index;
-          table_page[s] <= ctx_root;
           stale[s] <= cmd_valid;
-          attr[s] <= '0;
           probed[s] <= 1'b0;
           wc_fill[s] <= 1'b0;
           linger[s] <= '0;
@@ -447,7 +438,6 @@ module walker
             end
           end
           if (|probe_hit) begin
-            table_page[s] <= probe_next;
             level[s] <= probe_level + 1'b1;
             state[s] <= S_READ;
           end else if (probe_level == 2'd0) begin
@@ -474,14 +464,11 @@ module walker
             fault[s] <= FAULT_TRANSLATION | FAULT_W'(beat_level);
             state[s] <= S_ANSWER;
           end else if (beat_table) begin
-            table_page[s] <= r_data[39:12];
             level[s] <= beat_level + 1'b1;
             state[s] <= S_READ;
             wc_fill[s] <= probed[s] & ~stale[s] & ~cmd_valid;
             wc_fill_level[s] <= beat_level;
           end else begin
-            table_page[s] <= beat_page;
-            attr[s] <= r_data[11:2];
             state[s] <= S_REFILL;
           end
         end
@@ -507,6 +494,85 @@ module walker
         end
       end
     end
+  end
+
+  // Slot payloads take no reset and survive a flush, because every use waits for the slot to
+  // leave S_FREE. Each field group has one clock gate per slot, enabled by the events that
+  // write it.
+  logic                                      beat_ok;
+
+  assign beat_ok = ~beat_abort & ~beat_invalid;
+
+  for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_slot
+    logic               start_here;
+    logic               probe_here;
+    logic               beat_here;
+    logic               key_clk;
+    logic               page_clk;
+    logic               attr_clk;
+    logic [PPN_W-1:0]   page_next;
+    logic               slot_port;
+    logic [KEY_W-1:0]   slot_key;
+    logic [2:0]         slot_ctx;
+    logic [PPN_W-1:0]   slot_page;
+    logic [ATTR_W-1:0]  leaf_attr;
+
+    assign start_here = miss_start & (free_slot == SLOT_W'(s));
+    assign probe_here = wc_s3_valid & (wc_s3_slot == SLOT_W'(s)) & |probe_hit;
+    assign beat_here = beat & (beat_slot == SLOT_W'(s)) & beat_ok;
+
+    always_comb begin
+      if (start_here) begin
+        page_next = ctx_root;
+      end else if (probe_here) begin
+        page_next = probe_next;
+      end else if (beat_table) begin
+        page_next = r_data[39:12];
+      end else begin
+        page_next = beat_page;
+      end
+    end
+
+    clock_gate u_key_gate (
+      .clk     (clk),
+      .en      (start_here),
+      .test_en (scan_en),
+      .gclk    (key_clk)
+    );
+
+    clock_gate u_page_gate (
+      .clk     (clk),
+      .en      (start_here | probe_here | beat_here),
+      .test_en (scan_en),
+      .gclk    (page_clk)
+    );
+
+    clock_gate u_attr_gate (
+      .clk     (clk),
+      .en      (beat_here & ~beat_table),
+      .test_en (scan_en),
+      .gclk    (attr_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      slot_port <= miss_port;
+      slot_key <= miss_key;
+      slot_ctx <= ctx_index;
+    end
+
+    always_ff @(posedge page_clk) begin
+      slot_page <= page_next;
+    end
+
+    always_ff @(posedge attr_clk) begin
+      leaf_attr <= r_data[11:2];
+    end
+
+    assign port[s] = slot_port;
+    assign key[s] = slot_key;
+    assign ctx[s] = slot_ctx;
+    assign table_page[s] = slot_page;
+    assign attr[s] = leaf_attr;
   end
 
   always_comb begin
