@@ -2,11 +2,12 @@
 
 # clk enters at the middle of the north edge. A root buffer there drives one
 # trunk buffer for each half of the block, placed in the strip above the SRAM
-# row, and each trunk buffer drives the taps of its half. Every tap takes an
+# row, and each trunk buffer drives the feeds of the taps of its half. Every tap takes an
 # equal share of one copy's registers (or of the shared ones) by x, so the
 # trees that the tree builder grows under the taps are of about one depth.
-# The SRAM clock pins are taken off the net here and hung on the taps once
-# the trees exist, so they see the clock a tree depth before the registers.
+# The SRAM and clock gate pins are taken off the net here and hung on the taps
+# once the trees exist. The SRAMs then see the clock a tree depth before the
+# registers, and a gate's own tree starts about where the tap's tree does.
 set flow_dir [file dirname [info script]]
 source $flow_dir/regions.tcl
 
@@ -15,7 +16,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
 set ::clock_buffer_master $buffer_master
-set sinks_per_tap 1200
+set sinks_per_tap $::env(CLOCK_TAP_SINKS)
 
 set_wire_rc -clock -layer M5
 
@@ -91,20 +92,20 @@ set early_pins {}
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   lassign [clock_center $inst] x y
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend early_pins [list $iterm $x]
+  if {[[$inst getMaster] getType] eq "BLOCK" || ($sinks_per_tap > 0 && [regexp {^ICG} [[$inst getMaster] getName]])} {
+    lappend early_pins [list $iterm $x [copy_by_name [$inst getName]]]
     $iterm disconnect
     continue
   }
   lappend sinks([copy_by_name [$inst getName]]) [list $iterm $x]
 }
-utl::report "Clock sinks: u_main [llength $sinks(u_main)], shared [llength $sinks(shared)], u_check [llength $sinks(u_check)], SRAM pins [llength $early_pins]"
+utl::report "Clock sinks: u_main [llength $sinks(u_main)], shared [llength $sinks(shared)], u_check [llength $sinks(u_check)], SRAM and clock gate pins [llength $early_pins]"
 
 # Taps
 set taps {}
 set ::clock_tap_samples {}
 set tap_index 0
-foreach label {u_main shared u_check} {
+foreach label [expr {$sinks_per_tap > 0 ? {u_main shared u_check} : {}}] {
   set sorted [lsort -integer -index 1 $sinks($label)]
   set count [llength $sorted]
   if {$count == 0} {
@@ -131,17 +132,20 @@ foreach label {u_main shared u_check} {
       $iterm disconnect
       $iterm connect $tap_net
     }
+    set feed [clock_buffer $block clk_feed_$tap_index $x $trunk_y]
+    [$tap findITerm A] connect [[$feed findITerm Y] getNet]
     if {$label ne "shared"} {
       [$block findGroup $label] addInst $tap
+      [$block findGroup $label] addInst $feed
     }
-    lappend taps [list $tap $label $x [llength $members]]
+    lappend taps [list $feed $label $x [llength $members] $tap]
     set step [expr {max(1, [llength $members] / 100)}]
     set sample {}
     for {set k 0} {$k < [llength $members]} {incr k $step} {
       set iterm [lindex $members $k 0]
       lappend sample "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    lappend ::clock_tap_samples [list [$tap getName] $label $sample]
+    lappend ::clock_tap_samples [list [$tap getName] $label $sample [$feed getName]]
     incr tap_index
   }
 }
@@ -152,40 +156,56 @@ set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root [clock_buffer $block clk_root $root_x [expr {[$core yMax] - 2 * $dbu}]]
 [$root findITerm A] connect $port_net
 set trunk_buffers [list $root]
+# Without taps the registers of each half hang on its trunk buffer, and the
+# tree builder grows one tree under each trunk, gated branches included.
+set direct_sinks [expr {$sinks_per_tap > 0 ? {} : [concat $sinks(u_main) $sinks(shared) $sinks(u_check)]}]
 foreach side {west east} {
   set side_taps [lmap tap $taps {
     if {($side eq "west") != ([lindex $tap 2] < $root_x)} continue
     set tap
   }]
-  if {[llength $side_taps] == 0} {
+  set side_sinks [lmap sink $direct_sinks {
+    if {($side eq "west") != ([lindex $sink 1] < $root_x)} continue
+    set sink
+  }]
+  set xs [concat [lmap tap $side_taps {lindex $tap 2}] [lmap sink $side_sinks {lindex $sink 1}]]
+  if {[llength $xs] == 0} {
     continue
   }
-  set xs [lmap tap $side_taps {lindex $tap 2}]
   set trunk_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set trunk [clock_buffer $block clk_trunk_$side $trunk_x $trunk_y]
   [$trunk findITerm A] connect [[$root findITerm Y] getNet]
   foreach tap $side_taps {
     [[lindex $tap 0] findITerm A] connect [[$trunk findITerm Y] getNet]
   }
+  foreach sink $side_sinks {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect [[$trunk findITerm Y] getNet]
+  }
+  if {[llength $side_sinks] > 0} {
+    lappend taps [list $trunk shared $trunk_x [llength $side_sinks] $trunk]
+  }
   lappend trunk_buffers $trunk
-  utl::report [format "Trunk %s at x %.1f um, %d taps" $side [expr {$trunk_x / double($dbu)}] [llength $side_taps]]
+  utl::report [format "Trunk %s at x %.1f um, %d taps, %d registers" $side [expr {$trunk_x / double($dbu)}] [llength $side_taps] [llength $side_sinks]]
 }
 foreach tap $taps {
-  lassign $tap inst label x members
+  lassign $tap feed label x members inst
   utl::report [format "Tap %s (%s) at x %.1f um, %d sinks" [$inst getName] $label [expr {$x / double($dbu)}] $members]
 }
 
 # The tree builder and repair keep the trunk as it is
-set kept_cells [concat $trunk_buffers [lmap tap $taps {lindex $tap 0}]]
+set kept_cells [concat $trunk_buffers [lmap tap $taps {lindex $tap 0}] [lmap tap $taps {lindex $tap 4}]]
 set_dont_touch [get_cells [lmap inst $kept_cells {$inst getName}]]
 
-# SRAM clock pins go on the shared tap nearest to them after the tree
+# SRAM and clock gate pins go on the feed of the nearest tap of their copy
+# after the tree. The feed drives the tap, so a tap can be delayed without
+# delaying the gates and SRAMs that hang on its feed.
 set ::clock_early_pins {}
 foreach pin $early_pins {
-  lassign $pin iterm x
+  lassign $pin iterm x label
   set best ""
   foreach tap $taps {
-    if {[lindex $tap 1] ne "shared"} {
+    if {[lindex $tap 1] ne $label} {
       continue
     }
     set distance [expr {abs([lindex $tap 2] - $x)}]
@@ -194,21 +214,20 @@ foreach pin $early_pins {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    set best [[lindex $taps 0 0] getName]
+  }
   lappend ::clock_early_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $best]
 }
 
-# Repair buffers and the tree's own cells join no group, so during the tree
-# the regions only hold their members in. The repair after the tree labels
-# the new cells and closes the regions again.
-foreach name {u_main u_check} {
-  [$block findRegion $name] setRegionType INCLUSIVE
-}
-
 # Tree builder settings
-set tree_nets [lmap tap $taps {[[[lindex $tap 0] findITerm Y] getNet] getName}]
-foreach tap $taps {
-  foreach net [lrange [clock_network_nets [[[lindex $tap 0] findITerm Y] getNet]] 1 end] {
-    lappend tree_nets [$net getName]
+set tree_nets [lmap tap $taps {[[[lindex $tap 4] findITerm Y] getNet] getName}]
+foreach pin $early_pins {
+  set inst [[lindex $pin 0] getInst]
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    foreach net [clock_network_nets [[$inst findITerm GCLK] getNet]] {
+      lappend tree_nets [$net getName]
+    }
   }
 }
 foreach port {cfg_clk tck} {
@@ -225,7 +244,7 @@ foreach name $tree_nets {
   }
 }
 set tree_nets $found_nets
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list [$buffer_master getName] -root_buf [$buffer_master getName] \
+set ::env(CTS_ARGS) [list {*}[expr {$sinks_per_tap > 0 ? [list -clk_nets $tree_nets] : {}}] -buf_list [$buffer_master getName] -root_buf [$buffer_master getName] \
   -sink_clustering_enable -repair_clock_nets]
 if {[info exists ::env(CTS_TOOL_ARGS)]} {
   lappend ::env(CTS_ARGS) {*}$::env(CTS_TOOL_ARGS)

@@ -47,6 +47,8 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/regions_update.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
 
 # Clock tree and repair
+# Registers per tap under the trunk; 0 hangs them on the trunk buffers
+export CLOCK_TAP_SINKS       ?= 1200
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
@@ -61,3 +63,4 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_repair.tcl
 # Reports
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -58,8 +58,9 @@ proc copy_labels {block} {
     while {[llength $work] > 0} {
       set next {}
       foreach inst $work {
+        # Clock pins count as inputs here, so tree buffers join the copy they clock
         foreach iterm [$inst getITerms] {
-          if {![$iterm isInputSignal]} {
+          if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
             continue
           }
           set net [$iterm getNet]

@@ -7,6 +7,16 @@ Run                    Stage reached     WNS (ps)  TNS (ps)    Hold (ps)  Overfl
 trial synthesis        synthesis         +127      0           not run    n/a                          n/a    23,233
 first placement 1      detailed place    -284      -59,782     -17.6      not run                      n/a    27,366 (53.0%)
 first placement 2      global route      -161      -8,137      -9.0       1,542 tracks, 1,346 edges    n/a    27,344 (53.0%)
+placement repair 1     detailed place    -253      -1,734      -9.9       not run                      n/a    27,484 (53.3%)
+placement repair 2     detailed place    +58       0           -13.6      not run                      n/a    27,478 (53.3%)
+clock and route 1      tree and repair   -205      -970        +14.7      not run                      n/a    not read
+clock and route 2      detailed route    -225      -1,008      +7.7       4,548 tracks                 53     not read
+clock and route 3      GDS               -61       -105        +7.4       3,893 tracks                 0      28,090 (54.4%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
-Records: ``first-placement.rst``.
+From the placement repair on, hold is the fast-corner slack after hold
+repair wherever the clock tree exists. The negative WNS of the clock and
+route runs lies on the reset ports' paths to outputs, not on register paths.
+
+Records: ``first-placement.rst``, ``002-placement-timing.rst``,
+``003-clock-tree-and-route.rst``.

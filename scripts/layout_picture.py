@@ -1,4 +1,4 @@
-# Layout and congestion pictures drawn from the placed DEF
+# Layout and congestion pictures drawn from a placed or routed DEF
 import re
 import pya
 
@@ -35,7 +35,7 @@ layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("chalkline_mmu")
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(
-    ["die", "shared", "u_main", "u_check", "macro", "overflow_low", "overflow_mid", "overflow_high"], start=1)}
+    ["die", "shared", "u_main", "u_check", "macro", "overflow_low", "overflow_mid", "overflow_high", "clock"], start=1)}
 top.shapes(layers["die"]).insert(pya.DBox(*die))
 
 components = re.search(r"\nCOMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S).group(1)
@@ -52,6 +52,10 @@ for entry in components.split(";"):
     else:
         kind = members.get(name, "shared")
     top.shapes(layers[kind]).insert(pya.DBox(x, y, x + width, y + height))
+    # Clock trunk, taps and tree buffers are drawn larger, so they show at this scale
+    if re.match(r"clk_(root|trunk|tap)|clkbuf", name):
+        size = 2.5 if name.startswith("clk_") else 1.2
+        top.shapes(layers["clock"]).insert(pya.DBox(x - size, y - size, x + width + size, y + height + size))
 
 if congestion_file:
     report = open(congestion_file).read()
@@ -65,8 +69,8 @@ view = pya.LayoutView()
 index = view.show_layout(layout, False)
 view.clear_layers()
 colors = {"die": 0x000000, "shared": 0x9aa5b1, "u_main": 0x3b7dd8, "u_check": 0x2ca25f, "macro": 0x555555,
-          "overflow_low": 0xffd000, "overflow_mid": 0xff7a00, "overflow_high": 0xe00000}
-shown = ["die", "macro"] + (["overflow_low", "overflow_mid", "overflow_high"] if congestion_file else ["shared", "u_main", "u_check"])
+          "overflow_low": 0xffd000, "overflow_mid": 0xff7a00, "overflow_high": 0xe00000, "clock": 0xd62728}
+shown = ["die", "macro"] + (["overflow_low", "overflow_mid", "overflow_high"] if congestion_file else ["shared", "u_main", "u_check", "clock"])
 for kind in shown:
     node = pya.LayerPropertiesNode()
     node.source = "%d/0@%d" % (list(layers).index(kind) + 1, index + 1)
