@@ -28,8 +28,8 @@ the context entry. A leaf value is 0 or 1, and the third response value stands f
 Pipeline model
 --------------
 
-One rule firing is one clk edge, and the rules in between stand for what arrives during the cycle. The timing is that
-of the specification:
+One rule firing is one clk edge, and the rules in between stand for what arrives during the cycle. The RTL has
+this timing:
 
 ==========================================  =======================================
 event                                       edge
@@ -38,11 +38,20 @@ request accepted                            0
 micro-TLB lookup registered                 1
 main-TLB read output by the core            r (one a cycle, arbitrated)
 SRAM samples the read                       r+1
-read data registered in the core            r+2
-way compare registered, decision taken      r+3
+data and syndrome registered in the array   r+2
+read data registered in the core            r+3
+way compare registered, decision taken      r+4
 held write output by the core               E
 SRAM samples the held write                 E+4
 ==========================================  =======================================
+
+The model was written before the array gained its read register, so its read pipeline still decides at r+3. For
+most properties only the order of events matters, and the extra stage changes nothing. The refill list is the
+exception, because its length must reach the decision of the last read that was sampled before the write. In the
+model that read is sampled at E+3 and decided at E+5, so the list holds each refill from E to E+5 (``HISTORY`` = 6).
+In the RTL it is decided at E+6, and the list holds each refill one edge longer, from E to E+6. The model has not
+been rerun with a fourth read stage and a history of 7, which is what it would take to check the RTL's figures
+directly.
 
 The arbiter grants one of the waiting ports, the refill reread or the sweep read, in any order, and grants nothing
 at an edge whose read would be sampled with a held write. The refill rereads the set before it picks its way. An
@@ -120,8 +129,9 @@ specification.
 #. A walk slot is free only when its walk has ended and its AXI id has no read outstanding (new).
 #. A miss that finds no free slot reads the main TLB again instead of waiting for a slot (new). Otherwise two waiting
    misses of one page start two walks.
-#. A refill stays in the miss compare list from its write output at edge E to edge E+5 inclusive (new). A read
-   sampled at E+3 or earlier is compared at E+5 or earlier and cannot see the write.
+#. A refill stays in the miss compare list from its write output at edge E until the decision of the last read
+   that cannot see the write (new). A read sampled by the SRAM at E+3 or earlier cannot see it. That read is
+   decided at E+5 in the model and at E+6 in the RTL.
 #. The refill rereads the set and overwrites the way that already holds the page, else a vacant way (review case 3).
 #. The INV_VA compare also clears the ways of refills in that history, because its own read may miss them (new).
    The command is acknowledged at the edge at which its clear write is sampled.
