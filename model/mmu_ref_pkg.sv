@@ -69,10 +69,12 @@ package mmu_ref_pkg;
     context_t contexts_before[8];
     bit change_open;
 
-    logic [27:0] next_free_page;
+    // Table pages are spread over the whole page number, so that every address bit is used.
+    int tables_allocated;
+    bit table_pages[logic [27:0]];
 
-    function new();
-      next_free_page = 28'h00100;
+    function new(int first_table = 0);
+      tables_allocated = first_table;
       foreach (contexts[i]) contexts[i] = '0;
       contexts_before = contexts;
       change_open = 0;
@@ -121,9 +123,15 @@ package mmu_ref_pkg;
     endfunction
 
     // table allocation
+    // An odd multiplier modulo 2**28 never repeats a page.
     function logic [27:0] allocate_table();
-      allocate_table = next_free_page;
-      next_free_page = next_free_page + 1;
+      tables_allocated++;
+      allocate_table = 28'(tables_allocated * 32'h09E3_779B) ^ 28'h5A5_A5A5;
+      table_pages[allocate_table] = 1'b1;
+    endfunction
+
+    function bit is_table(logic [27:0] page);
+      return table_pages.exists(page);
     endfunction
 
     // Walks down from the root to the table of the given level, creating missing tables.

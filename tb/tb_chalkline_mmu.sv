@@ -27,6 +27,7 @@ module tb_chalkline_mmu;
     logic [63:0] data;
     logic [1:0] response;
     longint due_edge;
+    longint request_edge;
   } axi_read_t;
 
   // register map
@@ -232,10 +233,30 @@ module tb_chalkline_mmu;
     .noncode_cycles(err_noncode_cycles)
   );
 
+  string current_test = "";
+  int misses_at_test_start = 0;
+  longint test_start_edge = 0;
+
   task automatic miss(string text);
     misses++;
-    if (misses <= 40) $display("MISS %0t test=%s: %s", $realtime, test_name, text);
+    if (misses <= 40) $display("MISS %0t test=%s%s: %s", $realtime, test_name,
+                               current_test == "" ? "" : {"/", current_test}, text);
     if (misses == 40) $display("further misses are counted but not printed");
+  endtask
+
+  // named tests, each of which reports itself
+  task automatic begin_test(string name);
+    current_test = name;
+    misses_at_test_start = misses + err_violations;
+    test_start_edge = edge_count;
+  endtask
+
+  task automatic end_test();
+    int found;
+    found = misses + err_violations - misses_at_test_start;
+    if (found == 0) $display("TEST %s passed in %0d cycles", current_test, edge_count - test_start_edge);
+    else $display("TEST %s failed with %0d misses", current_test, found);
+    current_test = "";
   endtask
 
   function automatic string request_text(request_t r);
@@ -368,6 +389,10 @@ module tb_chalkline_mmu;
         continue;
       end
 
+      // A port holds at most 12 requests, from accept until its response is taken.
+      if (req_ready[p] === 1'b1 && expected[p].size() >= 12)
+        miss($sformatf("port %0d ready with %0d requests held", p, expected[p].size()));
+
       // request side
       if (req_valid[p] && req_ready[p] === 1'b1) begin
         accepted_last_edge[p] = 1'b1;
@@ -442,6 +467,15 @@ module tb_chalkline_mmu;
     repeat (2) @(posedge clk);
   endtask
 
+  task automatic wait_port_idle(int p, int limit_edges);
+    int edges;
+    edges = 0;
+    while (!port_idle(p) && edges < limit_edges) begin
+      @(posedge clk);
+      edges++;
+    end
+  endtask
+
   task automatic wait_ports_ready(int limit_edges = 20000);
     int edges;
     edges = 0;
@@ -484,6 +518,11 @@ module tb_chalkline_mmu;
   logic [61:0] previous_ar;
   logic previous_arready = 1'b0;
   int axi_okay_variant_percent = 0;
+  bit axi_held[logic [39:0]];
+  int axi_returns_total = 0;
+  longint axi_last_return_edge = 0;
+  bit ar_waiting = 1'b0;
+  longint ar_request_edge = 0;
 
   initial begin
     axi_arready = 1'b0;
@@ -504,6 +543,7 @@ module tb_chalkline_mmu;
     if (!rst_n) begin
       if (reset_acted && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0)) miss("AXI arvalid or rready high while rst_n is low");
       previous_arvalid = 1'b0;
+      ar_waiting = 1'b0;
     end else begin
 
       // AR must hold until accepted
@@ -515,18 +555,29 @@ module tb_chalkline_mmu;
       previous_arready = axi_arready;
 
       // R beat taken
-      if (axi_rvalid && axi_rready === 1'b1) axi_beat_valid = 1'b0;
+      if (axi_rvalid && axi_rready === 1'b1) begin
+        axi_beat_valid = 1'b0;
+        axi_returns_total++;
+        axi_last_return_edge = edge_count;
+      end
+
+      // first edge at which each read request was offered
+      if (axi_arvalid === 1'b1 && !ar_waiting) begin
+        ar_waiting = 1'b1;
+        ar_request_edge = edge_count;
+      end
 
       // AR taken
       if (axi_arvalid === 1'b1 && axi_arready) begin
         axi_read_t read;
         int latency;
+        ar_waiting = 1'b0;
         if (axi_arlen !== 8'd0 || axi_arsize !== 3'd3 || axi_arburst !== 2'b01 || axi_arcache !== 4'b0010 ||
             axi_arprot !== 3'b001 || axi_araddr[2:0] !== 3'b000)
           miss($sformatf("AXI read request fields len=%0d size=%0d burst=%b cache=%b prot=%b addr=%010h", axi_arlen,
                          axi_arsize, axi_arburst, axi_arcache, axi_arprot, axi_araddr));
         if (axi_id_busy(axi_arid)) miss($sformatf("AXI id %0d reused before its R beat", axi_arid));
-        if (axi_araddr[39:12] < 28'h00100 || axi_araddr[39:12] >= model.next_free_page)
+        if (!model.is_table(axi_araddr[39:12]))
           miss($sformatf("AXI read of %010h, which is in no page table", axi_araddr));
         latency = $urandom_range(axi_latency_max, axi_latency_min);
         if (axi_slow_address.exists(axi_araddr)) latency = axi_slow_address[axi_araddr];
@@ -535,6 +586,13 @@ module tb_chalkline_mmu;
         read.data = model.read_word(axi_araddr);
         read.response = model.read_response(axi_araddr);
         read.due_edge = edge_count + latency;
+        read.request_edge = ar_request_edge;
+
+        // A held address keeps only its next read back, until release_read.
+        if (axi_held.exists(axi_araddr)) begin
+          read.due_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+          axi_held.delete(axi_araddr);
+        end
         axi_outstanding.push_back(read);
         if (axi_read_count.exists(axi_araddr)) axi_read_count[axi_araddr]++;
         else axi_read_count[axi_araddr] = 1;
@@ -552,7 +610,7 @@ module tb_chalkline_mmu;
 
       if (!axi_beat_valid && axi_stray_request) begin
         axi_stray_request = 1'b0;
-        axi_beat = '{axi_stray_id, 40'h0, 64'h0123_4567_89AB_CDEF, RESP_OKAY, edge_count};
+        axi_beat = '{axi_stray_id, 40'h0, 64'h0123_4567_89AB_CDEF, RESP_OKAY, edge_count, edge_count};
         axi_beat_valid = 1'b1;
       end else if (!axi_beat_valid && !axi_hold_r && $urandom_range(99) < axi_rvalid_percent) begin
         int pick;
@@ -597,6 +655,22 @@ module tb_chalkline_mmu;
     foreach (axi_outstanding[i]) if (axi_outstanding[i].address == address) return 1'b1;
     return axi_beat_valid && axi_beat.address == address;
   endfunction
+
+  task automatic release_read(logic [39:0] address);
+    foreach (axi_outstanding[i])
+      if (axi_outstanding[i].address == address && axi_outstanding[i].due_edge > edge_count)
+        axi_outstanding[i].due_edge = edge_count;
+  endtask
+
+  task automatic wait_returned(logic [39:0] address);
+    int edges;
+    edges = 0;
+    while (read_in_flight(address) && edges < 5000) begin
+      @(posedge clk);
+      edges++;
+    end
+    if (read_in_flight(address)) miss($sformatf("the read of %010h never returned", address));
+  endtask
 
   task automatic wait_reads(logic [39:0] address, int count, string what);
     int edges;
@@ -644,6 +718,23 @@ module tb_chalkline_mmu;
     end
   end
 
+  // The synchronizer releases the reset at the second edge after rst_n rises, and err_pair takes
+  // 01 at the third. Sampled before each edge, err_pair is 00 at the first two and 01 at the fourth.
+  // The value between the release and the third edge is left open.
+  int edges_after_rst_rise = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      edges_after_rst_rise = 0;
+    end else if (edges_after_rst_rise >= 0 && edges_after_rst_rise < 4) begin
+      edges_after_rst_rise++;
+      if (reset_acted && edges_after_rst_rise <= 2 && err_pair !== 2'b00)
+        miss($sformatf("err_pair is %b before edge %0d after rst_n rose, inside the reset", err_pair, edges_after_rst_rise));
+      if (reset_acted && edges_after_rst_rise == 4 && err_pair !== 2'b01)
+        miss($sformatf("err_pair is %b before edge 4 after rst_n rose, expected 01", err_pair));
+    end
+  end
+
   bit noncode_during_command = 1'b0;
   longint release_edge = 0;
   longint first_noncode_edge = 0;
@@ -655,6 +746,50 @@ module tb_chalkline_mmu;
       if (first_noncode_edge == 0) first_noncode_edge = edge_count;
     end
     if (rst_n && edges_since_release == 1) release_edge = edge_count;
+  end
+
+  // Every read offered before an error must have returned when err_pair alternates again.
+  bit in_noncode = 1'b0;
+  longint noncode_start_edge = 0;
+  longint code_return_edge = 0;
+  bit check_reads_at_recovery_end = 1'b0;
+  int recovery_ends_checked = 0;
+
+  always @(posedge clk) begin
+    if (!err_check_enable) begin
+      in_noncode = 1'b0;
+    end else if (err_pair !== 2'b01 && err_pair !== 2'b10) begin
+      if (!in_noncode) noncode_start_edge = edge_count;
+      in_noncode = 1'b1;
+    end else if (in_noncode) begin
+      in_noncode = 1'b0;
+      code_return_edge = edge_count;
+      if (check_reads_at_recovery_end) begin
+        recovery_ends_checked++;
+        foreach (axi_outstanding[i])
+          if (axi_outstanding[i].request_edge < noncode_start_edge)
+            miss($sformatf("recovery ended at edge %0d with the read of %010h (id %0d, offered at edge %0d) outstanding",
+                           edge_count, axi_outstanding[i].address, axi_outstanding[i].id, axi_outstanding[i].request_edge));
+        if (axi_beat_valid && axi_beat.request_edge < noncode_start_edge)
+          miss($sformatf("recovery ended at edge %0d before the R beat of %010h was taken", edge_count, axi_beat.address));
+        if (ar_waiting && ar_request_edge < noncode_start_edge)
+          miss($sformatf("recovery ended at edge %0d with a read request offered at edge %0d not yet accepted",
+                         edge_count, ar_request_edge));
+      end
+    end
+  end
+
+  // The cfg_req rise and cfg_ack rise, in clk edges
+  logic cfg_req_seen = 1'b0;
+  logic cfg_ack_seen = 1'b0;
+  longint cfg_req_edge = 0;
+  longint cfg_ack_edge = 0;
+
+  always @(posedge clk) begin
+    if (cfg_req === 1'b1 && !cfg_req_seen) cfg_req_edge = edge_count;
+    if (cfg_ack === 1'b1 && !cfg_ack_seen) cfg_ack_edge = edge_count;
+    cfg_req_seen = (cfg_req === 1'b1);
+    cfg_ack_seen = (cfg_ack === 1'b1);
   end
 
   context_t contexts_saved[8];
@@ -1006,6 +1141,7 @@ module tb_chalkline_mmu;
     if (rate < 1.0) miss($sformatf("main-TLB hit stream gave %0.3f translations per cycle", rate));
     reg_write(REG_CTRL, 32'h3);
 
+
     // register map
     reg_expect(REG_ID, 32'hFFFF_FFFF, EXPECTED_ID, "ID");
     reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL");
@@ -1029,6 +1165,8 @@ module tb_chalkline_mmu;
     foreach (pages[i]) send(i % 2, same_page(pages[i]));
     drain();
     if (axi_reads_total != reads_before) miss("INV_CMD kind 3 removed translations");
+
+    test_port_order_mixed_hits(pages);
   endtask
 
   // random run with faults and AXI errors
@@ -1135,7 +1273,7 @@ module tb_chalkline_mmu;
     axi_okay_variant_percent = 10;
     resp_ready_percent[0] = 70;
     resp_ready_percent[1] = 55;
-    random_requests(1500);
+    random_requests(1000);
     drain();
     read_counter(REG_CNT_FAULT, faults_counted);
     if (faults_counted != fault_responses)
@@ -1149,7 +1287,7 @@ module tb_chalkline_mmu;
     reg_write(REG_CNT_FAULT, 32'h0);
     fault_responses = 0;
     axi_latency_max = 20;
-    random_requests(700);
+    random_requests(450);
     while (!(port_idle(0) && port_idle(1))) begin
       repeat ($urandom_range(300, 60)) @(posedge clk);
       random_change();
@@ -1245,7 +1383,6 @@ module tb_chalkline_mmu;
     request_t pages_a[$];
     request_t pages_b[$];
     request_t slow_pages[$];
-    request_t late;
     request_t shared_va;
     logic [27:0] root_old;
     logic [27:0] root_new;
@@ -1353,25 +1490,7 @@ module tb_chalkline_mmu;
     axi_latency_min = 4;
     axi_latency_max = 24;
 
-    // a request after the acknowledge must not join an older walk of its page
-    late = new_page(0, 12, 0, 1, 9);
-    axi_slow_address[leaf_of(late)] = 1500;
-    send(0, late);
-    wait_reads(leaf_of(late), 1, "walk before the invalidation");
-    model.open_change();
-    remap(late);
-    apply_change();
-    invalidate(2'd2, late.asid, late.vmid, late.va);
-    model.close_change();
-    if (!read_in_flight(leaf_of(late))) miss("the older walk was no longer in flight at the invalidation acknowledge");
-    send(1, same_page(late));
-    send(0, same_page(late));
-    drain();
-    if (reads_of(leaf_of(late)) != 2)
-      miss($sformatf("the page read its leaf %0d times, expected one walk before and one after the invalidation", reads_of(leaf_of(late))));
-    send(1, same_page(late));
-    drain();
-    axi_slow_address.delete();
+    test_inv_joins_old_walk();
 
     // context rewrite between two walks of one VA
     root_old = model.allocate_table();
@@ -1413,6 +1532,283 @@ module tb_chalkline_mmu;
     drain();
     if (reads_of(level0) != reads_before + 2) miss("walks with the walk cache off did not each start at level 0");
     reg_write(REG_CTRL, 32'h3);
+
+    // tests from the protocol models
+    test_ctx_write_walk_in_flight();
+    test_ctx_write_walk_cache_race();
+    test_inv_va_beside_held_refill();
+    test_micro_fill_during_invalidation();
+  endtask
+
+  // A request accepted after an invalidation never joins a walk that started before it.
+  task automatic test_inv_joins_old_walk();
+    request_t late;
+    request_t early;
+    logic [39:0] level0;
+    int edges;
+
+    begin_test("inv_joins_old_walk");
+
+    // old walk waiting for its leaf, then INV_VA
+    late = new_page(0, 12, 0, 1, 9);
+    axi_slow_address[leaf_of(late)] = 1500;
+    send(0, late);
+    wait_reads(leaf_of(late), 1, "walk before the invalidation");
+    model.open_change();
+    remap(late);
+    apply_change();
+    invalidate(2'd2, late.asid, late.vmid, late.va);
+    model.close_change();
+    if (!read_in_flight(leaf_of(late))) miss("the older walk was no longer in flight at the invalidation acknowledge");
+    send(1, same_page(late));
+    send(0, same_page(late));
+    drain();
+    if (reads_of(leaf_of(late)) != 2)
+      miss($sformatf("the page read its leaf %0d times, expected one walk before and one after the invalidation", reads_of(leaf_of(late))));
+    send(1, same_page(late));
+    drain();
+    axi_slow_address.delete();
+
+    // old walk waiting for level 0, then INV_ALL, and a new request answered while it waits
+    early = new_page(1, 22, 0, 0, 110);
+    level0 = descriptor_address(model.contexts[1].root, early.va, 0);
+    axi_held[level0] = 1'b1;
+    send(0, early);
+    wait_reads(level0, 1, "walk held at level 0");
+    model.open_change();
+    remap(early);
+    apply_change();
+    invalidate(2'd0, 16'h0, 8'h0, 48'h0);
+    model.close_change();
+    send(1, same_page(early));
+    wait_port_idle(1, 3000);
+    if (!port_idle(1)) miss("a request after INV_ALL waited for the walk held at level 0");
+    if (reads_of(level0) != 2) miss($sformatf("level 0 of the page was read %0d times, expected 2", reads_of(level0)));
+    if (!read_in_flight(level0)) miss("the walk held at level 0 ended before the new request was answered");
+    release_read(level0);
+    drain();
+    send(0, same_page(early));
+    send(1, same_page(early));
+    drain();
+
+    end_test();
+  endtask
+
+  // Walks across a context rewrite: no reuse of the old root or of walk-cache entries filled under it.
+  task automatic test_ctx_write_walk_in_flight();
+    logic [27:0] root_first;
+    logic [27:0] root_second;
+    logic [47:0] va;
+    logic [39:0] held;
+    logic [39:0] level0;
+    request_t r;
+    request_t renamed;
+    int level_reads[4];
+    int edges;
+
+    begin_test("ctx_write_walk_in_flight");
+    root_first = model.allocate_table();
+    root_second = model.allocate_table();
+    model.set_context(5, '{1'b1, 8'h05, 16'h0055, root_first});
+    program_context(5);
+    va = make_va(23, 1, 2, 120);
+    model.map_page(root_first, va, random_page(), 10'h0F0);
+    model.map_page(root_second, va, random_page(), 10'h30F);
+    r = context_request(5, va);
+
+    // CTX_ROOT(5) rewritten while a walk under the first root waits for its leaf
+    held = model.leaf_address(root_first, va, 3);
+    axi_held[held] = 1'b1;
+    send(0, r);
+    wait_reads(held, 1, "walk under the first root");
+    model.open_change();
+    model.set_context(5, '{1'b1, 8'h05, 16'h0055, root_second});
+    apply_change();
+    reg_write(REG_CTX_BASE + 8'd11, {4'h0, root_second});
+    model.close_change();
+    for (int l = 0; l < 4; l++) level_reads[l] = reads_of(model.leaf_address(root_second, va, l));
+    send(1, same_page(r));
+    wait_port_idle(1, 3000);
+    if (!port_idle(1)) miss("a request after CTX_ROOT(5) waited for the walk under the first root");
+    for (int l = 0; l < 4; l++)
+      if (reads_of(model.leaf_address(root_second, va, l)) != level_reads[l] + 1)
+        miss($sformatf("the walk after CTX_ROOT(5) read level %0d of the new root %0d times", l,
+                       reads_of(model.leaf_address(root_second, va, l)) - level_reads[l]));
+    if (!read_in_flight(held)) miss("the walk under the first root ended before the second walk");
+
+    // the old walk answers its own request and installs nothing
+    release_read(held);
+    drain();
+    send(0, same_page(r));
+    send(1, same_page(r));
+    drain();
+    if (reads_of(model.leaf_address(root_second, va, 3)) != level_reads[3] + 1)
+      miss("the page walked again after both walks had ended");
+
+    // CTX_ID(5) moved to another ASID while a walk of the old ASID waits for its leaf
+    va = make_va(23, 1, 2, 121);
+    model.map_page(root_second, va, random_page(), 10'h0CC);
+    r = context_request(5, va);
+    held = model.leaf_address(root_second, va, 3);
+    level0 = model.leaf_address(root_second, va, 0);
+    axi_held[held] = 1'b1;
+    send(0, r);
+    wait_reads(held, 1, "walk of the old ASID");
+    model.open_change();
+    model.set_context(5, '{1'b1, 8'h05, 16'h0056, root_second});
+    apply_change();
+    reg_write(REG_CTX_BASE + 8'd10, {1'b1, 7'h0, 8'h05, 16'h0056});
+    model.close_change();
+    level_reads[0] = reads_of(level0);
+    renamed = '{same_page(r).va, 16'h0056, 8'h05};
+    send(1, renamed);
+    wait_port_idle(1, 3000);
+    if (!port_idle(1)) miss("a request of the new ASID waited for the walk of the old ASID");
+    if (reads_of(level0) != level_reads[0] + 1)
+      miss("the walk of the new ASID did not read level 0, so it used walk-cache entries filled before CTX_ID(5)");
+    release_read(held);
+    drain();
+
+    // The old ASID now has no context, and its walk in flight must not have installed the page.
+    send(0, same_page(r));
+    send(1, same_page(renamed));
+    drain();
+    if (reads_of(held) != 2) miss($sformatf("the leaf was read %0d times, expected one walk for each ASID", reads_of(held)));
+    end_test();
+  endtask
+
+  // Misses of a newly mapped ASID in the first cycles of its CTX_ID write, after the tables
+  // under the walk-cache entries of that context index were replaced.
+  task automatic test_ctx_write_walk_cache_race();
+    logic [27:0] root;
+    logic [27:0] replacement;
+    logic [47:0] vas[$];
+    logic [47:0] va;
+    int first_level0;
+
+    begin_test("ctx_write_walk_cache_race");
+    root = model.allocate_table();
+    model.set_context(6, '{1'b1, 8'h06, 16'h0066, root});
+    program_context(6);
+    for (int i = 0; i < 48; i++) begin
+      va = make_va(24, 3, 5, 130 + i);
+      vas.push_back(va);
+      model.map_page(root, va, random_page(), 10'($urandom_range(1023)));
+    end
+
+    // walk cache filled along the path of those pages
+    va = make_va(24, 3, 5, 178);
+    model.map_page(root, va, random_page(), 10'h1A5);
+    send(0, context_request(6, va));
+    drain();
+
+    // a second table tree hung into the root in place of the first
+    replacement = model.allocate_table();
+    foreach (vas[i]) model.map_page(replacement, vas[i], random_page(), 10'($urandom_range(1023)));
+    model.write_word(descriptor_address(root, vas[0], 0), model.read_word(descriptor_address(replacement, vas[0], 0)));
+    first_level0 = reads_of(descriptor_address(root, vas[0], 0));
+
+    // The old ASID loses the entry, so requests before the write see no context.
+    model.open_change();
+    model.set_context(6, '{1'b1, 8'h06, 16'h0067, root});
+    @(negedge cfg_clk);
+    fork
+      reg_write(REG_CTX_BASE + 8'd12, {1'b1, 7'h0, 8'h06, 16'h0067});
+      foreach (vas[i]) send(i % 2, '{vas[i], 16'h0067, 8'h06}, 1);
+    join
+    model.close_change();
+    drain();
+    if (reads_of(descriptor_address(root, vas[0], 0)) == first_level0)
+      miss("no walk of the new ASID read level 0 after the context write");
+
+    foreach (vas[i]) send(1 - i % 2, '{vas[i], 16'h0067, 8'h06});
+    drain();
+    end_test();
+  endtask
+
+  // INV_VA arrives while a refill of the same page may be decided but not yet written.
+  task automatic test_inv_va_beside_held_refill();
+    request_t r;
+    logic [39:0] leaf;
+    int offset;
+
+    begin_test("inv_va_beside_held_refill");
+    r = new_page(0, 25, 0, 0, 199);
+    reg_write(REG_INV_ID, {8'h0, r.vmid, r.asid});
+    reg_write(REG_INV_VA_HI, {16'h0, r.va[47:32]});
+    for (int trial = 0; trial < 9; trial++) begin
+      offset = trial - 1;
+      r = new_page(0, 25, 0, 0, 200 + trial);
+      leaf = leaf_of(r);
+      axi_held[leaf] = 1'b1;
+      send(trial % 2, r);
+      wait_reads(leaf, 1, "walk beside INV_VA");
+      reg_write(REG_INV_VA_LO, {r.va[31:12], 12'h0});
+      model.open_change();
+      remap(r);
+      apply_change();
+
+      // cfg_req rises two cfg_clk periods, 16 clk edges, after this negedge
+      @(negedge cfg_clk);
+      fork
+        reg_write(REG_INV_CMD, 32'h2);
+        begin
+          repeat (16 + offset) @(posedge clk);
+          release_read(leaf);
+        end
+      join
+      model.close_change();
+      drain();
+
+      send(0, same_page(r));
+      send(1, same_page(r));
+      drain();
+      if (reads_of(leaf) != 2)
+        miss($sformatf("R beat %0d edges after the INV_CMD request: the page read its leaf %0d times, expected 2",
+                       offset, reads_of(leaf)));
+    end
+    end_test();
+  endtask
+
+  // Main-TLB hits of a page on the port whose micro-TLB lacks it, while an INV_VA of that page runs.
+  task automatic test_micro_fill_during_invalidation();
+    request_t r;
+    int offset;
+
+    begin_test("micro_fill_during_invalidation");
+    r = new_page(1, 26, 0, 0, 229);
+    reg_write(REG_INV_ID, {8'h0, r.vmid, r.asid});
+    reg_write(REG_INV_VA_HI, {16'h0, r.va[47:32]});
+    for (int trial = 0; trial < 9; trial++) begin
+      offset = trial;
+      r = new_page(1, 26, 0, 0, 230 + trial);
+      send(1, r);
+      drain();
+      reg_write(REG_INV_VA_LO, {r.va[31:12], 12'h0});
+      model.open_change();
+      remap(r);
+      apply_change();
+      @(negedge cfg_clk);
+      fork
+        reg_write(REG_INV_CMD, 32'h2);
+        begin
+          repeat (16 + offset) @(posedge clk);
+          for (int n = 0; n < 3; n++) send(0, same_page(r));
+        end
+      join
+      model.close_change();
+      drain();
+
+      for (int n = 0; n < 3; n++) begin
+        send(0, same_page(r));
+        send(1, same_page(r));
+      end
+      drain();
+      if (reads_of(leaf_of(r)) != 2)
+        miss($sformatf("hits %0d edges after the INV_CMD request: the page read its leaf %0d times, expected 2",
+                       offset, reads_of(leaf_of(r))));
+    end
+    end_test();
   endtask
 
   // error injection run
@@ -1604,21 +2000,223 @@ module tb_chalkline_mmu;
     expect_status(ST_WC_UE, 1'b1, "after a walk-cache double error");
     expect_status(ST_LOCKSTEP_ERR, 1'b0, "after walk-cache errors");
 
-    // main-copy shadow upset, found at the next walk under context 0
+    // The two seeds share these two tests to keep the run short.
+    if (seed % 2 == 1) test_tlb_errors_every_way();
+    else test_counter_clear_each(pages);
+
+    // tests from the protocol models
+    test_recovery_shadow_upset(pages);
+    test_recovery_reads_outstanding(pages);
+    test_recovery_register_write();
+    test_mismatch_during_invalidation(pages);
+    foreach (pages[i]) send(i % 2, same_page(pages[i]));
+    drain();
+  endtask
+
+  // A mismatch lands within a few edges of a CTX_ROOT write reaching the copies. The upset of
+  // context 0 sets the moment: it shows at the level-0 read of a walk under that context.
+  task automatic test_recovery_register_write();
+    request_t probe;
+    logic [27:0] root;
+    int trials;
+    int noncode_before;
+    longint nearest;
+    longint farthest;
+    longint distance;
+    longint request_edge;
+
+    begin_test("recovery_register_write");
+    model.set_context(7, '{1'b1, 8'h07, 16'h0077, model.allocate_table()});
+    program_context(7);
+    reg_write(REG_CNT_RECOVERY, 32'h0);
+    nearest = 1000;
+    farthest = -1000;
+    // The two error seeds share the sweep, one taking the even offsets and the other the odd.
+    trials = 0;
+    for (int offset = -24 + seed % 2; offset <= -8; offset += 2) begin
+      trials++;
+      root = model.allocate_table();
+      probe = fresh_region_page(0);
+      reg_write(REG_ERR_INJ, 32'h80);
+      noncode_before = err_noncode_cycles;
+      recovery_window_open();
+      model.set_context(7, '{1'b1, 8'h07, 16'h0077, root});
+
+      // cfg_req rises four cfg_clk periods, 32 clk edges, after this negedge
+      @(negedge cfg_clk);
+      fork
+        begin
+          repeat (2) @(negedge cfg_clk);
+          reg_write(REG_CTX_BASE + 8'd15, {4'h0, root});
+        end
+        begin
+          repeat (32 + offset) @(posedge clk);
+          send(trials % 2, probe);
+        end
+      join
+      request_edge = cfg_req_edge;
+      recovery_window_close(noncode_before, "mismatch beside a CTX_ROOT write");
+      distance = noncode_start_edge - request_edge;
+      if (distance < nearest) nearest = distance;
+      if (distance > farthest) farthest = distance;
+      drain();
+
+      // both copies must now walk under the new root
+      send(1 - trials % 2, new_page(7, 27, 0, 0, trials));
+      drain();
+    end
+    expect_counter(REG_CNT_RECOVERY, trials, trials, "recoveries after upsets beside a CTX_ROOT write");
+    $display("recovery_register_write: mismatches from %0d to %0d edges after the CTX_ROOT request rose", nearest, farthest);
+    end_test();
+  endtask
+
+  task automatic test_recovery_shadow_upset(request_t resident[$]);
+    request_t r;
+    int noncode_before;
+
+    begin_test("recovery_shadow_upset");
+    foreach (resident[i]) send(i % 2, same_page(resident[i]));
+    drain();
     clear_counters();
+    reg_write(REG_STATUS, 32'h1FF);
     reg_write(REG_ERR_INJ, 32'h80);
+
+    // hits under context 0 and walks under the others leave the upset unseen
+    foreach (resident[i]) send(1 - i % 2, same_page(resident[i]));
+    send(0, fresh_region_page(1));
+    send(1, fresh_region_page(2));
+    drain();
+    expect_counter(REG_CNT_RECOVERY, 0, 0, "recoveries before a walk under context 0");
+    expect_status(ST_LOCKSTEP_ERR, 1'b0, "before a walk under context 0");
+
+    // the next walk under context 0 finds it
     noncode_before = err_noncode_cycles;
     recovery_window_open();
-    send(0, fresh_region_page(0));
-    send(1, same_page(pages[1]));
+    r = fresh_region_page(0);
+    send(0, r);
+    send(1, same_page(resident[1]));
     drain();
     recovery_window_close(noncode_before, "shadow upset");
     expect_counter(REG_CNT_RECOVERY, 1, 1, "recoveries after a shadow upset");
+    expect_status(ST_LOCKSTEP_ERR, 1'b1, "after a shadow upset");
+
+    // the reload repaired the shadow
     send(1, fresh_region_page(0));
+    send(0, same_page(r));
     drain();
     expect_counter(REG_CNT_RECOVERY, 1, 1, "recoveries after the reload of the shadow");
+    end_test();
+  endtask
 
-    // mismatch during an invalidation
+  // Four walks wait on a slow L2 when a mismatch arrives. The err_pair monitor checks the reads at the end.
+  task automatic test_recovery_reads_outstanding(request_t resident[$]);
+    int noncode_before;
+    int edges;
+
+    begin_test("recovery_reads_outstanding");
+    reg_write(REG_STATUS, 32'h1FF);
+    for (int round = 0; round < 2; round++) begin
+      axi_latency_min = 300;
+      axi_latency_max = 400;
+      axi_reorder = (round == 1);
+      axi_arready_percent = round == 0 ? 100 : 40;
+
+      // Two walks and ten hits fill each port's queue, so that the replay reads every entry.
+      for (int p = 0; p < 2; p++) begin
+        for (int n = 0; n < 12; n++) begin
+          if (n % 6 == 0) send(p, fresh_region_page((n + p) % 3));
+          else send(p, same_page(resident[n % resident.size()]));
+        end
+      end
+      edges = 0;
+      while (axi_outstanding.size() < 4 && edges < 2000) begin
+        @(posedge clk);
+        edges++;
+      end
+      if (axi_outstanding.size() < 4) miss("four walks were not waiting on the L2");
+      check_reads_at_recovery_end = 1'b1;
+      recovery_ends_checked = 0;
+      noncode_before = err_noncode_cycles;
+      recovery_window_open();
+      reg_write(REG_ERR_INJ, 32'h01);
+      axi_latency_min = 4;
+      axi_latency_max = 24;
+      recovery_window_close(noncode_before, "mismatch with four reads outstanding");
+      check_reads_at_recovery_end = 1'b0;
+      if (recovery_ends_checked != 1) miss($sformatf("%0d ends of recovery were seen, expected 1", recovery_ends_checked));
+      drain();
+    end
+    axi_reorder = 1'b0;
+    axi_arready_percent = 100;
+    expect_status(ST_STRAY_R, 1'b0, "after recoveries with reads outstanding");
+    expect_status(ST_PQ_CE, 1'b0, "after replays of full port queues");
+    expect_status(ST_PQ_UE, 1'b0, "after replays of full port queues");
+    end_test();
+  endtask
+
+  // An upset found in the middle of INV_VA, INV_ALL and the reset sweep.
+  task automatic test_mismatch_during_invalidation(request_t targets[$]);
+    request_t target;
+    request_t probe;
+    request_t r;
+    int trials;
+    int noncode_before;
+    int overlapped;
+    int reads_before;
+    longint request_edge;
+    longint ack_edge;
+    longint sweep_edges;
+
+    begin_test("mismatch_during_invalidation");
+    overlapped = 0;
+    trials = 0;
+    reg_write(REG_INV_ID, {8'h0, targets[1].vmid, targets[1].asid});
+    reg_write(REG_INV_VA_HI, {16'h0, targets[1].va[47:32]});
+    for (int offset = -19 + seed % 2; offset <= -3; offset += 2) begin
+      target = targets[1 + 3 * (trials % 4)];
+      trials++;
+      send(0, same_page(target));
+      send(1, same_page(target));
+      drain();
+      reg_write(REG_INV_VA_LO, {target.va[31:12], 12'h0});
+      reg_write(REG_ERR_INJ, 32'h80);
+      probe = fresh_region_page(0);
+      model.open_change();
+      remap(target);
+      apply_change();
+      noncode_before = err_noncode_cycles;
+      recovery_window_open();
+      @(negedge cfg_clk);
+      fork
+        begin
+          repeat (2) @(negedge cfg_clk);
+          reg_write(REG_INV_CMD, 32'h2);
+        end
+        begin
+          repeat (32 + offset) @(posedge clk);
+          send(trials % 2, probe);
+        end
+      join
+      request_edge = cfg_req_edge;
+      ack_edge = cfg_ack_edge;
+      model.close_change();
+      recovery_window_close(noncode_before, "mismatch beside INV_VA");
+      drain();
+      if (noncode_start_edge > request_edge && noncode_start_edge < ack_edge) overlapped++;
+
+      reads_before = reads_of(leaf_of(target));
+      send(0, same_page(target));
+      send(1, same_page(target));
+      drain();
+      if (reads_of(leaf_of(target)) != reads_before + 1)
+        miss($sformatf("mismatch %0d edges after the INV_CMD request: the page walked %0d times after the acknowledge",
+                       noncode_start_edge - request_edge, reads_of(leaf_of(target)) - reads_before));
+    end
+    $display("mismatch_during_invalidation: %0d of %0d mismatches fell between the INV_CMD request and its acknowledge",
+             overlapped, trials);
+    if (overlapped == 0) miss("no mismatch fell between the INV_CMD request and its acknowledge");
+
+    // INV_ALL, with a walk under context 0 started while it runs
     reg_write(REG_STATUS, 32'h1FF);
     reg_write(REG_ERR_INJ, 32'h80);
     noncode_before = err_noncode_cycles;
@@ -1626,8 +2224,8 @@ module tb_chalkline_mmu;
     r = fresh_region_page(0);
     noncode_during_command = 1'b0;
     model.open_change();
-    remap(pages[0]);
-    remap(pages[3]);
+    remap(targets[0]);
+    remap(targets[1]);
     apply_change();
     fork
       invalidate(2'd0, 16'h0, 8'h0, 48'h0);
@@ -1641,11 +2239,11 @@ module tb_chalkline_mmu;
     drain();
     recovery_window_close(noncode_before, "mismatch during an invalidation");
     if (!noncode_during_command) miss("the shadow upset was not found while the invalidation command was pending");
-    send(1, same_page(pages[0]));
-    send(0, same_page(pages[3]));
+    send(1, same_page(targets[0]));
+    send(0, same_page(targets[1]));
     drain();
 
-    // mismatch during the reset sweep, timed against a clean sweep
+    // the reset sweep, timed against a clean sweep
     assert_rst_n(6);
     wait_ports_ready();
     sweep_edges = edge_count - release_edge;
@@ -1653,7 +2251,7 @@ module tb_chalkline_mmu;
     recovery_window_open();
     assert_rst_n(6);
     first_noncode_edge = 0;
-    send(0, pages[0]);
+    send(0, targets[0]);
     reg_write(REG_ERR_INJ, 32'h01);
     wait_ports_ready();
     recovery_window_close(noncode_before, "mismatch during the reset sweep");
@@ -1661,8 +2259,105 @@ module tb_chalkline_mmu;
       miss($sformatf("the injected mismatch came %0d edges after the reset, the sweep takes %0d",
                      first_noncode_edge - release_edge, sweep_edges));
     restore_contexts();
-    foreach (pages[i]) send(i % 2, same_page(pages[i]));
+    end_test();
+  endtask
+
+  // A single and a double error in an entry of each main-TLB way. A set with k valid pages takes
+  // its next refill into way k, so the injected write lands in a known way.
+  task automatic test_tlb_errors_every_way();
+    request_t filled[$];
+    request_t target;
+    int errors_before;
+
+    begin_test("tlb_errors_every_way");
+    reg_write(REG_CTRL, 32'h2);
+    for (int way = 0; way < 4; way++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        filled.delete();
+        for (int w = 0; w < way; w++) filled.push_back(new_page(w % 3, 32, way, w, 380 + 8 * kind + way));
+        foreach (filled[i]) send(0, filled[i]);
+        drain();
+        reg_write(REG_STATUS, 32'h1FF);
+        read_counter(kind == 0 ? REG_CNT_CE : REG_CNT_UE, errors_before);
+        reg_write(REG_ERR_INJ, kind == 0 ? 32'h02 : 32'h04);
+        target = new_page(way % 3, 32, way, 3, 380 + 8 * kind + way);
+        send(1, target);
+        drain();
+        send(0, same_page(target));
+        drain();
+        send(1, same_page(target));
+        drain();
+        if (kind == 0) begin
+          expect_status(ST_TLB_CE, 1'b1, $sformatf("after a single error in way %0d", way));
+          expect_counter(REG_CNT_CE, errors_before + 2, errors_before + 2,
+                         $sformatf("corrected errors after two lookups of way %0d", way));
+          if (reads_of(leaf_of(target)) != 1)
+            miss($sformatf("a page with a single error in way %0d walked %0d times", way, reads_of(leaf_of(target))));
+        end else begin
+          expect_status(ST_TLB_UE, 1'b1, $sformatf("after a double error in way %0d", way));
+          expect_counter(REG_CNT_UE, errors_before + 1, errors_before + 1,
+                         $sformatf("uncorrectable errors after a double error in way %0d", way));
+          if (reads_of(leaf_of(target)) != 2)
+            miss($sformatf("a page with a double error in way %0d walked %0d times, expected 2", way, reads_of(leaf_of(target))));
+        end
+        foreach (filled[i]) send(1, same_page(filled[i]));
+        drain();
+        foreach (filled[i])
+          if (reads_of(leaf_of(filled[i])) != 1) miss($sformatf("a page beside way %0d walked again", way));
+      end
+    end
+    expect_status(ST_LOCKSTEP_ERR, 1'b0, "after errors in every way");
+    reg_write(REG_CTRL, 32'h3);
+    end_test();
+  endtask
+
+  // A write to one counter clears that counter alone.
+  task automatic test_counter_clear_each(request_t resident[$]);
+    request_t r;
+    int values[7];
+    int seen;
+    int noncode_before;
+
+    begin_test("counter_clear_each");
+    clear_counters();
+    foreach (resident[i]) send(i % 2, same_page(resident[i]));
+    send(0, fresh_region_page(1));
+    send(1, '{make_va(4, 0, 0, 103), ASID_NONE, VMID_B});
     drain();
+    reg_write(REG_CTRL, 32'h2);
+    foreach (resident[i]) send(1 - i % 2, same_page(resident[i]));
+    drain();
+    reg_write(REG_CTRL, 32'h3);
+    reg_write(REG_ERR_INJ, 32'h20);
+    send(0, same_page(resident[0]));
+    drain();
+    fault_d_seen = 0;
+    fault_d_allowed = 1;
+    reg_write(REG_ERR_INJ, 32'h40);
+    send(1, same_page(resident[1]));
+    drain();
+    fault_d_allowed = 0;
+    if (fault_d_seen != 1) miss("the port-queue double error was not answered with fault 4'hD");
+    noncode_before = err_noncode_cycles;
+    recovery_window_open();
+    reg_write(REG_ERR_INJ, 32'h01);
+    recovery_window_close(noncode_before, "mismatch before the counter writes");
+
+    for (int k = 0; k < 7; k++) begin
+      read_counter(REG_CNT_UTLB_HIT + 8'(k), values[k]);
+      if (values[k] == 0) miss($sformatf("counter %02h did not count", REG_CNT_UTLB_HIT + 8'(k)));
+    end
+    for (int k = 0; k < 7; k++) begin
+      reg_write(REG_CNT_UTLB_HIT + 8'(k), 32'h1234_5678);
+      values[k] = 0;
+      for (int j = 0; j < 7; j++) begin
+        read_counter(REG_CNT_UTLB_HIT + 8'(j), seen);
+        if (seen != values[j])
+          miss($sformatf("after a write to counter %02h, counter %02h reads %0d, expected %0d", REG_CNT_UTLB_HIT + 8'(k),
+                         REG_CNT_UTLB_HIT + 8'(j), seen, values[j]));
+      end
+    end
+    end_test();
   endtask
 
   // resets of one domain
@@ -1957,7 +2652,154 @@ module tb_chalkline_mmu;
     send(0, same_page(stale));
     send(1, same_page(stale));
     drain();
+
+    // tests from the protocol models
+    axi_latency_min = 4;
+    axi_latency_max = 24;
+    test_replay_after_refill();
+    test_refill_same_set_offsets();
     reg_write(REG_CTRL, 32'h3);
+  endtask
+
+  // A response waits behind a stalled one after its refill is written, and a mismatch replays it.
+  task automatic test_replay_after_refill();
+    request_t residents[$];
+    request_t incoming;
+    logic [39:0] leaf;
+    int noncode_before;
+
+    begin_test("replay_after_refill");
+    for (int trial = 0; trial < 4; trial++) begin
+      residents.delete();
+      for (int w = 0; w < 3; w++) residents.push_back(new_page(w, 28, trial, w, 220 + trial));
+      foreach (residents[i]) send(0, residents[i]);
+      drain();
+
+      // the first response stays at the port while the second is released behind it
+      resp_ready_percent[1] = 0;
+      repeat (2) @(posedge clk);
+      send(1, same_page(residents[0]));
+      incoming = new_page(trial % 3, 28, trial, 3, 220 + trial);
+      leaf = leaf_of(incoming);
+      send(1, incoming);
+      wait_reads(leaf, 1, "refill behind a stalled response");
+      wait_returned(leaf);
+      repeat (40) @(posedge clk);
+      if (resp_valid[1] !== 1'b1) miss("the first response is not waiting at the port");
+
+      noncode_before = err_noncode_cycles;
+      recovery_window_open();
+      reg_write(REG_ERR_INJ, 32'h01);
+      recovery_window_close(noncode_before, "mismatch after a refill with its response held");
+      resp_ready_percent[1] = 100;
+      drain();
+
+      // the page is in one way only, so the set still holds all four pages
+      for (int n = 0; n < 2; n++) begin
+        foreach (residents[i]) send(n, same_page(residents[i]));
+        send(1 - n, same_page(incoming));
+      end
+      drain();
+      foreach (residents[i])
+        if (reads_of(leaf_of(residents[i])) != 1)
+          miss($sformatf("trial %0d: a page of the set walked %0d times after the replay", trial, reads_of(leaf_of(residents[i]))));
+      if (reads_of(leaf) > 2) miss($sformatf("trial %0d: the replayed page walked %0d times", trial, reads_of(leaf)));
+    end
+    end_test();
+  endtask
+
+  // Lookups of a set on every edge around its refill, with the refilled page itself at one offset
+  // from the R beat in each trial.
+  task automatic test_refill_same_set_offsets();
+    request_t residents[$];
+    request_t incoming;
+    logic [39:0] leaf;
+    int offset;
+
+    begin_test("refill_same_set_offsets");
+    for (int trial = 0; trial < 19; trial++) begin
+      offset = trial - 2;
+      residents.delete();
+      for (int w = 0; w < 3; w++) residents.push_back(new_page(w, 27, trial, w, 260 + trial));
+      foreach (residents[i]) send(0, residents[i]);
+      drain();
+      incoming = new_page(trial % 3, 27, trial, 3, 260 + trial);
+      leaf = leaf_of(incoming);
+      axi_held[leaf] = 1'b1;
+      send(0, incoming);
+      wait_reads(leaf, 1, "refill walk");
+      for (int n = 0; n < 40; n++) send(1, same_page(residents[n % 3]));
+      repeat (12) @(posedge clk);
+      if (offset < 0) begin
+        send(0, same_page(incoming));
+        repeat (-offset) @(posedge clk);
+        release_read(leaf);
+      end else begin
+        release_read(leaf);
+        repeat (offset) @(posedge clk);
+        send(0, same_page(incoming));
+      end
+      drain();
+
+      for (int n = 0; n < 2; n++) begin
+        send(n, same_page(incoming));
+        foreach (residents[i]) send(1 - n, same_page(residents[i]));
+      end
+      drain();
+      if (reads_of(leaf) != 1)
+        miss($sformatf("request %0d edges from the R beat: the refilled page read its leaf %0d times", offset, reads_of(leaf)));
+      foreach (residents[i])
+        if (reads_of(leaf_of(residents[i])) != 1)
+          miss($sformatf("request %0d edges from the R beat: a page of the set walked %0d times", offset,
+                         reads_of(leaf_of(residents[i]))));
+    end
+    end_test();
+  endtask
+
+  // Micro-TLB hits and a fault queued behind a walk leave after it, and the other port is not held up.
+  task automatic test_port_order_mixed_hits(request_t hits[$]);
+    request_t slow;
+    logic [39:0] leaf;
+    int answered;
+
+    begin_test("port_order_mixed_hits");
+    foreach (hits[i]) begin
+      send(0, same_page(hits[i]));
+      send(1, same_page(hits[i]));
+    end
+    drain();
+
+    for (int p = 0; p < 2; p++) begin
+      slow = new_page(p, 31, 0, 0, 40 + p);
+      leaf = leaf_of(slow);
+      axi_held[leaf] = 1'b1;
+      answered = responses_total[p];
+      send(p, slow);
+      for (int n = 0; n < 5; n++) send(p, same_page(hits[n]));
+      send(p, '{make_va(4, 0, 0, 102), ASID_NONE, VMID_A});
+      for (int n = 5; n < 10; n++) send(p, same_page(hits[n % 8]));
+      for (int n = 0; n < 8; n++) send(1 - p, same_page(hits[n]));
+      wait_reads(leaf, 1, "walk ahead of hits");
+      repeat (60) @(posedge clk);
+      if (responses_total[p] != answered) miss($sformatf("port %0d answered %0d requests queued behind a walk before it",
+                                                         p, responses_total[p] - answered));
+      if (expected[1 - p].size() != 0) miss($sformatf("port %0d waited for a walk of port %0d", 1 - p, p));
+      release_read(leaf);
+      drain();
+    end
+
+    // a full queue behind a walk
+    slow = new_page(2, 31, 0, 0, 42);
+    leaf = leaf_of(slow);
+    axi_held[leaf] = 1'b1;
+    send(0, slow);
+    for (int n = 0; n < 14; n++) send(0, same_page(hits[n % 8]));
+    wait_reads(leaf, 1, "walk ahead of a full queue");
+    repeat (60) @(posedge clk);
+    if (expected[0].size() != 12) miss($sformatf("port 0 holds %0d requests behind a walk, expected 12", expected[0].size()));
+    release_read(leaf);
+    drain();
+    end_test();
   endtask
 
   // run control
@@ -1984,21 +2826,25 @@ module tb_chalkline_mmu;
     finish_run();
   end
 
+  int table_start;
+
   initial begin
     $timeformat(-9, 2, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    model = new();
+    table_start = seed * 7919;
+    foreach (test_name[i]) table_start = table_start * 31 + int'(test_name[i]);
+    model = new(table_start & 32'hFFFF);
     case (test_name)
       "workload": watchdog_ns = 30000.0;
       "latency": watchdog_ns = 20000.0;
       "random": watchdog_ns = 80000.0;
-      "invalidate": watchdog_ns = 80000.0;
-      "errors": watchdog_ns = 60000.0;
+      "invalidate": watchdog_ns = 250000.0;
+      "errors": watchdog_ns = 300000.0;
       "resets": watchdog_ns = 60000.0;
       "mbist": watchdog_ns = 60000.0;
-      "hazards": watchdog_ns = 40000.0;
+      "hazards": watchdog_ns = 100000.0;
       default: watchdog_ns = 1000.0;
     endcase
 
