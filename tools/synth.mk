@@ -58,6 +58,8 @@ equiv: $(EQUIV_NETLIST)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top chalkline_mmu $(addprefix --lib ,$(SS_LIBS) $(RAM_LIBS)) $(EQUIV_REMOVE) \
 		--findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	@newer="$$(find $(RTL_FILES) -newer $(EQUIV_NETLIST))"; if [ -n "$$newer" ]; then \
+		echo "RTL changed after the netlist was written: $$newer"; exit 1; fi
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	python3 tools/eqcheck/job.py $(EQUIV_DIR) $(EQUIV_NETLIST) $(EQUIV_SCAN) $(EQUIV_WALL_S) $(SS_LIBS) $(RAM_LIBS)
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
