@@ -32,17 +32,22 @@ report_tns > $report_dir/summary.txt
 report_wns >> $report_dir/summary.txt
 report_worst_slack -max >> $report_dir/summary.txt
 
-# One line a path: slack, logic levels, start and end
+# One line for each of the 20 worst path families (bit indexes dropped): slack, logic levels, start and end
 package require json
 with_output_to_variable text {
-    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format json
+    report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack -format json
 }
 set lines {}
+set seen {}
 foreach check [dict get [json::json2dict $text] checks] {
+    set start [dict get $check startpoint]
+    set end [dict get $check endpoint]
+    set family [regsub -all {\[[0-9]+\]} "$start $end" {[]}]
+    if {[dict exists $seen $family]} continue
+    dict set seen $family 1
     set outputs [lsearch -all -inline -regexp [dict get $check source_path] capacitance]
     set levels [expr {max(0, [llength $outputs] - 2)}]
-    lappend lines [format "%8.1f %4d  %s -> %s" [expr {[dict get $check slack] * 1e12}] $levels \
-        [dict get $check startpoint] [dict get $check endpoint]]
+    lappend lines [format "%8.1f %4d  %s -> %s" [expr {[dict get $check slack] * 1e12}] $levels $start $end]
 }
 set lines [lrange [lsort -real -index 0 $lines] 0 19]
 set channel [open $report_dir/worst20.txt w]
