@@ -466,6 +466,7 @@ module mmu_core
   logic                                             read_port;
   logic [TAG_W-1:0]                                 read_tag;
   logic [KEY_W-1:0]                                 read_key;
+  logic [KEY_W-1:0]                                 other_key;
   logic                                             read_clean;
   logic                                             read_dropped;
 
@@ -488,18 +489,24 @@ module mmu_core
     seq_read_grant = cmd_grant;
     read_grant = refill_grant | cmd_grant | |port_grant;
 
+    // The port grant waits for the micro-TLB result, so its key is selected last. A command
+    // read that loses to a port is overridden there, which keeps cmd_grant out of the mux.
+    other_key = '0;
+    if (refill_grant) begin
+      other_key = refill_key;
+    end else if (read_free & seq_read_req) begin
+      other_key = {inv_key[KEY_W-1:TLB_SET_W], seq_read_set};
+    end
+    read_key = port_grant[0] ? port_key[0] : (port_grant[1] ? port_key[1] : other_key);
+
     read_kind = K_LOOKUP;
     read_port = port_grant[1];
     read_tag = '0;
-    read_key = '0;
     if (refill_grant) begin
       read_kind = K_REFILL;
-      read_key = refill_key;
     end else if (cmd_grant) begin
       read_kind = K_INV;
-      read_key = {inv_key[KEY_W-1:TLB_SET_W], seq_read_set};
     end else if (|port_grant) begin
-      read_key = port_key[read_port];
       if (pick_valid[read_port]) begin
         read_tag = pick_tag[read_port];
       end else begin

@@ -68,7 +68,10 @@ module port_queue
   logic [TAG_W-1:0]                   replay_ptr;
   logic [COUNT_W-1:0]                 replay_left;
   logic [COUNT_W-1:0]                 count;
+  logic [COUNT_W-1:0]                 count_kept;
   logic [COUNT_W-1:0]                 count_next;
+  logic                               ready_kept;
+  logic                               ready_grown;
   logic                               ready_q;
 
   logic                               accept;
@@ -135,7 +138,11 @@ module port_queue
   // Ready looks at the count after this edge, so an entry freed by a response handshake
   // can be taken at the next edge. A main-TLB hit holds its entry from accept to the
   // handshake at edge 10, so 11 entries carry one hit a cycle and one covers response stalls.
-  assign count_next = count + COUNT_W'(accept) - COUNT_W'(resp_fire);
+  // The accept arrives late from the port, so both results are ready before it selects one.
+  assign count_kept = count - COUNT_W'(resp_fire);
+  assign count_next = accept ? count_kept + 1'b1 : count_kept;
+  assign ready_kept = count_kept != FULL;
+  assign ready_grown = count_kept != FULL - 1'b1;
 
   // entry state
   always_ff @(posedge clk) begin
@@ -165,7 +172,7 @@ module port_queue
         released <= '0;
       end
       count <= count_next;
-      ready_q <= count_next != FULL;
+      ready_q <= accept ? ready_grown : ready_kept;
     end
   end
 
