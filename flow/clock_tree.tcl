@@ -85,6 +85,20 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set trunk_y [expr {($row_top + [$core yMax]) / 2}]
 
+# Clock gates
+# The RTL's gates are the smallest ICG, whose output drives a gate's whole tree.
+# A stronger one takes 30 to 50 ps off each gated tree, which the other taps
+# would otherwise be delayed to match.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^ICGx1_} [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gate_count
+  }
+}
+utl::report "Clock gates made stronger: $gate_count"
+
 # Sinks of clk by copy
 set port_net [[$block findBTerm clk] getNet]
 array set sinks {u_main {} u_check {} shared {}}

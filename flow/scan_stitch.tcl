@@ -291,21 +291,45 @@ foreach group {u_main shared u_check} {
 # Flops are grouped by clock, falling-edge groups first, keeping the placement
 # order inside each group. A falling-edge flop ahead of a rising-edge one of
 # the same clock shifts correctly, so only a change of clock needs a latch.
+# Within a clock, the flops behind one clock gate follow each other, in the
+# order in which the path first meets the gate. Each gate has its own tree,
+# so a shift path between two gates sees their skew and needs hold buffers.
 proc scan_domain_rank {domain} {
   set fall [string match *:fall $domain]
   return [list [expr {$fall ? 0 : 1}] [string map {:fall ""} $domain]]
 }
 
+proc scan_gate_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {![info exists ::scan_gate_cache($net)]} {
+    set ::scan_gate_cache($net) ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+        set ::scan_gate_cache($net) [[$iterm getInst] getName]
+        break
+      }
+    }
+  }
+  return $::scan_gate_cache($net)
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set keyed {}
   set position 0
+  array unset gate_first
   foreach name $chain_flops($chain) {
+    set gate [scan_gate_of $clock_net_of($name)]
+    if {![info exists gate_first($gate)]} {
+      set gate_first($gate) $position
+    }
     lassign [scan_domain_rank $domain_of($name)] edge clock
-    lappend keyed [list $edge $clock $position $name]
+    lappend keyed [list $edge $clock $gate_first($gate) $position $name]
     incr position
   }
-  set sorted [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]]
-  set order [lmap item $sorted {lindex $item 3}]
+  set sorted [lsort -integer -index 0 [lsort -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]]]
+  set order [lmap item $sorted {lindex $item 4}]
 
   # The last flop drives scan_out, so a lone first stage moves back a place
   set end [expr {[llength $order] - 1}]
