@@ -12,6 +12,8 @@ placement repair 2     detailed place    +58       0           -13.6      not ru
 clock and route 1      tree and repair   -205      -970        +14.7      not run                      n/a    not read
 clock and route 2      detailed route    -225      -1,008      +7.7       4,548 tracks                 53     not read
 clock and route 3      GDS               -61       -105        +7.4       3,893 tracks                 0      28,090 (54.4%)
+gated netlist 5        GDS               -187      -764        +2.3       4,060 tracks                 0      29,200 (56.6%)
+gated netlist 8        GDS               -147      -533        +14.0      4,243 tracks                 0      27,610 (53.5%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -19,4 +21,5 @@ repair wherever the clock tree exists. The negative WNS of the clock and
 route runs lies on the reset ports' paths to outputs, not on register paths.
 
 Records: ``first-placement.rst``, ``002-placement-timing.rst``,
-``003-clock-tree-and-route.rst``.
+``003-clock-tree-and-route.rst``, ``004-gated-netlist.rst``. The layout of
+gated netlist 8 is the one in ``build/flow``.

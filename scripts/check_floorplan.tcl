@@ -96,9 +96,10 @@ if {[dict size $boxes] == 2} {
     set group [$inst getGroup]
     set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
     lassign [$inst getLocation] x y
+    # Taps and fill carry no logic of either copy
     dict for {name box} $boxes {
       lassign $box lx ly ux uy
-      if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy && $group_name ne $name && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy && $group_name ne $name && [[$inst getMaster] getType] ne "CORE_WELLTAP" && ![[$inst getMaster] isFiller]} {
         incr strangers
       }
     }
@@ -248,6 +249,8 @@ result "pin sides" [expr {[llength $misplaced] == 0}] "$signal_pins pins[expr {[
 # Layers
 set routing_ok [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $::env(MAX_ROUTING_LAYER) eq "M7"}]
 result "signal layers" $routing_ok "$::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) (M7 top)"
+set shape_iterator [odb::new_dbWireShapeItr]
+set shape [odb::new_dbShape]
 set high_signal 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -255,7 +258,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
       if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
         incr high_signal
       }

@@ -61,7 +61,7 @@ result "supply pins on supply nets" [expr {[llength $loose] == 0}] "[llength $lo
 # Grid reach
 # Cells reach the rails only once they are legal, so before detailed
 # placement the grid is judged on the macros and straps alone.
-set legal [string match 3_5* $::env(CHECK_STAGE)]
+set legal [regexp {^(3_5|[4-6]_)} $::env(CHECK_STAGE)]
 if {!$legal} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isCore]} {

@@ -53,8 +53,8 @@ for entry in components.split(";"):
         kind = members.get(name, "shared")
     top.shapes(layers[kind]).insert(pya.DBox(x, y, x + width, y + height))
     # Clock trunk, taps and tree buffers are drawn larger, so they show at this scale
-    if re.match(r"clk_(root|trunk|tap)|clkbuf", name):
-        size = 2.5 if name.startswith("clk_") else 1.2
+    if re.match(r"clk_(root|trunk|feed|tap)|clkbuf", name):
+        size = 2.5 if name.startswith("clk_") else 0.3
         top.shapes(layers["clock"]).insert(pya.DBox(x - size, y - size, x + width + size, y + height + size))
 
 if congestion_file:
