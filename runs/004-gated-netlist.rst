@@ -88,5 +88,13 @@ without a marker as well, with 91,531 cells without fill and taps
 (14,776 um2, 53.5% utilization with taps and SRAMs), 1,120 um2 of clock
 buffers and 4,243 tracks of overflow left by global route.
 
+A timing session on run 8 with ``rst_n`` given an input delay of 0 at the
+clock edge, instead of at the mean register arrival, shows what that
+constraint costs. The reset paths then meet by 306 ps or more, and the worst
+slack of the layout is that of the register paths::
+
+  axi_arvalid (output)                  625.00  319.43  305.57 (MET)
+  worst slack max 50.49
+
 Not checked: sign-off on run 8, the scan shift simulation on its netlist
 (the chain order changed), the equivalence of its netlist, and IR drop.
