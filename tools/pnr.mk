@@ -82,14 +82,15 @@ pnr-checks:
 pnr-route-check: pnr-place
 	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/flow/route_check.tcl RUN_LOG_NAME_STEM=route_check
 
-# Pictures are drawn by KLayout from the DEF of the route check
+# Pictures are drawn by KLayout from the final DEF, with the congestion that
+# global routing left after its repair
 PNR_REPORTS = $(PNR_WORK)/reports/asap7/chalkline_mmu/base
 pnr-picture:
 	mkdir -p $(PNR_PICTURES)
-	klayout -zz -r $(PNR_PROJECT)/scripts/layout_picture.py -rd def_file=$(PNR_RESULTS)/route_check.def \
+	klayout -zz -r $(PNR_PROJECT)/scripts/layout_picture.py -rd def_file=$(PNR_RESULTS)/6_final.def \
 	  -rd congestion_file= -rd out_file=$(PNR_PICTURES)/layout.png
-	klayout -zz -r $(PNR_PROJECT)/scripts/layout_picture.py -rd def_file=$(PNR_RESULTS)/route_check.def \
-	  -rd congestion_file=$(PNR_REPORTS)/route_check_congestion.rpt -rd out_file=$(PNR_PICTURES)/congestion.png
+	klayout -zz -r $(PNR_PROJECT)/scripts/layout_picture.py -rd def_file=$(PNR_RESULTS)/6_final.def \
+	  -rd congestion_file=$(PNR_REPORTS)/congestion_post_repair.rpt -rd out_file=$(PNR_PICTURES)/congestion.png
 
 # Generated tables that are committed
 pnr-generated:
