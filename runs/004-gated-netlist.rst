@@ -86,7 +86,9 @@ the insertion delay. Register paths meet. Run 5 routed without a router
 marker, with 110,900 cells without fill and taps (16,370 um2). Run 8 routed
 without a marker as well, with 91,531 cells without fill and taps
 (14,776 um2, 53.5% utilization with taps and SRAMs), 1,120 um2 of clock
-buffers and 4,243 tracks of overflow left by global route.
+buffers and 4,243 tracks of overflow left by global route, almost all of it
+in the strip below the SRAM row and in the pin channels
+(``doc/img/congestion.png``).
 
 A timing session on run 8 with ``rst_n`` given an input delay of 0 at the
 clock edge, instead of at the mean register arrival, shows what that

@@ -64,7 +64,7 @@ tracks, and 0.3% of the die above 100%::
   Tightest area (386.5, 18.2) (388.7, 20.5) um: 109%
 
 The congestion sits in the 14.7 um strip below the SRAM row and at the
-comparator's south-west corner (``doc/img/congestion.png``), where the
+comparator's south-west corner, where the
 east-west traffic and the AXI pins meet. Over the SRAMs themselves M6 is
 loaded to about half. With global-route wires the slow-corner WNS reads
 -371 ps and TNS -34,765 ps, against -161 and -8,137 ps at placement.
