@@ -2,12 +2,13 @@
 
 # clk enters at the middle of the north edge. A root buffer there drives one
 # trunk buffer for each half of the block, placed in the strip above the SRAM
-# row, and each trunk buffer drives the feeds of the taps of its half. Every tap takes an
-# equal share of one copy's registers (or of the shared ones) by x, so the
-# trees that the tree builder grows under the taps are of about one depth.
-# The SRAM and clock gate pins are taken off the net here and hung on the taps
-# once the trees exist. The SRAMs then see the clock a tree depth before the
-# registers, and a gate's own tree starts about where the tap's tree does.
+# row, and each trunk buffer drives the feeds of the taps of its half. Every
+# tap takes an equal share of one copy's registers (or of the shared ones) by
+# x, so the trees that the tree builder grows under the taps are of about one
+# depth. The SRAM and clock gate pins are taken off the net here and hung on
+# the feeds once the trees exist. The SRAMs then see the clock a tree depth
+# before the registers, and a gate's own tree starts about where the tap's
+# tree does.
 set flow_dir [file dirname [info script]]
 source $flow_dir/regions.tcl
 
