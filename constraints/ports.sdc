@@ -63,8 +63,10 @@ port_budget cfg_clk 4000 {cfg_req cfg_write cfg_addr* cfg_wdata*} {cfg_ack cfg_r
 port_budget tck 16000 {tms tdi} {tdo}
 
 # Resets
-# They have no budget of their own and arrive at the clock edge here. The bounds
-# on asynchronous inputs in crossings.sdc are what times them.
-port_budget clk 0 {rst_n} {}
+# They have no budget of their own. The bounds on asynchronous inputs in
+# crossings.sdc time them and ignore clock latency, so rst_n and trst_n arrive
+# at the source clock edge rather than at the registers' mean arrival, which
+# would charge the whole insertion delay to the reset path.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock tck [get_ports trst_n]
 port_budget cfg_clk 0 {cfg_rst_n} {}
-port_budget tck 0 {trst_n} {}

@@ -7,5 +7,14 @@ source $sdc_dir/clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan inputs
+# scan_en is held at 0 here, so every scan flop samples D and its SI pin cannot
+# change what is captured. The kit's scan flops still time SI, so setup to SI is
+# cut; hold stays. The pins exist only after the scan swap in layout.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs] > 0} {
+    set_false_path -setup -to $scan_inputs
+}
+
 source $sdc_dir/ports.sdc
 source $sdc_dir/derates.sdc
