@@ -253,6 +253,19 @@ bits, and the response entries and the AR buffer keep them with the value.
 A response or AR request is checked just before it leaves the block, and a
 failed check starts recovery like a mismatch.
 
+The control fields of each held item get one parity bit, also computed from
+stage 2 and carried through stage 3. There are six items: the response of
+each port (valid and tag), the TLB write (enable, set and ways), the
+walk-cache write (enable, set and ways), the AR request (valid and ID) and
+the status item (``cmd_done`` and the events). The parity is checked as
+stage 3 releases, in front of the SRAM write enables, the port-queue load,
+the AR buffer and the register file's event and ``cmd_done`` inputs. The
+check covers the valid, so a write or response that appears or disappears
+in stage 3 is found as well. An item that fails is not released, and the
+error starts recovery, which replays its request or restarts its command.
+The check adds a few XOR levels in front of the release, which stays at
+E+4.
+
 Recovery runs these steps:
 
 #. The error is registered, ``err_pair`` leaves the code and the sticky
@@ -419,17 +432,23 @@ main-TLB write (en, set, ways, data)      134       134              8
 walk-cache read (en, set)                 9         no
 walk-cache write (en, set, ways, data)    68        68               7
 AR (valid, id, addr)                      43        43               7
-``cmd_done``, ``busy``, events            11        11
-total                                     393       374              36
+``cmd_done``, ``busy``, events            11        10
+control parity, one bit per item                                     6
+total                                     393       373              42
 ========================================  ========  ===============  =================
 
 The compare sees 393 pairs, so the two-rail tree has 786 inputs and nine
-levels. Stages 1 and 2 hold 393 bits each and stage 3 holds 410, so the hold
-line has about 1,200 flops. The check bits cover 327 released data bits
-(responses 2 x 54, TLB data 120, walk-cache data 57, AR ID and address 42).
-The other 47 bits of stage 3 are valids, tags, set and way selects and
-events, and they are not covered by a check. An upset there can write a good
-word to the wrong set or release a response under the wrong tag.
+levels. Stages 1 and 2 hold 393 bits each. Read requests and ``busy`` are
+only compared and stop at stage 2, so stage 3 holds 373 bits with 42 check
+and parity bits, and the hold line has about 1,200 flops. The SEC-DED check
+bits cover 327 released data bits (responses 2 x 54, TLB data 120,
+walk-cache data 57, AR ID and address 42). The other 46 bits of stage 3 are control fields: valids and tags
+(2 x 5), the TLB write enable, set and ways (14), the walk-cache write
+enable, set and ways (11), the AR valid (1), and ``cmd_done`` with the nine
+events (10). The six parity bits cover these 46 bits and the AR ID once
+more, so every one of the 373 held bits is covered by a check. A single
+upset in stage 3 is therefore found before it is released, and no item is
+released under a wrong set, way or tag.
 
 Tracks at the SRAM row
 ----------------------

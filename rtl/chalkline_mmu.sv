@@ -206,6 +206,7 @@ module chalkline_mmu
   logic                              inj_wc_taken;
   logic                              inj_held;
   logic                              inj_held_taken;
+  logic                              hold_ctrl_err;
   logic                              cfg_ack_raw;
 
   // memory test
@@ -410,7 +411,8 @@ module chalkline_mmu
     .rel_ar_addr      (rel_ar_addr),
     .rel_ar_check     (rel_ar_check),
     .rel_cmd_done     (rel_cmd_done),
-    .rel_events       (rel_events)
+    .rel_events       (rel_events),
+    .ctrl_err         (hold_ctrl_err)
   );
 
   lockstep_compare #(.WIDTH($bits(core_out_t))) u_compare (
@@ -430,7 +432,7 @@ module chalkline_mmu
     .clk             (clk),
     .rst             (rst),
     .mismatch        (mismatch),
-    .check_err       (|pq_check_err | axi_check_err),
+    .check_err       (|pq_check_err | axi_check_err | hold_ctrl_err),
     .force_error     (force_error),
     .release_enable  (release_enable),
     .flush           (flush),
