@@ -27,6 +27,12 @@ UTLB_ENTRIES   cells   registers  area um2  slack   placed, estimate
 12             72,663  21,641     23,956    +8 ps   74,000 to 84,000
 =============  ======  =========  ========  ======  =================
 
+The RTL moved on while this record was written. At commit b7ef678, with more
+clock gates in the walker, the shadows and the register file, the counts
+are 60,376 cells at six entries, 62,532 at eight (20,061 registers, 22,701
+um2) and 68,864 at twelve, and OpenSTA finds no setup violation (worst
++125.8 ps, ``u_hold.events_q`` into a register-file counter).
+
 Each entry costs about 400 registers and 1,500 cells over both ports and both
 copies (the count moves by a few hundred cells between runs of one size).
 No value comes near the planned 50,000 placed cells. Six entries is the
