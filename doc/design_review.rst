@@ -207,6 +207,9 @@ Second review
      - Check bits are computed from hold stage 2 in parallel with the
        compare and carried through stage 3 into the SRAMs, the response
        entries and the AR buffer. Responses and AR requests are checked
-       before they leave, and an error starts recovery.
-     - ``+test=errors`` (held-value upset through ``ERR_INJ`` bit 8), and
-       the count of protected bits in the plan
+       before they leave. The control fields (valids, tags, set and way
+       selects, AR ID, ``cmd_done`` and events) carry one parity bit per
+       item, checked at the release, and an item that fails is not
+       released. Any failed check starts recovery.
+     - ``+test=errors`` (held-value upsets through ``ERR_INJ`` bits 8
+       and 9), and the count of protected bits in the plan

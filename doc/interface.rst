@@ -280,7 +280,7 @@ address        name              access    reset        fields
 0x05           ``INV_VA_HI``     rw        0            [15:0] VA[47:32]
 0x08 + 2i      ``CTX_ID(i)``     rw        0            [15:0] ASID, [23:16] VMID, [31] valid
 0x09 + 2i      ``CTX_ROOT(i)``   rw        0            [27:0] root table PA[39:12]
-0x18           ``ERR_INJ``       wo        0            one-shot requests, see below
+0x18           ``ERR_INJ``       wo        0            [9:0] one-shot requests, see below
 0x19           ``CNT_UTLB_HIT``  ro, wc    0            micro-TLB hits, both ports
 0x1A           ``CNT_TLB_HIT``   ro, wc    0            main-TLB hits
 0x1B           ``CNT_WALK``      ro, wc    0            walks started
@@ -318,9 +318,10 @@ Error injection
 ~~~~~~~~~~~~~~~
 
 Each bit of ``ERR_INJ`` written as 1 requests one injection. Bits 1 to 6 wait
-for the next write of their structure, and bit 8 for the next response that
-passes the lockstep compare, and they are then taken. Writing a bit again
-before it is taken has no further effect.
+for the next write of their structure, bit 8 for the next response that
+passes the lockstep compare and bit 9 for the next main-TLB write that passes
+it, and they are then taken. Writing a bit again before it is taken has no
+further effect.
 
 ===  ===============================================================================
 bit  injection
@@ -337,6 +338,11 @@ bit  injection
 8    flip of PA bit 12 in the next released response, after its check bits were
      computed. The check before the response port finds it, sets
      ``STATUS.INTERNAL_ERR`` and starts recovery, and the request is replayed
+9    flip of set bit 0 in the next released main-TLB write, after the parity of its
+     control fields was computed. The write is not performed, ``STATUS.INTERNAL_ERR``
+     is set and recovery starts. The request whose refill was dropped is replayed
+     and walks again, and a dropped invalidation or sweep write is restarted with
+     its command
 ===  ===============================================================================
 
 Note that the next array write after an injection can be a sweep or
@@ -354,8 +360,11 @@ until recovery ends, and then alternates again.
 These errors start recovery and set a sticky bit:
 
 * a mismatch between the two copies, ``STATUS.LOCKSTEP_ERR``,
-* a failed check of a released response or AXI request before it leaves the
-  block, ``STATUS.INTERNAL_ERR``.
+* a failed check of a held value, ``STATUS.INTERNAL_ERR``. Responses and AXI
+  requests are checked before they leave the block. The control fields of
+  every released item (response valid and tag, array write enable, set and
+  ways, AXI request valid and ID, counter events and command completion) are
+  checked at the release, and an item that fails is not released.
 
 An uncorrectable error in a stored request does not start recovery. Both
 copies see the same word, so they stay in step, and the request is answered

@@ -206,6 +206,8 @@ module chalkline_mmu
   logic                              inj_wc_taken;
   logic                              inj_held;
   logic                              inj_held_taken;
+  logic                              inj_held_ctrl;
+  logic                              inj_held_ctrl_taken;
   logic                              hold_ctrl_err;
   logic                              cfg_ack_raw;
 
@@ -392,6 +394,8 @@ module chalkline_mmu
     .main_out         (main_out),
     .inj_held         (inj_held & release_enable),
     .inj_held_taken   (inj_held_taken),
+    .inj_held_ctrl    (inj_held_ctrl & release_enable),
+    .inj_held_ctrl_taken (inj_held_ctrl_taken),
     .stage2           (stage2),
     .rel_resp_valid   (rel_resp_valid),
     .rel_resp_tag     (rel_resp_tag),
@@ -687,10 +691,12 @@ module chalkline_mmu
     .inj_pq_single    (inj_pq_single),
     .inj_pq_double    (inj_pq_double),
     .inj_held         (inj_held),
+    .inj_held_ctrl    (inj_held_ctrl),
     .inj_tlb_taken    (inj_tlb_taken),
     .inj_wc_taken     (inj_wc_taken),
     .inj_pq_taken     (|pq_inj_taken),
-    .inj_held_taken   (inj_held_taken)
+    .inj_held_taken   (inj_held_taken),
+    .inj_held_ctrl_taken (inj_held_ctrl_taken)
   );
 
   // A reset of either domain takes the acknowledge down at once.

@@ -11,6 +11,8 @@ module lockstep_hold
   input  core_out_t                            main_out,
   input  logic                                 inj_held,
   output logic                                 inj_held_taken,
+  input  logic                                 inj_held_ctrl,
+  output logic                                 inj_held_ctrl_taken,
 
   output core_out_t                            stage2,
 
@@ -43,6 +45,7 @@ module lockstep_hold
   logic [WC_CHECK_W-1:0]                   wc_check;
   logic [AR_CHECK_W-1:0]                   ar_check;
   logic [PORTS-1:0]                        held_flip;
+  logic                                    held_set_flip;
 
   // stage 3 registers behind the release check
   logic [PORTS-1:0]                        resp_valid_q;
@@ -123,6 +126,10 @@ module lockstep_hold
   assign held_flip[1] = inj_held & stage2.resp_valid[1] & ~stage2.resp_valid[0];
   assign inj_held_taken = |held_flip;
 
+  // Injected control upset: set bit 0 of one TLB write is flipped after its parity was taken.
+  assign held_set_flip = inj_held_ctrl & stage2.tlb_wr_en;
+  assign inj_held_ctrl_taken = held_set_flip;
+
   // stage 3; the data behind each valid takes no reset
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -157,7 +164,7 @@ module lockstep_hold
     for (int p = 0; p < PORTS; p++) begin
       rel_resp_code[p] <= {resp_check[p], resp_data[p] ^ (RESP_W'(held_flip[p]) << HELD_FLIP_BIT)};
     end
-    rel_tlb_wr_set <= stage2.tlb_wr_set;
+    rel_tlb_wr_set <= stage2.tlb_wr_set ^ TLB_SET_W'(held_set_flip);
     rel_tlb_wr_ways <= stage2.tlb_wr_ways;
     rel_tlb_wr_data <= stage2.tlb_wr_data;
     rel_tlb_wr_check <= tlb_check;

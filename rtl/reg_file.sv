@@ -67,10 +67,12 @@ module reg_file
   output logic                    inj_pq_single,
   output logic                    inj_pq_double,
   output logic                    inj_held,
+  output logic                    inj_held_ctrl,
   input  logic                    inj_tlb_taken,
   input  logic                    inj_wc_taken,
   input  logic                    inj_pq_taken,
-  input  logic                    inj_held_taken
+  input  logic                    inj_held_taken,
+  input  logic                    inj_held_ctrl_taken
 );
 
   localparam int WORDS = CONTEXTS + 1;
@@ -453,6 +455,7 @@ module reg_file
       inj_pq_single <= 1'b0;
       inj_pq_double <= 1'b0;
       inj_held <= 1'b0;
+      inj_held_ctrl <= 1'b0;
     end else begin
       inj_mismatch <= inj_write & op_wdata[0];
       inj_shadow <= inj_write & op_wdata[7];
@@ -463,6 +466,7 @@ module reg_file
       inj_pq_single <= (inj_pq_single & ~inj_pq_taken) | (inj_write & op_wdata[5]);
       inj_pq_double <= (inj_pq_double & ~inj_pq_taken) | (inj_write & op_wdata[6]);
       inj_held <= (inj_held & ~inj_held_taken) | (inj_write & op_wdata[8]);
+      inj_held_ctrl <= (inj_held_ctrl & ~inj_held_ctrl_taken) | (inj_write & op_wdata[9]);
     end
   end
 
