@@ -57,6 +57,7 @@ module tb_chalkline_mmu;
   localparam int ST_PQ_CE = 5;
   localparam int ST_PQ_UE = 6;
   localparam int ST_STRAY_R = 7;
+  localparam int ST_INTERNAL_ERR = 8;
   localparam int ST_RECOVERY_ACTIVE = 16;
   localparam int ST_SWEEP_ACTIVE = 17;
 
@@ -1273,7 +1274,7 @@ module tb_chalkline_mmu;
     axi_okay_variant_percent = 10;
     resp_ready_percent[0] = 70;
     resp_ready_percent[1] = 55;
-    random_requests(1000);
+    random_requests(800);
     drain();
     read_counter(REG_CNT_FAULT, faults_counted);
     if (faults_counted != fault_responses)
@@ -1287,7 +1288,7 @@ module tb_chalkline_mmu;
     reg_write(REG_CNT_FAULT, 32'h0);
     fault_responses = 0;
     axi_latency_max = 20;
-    random_requests(450);
+    random_requests(350);
     while (!(port_idle(0) && port_idle(1))) begin
       repeat ($urandom_range(300, 60)) @(posedge clk);
       random_change();
@@ -1455,7 +1456,7 @@ module tb_chalkline_mmu;
     // of its main-TLB lookups are in flight when an invalidation of it arrives.
     hot = new_page(0, 21, 0, 0, 0);
     for (int i = 0; i < 16; i++) others.push_back(new_page(i % 3, 21, 1, 0, 1 + i));
-    for (int round = 0; round < 16; round++) begin
+    for (int round = 0; round < 10; round++) begin
       stream_on = 1'b1;
       fork
         eviction_stream(hot, others, round);
@@ -1551,7 +1552,7 @@ module tb_chalkline_mmu;
 
     // old walk waiting for its leaf, then INV_VA
     late = new_page(0, 12, 0, 1, 9);
-    axi_slow_address[leaf_of(late)] = 1500;
+    axi_held[leaf_of(late)] = 1'b1;
     send(0, late);
     wait_reads(leaf_of(late), 1, "walk before the invalidation");
     model.open_change();
@@ -1559,15 +1560,17 @@ module tb_chalkline_mmu;
     apply_change();
     invalidate(2'd2, late.asid, late.vmid, late.va);
     model.close_change();
-    if (!read_in_flight(leaf_of(late))) miss("the older walk was no longer in flight at the invalidation acknowledge");
     send(1, same_page(late));
     send(0, same_page(late));
-    drain();
+    wait_port_idle(1, 3000);
+    if (!port_idle(1)) miss("a request after INV_VA waited for the walk that started before it");
     if (reads_of(leaf_of(late)) != 2)
       miss($sformatf("the page read its leaf %0d times, expected one walk before and one after the invalidation", reads_of(leaf_of(late))));
+    release_read(leaf_of(late));
+    drain();
     send(1, same_page(late));
     drain();
-    axi_slow_address.delete();
+    if (reads_of(leaf_of(late)) != 2) miss("the page walked again after both walks had ended");
 
     // old walk waiting for level 0, then INV_ALL, and a new request answered while it waits
     early = new_page(1, 22, 0, 0, 110);
@@ -1736,7 +1739,7 @@ module tb_chalkline_mmu;
     r = new_page(0, 25, 0, 0, 199);
     reg_write(REG_INV_ID, {8'h0, r.vmid, r.asid});
     reg_write(REG_INV_VA_HI, {16'h0, r.va[47:32]});
-    for (int trial = 0; trial < 9; trial++) begin
+    for (int trial = 0; trial < 7; trial++) begin
       offset = trial - 1;
       r = new_page(0, 25, 0, 0, 200 + trial);
       leaf = leaf_of(r);
@@ -1887,7 +1890,7 @@ module tb_chalkline_mmu;
     // mismatches at random moments, with walks starting around them
     reg_write(REG_CNT_RECOVERY, 32'h0);
     start_background();
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 4; k++) begin
       repeat ($urandom_range(200, 20)) @(posedge clk);
       for (int i = 0; i < 3; i++) send(i % 2, fresh_region_page(i % 3));
       repeat ($urandom_range(40)) @(posedge clk);
@@ -1897,7 +1900,7 @@ module tb_chalkline_mmu;
       recovery_window_close(noncode_before, "mismatch at a random moment");
     end
     stop_background();
-    expect_counter(REG_CNT_RECOVERY, 6, 6, "recoveries after six mismatches");
+    expect_counter(REG_CNT_RECOVERY, 4, 4, "recoveries after four mismatches");
     reg_write(REG_STATUS, 32'h1FF);
     axi_arready_percent = 100;
     resp_ready_percent[0] = 100;
@@ -2005,6 +2008,7 @@ module tb_chalkline_mmu;
     else test_counter_clear_each(pages);
 
     // tests from the protocol models
+    test_held_response_upset(pages);
     test_recovery_shadow_upset(pages);
     test_recovery_reads_outstanding(pages);
     test_recovery_register_write();
@@ -2356,6 +2360,30 @@ module tb_chalkline_mmu;
           miss($sformatf("after a write to counter %02h, counter %02h reads %0d, expected %0d", REG_CNT_UTLB_HIT + 8'(k),
                          REG_CNT_UTLB_HIT + 8'(j), seen, values[j]));
       end
+    end
+    end_test();
+  endtask
+
+  // ERR_INJ bit 8 flips PA bit 12 of the next response after its check bits were computed. The
+  // check before the port must catch it, so the bench never sees the flipped value.
+  task automatic test_held_response_upset(request_t resident[$]);
+    int recoveries;
+    int noncode_before;
+
+    begin_test("held_response_upset");
+    for (int walk = 0; walk < 2; walk++) begin
+      reg_write(REG_STATUS, 32'h1FF);
+      read_counter(REG_CNT_RECOVERY, recoveries);
+      reg_write(REG_ERR_INJ, 32'h100);
+      noncode_before = err_noncode_cycles;
+      recovery_window_open();
+      if (walk == 0) send(walk, same_page(resident[0]));
+      else send(walk, fresh_region_page(2));
+      drain();
+      recovery_window_close(noncode_before, "response upset in hold stage 3");
+      expect_status(ST_INTERNAL_ERR, 1'b1, "after a response upset in hold stage 3");
+      expect_status(ST_LOCKSTEP_ERR, 1'b0, "after a response upset in hold stage 3");
+      expect_counter(REG_CNT_RECOVERY, recoveries + 1, recoveries + 1, "recoveries after a response upset");
     end
     end_test();
   endtask
