@@ -173,7 +173,7 @@ fault         cause
 Caches and their visible effects
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each port has ``UTLB_ENTRIES`` micro-TLB entries (8 in this design). They are
+Each port has ``UTLB_ENTRIES`` micro-TLB entries (6 in this design). They are
 replaced in round-robin order, so a page filled into a port's micro-TLB hits
 there until that port has made ``UTLB_ENTRIES`` further fills or an
 invalidation removes it. A main-TLB hit fills the micro-TLB as a walk does.

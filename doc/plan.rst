@@ -388,18 +388,20 @@ recovery, MBIST, TAP, wrappers             230             1,100
 total                                      18,300          37,650
 =========================================  ==============  ===================
 
-A copy's 5,000 flops are the two micro-TLBs (2 x 8 entries of 99 bits),
-the request buffers (2 x 12 requests of 76 bits), four walk slots of about
-110 bits, the context shadow (8 x 53 bits), the lookup pipeline and the 393
-output bits. The port queues hold 2 x 12 entries of 144 bits. The checker
-delay is two flops on each of the 973 checker input bits, of which the four
-ways of TLB read data are 488.
+This estimate was made for 8 micro-TLB entries. A copy's 5,000 flops are the
+two micro-TLBs (2 x 8 entries of 99 bits), the request buffers (2 x 12
+requests of 76 bits), four walk slots of about 110 bits, the context shadow
+(8 x 53 bits), the lookup pipeline and the 393 output bits. The port queues
+hold 2 x 12 entries of 144 bits. The checker delay is two flops on each of
+the 973 checker input bits, of which the four ways of TLB read data are 488.
 
 With about 1,000 cells for the clock tree and gates and 3,000 hold buffers,
 the placed count comes to about 60,000 cells, above the 50,000 of the
-requirements. ``UTLB_ENTRIES`` moves about 840 cells per entry (four
-micro-TLBs of 99 flops and their compare), so 6 entries save about 1,700.
-We set it after trial synthesis and correct the outline from what is
+requirements. Trial synthesis found that each micro-TLB entry costs about
+400 registers and 1,500 cells over both ports and both copies, and that no
+value of ``UTLB_ENTRIES`` from 6 to 12 comes near 50,000 placed cells. We
+therefore use 6 entries, the nearest, which takes about 800 flops and 3,000
+cells off the 8-entry figures above. The outline is corrected from what is
 measured, without cutting function.
 
 Area and outline

@@ -4,7 +4,7 @@
 module chalkline_mmu
   import chalkline_pkg::*;
 #(
-  parameter int UTLB_ENTRIES = 8
+  parameter int UTLB_ENTRIES = 6
 ) (
   input  logic              clk,
   input  logic              rst_n,
