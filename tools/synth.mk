@@ -16,7 +16,7 @@ SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF AO OA SIMPLE,$(wildca
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 RAM_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 
-.PHONY: synth synth-trial synth-timing equiv
+.PHONY: synth synth-trial synth-timing equiv equiv-placed
 
 synth: $(SYNTH_NETLIST)
 
@@ -46,21 +46,37 @@ synth-timing: $(SYNTH_NETLIST)
 # so it runs in the real folder with its inputs one level down.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
-EQUIV_DIR = $(realpath build)/equiv
+EQUIV_DIR ?= $(realpath build)/equiv
 EQUIV_WALL_S ?= 3600
+
+# The netlist whose age is held against the RTL
+EQUIV_SOURCE ?= $(EQUIV_NETLIST)
 
 # A placed netlist has stitched chains: scan_out is then left out of the comparison and scan_en held at 0
 EQUIV_SCAN ?= 0
 EQUIV_REMOVE = $(if $(filter 1,$(EQUIV_SCAN)),--remove-port scan_out)
 
 equiv: $(EQUIV_NETLIST)
+	@newer="$$(find $(RTL_FILES) -newer $(EQUIV_SOURCE))"; if [ -n "$$newer" ]; then \
+		echo "RTL changed after the netlist was written: $$newer"; exit 1; fi
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top chalkline_mmu $(addprefix --lib ,$(SS_LIBS) $(RAM_LIBS)) $(EQUIV_REMOVE) \
 		--findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	@newer="$$(find $(RTL_FILES) -newer $(EQUIV_NETLIST))"; if [ -n "$$newer" ]; then \
-		echo "RTL changed after the netlist was written: $$newer"; exit 1; fi
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	python3 tools/eqcheck/job.py $(EQUIV_DIR) $(EQUIV_NETLIST) $(EQUIV_SCAN) $(EQUIV_WALL_S) $(SS_LIBS) $(RAM_LIBS)
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
 		tail -5 equiv.log; echo "equivalence exit $$status"; exit $$status
+
+# Global placement against the RTL. The placement must come from the present
+# netlist, whose synthesis stages then guide the search.
+EQUIV_PLACED_STAGE ?= 3_3_place_gp
+
+equiv-placed:
+	@cmp -s $(PNR_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST) || { \
+		echo "$(PNR_RESULTS) was not placed from $(SYNTH_NETLIST)"; exit 1; }
+	@test $(PNR_RESULTS)/$(EQUIV_PLACED_STAGE).odb -nt $(PNR_RESULTS)/1_2_yosys.v || { \
+		echo "$(EQUIV_PLACED_STAGE).odb is older than the netlist it was placed from"; exit 1; }
+	$(call PNR_RUN,odb_to_verilog,$(EQUIV_PLACED_STAGE))
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_RESULTS)/$(EQUIV_PLACED_STAGE).v \
+		EQUIV_SOURCE=$(SYNTH_NETLIST) EQUIV_SCAN=1 EQUIV_DIR=$(realpath build)/equiv_placed

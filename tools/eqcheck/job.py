@@ -1,4 +1,4 @@
-"""Write the equivalence job and its copy of the netlist into a run folder.
+"""Write the equivalence job, the golden and a copy of the netlist into a run folder.
 
 Usage: job.py RUN_DIR NETLIST SCAN WALL_S LIBERTY...
 """
@@ -8,29 +8,69 @@ import sys
 run_dir, netlist, scan, wall = sys.argv[1], sys.argv[2], sys.argv[3] == "1", sys.argv[4]
 libraries = sys.argv[5:]
 
-# Stitched chains drive scan_out, which the RTL ties low, so it becomes an inner wire
+# Netlist copy
+# Stitched chains drive scan_out, which the RTL ties low, so it becomes an inner wire.
 text = open(netlist).read()
 if scan:
     header = re.search(r"module\s+chalkline_mmu\s*\((.*?)\);", text, re.S)
     ports = [port.strip() for port in header.group(1).split(",")]
+    if "scan_out" not in ports:
+        sys.exit(f"{netlist}: no scan_out port to take off")
     kept = ", ".join(port for port in ports if port != "scan_out")
     text = text[:header.start(1)] + kept + text[header.end(1):]
-    text = re.sub(r"\boutput(\s*\[19:0\]\s*scan_out\s*;)", r"wire\1", text, count=1)
+    text, count = re.subn(r"\boutput(\s*\[19:0\]\s*scan_out\s*;)", r"wire\1", text, count=1)
+    if count != 1:
+        sys.exit(f"{netlist}: scan_out is not declared as output [19:0]")
 open(f"{run_dir}/in/net.v", "w").write(text)
 
+# Golden
+# The register file's synchronizers tie their asynchronous clear off, and the reference
+# keeps them as $adff with a constant clear. The checker's guide stages already hold them
+# as plain flops and cannot bridge the two, which left six points open in every run, so
+# each $adff whose clear is held at its inactive level is written as the $dff it is.
+adff = re.compile(
+    r"\\\$adff\s+#\(\s*\.ARST_POLARITY\(1'h([01])\),\s*\.ARST_VALUE\([^)]*\),\s*"
+    r"\.CLK_POLARITY\(([^)]*)\),\s*\.WIDTH\(([^)]*)\)\s*\)\s*(\S+)\s*\(\s*\.ARST\(1'h([01])\),\s*")
+
+
+def untie(match):
+    polarity, clock, width, name, clear = match.groups()
+    if clear == polarity:
+        return match.group(0)
+    return f"\\$dff  #(\n    .CLK_POLARITY({clock}),\n    .WIDTH({width})\n  ) {name} (\n    "
+
+
+golden, untied = adff.subn(untie, open(f"{run_dir}/in/ref.v").read())
+open(f"{run_dir}/in/golden.v", "w").write(golden)
+print(f"golden: {untied} registers with a tied-off clear written as plain flops")
+
 # An x that the reference reads (an index past the end of an array) may take any value
-# in the netlist, so it can only be compared as a don't-care
+# in the netlist, so it can only be compared as a don't-care.
 findings = open(f"{run_dir}/in/ref.found").read().split("\n")
 golden_x = "dont_care" if any(line.split(" ")[0] in ("x", "undriven", "full_case", "parallel_case")
                               for line in findings) else "free"
 
+
 def quoted(names):
     return "[" + ", ".join(f"'{name}'" for name in names) + "]"
 
-# Three unrelated clocks, so the pulse rule is off and crossings go unchecked here.
-# The delay lines have no reset, so their power-up values count only after the reset.
+
+# Settings
+# mode reset: the delay lines, hold stages and payload registers have no reset, so the two
+#   designs agree only once the three resets have been held. Four cycles cover the
+#   two-flop reset synchronizers of every domain.
+# unset_registers chosen_after_reset: what those registers power up to is flushed by the
+#   reset, so it may be picked after the reset is seen.
+# clock: all three clocks (clk, cfg_clk, tck) tick on their own, so each is listed.
+# control_rule off: it cannot be kept with several clocks. Glitches and crossings are
+#   then unchecked here, and the crossings check of sign-off covers them.
+# constants: scan_en and test_mode select scan shifting and the reset bypass, which the
+#   scan checks test. Only the functional mode is compared.
+# hints: the stages of the same synthesis run guide the search, and nothing in them is
+#   taken on trust.
+# budget_wall_s: a run that finds no answer in this time ends with exit 2, which fails.
 job = f"""input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/golden.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'chalkline_mmu'
 verilog_design2_top: 'chalkline_mmu'
