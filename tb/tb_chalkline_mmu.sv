@@ -77,6 +77,9 @@ module tb_chalkline_mmu;
   localparam logic [15:0] ASID_B = 16'h0022;
   localparam logic [15:0] ASID_NONE = 16'h0033;
 
+  // micro-TLB entries a port in this design
+  localparam int UTLB_ENTRIES = 6;
+
   localparam int CFG_TIMEOUT = 6000;
   localparam int CFG_ACK_LIMIT = 9;
 
@@ -1095,7 +1098,7 @@ module tb_chalkline_mmu;
     logic [31:0] data;
 
     standard_contexts();
-    for (int i = 0; i < 8; i++) pages.push_back(new_page(i % 3, 1, 1, 0, 32 + i));
+    for (int i = 0; i < UTLB_ENTRIES; i++) pages.push_back(new_page(i % 3, 1, 1, 0, 32 + i));
     foreach (pages[i]) send(i % 2, pages[i]);
     drain();
     foreach (pages[i]) send(1 - i % 2, pages[i]);
@@ -1105,7 +1108,7 @@ module tb_chalkline_mmu;
     clear_counters();
     worst = 0;
     for (int i = 0; i < 16; i++) begin
-      send(i % 2, same_page(pages[i % 8]));
+      send(i % 2, same_page(pages[i % UTLB_ENTRIES]));
       drain();
       if (latency_last[i % 2] > worst) worst = latency_last[i % 2];
     end
@@ -1121,7 +1124,7 @@ module tb_chalkline_mmu;
     clear_counters();
     worst = 0;
     for (int i = 0; i < 16; i++) begin
-      send(i % 2, same_page(pages[i % 8]));
+      send(i % 2, same_page(pages[i % UTLB_ENTRIES]));
       drain();
       if (latency_last[i % 2] > worst) worst = latency_last[i % 2];
     end
@@ -1135,7 +1138,7 @@ module tb_chalkline_mmu;
     // main-TLB hit stream on one port
     reg_write(REG_CNT_TLB_HIT, 32'h0);
     start_measure();
-    for (int n = 0; n < 96; n++) send(0, same_page(pages[n % 8]));
+    for (int n = 0; n < 96; n++) send(0, same_page(pages[n % UTLB_ENTRIES]));
     drain();
     rate = releases_per_cycle(0);
     $display("FIGURE tlb_hit_translations_per_cycle %0.3f", rate);
@@ -2803,10 +2806,10 @@ module tb_chalkline_mmu;
       axi_held[leaf] = 1'b1;
       answered = responses_total[p];
       send(p, slow);
-      for (int n = 0; n < 5; n++) send(p, same_page(hits[n]));
+      for (int n = 0; n < 5; n++) send(p, same_page(hits[n % hits.size()]));
       send(p, '{make_va(4, 0, 0, 102), ASID_NONE, VMID_A});
-      for (int n = 5; n < 10; n++) send(p, same_page(hits[n % 8]));
-      for (int n = 0; n < 8; n++) send(1 - p, same_page(hits[n]));
+      for (int n = 5; n < 10; n++) send(p, same_page(hits[n % hits.size()]));
+      for (int n = 0; n < 8; n++) send(1 - p, same_page(hits[n % hits.size()]));
       wait_reads(leaf, 1, "walk ahead of hits");
       repeat (60) @(posedge clk);
       if (responses_total[p] != answered) miss($sformatf("port %0d answered %0d requests queued behind a walk before it",
@@ -2821,7 +2824,7 @@ module tb_chalkline_mmu;
     leaf = leaf_of(slow);
     axi_held[leaf] = 1'b1;
     send(0, slow);
-    for (int n = 0; n < 14; n++) send(0, same_page(hits[n % 8]));
+    for (int n = 0; n < 14; n++) send(0, same_page(hits[n % hits.size()]));
     wait_reads(leaf, 1, "walk ahead of a full queue");
     repeat (60) @(posedge clk);
     if (expected[0].size() != 12) miss($sformatf("port 0 holds %0d requests behind a walk, expected 12", expected[0].size()));
