@@ -52,11 +52,9 @@ port_budget clk 625 \
 # Error pair
 port_budget clk 560 {} {err_pair*}
 
-# Scan ports carry no function data here. scan_in feeds only scan inputs, whose
-# setup is cut while scan_en is 0, and scan_out shows a chain's last flop, which
-# nothing outside reads in these modes.
-port_budget clk 560 {scan_in*} {}
-set_false_path -to [get_ports scan_out*]
+# Scan ports carry no function data here, but a chain's last flop drives
+# scan_out in every mode. They are held to the translation ports' budget.
+port_budget clk 560 {scan_in*} {scan_out*}
 
 # Register port
 port_budget cfg_clk 4000 {cfg_req cfg_write cfg_addr* cfg_wdata*} {cfg_ack cfg_rdata*}

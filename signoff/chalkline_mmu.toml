@@ -45,3 +45,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain crosses from cfg_clk flops to clk flops through a negative-level lockup latch, which holds the last bit for the half period"
+
+# Scan ports outside the scan modes, held to the translation ports' budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
