@@ -353,8 +353,8 @@ Error pair and recovery
 
 ``err_pair[1:0]`` alternates between 01 and 10 on every ``clk`` cycle while
 the two copies agree, idle cycles included. It is 00 while the ``clk`` domain
-is in reset and begins alternating with 01 at the first edge after the
-internal reset is released. On an error it shows 00 or 11 on every cycle
+is in reset. When the internal reset is released it shows 10 at once and 01
+after the next edge, and alternates from then on. On an error it shows 00 or 11 on every cycle
 until recovery ends, and then alternates again.
 
 These errors start recovery and set a sticky bit:
