@@ -33,7 +33,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPAIR_TOOL_ARGS="$(PNR_REPAIR_ARGS)" \
 	-o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-inputs pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-place-ci pnr-route-check pnr-checks pnr-picture pnr-generated pnr-clean
+.PHONY: pnr-inputs pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-place-ci pnr-route-check pnr-checks pnr-final-checks pnr-picture pnr-generated pnr-clean
 
 # A new netlist or SDC restarts the flow from synthesis import. The SDC is
 # sourced from its own folder, since it finds its parts next to itself.
@@ -77,6 +77,15 @@ pnr-checks:
 	$(call PNR_RUN,odb_to_def,3_5_place_dp)
 	$(call PNR_RUN,check_flow,3_5_place_dp)
 	$(call PNR_RUN,check_floorplan,3_5_place_dp)
+
+# The same checks on the routed layout, with its cell mix and clock tree.
+# Every check runs, and the target fails if any of them did.
+PNR_FINAL_CHECKS = check_flow check_floorplan check_cells check_clock
+pnr-final-checks:
+	@failed=""; for check in $(PNR_FINAL_CHECKS); do \
+	  $(call PNR_RUN,$${check},6_final) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "pnr-final-checks failed:$$failed"; exit 1; fi
 
 # Global route of the detailed placement, for congestion only
 pnr-route-check: pnr-place
