@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # clock one copy alone stand in a line along the region's edge. Each goes to
 # the middle of its loads, leaves first, and joins the copy's group.
 source $flow_dir/regions.tcl
+source $flow_dir/clock_balance.tcl
 set labels [copy_labels $block]
 set tree_buffers {}
 foreach inst [$block getInsts] {
@@ -52,47 +53,8 @@ foreach pin $::clock_early_pins {
 
 # Tap and gate balance
 # The trees under the taps differ by a level or two, and a clock gate's tree
-# starts at its feed, a tap delay ahead of the tap's own tree. Buffers go
-# ahead of each tap, and ahead of each gate's clock pin, until its registers
-# see the clock with the latest group. A buffer adds about 25 ps here, and
-# two rounds settle within a buffer. A group more than 40 ps behind the
-# median is not followed, so that one slow tree does not delay all others.
-proc mean_arrival {names} {
-  set total 0.0
-  set count 0
-  foreach name $names {
-    set value [get_property [get_pins $name] arrival_max_rise]
-    if {[string is double -strict $value]} {
-      set total [expr {$total + $value}]
-      incr count
-    }
-  }
-  return [expr {$count ? $total / $count : 0.0}]
-}
-
-proc gate_sinks {inst} {
-  set sinks {}
-  set work [list [[$inst findITerm GCLK] getNet]]
-  while {[llength $work] > 0 && [llength $sinks] < 40} {
-    set next {}
-    foreach net $work {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
-          lappend next [[$load findITerm Y] getNet]
-        } elseif {[copy_sequential $load]} {
-          lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
-        }
-      }
-    }
-    set work $next
-  }
-  return $sinks
-}
-
+# starts at its feed, a tap delay ahead of the tap's own tree. A delay buffer
+# adds about 25 ps here, and two rounds settle within a buffer.
 # Each group: the pin that buffers go ahead of, and a sample of its registers
 set groups {}
 foreach tap $::clock_tap_samples {
@@ -110,33 +72,7 @@ foreach pin $::clock_early_pins {
 }
 
 set_propagated_clock [all_clocks]
-set delay_master BUFx4_ASAP7_75t_L
-set delay_step 25.0
-set delay_count 0
-for {set round 0} {$round < 2 && [llength $groups] > 0} {incr round} {
-  estimate_parasitics -placement
-  set latencies [lmap group $groups {mean_arrival [lindex $group 1]}]
-  set sorted [lsort -real $latencies]
-  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-  set latest [tcl::mathfunc::max {*}[lmap latency $latencies {expr {$latency <= $median + 40.0 ? $latency : $median}}]]
-  utl::report [format "Balance round %d: %d groups, median %.1f ps, target %.1f ps, latest %.1f ps" \
-    $round [llength $groups] $median $latest [tcl::mathfunc::max {*}$latencies]]
-  foreach group $groups latency $latencies {
-    set load_pin [lindex $group 0]
-    set owner [file dirname $load_pin]
-    set count [expr {max(0, int(($latest - $latency) / $delay_step + 0.5))}]
-    lassign [[$block findInst $owner] getLocation] x y
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    for {set k 0} {$k < $count} {incr k} {
-      unset_dont_touch [get_cells $owner]
-      set buffer [insert_buffer -buffer_cell $delay_master -load_pins [get_pins $load_pin] \
-        -buffer_name clk_delay_$delay_count -net_name clk_delay_${delay_count}_out -location $location]
-      set_dont_touch [get_cells [list $owner [get_property $buffer full_name]]]
-      incr delay_count
-    }
-  }
-}
-utl::report "Clock delay buffers: $delay_count"
+balance_clock_groups $groups 2 clk_delay -placement
 
 # Delay and repair cells join their copies
 source $flow_dir/regions_update.tcl

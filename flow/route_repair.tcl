@@ -3,6 +3,8 @@
 # so it is turned off and done here, with the new cells put in their regions
 # before they are legalized.
 set flow_dir [file dirname [info script]]
+source $flow_dir/regions.tcl
+source $flow_dir/clock_balance.tcl
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -10,6 +12,15 @@ report_tns -max
 report_worst_slack -min
 
 global_route -start_incremental
+
+# Clock groups again
+# Repair after the tree and the first global route move each group's arrival
+# by up to 40 ps, which leaves the small gated groups of the checker early
+# and the shared taps late, so the groups are balanced again on global-route
+# wires before the last repair. Delay buffers load the feeds that the taps
+# hang on, which moves the latest group as well, and three rounds are needed.
+balance_clock_groups [clock_groups [ord::get_db_block]] 3 clk_route_delay -global_routing
+
 repair_design_helper
 repair_timing_helper {*}[env_var_or_empty REPAIR_TOOL_ARGS]
 source $flow_dir/regions_update.tcl
