@@ -104,6 +104,11 @@ also gives the read path the SRAM's own clock-to-output early. ``cfg_clk``
 and ``tck`` enter on the west edge and drive only the register port's
 request side and the TAP.
 
+At the slow corner the registers of one clock must see it within 60 ps of
+each other, and no register may see ``clk`` later than 600 ps after the
+port. The SRAMs, the lockup latches of the scan chains and the falling-edge
+``tdo`` flop are clocked apart on purpose and are left out of the skew.
+
 ==============================  ==========  ==========  =============================================
 crossing                        from        to          method
 ==============================  ==========  ==========  =============================================

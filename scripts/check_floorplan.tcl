@@ -306,10 +306,11 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^SDF[HL]x} $master]} {
     incr scan
     set net [[$inst findITerm SE] getNet]
-    # scan_en may reach SE through a tree of buffers and inverter pairs
+    # scan_en may reach SE through a tree of buffers and inverter pairs. Its
+    # repair treats it as one slow net, so some branches run 40 cells deep.
     set inversions 0
     set hops 0
-    while {$net ne "NULL" && $net ne $scan_enable_net && $hops < 30} {
+    while {$net ne "NULL" && $net ne $scan_enable_net && $hops < 200} {
       set driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
