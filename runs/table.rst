@@ -14,12 +14,26 @@ clock and route 2      detailed route    -225      -1,008      +7.7       4,548 
 clock and route 3      GDS               -61       -105        +7.4       3,893 tracks                 0      28,090 (54.4%)
 gated netlist 5        GDS               -187      -764        +2.3       4,060 tracks                 0      29,200 (56.6%)
 gated netlist 8        GDS               -147      -533        +14.0      4,243 tracks                 0      27,610 (53.5%)
+equiv 1-5 (exit 2)     equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
+equiv 6 (exit 0)       equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
+equiv 7 (exit 1)       equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
+equiv 8 (exit 0)       equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
+equiv 9 (exit 0)       equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
+equiv 10 (running)     equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
+equiv 11 (exit 1)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
+equiv 12 (exit 0)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
+equiv 13 (exit 0)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
 repair wherever the clock tree exists. The negative WNS of the clock and
 route runs lies on the reset ports' paths to outputs, not on register paths.
 
+The equivalence runs compare the RTL with the synthesized netlist (6, 7,
+12) or with global placement (8 to 11, 13), and give the exit code of the
+check in their name. Runs 7, 10 and 11 have a fault put in on purpose.
+
 Records: ``first-placement.rst``, ``002-placement-timing.rst``,
-``003-clock-tree-and-route.rst``, ``004-gated-netlist.rst``. The layout of
-gated netlist 8 is the one in ``build/flow``.
+``003-clock-tree-and-route.rst``, ``004-gated-netlist.rst``,
+``005-equivalence.rst``. The layout of gated netlist 8 is the one in
+``build/flow``.
