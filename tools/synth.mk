@@ -47,7 +47,7 @@ synth-timing: $(SYNTH_NETLIST)
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_DIR ?= $(realpath build)/equiv
-EQUIV_WALL_S ?= 3600
+EQUIV_WALL_S ?= 1800
 
 # The netlist whose age is held against the RTL
 EQUIV_SOURCE ?= $(EQUIV_NETLIST)

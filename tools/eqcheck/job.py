@@ -57,8 +57,8 @@ def quoted(names):
 
 # Settings
 # mode reset: the delay lines, hold stages and payload registers have no reset, so the two
-#   designs agree only once the three resets have been held. Four cycles cover the
-#   two-flop reset synchronizers of every domain.
+#   designs agree only once the resets have been held. All three are named (rst_n,
+#   cfg_rst_n and trst_n), and four cycles cover the two-flop reset synchronizers.
 # unset_registers chosen_after_reset: what those registers power up to is flushed by the
 #   reset, so it may be picked after the reset is seen.
 # clock: all three clocks (clk, cfg_clk, tck) tick on their own, so each is listed.
@@ -66,9 +66,13 @@ def quoted(names):
 #   then unchecked here, and the crossings check of sign-off covers them.
 # constants: scan_en and test_mode select scan shifting and the reset bypass, which the
 #   scan checks test. Only the functional mode is compared.
+# coarse_cells: the reference is written in word-level cells.
 # hints: the stages of the same synthesis run guide the search, and nothing in them is
 #   taken on trust.
-# budget_wall_s: a run that finds no answer in this time ends with exit 2, which fails.
+# threads: four, the share of the machine that one run may take.
+# budget_wall_s: a pass takes under a minute and the faults put in on purpose were found
+#   within six, so half an hour is ample. A run without an answer by then ends with
+#   exit 2, which fails.
 job = f"""input_paths:
   - ['in/golden.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
