@@ -23,6 +23,9 @@ equiv 10 (running)     equivalence       n/a       n/a         n/a        n/a   
 equiv 11 (exit 1)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
 equiv 12 (exit 0)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
 equiv 13 (exit 0)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
+final layout 1         GDS               +26       0           +13.0      3,582 tracks                 0      26,429 (51.2%)
+final layout 2         GDS               +26       0           +11.8      2,751 tracks                 0      26,600 (51.6%)
+final layout 3         GDS               +45       0           +13.7      2,644 tracks                 0      26,667 (51.7%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -35,5 +38,5 @@ check in their name. Runs 7, 10 and 11 have a fault put in on purpose.
 
 Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``003-clock-tree-and-route.rst``, ``004-gated-netlist.rst``,
-``005-equivalence.rst``. The layout of gated netlist 8 is the one in
-``build/flow``.
+``005-equivalence.rst``, ``006-final-layout.rst``. Final layout 3 is the
+one in ``build/flow``.
