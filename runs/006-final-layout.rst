@@ -111,9 +111,9 @@ Upper layers
 
 The grid's M6 to M7 and M8 to M9 via arrays keep the cut pitches set in
 ``flow/pdn.tcl``. The KLayout deck's rules for V5 to V8, M8 and M9 alone
-were run on the whole GDS of run 2, which has the same grid. They found no
-spacing or width marker. The only markers were on rules that stock blocks
-also break (V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2, 199 in all).
+were run on the whole GDS of run 3. They found no spacing or width marker.
+The only markers were on rules that stock blocks also break (V5.M6.AUX.2,
+V6.M7.AUX.2 and V7.M8.AUX.2, 199 in all).
 
 Not checked
 -----------
