@@ -1,29 +1,32 @@
 chalkline-MMU design review
 ===========================
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and
-recomputed its budgets. A second review of the revised plan looked at the
-walk, invalidation and recovery rules and at what the lockstep compare
-leaves unprotected. Every fault they could show is listed below with its
-fix, and the plan and interface specification already carry the fixes.
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it and recomputing its
+budgets. A second review of the revised plan looked at the walk,
+invalidation and recovery rules and at what the lockstep compare leaves
+unprotected. The protocol models then found two more faults. Every fault is
+listed below with its fix, and the plan and the interface specification
+carry the fixes.
 
-Bench tests are named by their plusarg (``+test=NAME``). The bench checks
-the error pair on every cycle of every test, so rows that depend on that
-check name the test that reaches the case.
+The last column names the testbench run (``+test=NAME``), the named test
+inside it (the bench prints ``TEST NAME passed``), the protocol model or the
+layout run that covers the row. Layout runs carry the names of the runs
+table. The bench checks the error pair on every cycle of every run, so a
+row that depends on that check names the run that reaches the case.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 7 33 22
+   :widths: 4 32 7 31 26
 
    * - row
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run
    * - R1
      - With a single release register, ``dresp_ready`` low for one cycle
        lets the next released response overwrite the waiting one. Stalling
@@ -33,8 +36,8 @@ First review
      - The hold line never stalls. A released response waits in its own
        port-queue entry and a released AR in a four-place buffer indexed by
        ID, both reserved when the request was accepted.
-     - ``+test=random`` (random gaps in ``iresp_ready``, ``dresp_ready`` and
-       ``axi_arready``)
+     - ``+test=random`` (backpressure on every ready input, with and
+       without page-table changes)
    * - R2
      - Four loads to one new page on consecutive edges all miss and take
        four walk slots, and the page is installed in several ways. A later
@@ -42,9 +45,10 @@ First review
      - high
      - A new miss is compared with the walks in flight and with refills not
        yet written, and waits on a match.
-     - ``+test=hazards`` (AXI read count and single-way hits, one port and
-       both), and the pipeline model in the plan's section on protocol
-       models
+     - ``+test=random`` (one walk per page, on one port and on both),
+       ``+test=workload`` (one leaf read per storm page),
+       ``refill_same_set_offsets``, and the ownership properties of the
+       pipeline model
    * - R3
      - A refill that leaves the copy at edge E is sampled by the SRAM at
        E+4, so lookups in between read the old set, and a read issued at
@@ -52,8 +56,10 @@ First review
      - medium
      - The copy issues no read at E+3, so the port is free at E+4, and a
        miss in that window joins the held refill instead of walking.
-     - ``+test=hazards`` (lookups of the refilled set issued at every edge
-       from E+1 to E+5)
+     - ``+test=hazards`` (lookups around the held write),
+       ``refill_same_set_offsets`` (every offset from E+1 to E+6),
+       ``inv_va_beside_held_refill``, and the pipeline model's check that
+       no read is sampled with a held write
    * - R4
      - The kit's fakeram simulation model ORs each write into the old word.
        The sweep then leaves power-up X in place, a refill over an old page
@@ -61,7 +67,8 @@ First review
      - high
      - The project keeps its own simulation model of both macros with plain
        overwrite, and sign-off uses it.
-     - ``+test=mbist`` and ``+test=resets`` on RTL and netlists
+     - ``+test=mbist`` and ``+test=resets`` on the RTL, and the gate-level
+       simulation of the full sign-off
    * - R5
      - Walk-cache entries are tagged with the context index. After entry 3
        is rewritten from ASID 5 to ASID 9, a walk for ASID 9 uses ASID 5's
@@ -69,7 +76,8 @@ First review
      - high
      - A context write clears the whole walk cache before its acknowledge,
        and walks in flight install nothing.
-     - ``+test=invalidate`` (context rewrite between two walks of one VA)
+     - ``+test=invalidate`` (context rewrite between two walks of one VA),
+       ``ctx_write_walk_in_flight``
    * - R6
      - Both copies leave reset on the same edge and start the sweep
        together, so every reset ends in a false mismatch, and recovery does
@@ -77,7 +85,8 @@ First review
      - medium
      - The checker's reset release and every sweep command pass through the
        same two-cycle delay as its other inputs.
-     - ``+test=resets``
+     - ``+test=resets``, ``mismatch_during_invalidation`` (mismatch during
+       the reset sweep)
    * - R7
      - A two-rail checker tree follows the parity of its inputs, so the pair
        sits at 10 in idle stretches and follows data in traffic.
@@ -85,7 +94,8 @@ First review
      - Both rails are corrected at the output register by a parity
        predicted from hold stage 2 and a toggle bit. A non-code value stays
        until recovery ends.
-     - every test, with the error paths in ``+test=errors``
+     - every bench run, the error paths in ``+test=errors``, and the
+       four-state reset run (``err_pair`` changed on each of 3,999 cycles)
    * - R8
      - With ``trst_n`` low and ``tck`` stopped at power-up, a synchronous
        TAP reset never acts, and the MBIST control may take the SRAMs. A
@@ -95,9 +105,9 @@ First review
      - The TAP and MBIST control registers use asynchronously cleared
        flops. MBIST starts on an Update-DR pulse, and the sweep runs after
        every MBIST exit.
-     - ``+test=mbist`` (random start state with ``tck`` stopped, and a run
-       aborted by ``trst_n`` followed by traffic), and the four-state
-       reset simulation
+     - every bench run (power-up with ``tck`` stopped), ``+test=resets``
+       (``trst_n`` during the memory test, then an all-ones page),
+       ``+test=mbist``, and the four-state reset run
    * - R9
      - A walk for ASID 5 in flight during an invalidation of ASID 5 refills
        after the sweep has passed its set. A mismatch during a sweep drops
@@ -107,8 +117,8 @@ First review
        when it has changed. Commands sit in a pending register that
        recovery restarts, and they are acknowledged when their last write is
        released.
-     - ``+test=invalidate``, ``+test=errors`` (mismatch during an
-       invalidation and during the reset sweep), and the message model
+     - ``+test=invalidate`` (walks in flight during an invalidation by
+       ASID), ``mismatch_during_invalidation``, and the message model
    * - R10
      - A synchronous reset leaves ready at 1 for an edge after ``rst_n``
        falls. AXI reads outstanding at the reset return after the sweep to
@@ -118,8 +128,9 @@ First review
        asynchronously asserted reset. ``rst_n`` is the AXI ARESETn, and an R
        beat with no outstanding read is dropped and logged in
        ``STATUS.STRAY_R``.
-     - ``+test=resets`` (four walks outstanding with an L2 latency longer
-       than the sweep, and a request in the first cycle after reset)
+     - ``+test=resets`` (four walks outstanding with reads slower than the
+       sweep, a request in the first cycle after reset, a stray R beat),
+       ``recovery_reads_outstanding``
    * - R11
      - Parity on a port-queue entry finds a flipped VA bit but cannot
        restore it, so recovery replays the same bad entry forever and both
@@ -127,7 +138,8 @@ First review
      - high
      - Each entry is stored SEC-DED (80,72) and corrected on every read. A
        double error is answered with fault 4'hD.
-     - ``+test=errors`` (single and double injection into a queued request)
+     - ``+test=errors`` (single and double errors in a queued request,
+       fault 4'hD in mid-traffic with order kept)
    * - R12
      - Over the 84 um SRAM row only M6 runs east and west, with M2, M4 and
        M6 in the strips above and below. The first plan put about 2,400
@@ -136,7 +148,8 @@ First review
      - No M6 straps over the row, a shadow of the translation registers in
        each copy, and a count of signals per cut in the plan. The outline is
        made taller if a cut is above 70% of its tracks.
-     - first floorplan global route, with its congestion map
+     - global route of first placement 2 and of final layout 3, with their
+       congestion pictures
    * - R13
      - The SRAMs alone give about 2.5 W/mm2 over the row at 1.25 times the
        storm power, which scales to a drop of 2.0% to 4.1% against 3%, and
@@ -144,14 +157,13 @@ First review
      - medium
      - M7 straps, bumps modeled as pad-sized sources over the row as well,
        and a storm power estimate with its expected drop in the plan.
-     - power and IR checks of the first full sign-off
+     - power and IR items of the full sign-off on final layout 3
    * - R14
      - Each main-TLB hit holds its port-queue entry from accept to release
        at edge 8, so eight entries allow at most 8/9 lookups a cycle.
      - medium
      - Twelve entries a port, derived in the plan.
-     - ``+test=latency`` (main-TLB hit stream on one port, releases per
-       cycle)
+     - ``+test=latency`` (main-TLB hit stream on one port)
    * - R15
      - A release at edge 5 needs a third hold stage, about a thousand more
        flops. Hold buffers on the 1,252 SRAM input pins and in scan shift
@@ -160,21 +172,21 @@ First review
      - medium
      - Three hold stages, SRAM clock pins tapped early for hold, and the
        outline set from the first full pass with these allowances.
-     - trial synthesis cell count, and the first full pass's placed area
-       and utilization
+     - trial synthesis, and the cell count and utilization of final
+       layout 3
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 7 33 22
+   :widths: 4 32 7 31 26
 
    * - row
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run
    * - S1
      - A request accepted just after an invalidation misses and finds an
        older walk of the same page still in flight. It joins that walk and
@@ -182,7 +194,8 @@ Second review
      - high
      - A miss joins a walk only within the current generation, and context
        writes advance the generation as invalidations do.
-     - ``+test=invalidate``
+     - ``inv_joins_old_walk`` in ``+test=invalidate``, and the message
+       model (a miss that joins an old walk fails its data property)
    * - S2
      - An upset in one copy's shadow of the context table survives the
        flush, so the replayed walk mismatches again and recovery never ends.
@@ -190,7 +203,9 @@ Second review
      - Register writes are held while recovery runs, and both shadows are
        reloaded from the SEC-DED protected copy in the register file before
        replay.
-     - ``+test=errors`` (shadow upset through ``ERR_INJ`` bit 7)
+     - ``recovery_shadow_upset`` (``ERR_INJ`` bit 7) and
+       ``recovery_register_write`` in ``+test=errors``, and the message
+       model (a recovery without the reload fails)
    * - S3
      - A replay after a mismatch walks a page whose refill had already been
        released, and the second refill installs it in another way of the
@@ -198,7 +213,8 @@ Second review
      - high
      - A refill rereads the set and overwrites the way that already holds
        the page.
-     - ``+test=hazards``
+     - ``replay_after_refill`` in ``+test=hazards``, and the pipeline
+       model (a refill that ignores the matching way fails)
    * - S4
      - Values are unprotected between the compare and the port or SRAM, so
        an upset in hold stage 3, a response entry or the AR buffer leaves
@@ -211,5 +227,34 @@ Second review
        selects, AR ID, ``cmd_done`` and events) carry one parity bit per
        item, checked at the release, and an item that fails is not
        released. Any failed check starts recovery.
-     - ``+test=errors`` (held-value upsets through ``ERR_INJ`` bits 8
-       and 9), and the count of protected bits in the plan
+     - ``held_response_upset`` (``ERR_INJ`` bit 8) in ``+test=errors``,
+       and the count of held bits in the plan. No bench test injects
+       ``ERR_INJ`` bit 9 yet.
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 34 26
+
+   * - row
+     - failing case
+     - fix
+     - test or run
+   * - M1
+     - Context entry 0 maps ASID 0, and a walk of ASID 0 fills the walk
+       cache. A context write maps ASID 1 into entry 0, and a miss of
+       ASID 1 that starts before the clear reaches the walk cache hits it
+       and reads the leaf of ASID 0's table.
+     - While a context write runs, a walk ignores walk-cache hits and
+       reads from the root.
+     - ``ctx_write_walk_cache_race`` in ``+test=invalidate``
+   * - M2
+     - A request of page 1 is granted a second main-TLB read after an
+       INV_VA of page 1 has started but before its clear write reaches the
+       SRAM. The read hits the old entry and fills the micro-TLB after the
+       micro-TLB was cleared, so the page survives the acknowledge.
+     - A main-TLB read issued while a command runs answers its request but
+       fills no micro-TLB.
+     - ``micro_fill_during_invalidation`` in ``+test=invalidate``
