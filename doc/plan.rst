@@ -11,7 +11,7 @@ cycles after the main copy, and every value that the main copy sends out of
 the block waits in a hold line until the checker has produced the same value.
 The arrays and their SEC-DED logic are shared by the two copies. The block is
 one flat level, ``chalkline_mmu``, in ASAP7 at 800 MHz, with about 60,000
-cells and ten SRAM macros.
+cells after synthesis, 84,000 after layout, and ten SRAM macros.
 
 What is seen at the ports and registers is specified in the interface
 specification, and the faults found in review, with their fixes, are in the
@@ -322,6 +322,72 @@ mode                clocks                                   held by case analys
 Every port budget of the requirements holds in ``func`` and ``mbist``. In
 the scan modes every port has 4 ns of the 10 ns test clock.
 
+Timing exceptions
+=================
+
+The constraints hold three kinds of exception: the case analysis of each
+mode, given in the table above, the bounds on crossings and asynchronous
+inputs, and a cut of setup to the scan inputs. There are no multicycle
+paths and no other false paths.
+
+Crossings and asynchronous inputs
+---------------------------------
+
+These bounds apply in ``func`` and ``mbist``. Each is a maximum delay that
+ignores clock latency, and hold is not checked on the same paths because it
+has no meaning between unrelated clocks. In the scan modes all three clocks
+come from the tester at 10 ns and are timed together as one synchronous
+group, so none of these bounds is used there.
+
+==================================  ===========  =======  ===============================================
+from                                to           bound    reason
+==================================  ===========  =======  ===============================================
+``cfg_clk``                         ``clk``      1.25 ns  ``cfg_req`` enters a two-flop synchronizer, and
+                                                          the handshake keeps address and data stable
+                                                          until the synchronized request is seen, so the
+                                                          wire only has to beat one ``clk`` period
+``clk``                             ``cfg_clk``  1.25 ns  acknowledge and read data, the same handshake
+                                                          in the other direction
+``tck``                             ``clk``      1.25 ns  MBIST start, a toggle into a synchronizer
+``clk``                             ``tck``      1.25 ns  MBIST status, quasi-static while the TAP
+                                                          reads it
+``cfg_req``, ``cfg_write``,         any          5.25 ns  these ports go straight into the ``clk`` side,
+``cfg_addr``, ``cfg_wdata``                               so the 4 ns port budget comes on top of the
+                                                          one-period bound
+``clk``, ``rst_n``                  ``cfg_ack``  5.25 ns  the ``clk`` reset holds ``cfg_ack`` low through
+                                                          the reset synchronizer's asynchronous clear,
+                                                          which ends at a port with a 4 ns budget
+``rst_n``, ``trst_n``               any          1.25 ns  asserted asynchronously and released through
+                                                          a synchronizer, so only the wire to those flops
+                                                          is bounded, to keep assertion prompt
+``cfg_rst_n``                       any          10 ns    the same, within one ``cfg_clk`` period
+==================================  ===========  =======  ===============================================
+
+Scan inputs in the capturing modes
+----------------------------------
+
+In ``func``, ``mbist`` and ``scan_capture`` setup is not checked to the SI
+pin of a scan flop from the flop's own clock. The cut is made once for each
+of ``clk``, ``cfg_clk`` and ``tck``, and it is only safe because SI cannot
+affect the captured value in these modes:
+
+#. Case analysis holds ``scan_en`` at 0 in all three modes.
+#. Every SE pin is driven from ``scan_en`` through buffers and an even
+   number of inverters, so SE is 0 at every scan flop. The floorplan check
+   traces each SE pin back to the port and fails on any pin that it cannot
+   reach or that sees an odd number of inversions. It passes on final
+   layout 3.
+#. With SE at 0 the flop's scan multiplexer selects D, so SI has no path
+   to the stored bit. A late transition on SI can therefore never change
+   what is captured, and its setup check guards nothing.
+
+Hold to SI stays timed, because the same wires shift in ``scan_shift`` and
+the flow repairs hold on them. The cut covers only paths that launch and
+capture on one clock. Where a chain changes clock it passes a lockup
+latch, and that path stays timed, under the crossing bound in ``func`` and
+``mbist`` and at the 10 ns test clock in ``scan_capture``. In
+``scan_shift`` setup to SI is timed in full.
+
 Test
 ====
 
@@ -373,8 +439,8 @@ Sizes and margins
 
 Every figure in this section is an estimate made before synthesis. Figures
 that rest on the typical-only SRAM model or on the activity assumed for
-logic say so. The measured figures go in the last section as runs produce
-them.
+logic say so. Where a run has replaced an estimate, the measured figure is
+given next to it, and all of them are collected under Measured results.
 
 Flops and cells
 ---------------
@@ -409,6 +475,14 @@ therefore use 6 entries, the nearest, which takes about 800 flops and 3,000
 cells off the 8-entry figures above. The outline is corrected from what is
 measured, without cutting function.
 
+The frozen RTL synthesized to 60,495 cells and 19,270 registers, and the
+routed layout (final layout 3) holds 83,579 cells without fill and taps.
+Of the cells that layout added, 5,128 are clock buffers, and most of the
+rest are timing and hold repair and the ``scan_en`` tree. Each register
+costs more than we assumed, because the ASAP7 scan flops give only QN and
+the kit has no flop with an enable, so a register often comes with an
+inverter and a hold multiplexer.
+
 Area and outline
 ----------------
 
@@ -423,8 +497,13 @@ total placed                                    23,070
 core at 53% utilization                         43,530
 ==============================================  ================
 
-The track count below needs a core at least 108 um high. We take 110 um, so
-the core is 110 x 396 um, a ratio of 3.6 to 1.
+The track count below needs a core at least 108 um high, and the first
+estimate took a core of 110 x 396 um from this table. Synthesis then gave
+11,850 um2 of cells instead of the 10,430 um2 above, and the scan swap
+brought them to 13,581 um2, so the first placement needed about 49,500 um2
+of core. The layout therefore uses a core of 455 x 113.4 um (51,597 um2,
+4.0 to 1) in a die of 457.164 x 115.56 um. The routed design fills 51.7% of
+that core. The outline for exactly 53% is derived under RTL freeze below.
 
 Held bits
 ---------
@@ -499,7 +578,13 @@ height      usable tracks    cut load
 
 The cut carries 1,687 signals. At the first estimate's 105 um it would be
 above the 70% at which we make the outline taller, so we start at 110 um.
-The first floorplan's global route checks this.
+
+The global route of first placement 2 (113.4 um core) left 1,542 tracks of
+overflow on 1,346 gcell edges. It sat in the 14.7 um strip below the SRAM
+row and at the comparator's south-west corner, while M6 over the SRAMs was
+loaded to about half. Final layout 3 leaves 2,644 tracks on 2,326 edges
+after the repair at global route, and the detailed router clears them with
+no marker.
 
 Port-queue depth
 ----------------
@@ -554,6 +639,9 @@ chains (5,466 flops, its own 5,000 topped up with 466 shared flops next to
 its region), and the other eight chains hold the remaining 7,285 shared
 flops. At 100 MHz a full shift takes 911 cycles, 9.1 us.
 
+The routed netlist of final layout 3 has 19,183 flops in its chains, 959
+or 960 to a chain, so a full shift takes 960 cycles (9.6 us).
+
 MBIST cycles
 ------------
 
@@ -581,21 +669,70 @@ each extra readback. Either way the figure stays far below the limit of
 Measured results
 ================
 
-This section takes the figures of each run that decides something. A figure
-stays in the estimate column until a run replaces it, and figures that rest
-on the typical-only SRAM model stay marked as estimates.
+Each figure below names the run that measured it. Layout runs carry the
+names of the runs table, and the bench figures come from the testbench runs
+of the full sign-off on the frozen RTL. The plan column gives our estimate,
+or the limit where we made none. Timing rests on the typical-only SRAM
+view, so every slack is an estimate.
 
-==============================  ==================  ==========  ==========
-figure                          estimate            measured    run
-==============================  ==================  ==========  ==========
-placed cells                    60,000              not run
-flops                           18,300              not run
-core outline                    110 x 396 um        not run
-busiest cut load                67%                 not run
-storm power                     50.7 mW             not run
-IR drop at 1.25 times storm     1.0%                not run
-micro-TLB hit latency           5                   not run
-main-TLB hit latency            9                   not run
-hit translations per cycle      1.0                 not run
-MBIST clk cycles                3,648               not run
-==============================  ==================  ==========  ==========
+==================================  ==================  =========================  ===================
+figure                              plan                measured                   run
+==================================  ==================  =========================  ===================
+cells after synthesis               55,950              60,495                     final layout 3
+registers                           18,300              19,270                     final layout 3
+routed cells, no fill or taps       60,000              83,579                     final layout 3
+scan flops in chains                18,217              19,183                     final layout 3
+core                                110 x 396 um        455 x 113.4 um             final layout 3
+die                                 no estimate         457.164 x 115.56 um        final layout 3
+utilization                         53%                 51.7%                      final layout 3
+setup WNS, slow (estimate)          no estimate         +27.9 ps, TNS 0            final layout 3
+hold WNS, fast (estimate)           no estimate         +13.7 ps, TNS 0            final layout 3
+``clk`` skew, slow                  under 60 ps         51.3 ps                    final layout 3
+``clk`` latest register, slow       under 600 ps        510.8 ps                   final layout 3
+SLVT share of logic cells           under 28%           1.3% (1,076 cells)         final layout 3
+global-route overflow               67% cut load        2,644 tracks, 2,326 edges  final layout 3
+router DRC markers                  no estimate         0                          final layout 3
+micro-TLB hit latency               5                   not yet measured           full sign-off
+main-TLB hit latency                9                   not yet measured           full sign-off
+hit translations per cycle          1.0                 not yet measured           full sign-off
+MBIST ``clk`` cycles                3,648               not yet measured           full sign-off
+storm power                         50.7 mW             not yet measured           full sign-off
+IR drop at 1.25 times the storm     1.0%                not yet measured           full sign-off
+==================================  ==================  =========================  ===================
+
+The slacks above come from a timing session that reads the extracted
+parasitics of each corner before the constraints, as sign-off does. It
+gives 17 ps less setup slack than the flow's final report on the same
+port-queue path. Hold at the slow corner is +28.8 ps and setup at the fast
+corner +307.3 ps. ``cfg_clk`` and ``tck`` have 1.2 ps and 3.9 ps of skew.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``1ad2c14`` (six micro-TLB entries a port by
+default). It is the last commit that changed the RTL, and the final layout
+was synthesized from it. Any later change of the RTL must name its reason
+in the commit message: a failing test, a finding in a run or sign-off
+report, or a review row. Such a change then needs a new synthesis, layout
+and equivalence run before its figures replace those above.
+
+The outline for 53% is derived from the routed design. Final layout 3
+fills 51.7% of its 455.004 x 113.4 um core (51,597 um2) with cells, taps
+and SRAMs, which is 26,667 um2. At 53% that needs 50,315 um2 of core. At
+4 to 1 the height would be 112.16 um, which we round to 415 rows of
+0.270 um. The width follows from the area and is rounded up to whole sites
+of 0.054 um. The flow places the core 1.08 um inside the die on each side.
+
+======  =========================  =====================  ===========================
+        width                      height                 area
+======  =========================  =====================  ===========================
+core    449.064 um (8,316 sites)   112.05 um (415 rows)   50,318 um2 (53.0%, 4.0 to 1)
+die     451.224 um                 114.21 um              51,534 um2
+======  =========================  =====================  ===========================
+
+The core then spans (1.08, 1.08) to (450.144, 113.13) um. It is 5.9 um
+narrower and 1.35 um lower than the present one. The present layout still
+leaves 2,644 tracks of global-route overflow, and the floorplan sizes the
+copy regions from the core height, so the smaller outline has to be placed
+and routed, with the floorplan check keeping its 20 um comparator, before
+it replaces the present one.
