@@ -62,7 +62,7 @@ Run    Netlist                     Settings                            Exit  Tim
 7      synthesized, AND2 as OR2    as 6                                1     329
 8      global placement            as 6, scan_out off, scan_en 0       0     49
 9      placement, gates as ICGx4   as 8                                0     37
-10     placement, one SE at 1      as 8                                n/a   n/a
+10     placement, one SE at 1      as 8                                2     3,592
 11     placement, output inverted  as 8                                1     286
 12     synthesized                 as 6                                0     43
 13     global placement            as 8                                0     40
@@ -76,7 +76,9 @@ Runs 7, 10 and 11 take a netlist with one deliberate fault, to see that
 the check fails. Run 7 changes the AND2 that drives ``cfg_rdata[3]`` into an
 OR2, and the check names that gate as the suspect. Run 10 ties the scan
 enable of one scan flop (``u_axi.ar_addr[0]``) to 1, so it always loads its
-scan input. It had not ended after 1,500 s of its hour. Run 11 turns the output buffer of ``cfg_rdata[3]`` into an
+scan input. The check found no answer within its hour, which fails as it
+should, but it does not point at the flop. With the budget now at half an
+hour such a run ends after 1,800 s. Run 11 turns the output buffer of ``cfg_rdata[3]`` into an
 inverter.
 
 The placement of runs 8 to 11 was made from the netlist of run 6 with the

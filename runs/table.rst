@@ -19,7 +19,7 @@ equiv 6 (exit 0)       equivalence       n/a       n/a         n/a        n/a   
 equiv 7 (exit 1)       equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
 equiv 8 (exit 0)       equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
 equiv 9 (exit 0)       equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
-equiv 10 (running)     equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
+equiv 10 (exit 2)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
 equiv 11 (exit 1)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
 equiv 12 (exit 0)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
 equiv 13 (exit 0)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
