@@ -46,8 +46,10 @@ Runs
 ----
 
 Runs 1 to 5 were made on earlier RTL, runs 6 to 11 on ``1ad2c14``, which
-has six micro-TLB entries a port, and runs 12 and 13 on ``d1d6bb1``, whose
-port constraints are newer. Each netlist and placement was made afresh
+has six micro-TLB entries a port, runs 12 and 13 on ``d1d6bb1``, whose
+port constraints are newer, and runs 14 and 15 on ``7d5e7d5``, whose
+netlist is that of run 12 and whose pin order and layout constraints are
+newer. Each netlist and placement was made afresh
 from a clean copy of its commit.
 
 =====  ==========================  ==================================  ====  ========
@@ -66,6 +68,8 @@ Run    Netlist                     Settings                            Exit  Tim
 11     placement, output inverted  as 8                                1     286
 12     synthesized                 as 6                                0     43
 13     global placement            as 8                                0     40
+14     synthesized                 as 6                                0     33
+15     global placement            as 8                                0     51
 =====  ==========================  ==================================  ====  ========
 
 Run 3 found no partner for 39,200 register bits, and runs 4 and 5 left the

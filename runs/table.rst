@@ -23,6 +23,8 @@ equiv 10 (exit 2)      equivalence       n/a       n/a         n/a        n/a   
 equiv 11 (exit 1)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
 equiv 12 (exit 0)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
 equiv 13 (exit 0)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
+equiv 14 (exit 0)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
+equiv 15 (exit 0)      equivalence       n/a       n/a         n/a        n/a                          n/a    n/a
 final layout 1         GDS               +26       0           +13.0      3,582 tracks                 0      26,429 (51.2%)
 final layout 2         GDS               +26       0           +11.8      2,751 tracks                 0      26,600 (51.6%)
 final layout 3         GDS               +45       0           +13.7      2,644 tracks                 0      26,667 (51.7%)
@@ -33,7 +35,7 @@ repair wherever the clock tree exists. The negative WNS of the clock and
 route runs lies on the reset ports' paths to outputs, not on register paths.
 
 The equivalence runs compare the RTL with the synthesized netlist (6, 7,
-12) or with global placement (8 to 11, 13), and give the exit code of the
+12, 14) or with global placement (8 to 11, 13, 15), and give the exit code of the
 check in their name. Runs 7, 10 and 11 have a fault put in on purpose.
 
 Records: ``first-placement.rst``, ``002-placement-timing.rst``,
