@@ -2012,6 +2012,7 @@ module tb_chalkline_mmu;
 
     // tests from the protocol models
     test_held_response_upset(pages);
+    test_held_control_upset(pages);
     test_recovery_shadow_upset(pages);
     test_recovery_reads_outstanding(pages);
     test_recovery_register_write();
@@ -2388,6 +2389,56 @@ module tb_chalkline_mmu;
       expect_status(ST_LOCKSTEP_ERR, 1'b0, "after a response upset in hold stage 3");
       expect_counter(REG_CNT_RECOVERY, recoveries + 1, recoveries + 1, "recoveries after a response upset");
     end
+    end_test();
+  endtask
+
+  // ERR_INJ bit 9 flips set bit 0 of the next main-TLB write after its parity was taken. The target
+  // page lies in set 0 and its neighbour in set 1, with the same tag, so a write let through into
+  // the wrong set would hand the target's translation to the neighbour.
+  task automatic test_held_control_upset(request_t resident[$]);
+    request_t target;
+    request_t neighbour;
+    int recoveries;
+    int noncode_before;
+    int noncode_seen;
+    int target_reads;
+
+    begin_test("held_control_upset");
+    reg_write(REG_CTRL, 32'h2);
+    reg_write(REG_STATUS, 32'h1FF);
+    read_counter(REG_CNT_RECOVERY, recoveries);
+    target = fresh_region_page(1);
+    neighbour = new_page(1, next_region, 0, 0, 1);
+
+    // the target's refill is the only array write in flight, with hits queued on both ports
+    reg_write(REG_ERR_INJ, 32'h200);
+    noncode_before = err_noncode_cycles;
+    recovery_window_open();
+    send(0, target);
+    for (int i = 1; i < 7; i++) send(i % 2, same_page(resident[i]));
+    drain();
+    recovery_window_close(noncode_before, "TLB write upset in hold stage 3");
+    noncode_seen = err_noncode_cycles - noncode_before;
+    if (noncode_seen != code_return_edge - noncode_start_edge)
+      miss($sformatf("err_pair left the code for %0d cycles in a window of %0d", noncode_seen,
+                     code_return_edge - noncode_start_edge));
+    expect_status(ST_INTERNAL_ERR, 1'b1, "after a TLB write upset in hold stage 3");
+    expect_status(ST_LOCKSTEP_ERR, 1'b0, "after a TLB write upset in hold stage 3");
+    expect_counter(REG_CNT_RECOVERY, recoveries + 1, recoveries + 1, "recoveries after a TLB write upset");
+
+    // nothing in set 1 answers for the target, and the target settles in set 0
+    send(1, neighbour);
+    send(0, same_page(target));
+    drain();
+    target_reads = reads_of(leaf_of(target));
+    send(1, same_page(target));
+    send(0, same_page(neighbour));
+    drain();
+    if (reads_of(leaf_of(target)) != target_reads)
+      miss($sformatf("the target walked again after its refill, %0d leaf reads", reads_of(leaf_of(target))));
+    if (reads_of(leaf_of(neighbour)) != 1)
+      miss($sformatf("the neighbour page walked %0d times, expected 1", reads_of(leaf_of(neighbour))));
+    reg_write(REG_CTRL, 32'h3);
     end_test();
   endtask
 
