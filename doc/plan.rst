@@ -327,8 +327,8 @@ Timing exceptions
 
 The constraints hold three kinds of exception: the case analysis of each
 mode, given in the table above, the bounds on crossings and asynchronous
-inputs, and a cut of setup to the scan inputs. There are no multicycle
-paths and no other false paths.
+inputs, and the scan-input checks that are switched off where ``scan_en``
+is held at 0. There are no multicycle paths and no other false paths.
 
 Crossings and asynchronous inputs
 ---------------------------------
@@ -366,10 +366,12 @@ from                                to           bound    reason
 Scan inputs in the capturing modes
 ----------------------------------
 
-In ``func``, ``mbist`` and ``scan_capture`` setup is not checked to the SI
-pin of a scan flop from the flop's own clock. The cut is made once for each
-of ``clk``, ``cfg_clk`` and ``tck``, and it is only safe because SI cannot
-affect the captured value in these modes:
+In ``func``, ``mbist`` and ``scan_capture`` the timing checks from CLK to
+SI are disabled on every scan cell (``SDF*``), so neither setup nor hold is
+checked at an SI pin. We do this with one disable per mode rather than a
+false path to each of the 19,000 SI pins, which made every timing session
+of sign-off run for hours. It is safe because SI cannot affect the captured
+value in these modes:
 
 #. Case analysis holds ``scan_en`` at 0 in all three modes.
 #. Every SE pin is driven from ``scan_en`` through buffers and an even
@@ -378,15 +380,16 @@ affect the captured value in these modes:
    reach or that sees an odd number of inversions. It passes on final
    layout 3.
 #. With SE at 0 the flop's scan multiplexer selects D, so SI has no path
-   to the stored bit. A late transition on SI can therefore never change
-   what is captured, and its setup check guards nothing.
+   to the stored bit. No transition on SI, early or late, can change what
+   is captured, so its setup and hold checks guard nothing.
 
-Hold to SI stays timed, because the same wires shift in ``scan_shift`` and
-the flow repairs hold on them. The cut covers only paths that launch and
-capture on one clock. Where a chain changes clock it passes a lockup
-latch, and that path stays timed, under the crossing bound in ``func`` and
-``mbist`` and at the 10 ns test clock in ``scan_capture``. In
-``scan_shift`` setup to SI is timed in full.
+The shift paths, including those through the lockup latches, are timed in
+``scan_shift``, where case analysis holds ``scan_en`` at 1 and the checks
+at SI stay on. Note that the layout flow reads the functional constraints
+alone, so with this form it no longer sees hold on the shift paths. Final
+layout 3 was repaired under the earlier form, a cut of setup only, which
+left hold to SI timed. A new layout must repair hold in ``scan_shift`` as
+well, or the shift paths are checked only at sign-off.
 
 Test
 ====
@@ -692,18 +695,19 @@ hold WNS, fast (estimate)           no estimate         +13.7 ps, TNS 0         
 SLVT share of logic cells           under 28%           1.3% (1,076 cells)         final layout 3
 global-route overflow               67% cut load        2,644 tracks, 2,326 edges  final layout 3
 router DRC markers                  no estimate         0                          final layout 3
-micro-TLB hit latency               5                   not yet measured           full sign-off
-main-TLB hit latency                9                   not yet measured           full sign-off
-hit translations per cycle          1.0                 not yet measured           full sign-off
-MBIST ``clk`` cycles                3,648               not yet measured           full sign-off
-storm power                         50.7 mW             not yet measured           full sign-off
-IR drop at 1.25 times the storm     1.0%                not yet measured           full sign-off
+micro-TLB hit latency               5                   not measured yet           full sign-off
+main-TLB hit latency                9                   not measured yet           full sign-off
+hit translations per cycle          1.0                 not measured yet           full sign-off
+MBIST ``clk`` cycles                3,648               not measured yet           full sign-off
+storm power                         50.7 mW             not measured yet           full sign-off
+IR drop at 1.25 times the storm     1.0%                not measured yet           full sign-off
 ==================================  ==================  =========================  ===================
 
-The slacks above come from a timing session that reads the extracted
-parasitics of each corner before the constraints, as sign-off does. It
-gives 17 ps less setup slack than the flow's final report on the same
-port-queue path. Hold at the slow corner is +28.8 ps and setup at the fast
+The last six rows wait for the full sign-off on final layout 3, which has
+not ended yet. The slacks above come from a timing session that reads the
+extracted parasitics of each corner before the constraints, as sign-off
+does. It gives 17 ps less setup slack than the flow's final report on the
+same port-queue path. Hold at the slow corner is +28.8 ps and setup at the fast
 corner +307.3 ps. ``cfg_clk`` and ``tck`` have 1.2 ps and 3.9 ps of skew.
 
 RTL freeze
