@@ -227,9 +227,9 @@ Second review
        selects, AR ID, ``cmd_done`` and events) carry one parity bit per
        item, checked at the release, and an item that fails is not
        released. Any failed check starts recovery.
-     - ``held_response_upset`` (``ERR_INJ`` bit 8) in ``+test=errors``,
-       and the count of held bits in the plan. No bench test injects
-       ``ERR_INJ`` bit 9 yet.
+     - ``held_response_upset`` (``ERR_INJ`` bit 8) and
+       ``held_control_upset`` (bit 9) in ``+test=errors``, and the count of
+       held bits in the plan
 
 Protocol models
 ---------------
