@@ -695,16 +695,17 @@ hold WNS, fast (estimate)           no estimate         +13.7 ps, TNS 0         
 SLVT share of logic cells           under 28%           1.3% (1,076 cells)         final layout 3
 global-route overflow               67% cut load        2,644 tracks, 2,326 edges  final layout 3
 router DRC markers                  no estimate         0                          final layout 3
-micro-TLB hit latency               5                   not measured yet           full sign-off
-main-TLB hit latency                9                   not measured yet           full sign-off
-hit translations per cycle          1.0                 not measured yet           full sign-off
-MBIST ``clk`` cycles                3,648               not measured yet           full sign-off
+micro-TLB hit latency               5                   5                          bench, 2f387f1
+main-TLB hit latency                9                   9                          bench, 2f387f1
+hit translations per cycle          1.0                 1.0                        bench, 2f387f1
+MBIST ``clk`` cycles                3,648               3,617                      bench, 2f387f1
 storm power                         50.7 mW             not measured yet           full sign-off
 IR drop at 1.25 times the storm     1.0%                not measured yet           full sign-off
 ==================================  ==================  =========================  ===================
 
-The last six rows wait for the full sign-off on final layout 3, which has
-not ended yet. The slacks above come from a timing session that reads the
+The bench figures come from sign-off's bench check on the RTL of commit
+``2f387f1``. Storm power and IR drop wait for the full sign-off on final
+layout 3. The slacks above come from a timing session that reads the
 extracted parasitics of each corner before the constraints, as sign-off
 does. It gives 17 ps less setup slack than the flow's final report on the
 same port-queue path. Hold at the slow corner is +28.8 ps and setup at the fast

@@ -40,6 +40,8 @@ These figures come from the synthesized netlist placed on a core widened to
 478.9 um, since the committed floorplan was still too narrow for it (see the
 run record on the scan checks). The split into 6, 6 and 8 chains follows the
 plan's sizes.
+On the final layout of the frozen RTL the chains hold 959 and 960 flops,
+19,183 in all (``runs/006-final-layout.rst``).
 
 Clocks and lockup latches
 -------------------------
