@@ -64,3 +64,73 @@ reason = "every descriptor read is a single 8-byte incrementing beat, normal non
 what = "unread_input"
 names = ["axi_rdata[40]", "axi_rdata[41]", "axi_rdata[42]", "axi_rdata[43]", "axi_rdata[44]", "axi_rdata[45]", "axi_rdata[46]", "axi_rdata[47]", "axi_rdata[48]", "axi_rdata[49]", "axi_rdata[50]", "axi_rdata[51]", "axi_rdata[52]", "axi_rdata[53]", "axi_rdata[54]", "axi_rdata[55]", "axi_rdata[56]", "axi_rdata[57]", "axi_rdata[58]", "axi_rdata[59]", "axi_rdata[60]", "axi_rdata[61]", "axi_rdata[62]", "axi_rdata[63]", "axi_rresp[0]", "axi_rlast"]
 reason = "descriptor bits 63 to 40 are ignored by the descriptor format, a one-beat read needs no last flag, and OKAY and EXOKAY are treated alike, so only rresp[1] tells an error"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req"]
+to = ["u_reg_file.u_sync_req.stage1"]
+reason = "four-phase request of the register port, held high until the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_mbist.fail", "u_reg_file.ack_level", "u_tap.clear_toggle", "u_tap.start_toggle"]
+reason = "MBIST status into tck, the register port's acknowledge level into cfg_clk, and the TAP's start and clear toggles into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.stage1", "u_clk_reset_sync.stage2", "u_reg_file.u_sync_clk_ready.stage1", "u_reg_file.u_sync_clk_ready.stage2"]
+reason = "clk reset, asserted at once and released through two flops; it also clears the register port's flag that the clk side is out of reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage1", "u_cfg_reset_sync.stage2", "u_reg_file.u_sync_cfg_ready.stage1"]
+reason = "cfg_clk reset, asserted at once and released through two flops; the clk side learns through its own synchronizer that the request side is out of reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk_reset_sync.stage2"]
+to = ["cfg_ack"]
+reason = "a clk reset takes cfg_ack low at once so that no access is acknowledged while the clk side is in reset; the requester samples cfg_ack through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_reset_sync.stage2", "u_clk_reset_sync.stage2"]
+reason = "synchronized resets that clear the other domain's handshake flags asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_write", "cfg_wdata", "cfg_addr"]
+to = ["u_reg_file.op_write", "u_reg_file.op_wdata", "u_reg_file.op_addr"]
+reason = "the requester holds them stable while cfg_req is high, and the clk side loads them only after u_sync_req shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_value"]
+to = ["u_reg_file.rdata_hold"]
+reason = "the read value stays stable while the acknowledge level is high, and cfg_clk loads it only after u_sync_ack shows the acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_mbist.mbist_active", "u_recovery.mbist_wait"]
+to = ["u_tap.u_sync_status.stage1"]
+reason = "the running bit of MBIST_STATUS is the OR of two clk flops that change once a run; the status is read through the TAP only after done is seen, so a glitch of the OR is never read"
+
+[[crossing]]
+scheme = "other"
+from = ["cfg_rst_n"]
+to = ["u_reg_file.ack_seen", "u_reg_file.rdata_hold"]
+reason = "the cfg_clk reset reaches these registers through the reset synchronizer's asynchronous clear, so they enter reset at once and leave it two cfg_clk edges after cfg_rst_n rises"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "trst_n"]
+reason = "resets asserted asynchronously; trst_n clears the TAP with tck stopped, as IEEE 1149.1 requires, and reaches clk only through the TAP's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n", "trst_n"]
+modes = ["scan_capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset directly and holds it stable around the capture edge"
