@@ -28,6 +28,7 @@ equiv 15 (exit 0)      equivalence       n/a       n/a         n/a        n/a   
 final layout 1         GDS               +26       0           +13.0      3,582 tracks                 0      26,429 (51.2%)
 final layout 2         GDS               +26       0           +11.8      2,751 tracks                 0      26,600 (51.6%)
 final layout 3         GDS               +45       0           +13.7      2,644 tracks                 0      26,667 (51.7%)
+first sign-off         sign-off, part    met func  0 func      -326 scan  not read                     n/a    26,667 (51.7%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -40,5 +41,5 @@ check in their name. Runs 7, 10 and 11 have a fault put in on purpose.
 
 Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``003-clock-tree-and-route.rst``, ``004-gated-netlist.rst``,
-``005-equivalence.rst``, ``006-final-layout.rst``. Final layout 3 is the
+``005-equivalence.rst``, ``006-final-layout.rst``, ``007-first-signoff.rst``. Final layout 3 is the
 one in ``build/flow``.
