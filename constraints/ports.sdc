@@ -4,7 +4,7 @@
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers, so the helper
+# Budgets count from the mean clock arrival at the registers, so the sign-off procedure
 # gives a reference pin once the tree is built and the bare clock before that.
 source /opt/signoff/sdc.tcl
 
