@@ -104,9 +104,20 @@ also gives the read path the SRAM's own clock-to-output early. ``cfg_clk``
 and ``tck`` enter on the west edge and drive only the register port's
 request side and the TAP.
 
+In the scan modes the tester drives all three clocks together, and the
+crossings between them are timed as synchronous paths. The trees of
+``cfg_clk`` and ``tck`` are small, so their registers would see the edge
+about 350 ps before those of ``clk``, and every crossing into ``clk`` and
+every register-port input would then miss hold by that much. A chain of
+delay buffers ahead of each of their roots brings their mean arrival to
+``clk``'s, and the layout keeps the hold checks across the clocks so that
+repair pads what skew and variation leave. The delay costs nothing in the
+functional mode, where the crossings are bounded without clock latency.
+
 At the slow corner the registers of one clock must see it within 60 ps of
-each other, and no register may see ``clk`` later than 600 ps after the
-port. The SRAMs, the lockup latches of the scan chains and the falling-edge
+each other, no register may see ``clk`` later than 600 ps after the
+port, and the mean arrivals of ``cfg_clk`` and ``tck`` must lie within 40 ps
+of ``clk``'s. The SRAMs, the lockup latches of the scan chains and the falling-edge
 ``tdo`` flop are clocked apart on purpose and are left out of the skew.
 
 ==============================  ==========  ==========  =============================================

@@ -7,8 +7,32 @@ tied back to its own QN so that it holds its value in shift. Once global
 placement has put the flops where they belong, ``flow/scan_stitch.tcl``
 threads them into chains by location and writes the chain description
 ``scan_chains.txt`` next to the placed layout. Detailed placement then
-legalizes the few cells the script adds, and the repair step after placement
-builds the ``scan_en`` tree.
+legalizes the few cells the script adds.
+
+Scan enable
+-----------
+
+``scan_en`` drives about 19,400 pins, the SE pin of every scan flop and the
+test enable of every clock gate. Repair cannot build a tree for it, because
+the functional mode holds it at 0 and the timer then sees no slew on it.
+Left to repair, it became chains of more than 30 buffers with 0.35 ns of
+slew at their ends. ``flow/scan_enable_tree.tcl`` therefore builds the tree
+right after stitching and marks it dont-touch.
+
+==============  ==========================================  ==============
+level           cluster                                     cell
+==============  ==========================================  ==============
+leaf            up to 32 pins within 20 um, one copy        ``BUFx4f``
+branch          up to 12 leaves within 50 um, one copy      ``BUFx12f``
+top branch      up to 12 branches within 60 um              ``BUFx12f``
+spine           every 80 um, under and over the SRAM row    ``BUFx12f``
+==============  ==========================================  ==============
+
+The lower spine starts at the ``scan_en`` pin in the south-west corner and
+runs east in the strip under the SRAM row. A riser in the west strip feeds
+the upper spine over the row, and each top branch hangs on the nearest
+spine buffer. No SE pin is more than 12 cells from the port, which the
+floorplan check enforces.
 
 Chains
 ------

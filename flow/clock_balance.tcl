@@ -83,7 +83,16 @@ proc balance_clock_groups {groups rounds prefix parasitics} {
     foreach group $groups latency $latencies {
       set load_pin [lindex $group 0]
       set owner [file dirname $load_pin]
-      set count [expr {max(0, int(($latest - $latency) / $delay_step + 0.5))}]
+      # A group that took a chain of buffers last round gives its own step,
+      # since a chain ahead of a test clock's root loads each buffer less than
+      # one buffer ahead of a tap does.
+      set step $delay_step
+      if {[info exists added($load_pin)] && $added($load_pin) >= 4 && $latency > $before($load_pin)} {
+        set step [expr {max(5.0, ($latency - $before($load_pin)) / $added($load_pin))}]
+      }
+      set count [expr {max(0, int(($latest - $latency) / $step + 0.5))}]
+      set before($load_pin) $latency
+      set added($load_pin) $count
       lassign [[$block findInst $owner] getLocation] x y
       set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       for {set k 0} {$k < $count} {incr k} {
@@ -96,4 +105,69 @@ proc balance_clock_groups {groups rounds prefix parasitics} {
     }
   }
   utl::report "Clock delay buffers: $delay_count"
+}
+
+# Registers of a test clock, nearest the root first, through tree buffers only
+# The TAP's falling-edge flop hangs behind an inverter and sees the rise half a
+# period later, so inverters end the walk.
+proc test_clock_sinks {net} {
+  set sinks {}
+  set work [list $net]
+  while {[llength $work] > 0 && [llength $sinks] < 40} {
+    set next {}
+    foreach net $work {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^BUF} [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm Y] getNet]
+        } elseif {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$load getMaster] getName]]} {
+          lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set work $next
+  }
+  return $sinks
+}
+
+# Groups of cfg_clk and tck, each with the input of its tree's root
+# The tester drives clk, cfg_clk and tck together in the scan modes, and the
+# crossings between them are timed there. These trees are far smaller than
+# clk's, so delay buffers go ahead of their roots until their registers see
+# the clock with clk's. Each port is first given a single load, so that the
+# delay goes ahead of the whole tree.
+proc test_clock_groups {block} {
+  set groups {}
+  foreach port {cfg_clk tck} {
+    set net [[$block findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] > 1} {
+      set pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+      set root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pins] \
+        -buffer_name ${port}_root -net_name ${port}_root_out -location [test_clock_port_location $block $port]]
+      set_dont_touch [get_cells [get_property $root full_name]]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    }
+    set load [lindex $loads 0]
+    set sinks [test_clock_sinks $net]
+    if {[llength $sinks] > 0} {
+      lappend groups [list "[[$load getInst] getName]/[[$load getMTerm] getName]" $sinks]
+    }
+  }
+  return $groups
+}
+
+proc test_clock_port_location {block port} {
+  set dbu [$block getDbUnitsPerMicron]
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax], [$box xMin])) / double($dbu)}]
+  set y [expr {max([$core yMin], min([$core yMax], [$box yMin])) / double($dbu)}]
+  return [list $x $y]
 }

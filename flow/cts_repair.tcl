@@ -72,6 +72,7 @@ foreach pin $::clock_early_pins {
 }
 
 set_propagated_clock [all_clocks]
+set groups [concat $groups [test_clock_groups $block]]
 balance_clock_groups $groups 2 clk_delay -placement
 
 # Delay and repair cells join their copies

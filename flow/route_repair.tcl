@@ -19,7 +19,9 @@ global_route -start_incremental
 # and the shared taps late, so the groups are balanced again on global-route
 # wires before the last repair. Delay buffers load the feeds that the taps
 # hang on, which moves the latest group as well, and three rounds are needed.
-balance_clock_groups [clock_groups [ord::get_db_block]] 3 clk_route_delay -global_routing
+# cfg_clk and tck follow clk's mean arrival as well (test_clock_groups).
+set block [ord::get_db_block]
+balance_clock_groups [concat [clock_groups $block] [test_clock_groups $block]] 3 clk_route_delay -global_routing
 
 repair_design_helper
 repair_timing_helper {*}[env_var_or_empty REPAIR_TOOL_ARGS]

@@ -521,3 +521,6 @@ close $channel
 utl::report "Scan chains: $chain_count, $flop_total flops, lengths $lengths_made, $latch_total lockup latches, [llength $excluded] sequential cells left out"
 utl::report "Scan chain groups: u_main [llength $group_chains(u_main)] chains, shared [llength $group_chains(shared)], u_check [llength $group_chains(u_check)]"
 utl::report "Scan chain description: $description_file"
+
+# The scan enable's tree, now that the flops have their places
+source [file join [file dirname [info script]] scan_enable_tree.tcl]

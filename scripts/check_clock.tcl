@@ -62,6 +62,7 @@ foreach clock [all_clocks] {
     continue
   }
 
+  set mean($name) [expr {$total / $count}]
   set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
   puts [format "%s: %d registers, arrival %.1f to %.1f ps, mean %.1f ps" $name $count \
     [lindex $earliest 0] [lindex $latest 0] [expr {$total / $count}]]
@@ -70,6 +71,20 @@ foreach clock [all_clocks] {
   result "$name skew" [expr {$spread <= $skew_limit}] [format "%.1f ps, limit %.1f ps" $spread $skew_limit]
   result "$name insertion" [expr {[lindex $latest 0] <= $insertion_limit}] \
     [format "%.1f ps, limit %.1f ps" [lindex $latest 0] $insertion_limit]
+}
+
+# Test clock balance
+# The scan modes time clk, cfg_clk and tck together, so the mean arrivals of
+# cfg_clk and tck at their registers follow clk's.
+set balance_limit [expr {[info exists ::env(CLOCK_BALANCE_LIMIT_PS)] ? $::env(CLOCK_BALANCE_LIMIT_PS) : 40.0}]
+foreach name {cfg_clk tck} {
+  if {![info exists mean($name)] || ![info exists mean(clk)]} {
+    result "$name balance to clk" 0 "no mean arrival for $name or clk"
+    continue
+  }
+  set gap [expr {$mean($name) - $mean(clk)}]
+  result "$name balance to clk" [expr {abs($gap) <= $balance_limit}] \
+    [format "mean %.1f ps against clk's %.1f ps (%+.1f ps), limit %.1f ps" $mean($name) $mean(clk) $gap $balance_limit]
 }
 
 # Path skew, for comparison

@@ -298,6 +298,9 @@ foreach net_name {VDD VSS} {
 set plain 0
 set scan 0
 set loose 0
+set scan_enable_depth 0
+set scan_enable_deepest none
+set scan_enable_depth_limit [expr {[info exists ::env(SCAN_ENABLE_DEPTH_LIMIT)] ? $::env(SCAN_ENABLE_DEPTH_LIMIT) : 12}]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -306,8 +309,9 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^SDF[HL]x} $master]} {
     incr scan
     set net [[$inst findITerm SE] getNet]
-    # scan_en may reach SE through a tree of buffers and inverter pairs. Its
-    # repair treats it as one slow net, so some branches run 40 cells deep.
+    # scan_en reaches SE through its buffer tree, which repair may lengthen
+    # with repeaters and inverter pairs. The trace follows up to 200 cells, so
+    # that a chain of repair buffers is counted rather than lost.
     set inversions 0
     set hops 0
     while {$net ne "NULL" && $net ne $scan_enable_net && $hops < 200} {
@@ -336,11 +340,16 @@ foreach inst [$block getInsts] {
     }
     if {$net ne $scan_enable_net} {
       incr loose
+    } elseif {$hops > $scan_enable_depth} {
+      set scan_enable_depth $hops
+      set scan_enable_deepest [$inst getName]
     }
   }
 }
 result "scan flops" [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops left"
 result "scan enable" [expr {$loose == 0}] "$loose scan flops whose SE does not reach scan_en"
+result "scan enable tree" [expr {$scan_enable_depth <= $scan_enable_depth_limit}] \
+  "at most $scan_enable_depth cells from scan_en to SE (at $scan_enable_deepest), limit $scan_enable_depth_limit"
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures > 0}]
