@@ -33,7 +33,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPAIR_TOOL_ARGS="$(PNR_REPAIR_ARGS)" \
 	-o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-inputs pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-place-ci pnr-route-check pnr-checks pnr-final-checks pnr-picture pnr-generated pnr-clean
+.PHONY: pnr-inputs pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-place-ci pnr-route-check pnr-checks pnr-final-checks pnr-check-faults pnr-picture pnr-generated pnr-clean
 
 # A new netlist or SDC restarts the flow from synthesis import. The SDC is
 # sourced from its own folder, since it finds its parts next to itself.
@@ -86,6 +86,63 @@ pnr-final-checks:
 	  $(call PNR_RUN,$${check},6_final) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "pnr-final-checks failed:$$failed"; exit 1; fi
+
+# Each fault must turn its check in check_floorplan from PASS on the good
+# layout to FAIL on a broken copy. A fault is named with the check that must
+# catch it, with underscores for spaces. max_routing_layer breaks no layout and
+# runs the check on the good one with MAX_ROUTING_LAYER=M8.
+PNR_FAULT_LAYOUT ?= $(PNR_RESULTS)/3_5_place_dp.odb
+PNR_FAULT_WORK = $(PNR_PROJECT)/build/check-faults
+PNR_FAULT_LOGS = $(PNR_FAULT_WORK)/logs/asap7/chalkline_mmu/base
+PNR_FAULTS = \
+	utilization:utilization \
+	region_gap:region_gap \
+	macro_orientation:macro_pairs_face_their_channels \
+	macro_overlap:macros_legal \
+	macro_keepout:macro_keep-out \
+	signal_layer:no_signal_above_M7 \
+	max_routing_layer:signal_layers \
+	scan_enable_chain:scan_enable_tree
+
+# The later WORK_HOME and NUM_CORES on the make command line win, so the
+# main flow's logs stay as they are and the runs take two threads.
+PNR_FAULT_FLOW = $(PNR_FLOW) WORK_HOME=$(PNR_FAULT_WORK) NUM_CORES=2
+PNR_FAULT_CHECK = $(PNR_FAULT_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/check_floorplan.tcl
+
+pnr-check-faults:
+	@mkdir -p $(PNR_FAULT_WORK)
+	@rm -f $(PNR_FAULT_WORK)/*.odb $(PNR_FAULT_LOGS)/*.log
+	@$(PNR_FAULT_CHECK) RUN_LOG_NAME_STEM=check_floorplan_good CHECK_LAYOUT=$(PNR_FAULT_LAYOUT) > /dev/null 2>&1; \
+	missed=""; \
+	for item in $(PNR_FAULTS); do \
+	  fault=$${item%%:*}; \
+	  check=$$(echo $${item#*:} | tr _ ' '); \
+	  layout=$(PNR_FAULT_WORK)/$$fault.odb; \
+	  setting=""; \
+	  if [ $$fault = max_routing_layer ]; then \
+	    layout=$(PNR_FAULT_LAYOUT); \
+	    setting=MAX_ROUTING_LAYER=M8; \
+	  elif ! $(PNR_FAULT_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/tests/floorplan/break_layout.tcl RUN_LOG_NAME_STEM=break_$$fault \
+	      CHECK_LAYOUT_GOOD=$(PNR_FAULT_LAYOUT) BREAK=$$fault CHECK_LAYOUT=$$layout > /dev/null 2>&1; then \
+	    echo "$$fault: the broken copy was not made, see $(PNR_FAULT_LOGS)/break_$$fault.log"; \
+	    missed="$$missed $$fault"; \
+	    continue; \
+	  fi; \
+	  $(PNR_FAULT_CHECK) RUN_LOG_NAME_STEM=check_floorplan_$$fault CHECK_LAYOUT=$$layout $$setting > /dev/null 2>&1; \
+	  status=$$?; \
+	  log=$(PNR_FAULT_LOGS)/check_floorplan_$$fault.log; \
+	  if ! grep -qs "^PASS $$check:" $(PNR_FAULT_LOGS)/check_floorplan_good.log; then \
+	    echo "$$fault: '$$check' does not pass on the good layout"; \
+	    missed="$$missed $$fault"; \
+	  elif [ $$status -eq 0 ] || ! grep -q "^FAIL $$check:" $$log; then \
+	    echo "$$fault: not caught by '$$check' (exit $$status), see $$log"; \
+	    missed="$$missed $$fault"; \
+	  else \
+	    grep "^FAIL $$check:" $$log | cut -c 1-160 | sed "s/^/$$fault: /"; \
+	  fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "pnr-check-faults: not caught:$$missed"; exit 1; fi; \
+	echo "pnr-check-faults: every fault was caught"
 
 # Global route of the detailed placement, for congestion only
 pnr-route-check: pnr-place
