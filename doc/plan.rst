@@ -515,9 +515,9 @@ The track count below needs a core at least 108 um high, and the first
 estimate took a core of 110 x 396 um from this table. Synthesis then gave
 11,850 um2 of cells instead of the 10,430 um2 above, and the scan swap
 brought them to 13,581 um2, so the first placement needed about 49,500 um2
-of core. The layout therefore uses a core of 455 x 113.4 um (51,597 um2,
-4.0 to 1) in a die of 457.164 x 115.56 um. The routed design fills 51.7% of
-that core. The outline for exactly 53% is derived under RTL freeze below.
+of core. The first full pass therefore used a core of 455 x 113.4 um
+(51,597 um2, 4.0 to 1), which the routed design filled to 51.7%. The outline
+for 53%, which the layout now uses, is derived under RTL freeze below.
 
 Held bits
 ---------
@@ -746,9 +746,8 @@ core    449.064 um (8,316 sites)   112.05 um (415 rows)   50,318 um2 (53.0%, 4.0
 die     451.224 um                 114.21 um              51,534 um2
 ======  =========================  =====================  ===========================
 
-The core then spans (1.08, 1.08) to (450.144, 113.13) um. It is 5.9 um
-narrower and 1.35 um lower than the present one. The present layout still
-leaves 2,644 tracks of global-route overflow, and the floorplan sizes the
-copy regions from the core height, so the smaller outline has to be placed
-and routed, with the floorplan check keeping its 20 um comparator, before
-it replaces the present one.
+The core then spans (1.08, 1.08) to (450.144, 113.13) um, 5.9 um narrower
+and 1.35 um lower than the outline of the first full pass. The flow now uses
+this outline. Its first layout (``runs/008-scan-mode-closure.rst``) fills
+53.3% of it and routes with no router DRC marker. The floorplan gives the
+comparator 50.8 um between the SRAM row and the checker's region.

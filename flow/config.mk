@@ -26,9 +26,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# Core of 8426 sites by 420 rows (455.004 x 113.4 um), 1.08 um inside the die.
-export CORE_AREA = 1.08 1.08 456.084 114.48
-export DIE_AREA  = 0 0 457.164 115.56
+# Core of 8316 sites by 415 rows (449.064 x 112.05 um), 1.08 um inside the die,
+# sized for 53% utilization from the first full pass and fixed at RTL freeze.
+export CORE_AREA = 1.08 1.08 450.144 113.13
+export DIE_AREA  = 0 0 451.224 114.21
 
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
