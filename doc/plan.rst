@@ -135,11 +135,14 @@ MBIST status                    clk         tck         two-flop synchronizers, 
 ==============================  ==========  ==========  =============================================
 
 The power grid keeps M1 and M2 as follow-pin rails, M5 straps over the whole
-core reaching the SRAMs' M4 supply pins, M6 straps only in the logic regions
-west and east of the row, and M7 straps over the whole core, placed above M5
-straps so that the two join through stacked vias along their length. The M8
-and M9 mesh is fed from bumps at 50 um pitch for each rail, modeled as
-pad-sized source areas, over the SRAM row as well.
+core reaching the SRAMs' M4 supply pins, M6 straps only outside the row, and
+M7 straps over the whole core. The M8 and M9 mesh is fed from bumps at 50 um
+pitch for each rail, modeled as pad-sized source areas, over the SRAM row as
+well. Over the row, where M6 has no straps, every crossing of an M5 and an M8
+strap of one net carries a stacked via, so that each SRAM is fed from the
+mesh straight above it. Each stack has at most four rows of cuts, which keeps
+its M6 pad at 0.29 um, under the 0.64 um that the rules allow M6 in y and
+small enough to leave most M6 tracks over the row free.
 
 Pipeline
 ========

@@ -48,8 +48,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-# Over the SRAM row the M5 straps reach M8 through stacked vias.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Over the SRAM row the M5 straps reach M8 through stacked vias. Their M6
+# pads stand across the M6 tracks, and the deck allows M6 only 0.64 um in y,
+# so each stack gets at most four rows of cuts (0.29 um of pad).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 
 # SRAM supply pins on M4
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
