@@ -3,7 +3,7 @@
 PNR_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME   ?= /opt/orfs/flow
 PNR_EXE     ?= /usr/local/bin/laypnr
-PNR_THREADS ?= 8
+PNR_THREADS ?= 6
 PNR_NETLIST ?= $(PNR_PROJECT)/build/synth/chalkline_mmu.v
 PNR_SDC     ?= $(PNR_PROJECT)/flow/flow.sdc
 PNR_WORK    ?= $(PNR_PROJECT)/build/flow
