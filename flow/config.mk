@@ -60,6 +60,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_eco.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
