@@ -29,6 +29,12 @@ final layout 1         GDS               +26       0           +13.0      3,582 
 final layout 2         GDS               +26       0           +11.8      2,751 tracks                 0      26,600 (51.6%)
 final layout 3         GDS               +45       0           +13.7      2,644 tracks                 0      26,667 (51.7%)
 first sign-off         sign-off, part    met func  0 func      -326 scan  not read                     n/a    26,667 (51.7%)
+scan closure 1         GDS               +7        0           +9.1       2,985 edges                  0      26,641 (51.6%)
+outline 53% 1          GDS               +26       0           +7.5       2,923 edges                  0      26,812 (53.3%)
+outline 53% sign-off   sign-off, whole   +15.7     0           +5.2       not read                     269    26,812 (53.3%)
+hold margin 25         GDS               +46       0           +15.2      3,124 edges                  0      27,534 (54.7%)
+grid over row 2        GDS               +42       0           -4.2       2,608 edges                  0      26,669 (53.0%)
+route hold repair      GDS               +41       0           +14.6      2,608 edges                  0      26,679 (53.0%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -41,5 +47,10 @@ check in their name. Runs 7, 10 and 11 have a fault put in on purpose.
 
 Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``003-clock-tree-and-route.rst``, ``004-gated-netlist.rst``,
-``005-equivalence.rst``, ``006-final-layout.rst``, ``007-first-signoff.rst``. Final layout 3 is the
-one in ``build/flow``.
+``005-equivalence.rst``, ``006-final-layout.rst``, ``007-first-signoff.rst``,
+``008-scan-mode-closure.rst``, ``009-power-grid-and-route-eco.rst``. From
+scan closure 1 on, WNS and hold are the flow's final report on extracted
+wires, the overflow column gives the congested edges of the last global
+route, and DRC counts the router's markers, except on sign-off rows, where
+the figures are sign-off's and DRC counts the deck's markers in judged
+rules. Route hold repair is the layout in ``build/flow``.
