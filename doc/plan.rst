@@ -695,35 +695,34 @@ view, so every slack is an estimate.
 ==================================  ==================  =========================  ===================
 figure                              plan                measured                   run
 ==================================  ==================  =========================  ===================
-cells after synthesis               55,950              60,495                     final layout 3
-registers                           18,300              19,270                     final layout 3
-routed cells, no fill or taps       60,000              83,579                     final layout 3
-scan flops in chains                18,217              19,183                     final layout 3
-core                                110 x 396 um        455 x 113.4 um             final layout 3
-die                                 no estimate         457.164 x 115.56 um        final layout 3
-utilization                         53%                 51.7%                      final layout 3
-setup WNS, slow (estimate)          no estimate         +27.9 ps, TNS 0            final layout 3
-hold WNS, fast (estimate)           no estimate         +13.7 ps, TNS 0            final layout 3
-``clk`` skew, slow                  under 60 ps         51.3 ps                    final layout 3
-``clk`` latest register, slow       under 600 ps        510.8 ps                   final layout 3
-SLVT share of logic cells           under 28%           1.3% (1,076 cells)         final layout 3
-global-route overflow               67% cut load        2,644 tracks, 2,326 edges  final layout 3
-router DRC markers                  no estimate         0                          final layout 3
-micro-TLB hit latency               5                   5                          bench, 2f387f1
-main-TLB hit latency                9                   9                          bench, 2f387f1
-hit translations per cycle          1.0                 1.0                        bench, 2f387f1
-MBIST ``clk`` cycles                3,648               3,617                      bench, 2f387f1
-storm power                         50.7 mW             not measured yet           full sign-off
-IR drop at 1.25 times the storm     1.0%                not measured yet           full sign-off
+cells after synthesis               55,950              60,495                     route hold repair
+registers                           18,300              19,270                     route hold repair
+routed cells, no fill or taps       60,000              84,055                     route hold repair
+scan flops in chains                18,217              19,183                     route hold repair
+core                                110 x 396 um        449.064 x 112.05 um        route hold repair
+die                                 no estimate         451.224 x 114.21 um        route hold repair
+utilization                         53%                 53.0%                      route hold repair
+setup WNS, slow (estimate)          no estimate         +37.5 ps, TNS 0            sign-off 09db5e3
+hold WNS, any corner (estimate)     no estimate         +12.4 ps, TNS 0            sign-off 09db5e3
+``clk`` skew, slow                  under 60 ps         63.5 ps                    route hold repair
+``clk`` latest register, slow       under 600 ps        530.1 ps                   route hold repair
+SLVT share of logic cells           under 28%           3.8%                       route hold repair
+global-route congestion             67% cut load        2,608 edges                route hold repair
+router DRC markers                  no estimate         0                          route hold repair
+micro-TLB hit latency               5                   5                          sign-off 09db5e3
+main-TLB hit latency                9                   9                          sign-off 09db5e3
+hit translations per cycle          1.0                 1.0                        sign-off 09db5e3
+MBIST ``clk`` cycles                3,648               3,617                      sign-off 09db5e3
+workload power (estimate)           50.7 mW storm       69.0 mW                    sign-off 09db5e3
+IR drop at the storm's power       0.8%                1.33% VDD, 1.60% VSS       sign-off 09db5e3
 ==================================  ==================  =========================  ===================
 
-The bench figures come from sign-off's bench check on the RTL of commit
-``2f387f1``. Storm power and IR drop wait for the full sign-off on final
-layout 3. The slacks above come from a timing session that reads the
-extracted parasitics of each corner before the constraints, as sign-off
-does. It gives 17 ps less setup slack than the flow's final report on the
-same port-queue path. Hold at the slow corner is +28.8 ps and setup at the fast
-corner +307.3 ps. ``cfg_clk`` and ``tck`` have 1.2 ps and 3.9 ps of skew.
+The layout figures come from the flow's own reports and checks on the
+layout in ``runs/009-power-grid-and-route-eco.rst``, and the rest from the
+whole sign-off of that layout at commit ``09db5e3``. Sign-off's power check
+reads the activity of the workload run over its storm window, and its IR
+check holds the drop at that power to 2.4%, which is the requirements' 3% at
+1.25 times the power.
 
 RTL freeze
 ==========
