@@ -35,6 +35,7 @@ outline 53% sign-off   sign-off, whole   +15.7     0           +5.2       not re
 hold margin 25         GDS               +46       0           +15.2      3,124 edges                  0      27,534 (54.7%)
 grid over row 2        GDS               +42       0           -4.2       2,608 edges                  0      26,669 (53.0%)
 route hold repair      GDS               +41       0           +14.6      2,608 edges                  0      26,679 (53.0%)
+whole sign-off (pass)  sign-off, whole   +37.5     0           +12.4      not read                     0      26,679 (53.0%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -48,7 +49,8 @@ check in their name. Runs 7, 10 and 11 have a fault put in on purpose.
 Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``003-clock-tree-and-route.rst``, ``004-gated-netlist.rst``,
 ``005-equivalence.rst``, ``006-final-layout.rst``, ``007-first-signoff.rst``,
-``008-scan-mode-closure.rst``, ``009-power-grid-and-route-eco.rst``. From
+``008-scan-mode-closure.rst``, ``009-power-grid-and-route-eco.rst``,
+``010-signoff-pass.rst``. From
 scan closure 1 on, WNS and hold are the flow's final report on extracted
 wires, the overflow column gives the congested edges of the last global
 route, and DRC counts the router's markers, except on sign-off rows, where
