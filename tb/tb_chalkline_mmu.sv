@@ -89,6 +89,7 @@ module tb_chalkline_mmu;
   logic cfg_clk = 1'b0;
   logic tck = 1'b0;
   bit tck_running = 1'b0;
+  bit tck_by_hand = 1'b0;
   logic rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
   logic trst_n = 1'b1;
@@ -109,7 +110,7 @@ module tb_chalkline_mmu;
     #1.73;
     forever begin
       #20.0;
-      if (tck_running || tck) tck = ~tck;
+      if (!tck_by_hand && (tck_running || tck)) tck = ~tck;
     end
   end
 
@@ -894,13 +895,45 @@ module tb_chalkline_mmu;
   realtime tap_first_edge;
   realtime tap_last_edge;
 
+  // By hand, tck rises 0.4 clk periods after a clk edge, never before clk edge tap_rise_after,
+  // and tap_rise_edge keeps the count of that clk edge.
+  longint tap_rise_after = 0;
+  longint tap_rise_edge = 0;
+
   task automatic tap_cycle(bit tms_value, bit tdi_value, output logic tdo_value);
-    @(negedge tck);
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
-    tap_last_edge = $realtime;
+    if (tck_by_hand) begin
+      tms = tms_value;
+      tdi = tdi_value;
+      #20.0;
+      do begin
+        @(posedge clk);
+        #(clk_period * 0.4);
+      end while (edge_count < tap_rise_after);
+      tck = 1'b1;
+      tdo_value = tdo;
+      tap_rise_edge = edge_count;
+      tap_last_edge = $realtime;
+      #20.0;
+      tck = 1'b0;
+    end else begin
+      @(negedge tck);
+      tms = tms_value;
+      tdi = tdi_value;
+      @(posedge tck);
+      tdo_value = tdo;
+      tap_last_edge = $realtime;
+    end
+  endtask
+
+  // Hands tck between the free-running clock and the bench, always while it is low
+  task automatic tap_by_hand(bit on);
+    if (on) begin
+      if (tck) @(negedge tck);
+      tck_by_hand = 1'b1;
+    end else begin
+      #20.0;
+      tck_by_hand = 1'b0;
+    end
   endtask
 
   task automatic tap_reset();
@@ -2012,6 +2045,7 @@ module tb_chalkline_mmu;
 
     // tests from the protocol models
     test_held_response_upset(pages);
+    test_status_read_at_recovery(pages);
     test_held_control_upset(pages);
     test_recovery_shadow_upset(pages);
     test_recovery_reads_outstanding(pages);
@@ -2392,6 +2426,63 @@ module tb_chalkline_mmu;
     end_test();
   endtask
 
+  // A STATUS read is under way when an upset response starts recovery. The read was performed
+  // before recovery, since every access waits while recovery runs, so RECOVERY_ACTIVE reads 0.
+  // Recovery starts 9 to 21 edges after the request, after the read was taken in (about 5 edges)
+  // and before its data crosses to cfg_clk. A read taken in during the first recovery cycle, 3 or
+  // 4 edges after its request, does see RECOVERY_ACTIVE, so the offsets stay clear of that.
+  task automatic test_status_read_at_recovery(request_t resident[$]);
+    request_t hit;
+    logic [31:0] status;
+    int noncode_before;
+    int port;
+    longint request_edge;
+    longint ack_edge;
+    longint nearest;
+    longint farthest;
+    longint distance;
+
+    begin_test("status_read_at_recovery");
+    nearest = 1000;
+    farthest = -1000;
+    for (int offset = 2; offset <= 14; offset += 4) begin
+      port = offset / 4 % 2;
+      hit = same_page(resident[offset / 4]);
+      send(port, hit);
+      drain();
+      reg_write(REG_ERR_INJ, 32'h100);
+      noncode_before = err_noncode_cycles;
+      recovery_window_open();
+
+      // cfg_req rises four cfg_clk periods, 32 clk edges, after this negedge
+      @(negedge cfg_clk);
+      fork
+        begin
+          repeat (2) @(negedge cfg_clk);
+          reg_read(REG_STATUS, status);
+        end
+        begin
+          repeat (32 + offset) @(posedge clk);
+          send(port, same_page(hit));
+        end
+      join
+      request_edge = cfg_req_edge;
+      ack_edge = cfg_ack_edge;
+      recovery_window_close(noncode_before, "response upset during a STATUS read");
+      distance = noncode_start_edge - request_edge;
+      if (distance < nearest) nearest = distance;
+      if (distance > farthest) farthest = distance;
+      if (noncode_start_edge <= request_edge || noncode_start_edge >= ack_edge)
+        miss($sformatf("recovery started at edge %0d, outside the STATUS read from edge %0d to its acknowledge at %0d",
+                       noncode_start_edge, request_edge, ack_edge));
+      if (status[ST_RECOVERY_ACTIVE] !== 1'b0)
+        miss($sformatf("a STATUS read under way when recovery started %0d edges after its request reads %08h", distance, status));
+      drain();
+    end
+    $display("status_read_at_recovery: recovery from %0d to %0d edges after the STATUS request rose", nearest, farthest);
+    end_test();
+  endtask
+
   // ERR_INJ bit 9 flips set bit 0 of the next main-TLB write after its parity was taken. The target
   // page lies in set 0 and its neighbour in set 1, with the same tag, so a write let through into
   // the wrong set would hand the target's translation to the neighbour.
@@ -2649,6 +2740,73 @@ module tb_chalkline_mmu;
     axi_latency_min = 4;
     axi_latency_max = 24;
     drain();
+
+    test_mbist_end_status();
+  endtask
+
+  // Running stays high until done rises, so no sample of MBIST_STATUS after a start reads neither.
+  // The moment that done rises is found to one clk edge by bisection over whole passes, which all
+  // take the same number of clk edges from their Update-DR when tck is driven by hand.
+  task automatic test_mbist_end_status();
+    longint lower;
+    longint upper;
+    longint offset;
+    longint last_before;
+    longint first_after;
+    int passes;
+
+    begin_test("mbist_end_status");
+    wait_ports_ready();
+    tap_by_hand(1'b1);
+    mbist_pass_sampled(0, lower, upper);
+    passes = 1;
+    while (upper - lower > 2 && passes < 16) begin
+      offset = (lower + upper) / 2;
+      mbist_pass_sampled(offset, last_before, first_after);
+      if (first_after == offset) upper = offset;
+      else lower = offset;
+      passes++;
+    end
+    tap_by_hand(1'b0);
+    $display("mbist_end_status: done rises between %0d and %0d clk edges after the start, %0d passes", lower, upper, passes);
+    end_test();
+  endtask
+
+  // One pass, with MBIST_STATUS sampled first at clk edge start + offset (or at once for offset 0)
+  // and then as often as the TAP allows until done. The sample is taken by the rising edge that
+  // leaves Run-Test/Idle, two edges before Capture-DR loads it through the synchronizer.
+  task automatic mbist_pass_sampled(input longint offset, output longint last_before, output longint first_after);
+    logic [31:0] data;
+    logic unused;
+    longint start_edge;
+    longint sampled;
+    int polls;
+
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(2, 32'h1, data);
+    start_edge = tap_rise_edge;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_rise_after = offset > 0 ? start_edge + offset : 0;
+    last_before = 0;
+    first_after = 0;
+    polls = 0;
+    do begin
+      tap_cycle(1'b1, 1'b0, unused);
+      sampled = tap_rise_edge - start_edge;
+      tap_rise_after = 0;
+      if (polls == 0 && offset > 0 && sampled != offset)
+        miss($sformatf("MBIST_STATUS sampled at clk edge %0d of the pass, wanted %0d", sampled, offset));
+      tap_cycle(1'b0, 1'b0, unused);
+      tap_cycle(1'b0, 1'b0, unused);
+      tap_shift(2, 32'h0, data, 0);
+      if (data[1:0] === 2'b00)
+        miss($sformatf("MBIST_STATUS sampled %0d clk edges after the start reads neither done nor running", sampled));
+      if (data[0] === 1'b1) first_after = sampled;
+      else last_before = sampled;
+      polls++;
+    end while (data[0] !== 1'b1 && polls < 40);
+    if (data[0] !== 1'b1) miss("a pass sampled by hand never reported done");
+    wait_ports_ready();
   endtask
 
   // refill hazards and stale entries
@@ -2740,6 +2898,7 @@ module tb_chalkline_mmu;
     axi_latency_max = 24;
     test_replay_after_refill();
     test_refill_same_set_offsets();
+    test_refill_after_stale_walk();
     reg_write(REG_CTRL, 32'h3);
   endtask
 
@@ -2838,6 +2997,73 @@ module tb_chalkline_mmu;
     end_test();
   endtask
 
+  // A context write makes the walk of a page stale just after its refill, while lookups of the page
+  // that read the set before the write are still in the pipeline. Those lookups start a second walk,
+  // whose refill finds the page in the set and must write over its way. CTX_ID(7) is unused here.
+  task automatic test_refill_after_stale_walk();
+    request_t incoming;
+    request_t residents[$];
+    logic [39:0] leaf;
+    int offset;
+    int raced;
+
+    begin_test("refill_after_stale_walk");
+    raced = 0;
+    for (int trial = 0; trial < 9; trial++) begin
+      offset = trial - 7;
+      incoming = new_page(trial % 3, 30, trial, 0, 340 + trial);
+      leaf = leaf_of(incoming);
+      axi_held[leaf] = 1'b1;
+      send(0, incoming);
+      wait_reads(leaf, 1, "walk ahead of a context write");
+
+      // a second walk keeps its leaf read until the command has ended, so that its refill is written
+      axi_held[leaf] = 1'b1;
+
+      // cfg_req rises two cfg_clk periods, 16 clk edges, after this negedge
+      @(negedge cfg_clk);
+      fork
+        reg_write(REG_CTX_BASE + 8'd14, 32'h0);
+        begin
+          repeat (14 + offset) @(posedge clk);
+          for (int n = 0; n < 8; n++) send(1, same_page(incoming));
+          repeat (2) @(posedge clk);
+          release_read(leaf);
+        end
+      join
+
+      // The trial raced when the page answers from the main TLB while its second walk still waits.
+      if (read_in_flight(leaf)) begin
+        send(0, same_page(incoming));
+        wait_port_idle(0, 200);
+        if (port_idle(0)) raced++;
+      end
+      axi_held.delete(leaf);
+      release_read(leaf);
+      drain();
+      if (reads_of(leaf) < 2) continue;
+
+      // the page holds one way, so three more pages fill the set and none is evicted
+      residents.delete();
+      for (int w = 1; w < 4; w++) residents.push_back(new_page(w - 1, 30, trial, w, 340 + trial));
+      foreach (residents[i]) send(i % 2, residents[i]);
+      drain();
+      for (int n = 0; n < 2; n++) begin
+        foreach (residents[i]) send(n, same_page(residents[i]));
+        send(1 - n, same_page(incoming));
+      end
+      drain();
+      if (reads_of(leaf) != 2) miss($sformatf("R beat %0d edges after the CTX_ID request: the page walked %0d times", offset, reads_of(leaf)));
+      foreach (residents[i])
+        if (reads_of(leaf_of(residents[i])) != 1)
+          miss($sformatf("R beat %0d edges after the CTX_ID request: a page of the set walked %0d times", offset,
+                         reads_of(leaf_of(residents[i]))));
+    end
+    $display("refill_after_stale_walk: %0d of 9 trials installed the page while a second walk of it ran", raced);
+    if (raced == 0) miss("no trial installed the page while a second walk of it ran");
+    end_test();
+  endtask
+
   // Micro-TLB hits and a fault queued behind a walk leave after it, and the other port is not held up.
   task automatic test_port_order_mixed_hits(request_t hits[$]);
     request_t slow;
@@ -2925,7 +3151,7 @@ module tb_chalkline_mmu;
       "invalidate": watchdog_ns = 250000.0;
       "errors": watchdog_ns = 300000.0;
       "resets": watchdog_ns = 60000.0;
-      "mbist": watchdog_ns = 60000.0;
+      "mbist": watchdog_ns = 100000.0;
       "hazards": watchdog_ns = 100000.0;
       default: watchdog_ns = 1000.0;
     endcase
