@@ -117,3 +117,8 @@ max = 9
 [[goal]]
 figure = "bench_mbist_clk_cycles"
 max = 29999
+
+# Outline fixed at RTL freeze for 53% utilization: die 451.224 x 114.21 um
+[[goal]]
+figure = "die_area_um2"
+max = 51535
