@@ -65,19 +65,26 @@ proc clock_groups {block} {
 
 # Buffers go ahead of each group's pin until its registers see the clock with
 # the latest group. A group more than 40 ps behind the median is not
-# followed, so that one slow tree does not delay all others.
-proc balance_clock_groups {groups rounds prefix parasitics} {
+# followed, so that one slow tree does not delay all others. An empty
+# parasitics option keeps the parasitics that are loaded, which on a routed
+# layout are the extracted ones. A positive offset aims that far below the
+# latest group, so that rounding to whole buffers does not carry a group
+# past it.
+proc balance_clock_groups {groups rounds prefix parasitics {offset 0.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set delay_master BUFx4_ASAP7_75t_L
   set delay_step 25.0
   set delay_count 0
   for {set round 0} {$round < $rounds && [llength $groups] > 0} {incr round} {
-    estimate_parasitics $parasitics
+    if {$parasitics ne ""} {
+      estimate_parasitics $parasitics
+    }
     set latencies [lmap group $groups {mean_arrival [lindex $group 1]}]
     set sorted [lsort -real $latencies]
     set median [lindex $sorted [expr {[llength $sorted] / 2}]]
     set latest [tcl::mathfunc::max {*}[lmap latency $latencies {expr {$latency <= $median + 40.0 ? $latency : $median}}]]
+    set latest [expr {$latest - $offset}]
     utl::report [format "Balance round %d: %d groups, earliest %.1f ps, median %.1f ps, target %.1f ps, latest %.1f ps" \
       $round [llength $groups] [lindex $sorted 0] $median $latest [lindex $sorted end]]
     foreach group $groups latency $latencies {

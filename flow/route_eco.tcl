@@ -1,20 +1,24 @@
-# Hold repair on the routed layout
-# Repair after global routing keeps 15 ps of hold margin on estimated wires,
-# and detailed routing can take 20 ps of it from a short scan hop once the
-# clock wires are drawn. The routed layout is extracted here, each endpoint
-# that still misses hold gets delay buffers, and only the nets that the
-# repair touched are routed again.
+# Clock balance and hold repair on the routed layout
+# The balance after global routing reads clock wires from the global-route
+# estimate, which overstates the long trunk nets by 15 to 40 ps, the more the
+# further a group sits from the root. The groups at the east end (the
+# checker's gated registers) therefore come out up to 50 ps early once the
+# wires are drawn. The routed layout is extracted here, and each clk group
+# that is still early gets delay buffers ahead of its tap or gate.
+# Repair after global routing also keeps 15 ps of hold margin on estimated
+# wires, and detailed routing can take 20 ps of it from a short scan hop once
+# the clock wires are drawn, so each endpoint that still misses hold gets
+# delay buffers as well. Only the nets that either step touched are routed
+# again.
 set flow_dir [file dirname [info script]]
 source $flow_dir/regions.tcl
+source $flow_dir/clock_balance.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set hold_slack [sta::worst_slack_cmd min]
 utl::report [format "Routed hold WNS before the repair: %.2f ps" [expr {$hold_slack * 1e12}]]
 report_checks -path_delay min -group_path_count 5 -format end
-if {$hold_slack >= 0} {
-  return
-}
 
 # Places before the repair
 set block [ord::get_db_block]
@@ -24,6 +28,16 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock groups on extracted wires
+# One round, aimed one delay buffer (25 ps) below the latest group, so that
+# only groups more than a buffer and a half early take one. Those are the
+# dozen gated groups at the east end, and the rest of the tree, with the
+# hold and setup repair made on it, stays as it is. The test clocks follow
+# clk's mean from the earlier rounds and are left as they are.
+set_propagated_clock [all_clocks]
+balance_clock_groups [clock_groups $block] 1 clk_routed_delay "" 25.0
+
 repair_timing -hold -hold_margin 5 -skip_cell_moves -verbose
 source $flow_dir/regions_update.tcl
 detailed_placement
@@ -50,7 +64,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::report "Nets routed again after the hold repair: [llength $rerouted]"
+utl::report "Nets routed again after the balance and hold repair: [llength $rerouted]"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
