@@ -128,6 +128,19 @@ begin
   end;
 end;
 
+function SlotFree(s: Slot): boolean;
+begin
+  return walk[s].state = W_IDLE & !axi_busy[s];
+end;
+
+-- The RTL takes the lowest-numbered free slot. Slots are a scalarset here,
+-- and the verifier would always put the idle slot first, so a miss is
+-- offered every free slot instead.
+function Offered(s: Slot): boolean;
+begin
+  return SlotFree(s) | !(exists t: Slot do SlotFree(t) end);
+end;
+
 procedure ClearEntry(var entry: Entry);
 begin
   undefine entry;
@@ -256,10 +269,9 @@ begin
 end;
 
 -- miss handling shared by lookups and replays
-procedure Miss(port: Port; k: Index);
+procedure Miss(port: Port; k: Index; slot: Slot);
 var page: Page;
 var joined: boolean;
-var started: boolean;
 begin
   page := queue[port][k].page;
   joined := false;
@@ -291,26 +303,22 @@ begin
     return;
   end;
 
-  -- new walk on a free slot whose AXI id has no read outstanding
-  started := false;
-  for s: Slot do
-    if !started & walk[s].state = W_IDLE & !axi_busy[s] then
-      started := true;
-      assert walk[s].state = W_IDLE "walk slot owned by two walks";
-      assert !axi_busy[s] "AXI id owned by two reads";
-      walk[s].state := W_READ;
-      walk[s].page := page;
-      walk[s].current := true;
-      -- the walk cache is not trusted until a context write has cleared it
-      if wc_valid & cmd != C_CTX_WRITE then
-        walk[s].table := wc_table;
-      else
-        walk[s].table := shadow_main;
-      end;
-      axi_busy[s] := true;
-      queue[port][k].state := E_WALK;
-      queue[port][k].slot := s;
+  -- new walk, or a later retry while every slot is busy
+  if SlotFree(slot) then
+    assert walk[slot].state = W_IDLE "walk slot owned by two walks";
+    assert !axi_busy[slot] "AXI id owned by two reads";
+    walk[slot].state := W_READ;
+    walk[slot].page := page;
+    walk[slot].current := true;
+    -- the walk cache is not trusted until a context write has cleared it
+    if wc_valid & cmd != C_CTX_WRITE then
+      walk[slot].table := wc_table;
+    else
+      walk[slot].table := shadow_main;
     end;
+    axi_busy[slot] := true;
+    queue[port][k].state := E_WALK;
+    queue[port][k].slot := slot;
   end;
 end;
 
@@ -372,9 +380,9 @@ end;
 
 -- lookups and replays
 
-ruleset port: Port; k: Index do
+ruleset port: Port; k: Index; s: Slot do
   rule "lookup"
-    phase = P_RUN & queue[port][k].state = E_LOOKUP
+    phase = P_RUN & queue[port][k].state = E_LOOKUP & Offered(s)
   ==>
   var hit: boolean;
   begin
@@ -386,16 +394,16 @@ ruleset port: Port; k: Index do
       end;
     end;
     if !hit then
-      Miss(port, k);
+      Miss(port, k, s);
     end;
   end;
 
   -- replayed requests walk again without a lookup
   rule "replay"
-    phase = P_RUN & queue[port][k].state = E_REPLAY
+    phase = P_RUN & queue[port][k].state = E_REPLAY & Offered(s)
   ==>
   begin
-    Miss(port, k);
+    Miss(port, k, s);
   end;
 end;
 
