@@ -4,12 +4,13 @@
 SHELL := /bin/bash
 CONFIG := signoff/chalkline_mmu.toml
 
-.PHONY: all bench synth place ci early signoff model clean
+.PHONY: all bench synth place ci early signoff model clean handoff
 
 all: place
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/handoff.mk
 include tools/sim.mk
 -include mk/model.mk
 
