@@ -1,15 +1,18 @@
 # Layout and congestion pictures drawn from a placed or routed DEF
+import os
 import re
 import pya
 
-lef_dir = "/opt/orfs/flow/platforms/asap7/lef/"
+# The platform's folder as the flow names it, else the installed flow's copy
+platform_dir = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+lef_dir = os.path.join(platform_dir, "lef")
 lef_files = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef", "fakeram_256x64.lef"]
 
 sizes = {}
 for name in lef_files:
     macro = None
-    for line in open(lef_dir + name):
+    for line in open(os.path.join(lef_dir, name)):
         words = line.split()
         if len(words) >= 2 and words[0] == "MACRO":
             macro = words[1]
