@@ -134,3 +134,12 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n", "trst_n"]
 modes = ["scan_capture"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset directly and holds it stable around the capture edge"
+
+# Abstracts for chip integration, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
