@@ -100,9 +100,9 @@ M9     north-south  VDD   41      x = 9.08 + 10.8 k            y from 1.071 to 1
 M9     north-south  VSS   42      x = 6.48 + 10.8 k            y from 1.071 to 113.139
 =====  ===========  ====  ======  ===========================  ========================
 
-The M9 straps are the block's supply pins. They stop about 1 um inside the
-outline, so the chip reaches the block only through bumps on them and not
-by abutment. The grid assumes flip-chip bumps at 50 um pitch for each rail,
+The M8 and M9 straps are the block's supply pins in the LEF abstract. They
+stop about 1 um inside the outline, so the chip reaches the block only
+through bumps on the M9 straps and not by abutment. The grid assumes flip-chip bumps at 50 um pitch for each rail,
 with the VSS bumps 25 um east of the VDD bumps, in one row along the middle
 of the block (y = 57.105 um). Measured from the origin, VDD bumps sit at
 x = 25, 75 ... 425 um and VSS bumps at x = 50, 100 ... 450 um, nine of each.
@@ -193,7 +193,7 @@ sign-off assumes. An ideal edge at the pin arrives 4 to 7 ps sooner at SS.
 SRAM clock pins, clock gates, the lockup latches and the falling-edge
 ``tdo`` flop are left out. We measured them on the routed layout of the run
 "route hold repair" (``09db5e3``) with the flow's extraction, in one timing
-session for each corner, at SS (0.63 V, 100 C) and FF (0.77 V, 25 C).
+session for each corner, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
 Sign-off's own extraction puts the means up to 7 ps later.
 
 Port budgets
@@ -215,7 +215,7 @@ ports                            clock         chip's share, in and out
 ``axi_*``                        ``clk``       625 ps
 ``err_pair``                     ``clk``       560 ps (out)
 ``scan_in``, ``scan_out``        ``clk``       560 ps
-``cfg_*`` handshake and data      ``cfg_clk``   4 ns
+``cfg_*`` handshake and data     ``cfg_clk``   4 ns
 ``tms``, ``tdi``, ``tdo``        ``tck``       16 ns, ``tdo`` launched on the falling edge
 every port, scan modes           any           4 ns of the tester's 10 ns
 ===============================  ============  ==========================================
@@ -390,6 +390,56 @@ in ``STATUS`` and advances ``CNT_RECOVERY``, which software reads through the
 register port to tell a single upset from a repeated fault. Writing bit 0 of
 ``ERR_INJ`` injects one mismatch, which drives the pair out of its code and
 runs one recovery, so the path to the monitor can be tested in the field.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed layout into
+``build/handoff/`` and reads each one back with the tool that consumes it.
+The LEF and Liberty abstracts, which the chip reads first, are also
+committed in ``views/``, and sign-off compares the committed files with the
+ones just built.
+
+==================================  ====================================================
+file                                content and use
+==================================  ====================================================
+``chalkline_mmu.lef``               Outline, signal pins with their layers, M1 to M7
+                                    blocked over the whole outline, and the M8 and M9
+                                    straps as the VDD and VSS pins. For the chip's
+                                    floorplan, routing and bump map.
+``chalkline_mmu_slow.lib``,         Timing abstracts of the ``func`` mode at SS
+``chalkline_mmu_fast.lib``          (0.63 V, 100 C) and FF (0.77 V, 0 C): port arcs and
+                                    checks, pin loads and clock tree paths. For the
+                                    chip's timing in ``func`` and ``mbist``.
+``chalkline_mmu.v``                 Netlist of the routed layout with scan and MBIST,
+                                    without fill, tap and decap cells. For the chip's
+                                    netlist, gate-level simulation and test patterns.
+``chalkline_mmu.slow.spef``,        Parasitics of the routed layout. The kit has one
+``chalkline_mmu.fast.spef``         extraction model, so both files hold the same
+                                    extraction, which the flow's final timing reads at
+                                    both corners. For flat timing with the netlist.
+``chalkline_mmu.func.sdc`` and      Stand-alone constraints of each mode, with the port
+the same for ``mbist``,             delays as numbers. Their header names the commit and
+``scan_shift``, ``scan_capture``    the layout. For timing the block with its netlist and
+                                    SPEF, and for the scan modes at chip level.
+``chalkline_mmu.gds``               Layout with the kit's cells merged. The kit ships no
+                                    layout of its SRAMs, so their cells are empty. For the
+                                    chip's GDS merge.
+``scan_chains.txt``                 The chain description. For pattern generation and
+                                    the tester.
+``pin_order.csv``                   Edge, layer and centre of every pin.
+``checksums.md5``                   MD5 sums of the files above.
+==================================  ====================================================
+
+The abstracts cover only the functional mode. The ``mbist`` mode has the
+same clocks, ports and crossings, so the same abstracts serve it, while the
+scan modes are timed flat with the netlist, the SPEF and their own
+constraints. The SDC files name the register nearest the mean clock arrival
+as their reference pin, so they only apply with the netlist. The Liberty
+abstracts carry a minimum and a maximum clock tree path for each clock pin.
+For ``clk`` the minimum is that of the SRAM clock pins, which are tapped early
+on purpose, so the chip's tree should balance to the means under Clocks and
+not to either table.
 
 Estimates
 ---------
