@@ -7,8 +7,8 @@ Each copy sits between its core's load-store unit to the north and its L2
 slice to the south. The translation ports face the load-store unit, the AXI4
 read port faces the L2, and the register port, the TAP, the error pair and
 the scan ports leave on the west edge. Inside its outline the block uses
-every layer up to M9. Signals are routed on M7 and below, and M8 and M9 carry
-the block's own supply mesh, which the chip feeds from bumps straight above it.
+all layers up to M9. Signals are routed on M7 and below, and M8 and M9 carry
+the block's supply mesh, which the chip feeds from bumps straight above it.
 The chip routes nothing over the block.
 
 We wrote these notes for the chip team, who take the block from its views
@@ -23,12 +23,12 @@ Outline and pins
 ----------------
 
 The block is a rectangle of 451.224 x 114.21 um with its origin at the
-south-west corner. The east edge has no pins. Every pin is a shape 0.024 um
+south-west corner. The east edge has no pins. Each pin is a shape 0.024 um
 wide that reaches 0.4 um in from the edge, centred on a track of 0.048 um
 pitch that starts 0.012 um from the origin. The north and south pins use M5
 tracks and the west pins M4 tracks. Within a group the pins follow the order
 given below, west to east on the north and south edges and south to north on
-the west edge, and every bus starts with its most significant bit. The pin
+the west edge, and a bus starts with its most significant bit. The pin
 order file gives the edge, layer and centre of each of the 523 pins.
 
 =====  =====  ===================  ====================================================
@@ -59,10 +59,10 @@ Orientation
 
 A copy may be placed as it is (N) or mirrored east to west (FN). Both keep
 the translation ports on the north edge and the AXI4 port on the south edge.
-FN moves the west-edge ports to the east edge and reverses the order of every
-group along its edge, which suits the copies whose register port and TAP
-should face east. Because the width is an odd number of half tracks, a
-mirrored pin still lands on the same 0.048 um track grid.
+FN moves the west-edge ports to the east edge and reverses the order of the
+groups along each edge, which suits the copies whose register port and TAP
+should face east. The width is an odd number of half tracks, and a mirrored
+pin therefore still lands on the same 0.048 um track grid.
 
 ==========  ============  ============  ==============================================
 placement   north edge    west ports    use
@@ -73,23 +73,23 @@ FS          south         west          only where the load-store unit lies sout
 S           south         east          only where the load-store unit lies south
 ==========  ============  ============  ==============================================
 
-Every flip keeps each layer in its own direction, so the pins stay on
-tracks that cross their edge and the M8 and M9 straps keep their directions.
-A north-south flip (FS or S) turns the translation ports towards the L2, so
-it is only of use in a floorplan where the load-store unit lies south of the
-block. The height is not a whole number of M4 tracks, so under FS and S the
-west pins lie 0.006 um off the grid that an unflipped copy uses, and the
-origin must be offset to match. A rotation by 90 degrees is not allowed. It would turn every layer
-across its preferred direction, which the kit's rules forbid (M6, for
-example, has a limit on its width in y), and it would leave the pins on
-tracks that run along the edge.
+A flip keeps each layer in its direction. The pins stay on tracks that
+cross their edge, and the M8 and M9 straps keep their directions. A
+north-south flip (FS or S) turns the translation ports towards the L2 and is
+only of use in a floorplan where the load-store unit lies south of the
+block. The height is not a whole number of M4 tracks, and under FS and S the
+west pins lie 0.006 um off the grid that an unflipped copy uses, so the
+origin must be offset to match. A rotation by 90 degrees is not allowed. It
+would turn each layer across its preferred direction, which the kit's rules
+forbid (M6, for example, has a limit on its width in y), and it would leave
+the pins on tracks that run along the edge.
 
 Supply grid and bumps
 ---------------------
 
 The plan describes the grid from the M1 and M2 rails up to the M7 straps. M8
 and M9 carry only this grid, as straps 1.6 um wide with a VDD and a VSS strap
-2.6 um apart in every 10.8 um.
+2.6 um apart in each 10.8 um.
 
 =====  ===========  ====  ======  ===========================  ========================
 layer  direction    net   straps  centres (um from origin)     extent (um)
@@ -101,32 +101,32 @@ M9     north-south  VSS   42      x = 6.48 + 10.8 k            y from 1.071 to 1
 =====  ===========  ====  ======  ===========================  ========================
 
 The M8 and M9 straps are the block's supply pins in the LEF abstract. They
-stop about 1 um inside the outline, so the chip reaches the block only
-through bumps on the M9 straps and not by abutment. The grid assumes flip-chip bumps at 50 um pitch for each rail,
-with the VSS bumps 25 um east of the VDD bumps, in one row along the middle
-of the block (y = 57.105 um). Measured from the origin, VDD bumps sit at
-x = 25, 75 ... 425 um and VSS bumps at x = 50, 100 ... 450 um, nine of each.
-Each bump is a 16 um pad that lands on the M9 straps of its own net below it.
-Sign-off fed the grid at exactly these places as ideal sources (42 points on
-VDD and 39 on VSS). The chip's bump map must give every copy at least these
-bumps, seen from the copy's own origin. A map that shifts them, which is what
-an unchanged map does to an FN copy, was not analysed.
+stop about 1 um inside the outline, and the chip reaches the block only
+through bumps on the M9 straps, not by abutment. The grid assumes flip-chip
+bumps at 50 um pitch for each rail, with the VSS bumps 25 um east of the VDD
+bumps, in one row along the middle of the block (y = 57.105 um). Measured
+from the origin, VDD bumps sit at x = 25, 75 ... 425 um and VSS bumps at
+x = 50, 100 ... 450 um, nine of each. Each bump is a 16 um pad that lands on
+the M9 straps of its net below it. Sign-off fed the grid at these places as ideal
+sources (42 points on VDD and 39 on VSS). The chip's bump map must give each
+copy at least these bumps, seen from the copy's origin. A map that shifts
+them, which is what an unchanged map does to an FN copy, was not analysed.
 
 Power and static IR drop
 ------------------------
 
 Sign-off measured the power of the functional mode over the storm window of
-the workload run (4,670 to 14,211 ns, every request missing both micro-TLBs
-with four walks in flight), at TT and 0.7 V on the extracted layout, in the
-run "whole sign-off (pass)". For ``mbist`` and ``scan_shift`` we simulated the
-routed netlist of "route hold repair" (``09db5e3``) ourselves, with the kit's
-cell models and without cell delays, and read the dump into a power analysis
-of the same layout at TT with the flow's extraction and the mode's own
-constraints. The ``mbist`` figure covers 2,000 ``clk`` cycles of a March C-
-pass from 100 cycles after its start, and the ``scan_shift`` figure 256
-shifts of a random pattern through all 20 chains at 100 MHz after the chains
-had filled. ``scan_capture`` was not analysed, because no test patterns
-exist.
+the workload run (4,670 to 14,211 ns, in which each request misses both
+micro-TLBs with four walks in flight), at TT and 0.7 V on the extracted
+layout, in the run "whole sign-off (pass)". For ``mbist`` and ``scan_shift``
+we simulated the routed netlist of "route hold repair" (``09db5e3``)
+ourselves, with the kit's cell models and without cell delays, and read the
+dump into a power analysis of the same layout at TT with the flow's
+extraction and the constraints of the mode. The ``mbist`` figure covers 2,000
+``clk`` cycles of a March C- pass from 100 cycles after its start, and the
+``scan_shift`` figure 256 shifts of a random pattern through all 20 chains at
+100 MHz after the chains had filled. ``scan_capture`` was not analysed,
+because no test patterns exist.
 
 ==========================================  ============  ===========  ==============
 part (mW)                                   ``func``      ``mbist``    ``scan_shift``
@@ -143,16 +143,16 @@ total                                       69.0          70.2         15.3
 Sign-off counts the SRAMs twice, once from their Liberty view and once from
 the figures that the specification gives for this analysis (3.0 mW for each
 256x128 macro and 1.8 mW for each 256x64 macro). The ``mbist`` column counts
-them the same way, so that it compares with the storm. Both totals, and the
-drop below, are therefore high by the Liberty part. A memory test draws
-about as much as the storm, so the drop budget below covers it. In scan
-shift the SRAM enables come from shifted flops, so the SRAMs read and write
-at random, but at 100 MHz only their Liberty figure is given.
+them the same way to compare with the storm. Both totals, and the drop
+below, are therefore high by the Liberty part. A memory test draws about as
+much as the storm, and the drop budget below covers it. In scan shift the
+SRAM enables come from shifted flops and the SRAMs read and write at random,
+but at 100 MHz only their Liberty figure is given.
 
 The specification allows a static drop of 3% per rail at 1.25 times the
-storm's power, from the bump to the cell. Sign-off checks the block's own
+storm's power, from the bump to the cell. Sign-off checks the block's
 part, from ideal sources at the bumps, against 2.4% at the storm's power.
-That is the same 3%, because a static drop scales with the current, so the
+Because a static drop scales with the current, that is the same 3%, and the
 limit itself keeps nothing back for the chip. We share the 3% as measured.
 The block takes what its grid drops at 1.25 times the storm, and the bumps,
 the package and the chip's supply network get the rest.
@@ -171,11 +171,10 @@ rail, about 14 mA through each of its nine bumps of that rail.
 Clocks
 ------
 
-The three clocks enter on their own pins and are asynchronous to each other
-in the functional and MBIST modes. In both scan modes the tester drives them
-at 100 MHz and they are timed together, so the trees of ``cfg_clk`` and
-``tck`` start with delay buffers that bring their mean arrival close to that
-of ``clk``.
+The three clocks are asynchronous to each other in the functional and
+MBIST modes. In both scan modes the tester drives them at 100 MHz and they
+are timed together. The trees of ``cfg_clk`` and ``tck`` therefore start with
+delay buffers that bring their mean arrival close to that of ``clk``.
 
 ===========  =========  =======  =========  ==================  =========  ==================
 clock        pin        func     mean, SS   spread, SS          mean, FF   spread, FF
@@ -194,14 +193,14 @@ SRAM clock pins, clock gates, the lockup latches and the falling-edge
 ``tdo`` flop are left out. We measured them on the routed layout of the run
 "route hold repair" (``09db5e3``) with the flow's extraction, in one timing
 session for each corner, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
-Sign-off's own extraction puts the means up to 7 ps later.
+The extraction of sign-off puts the means up to 7 ps later.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Every port budget counts from the mean arrival of its clock at the block's
+A port budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin. The constraints name the register nearest
-that mean as the reference pin of every input and output delay. For the
+that mean as the reference pin of each input and output delay. For the
 block to meet its budgets, the chip's registers that launch into the block
 or capture from it must see the edge when that mean register does. The
 chip's tree should therefore take each clock pin as a sink with the mean
@@ -217,29 +216,29 @@ ports                            clock         chip's share, in and out
 ``scan_in``, ``scan_out``        ``clk``       560 ps
 ``cfg_*`` handshake and data     ``cfg_clk``   4 ns
 ``tms``, ``tdi``, ``tdo``        ``tck``       16 ns, ``tdo`` launched on the falling edge
-every port, scan modes           any           4 ns of the tester's 10 ns
+all ports, scan modes            any           4 ns of the tester's 10 ns
 ===============================  ============  ==========================================
 
 The share is the part of the cycle that the chip uses outside the block: its
 clock-to-output and wire up to an input, or its wire and setup after an
-output. Every minimum delay is 0, so an input must not change before the
+output. The minimum delays are 0. An input must not change before the
 reference edge, and the chip's capture of an output must hold against the
-same edge. Sign-off drives every input with ``BUFx2_ASAP7_75t_L`` and loads
-every output with 10 fF. The resets have no budget. They are bounded as
+same edge. Sign-off drives each input with ``BUFx2_ASAP7_75t_L`` and loads
+each output with 10 fF. The resets have no budget. They are bounded as
 asynchronous inputs, as the plan's table of crossings gives.
 
 Resets
 ------
 
-Each clock domain has its own active-low reset: ``rst_n`` for the ``clk``
+Each clock domain has an active-low reset: ``rst_n`` for the ``clk``
 domain (also the AXI4 ARESETn), ``cfg_rst_n`` for the register port's
 request side and ``trst_n`` for the TAP. Each acts at once when asserted.
-``rst_n`` and ``cfg_rst_n`` are released through two flops of their own
+``rst_n`` and ``cfg_rst_n`` are released through two flops of their
 clock, and ``trst_n`` acts with ``tck`` stopped.
 
 At power-up the chip should assert all three, ``trst_n`` included (or tie
 ``trst_n`` to the chip's power-on reset), so that the TAP starts in
-Test-Logic-Reset and no memory test can start on its own. They may then be
+Test-Logic-Reset and no memory test can start by itself. They may then be
 released in any order and at any time, because each release is synchronized
 inside. The ``clk`` domain needs its clock to leave reset. It then reloads its
 context registers and runs the invalidation sweep, and the translation ports
@@ -259,7 +258,7 @@ of reads issued before the reset are dropped as stray.
 Modes and test pins
 -------------------
 
-The block has four modes, each with its own constraints. The test pins hold
+The block has four modes, each with a constraint file. The test pins hold
 these values, and the clocks run as shown.
 
 ================  ==============  ============  =====================  ======================  ===========================
@@ -274,8 +273,8 @@ mode              ``test_mode``   ``scan_en``   ``clk``, ``cfg_clk``   ``tck``, 
 
 In the functional mode the chip holds ``test_mode``, ``scan_en`` and
 ``scan_in`` at 0, and may leave ``scan_out`` open, which toggles with the last
-flop of each chain. ``test_mode`` bypasses the reset synchronizers, so in the
-scan modes each reset pin reaches its flops directly and the patterns
+flop of each chain. ``test_mode`` bypasses the reset synchronizers, and in
+the scan modes each reset pin reaches its flops directly and the patterns
 control it. The TAP is not in the chains, and the shift simulation holds
 ``tck`` and ``trst_n`` low, which keeps it in Test-Logic-Reset.
 
@@ -284,10 +283,10 @@ Scan chains
 
 The routed netlist has 20 chains with 19,183 flops, from ``scan_in[i]`` to
 ``scan_out[i]``. They shift on the rising edges of ``clk`` and ``cfg_clk``
-together, and the longest chain makes a full load 960 shifts. Every scan
-flop drives the chain from its QN output, so each flop holds the complement
-of the one before it, and a chain of odd length returns its bits inverted at
-``scan_out``.
+together, and the longest chain makes a full load 960 shifts. A scan flop
+drives the chain from its QN output. Each flop therefore holds the
+complement of the one before it, and a chain of odd length returns its bits
+inverted at ``scan_out``.
 
 ==========  ============  ======  ===============
 chains      flops of      length  ``scan_out``
@@ -298,8 +297,8 @@ chains      flops of      length  ``scan_out``
 12 to 19    shared logic  959     inverted
 ==========  ============  ======  ===============
 
-A copy's chains hold its own flops and the shared flops nearest to its
-region, so no chain joins the two copies. Chains 13 and 14 start with
+The chains of a copy hold its flops and the shared flops nearest to its
+region, and no chain joins the two copies. Chains 13 and 14 start with
 register-port flops on ``cfg_clk`` (5 and 30 of them) and continue on ``clk``
 behind a lockup latch (``scan_lockup_13_0`` after stage 4 and
 ``scan_lockup_14_0`` after stage 29). A latch adds no stage. Outside the
@@ -307,9 +306,9 @@ chains are 87 sequential cells: 71 TAP flops on ``tck``, 4 TAP control flops
 on ``clk`` with an asynchronous set or reset, 8 synchronizer flops and 4
 reset synchronizer flops, each with an asynchronous reset.
 
-The chain description lists every flop in shift order with its clock and
+The chain description lists the flops in shift order with their clock and
 polarity. Its format is explained in the scan notes. The shift through all 20
-chains of the routed netlist passes in the project's own simulation, and
+chains of the routed netlist passes in the project's simulation, and
 setup and hold in both scan modes pass at SS, TT and FF with the 4 ns port
 budgets (run "whole sign-off (pass)"). No ATPG patterns have been made, so
 the fault coverage is not known.
@@ -327,9 +326,9 @@ aborts the test. The sequence is:
    ``tms`` high.
 #. Load the instruction ``MBIST_CTRL`` and shift in start = 1. Its Update-DR
    starts one pass.
-#. The translation ports drop ready and the block completes every held
-   request, so the load-store unit must go on taking responses and the L2
-   must answer the reads in flight. The test then takes the SRAMs.
+#. The translation ports drop ready and the block completes the held
+   requests. The load-store unit must go on taking responses and the L2 must
+   answer the reads in flight. The test then takes the SRAMs.
 #. Wait in Run-Test/Idle while the pass runs. The plan counts its cycles.
 #. Load ``MBIST_STATUS`` and shift out its 12 bits. Repeat until done is 1
    and running is 0.
@@ -368,7 +367,7 @@ Error pair
 ----------
 
 ``err_pair[1:0]`` carries the lockstep verdict. While the two copies agree it
-alternates between 01 and 10 at every ``clk`` edge, idle cycles included. A
+alternates between 01 and 10 at each ``clk`` edge, idle cycles included. A
 safety monitor outside the block, clocked by the same ``clk``, should report a
 fault when at a rising edge
 
@@ -378,23 +377,24 @@ fault when at a rising edge
 
 The pair is 00 while the ``clk`` domain is in reset. It shows 10 when the
 internal reset ends, two edges after ``rst_n`` rises, and alternates from
-then on, so the monitor starts checking at the first 10 and reports a fault
-if that does not come within a few edges.
+then on. The monitor starts checking at the first 10 and reports a fault if
+that does not come within a few edges.
 
 After an error the block recovers by itself. It flushes both copies, waits
-for every outstanding AXI read, reloads both copies and replays the held
+for the outstanding AXI reads, reloads both copies and replays the held
 requests, and the pair alternates again when recovery ends. How long that
-takes depends on the L2 latency, so a monitor that times recovery must allow
-for the slowest read. Every recovery sets ``LOCKSTEP_ERR`` or ``INTERNAL_ERR``
+takes depends on the L2 latency, and a monitor that times recovery must allow
+for the slowest read. Each recovery sets ``LOCKSTEP_ERR`` or ``INTERNAL_ERR``
 in ``STATUS`` and advances ``CNT_RECOVERY``, which software reads through the
 register port to tell a single upset from a repeated fault. Writing bit 0 of
 ``ERR_INJ`` injects one mismatch, which drives the pair out of its code and
-runs one recovery, so the path to the monitor can be tested in the field.
+runs one recovery. The path to the monitor can be tested that way in the
+field.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed layout into
+``make handoff`` builds the views from the routed layout into
 ``build/handoff/`` and reads each one back with the tool that consumes it.
 The LEF and Liberty abstracts, which the chip reads first, are also
 committed in ``views/``, and sign-off compares the committed files with the
@@ -427,18 +427,18 @@ the same for ``mbist``,             delays as numbers. Their header names the co
                                     chip's GDS merge.
 ``scan_chains.txt``                 The chain description. For pattern generation and
                                     the tester.
-``pin_order.csv``                   Edge, layer and centre of every pin.
+``pin_order.csv``                   Edge, layer and centre of each pin.
 ``checksums.md5``                   MD5 sums of the files above.
 ==================================  ====================================================
 
 The abstracts cover only the functional mode. The ``mbist`` mode has the
-same clocks, ports and crossings, so the same abstracts serve it, while the
-scan modes are timed flat with the netlist, the SPEF and their own
-constraints. The SDC files name the register nearest the mean clock arrival
-as their reference pin, so they only apply with the netlist. The Liberty
-abstracts carry a minimum and a maximum clock tree path for each clock pin.
-For ``clk`` the minimum is that of the SRAM clock pins, which are tapped early
-on purpose, so the chip's tree should balance to the means under Clocks and
+same clocks, ports and crossings, and the same abstracts serve it. The scan
+modes are timed flat with the netlist, the SPEF and their constraints. The
+SDC files name the register nearest the mean clock arrival as their
+reference pin, and they only apply with the netlist. The Liberty abstracts
+carry a minimum and a maximum clock tree path for each clock pin. For
+``clk`` the minimum is that of the SRAM clock pins, which are tapped early
+on purpose. The chip's tree should balance to the means under Clocks and
 not to either table.
 
 Estimates
@@ -448,15 +448,15 @@ Three inputs to the figures above are estimates, and the figures that rest
 on them are estimates too.
 
 * The SRAMs have a typical-only timing view. The constraints give their
-  delays a 10% derate in place of the 5% of the cells, at every corner, so
-  every slack of a path through an SRAM, and every timing view that holds
-  such a path, is an estimate.
+  delays a 10% derate in place of the 5% of the cells, at all corners. The
+  slack of a path through an SRAM, and a timing view that holds such a
+  path, is an estimate.
 * The SRAM power is the specification's figure for this analysis, counted on
-  top of the Liberty figure, so the power and both drop figures are
-  estimates, and high ones.
-* The activity of the logic comes from simulations without cell delays, the
-  workload run on the RTL for ``func`` and our runs of the routed netlist for
-  ``mbist`` and ``scan_shift``, so glitch power is left out.
+  top of the Liberty figure. The power and both drop figures are estimates,
+  and high ones.
+* The activity of the logic comes from simulations without cell delays (the
+  workload run on the RTL for ``func`` and our runs of the routed netlist
+  for ``mbist`` and ``scan_shift``), which leave out glitch power.
 
 The clock insertion delays and the pins, outline and grid are read from the
 layout and rest on none of these.
