@@ -38,6 +38,11 @@ global_route -start_incremental
 set_propagated_clock [all_clocks]
 balance_clock_groups [clock_groups $block] 1 clk_routed_delay "" 25.0
 
+# Port budgets count from the register nearest the mean on the routed tree,
+# as in sign-off
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+
 repair_timing -hold -hold_margin 5 -skip_cell_moves -verbose
 source $flow_dir/regions_update.tcl
 detailed_placement
