@@ -13,6 +13,7 @@ include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
 -include mk/model.mk
+include mk/signoff.mk
 
 # Testbench on the RTL, as sign-off runs it
 bench:
@@ -25,10 +26,6 @@ place: synth
 # Constraints and taps on the placed layout
 early: place
 	signoff run $(CONFIG) --early $(PNR_RESULTS)/3_3_place_gp.def --out build/signoff-early
-
-# The whole sign-off on the routed layout
-signoff:
-	signoff run $(CONFIG) --out build/signoff/chalkline_mmu
 
 ci:
 	bash .ci/run
