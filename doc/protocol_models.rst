@@ -15,11 +15,13 @@ Message model
 -------------
 
 A request enters its port queue, looks up the main TLB and answers on a hit. On a miss it joins a walk or pending
-refill of the same page, or starts a walk on a free slot, whose AXI id is the slot number. The R beat answers every
-request waiting on the walk, fills the walk cache and leaves a pending refill, which is later written into the set.
-Software writes page tables, context entries and invalidation commands. A mismatch flushes both copies and recovery
-runs the specified sequence: wait for every outstanding read, reload both shadows, restart the pending command and
-replay the queue.
+refill of the same page, or starts a walk on a free slot, whose AXI id is the slot number. The RTL takes the
+lowest-numbered free slot, but the model lets a miss take any of them. The slots are a scalarset, and symmetry
+reduction puts an idle slot first, so a first-free choice would always find the idle one and hide a broken free
+test. The R beat answers every request waiting on the walk, fills the walk cache and leaves a pending refill, which
+is later written into the set. Software writes page tables, context entries and invalidation commands. A mismatch
+flushes both copies and recovery runs the specified sequence: wait for every outstanding read, reload both shadows,
+restart the pending command and replay the queue.
 
 Each page belongs to its own ASID and has its own page table. The one context entry maps one of the two ASIDs, so a
 context write changes which page walks and which answers "no context". The walk cache holds the table pointer of
@@ -66,7 +68,7 @@ Figures are from ``make model`` on this machine with 4 threads.
 ================  ==========================================================  ============  ========
 model             size                                                        states        run time
 ================  ==========================================================  ============  ========
-``messages.m``    2 ports with 2 entries, 2 walk slots, 2 pages, 1 set of     14,131,088    219 s
+``messages.m``    2 ports with 2 entries, 2 walk slots, 2 pages, 1 set of     14,131,088    184 s
                   2 ways, 1 walk-cache entry, 1 context entry
 ``pipeline.m``    2 ports with 2 entries, 1 walk slot, 2 pages, 1 set of      5,332,654     190 s
                   2 ways, 1 micro-TLB entry a port, 6-deep write history
@@ -86,7 +88,6 @@ property       check                                                          br
 =============  =============================================================  ==========================================
 ownership      a page is never valid in two ways of the set                   refill that ignores the matching way
 ownership      a walk slot is taken only when idle                            slot taken while its refill is pending
-                                                                              (not detected, see below)
 ownership      an AXI id is issued only with no read outstanding              slot freed by the flush reused at once
 ownership      a walk never starts for a page that the TLB holds              refill history of 5 edges
                (pipeline, with no command running)
@@ -106,13 +107,15 @@ deadlock       pipeline: from every state the ports can drain                 bu
 unexpected     an R beat with no walk waiting for it outside recovery         replay before the reads have returned
 =============  =============================================================  ==========================================
 
-``make model-mutants`` was run, and every row but one failed on its broken copy with the named check. The sweep
-that ignores held refills is caught first by the micro-TLB check, which is the earlier symptom of the same stale
-entry. The broken copy that takes a walk slot with a pending refill passes. Only the mapped ASID walks in
-``messages.m``, so two walks are in flight only across a command, and the verifier's symmetry reduction then always
-offers the idle slot first. The slot rule is therefore checked only by the consistency invariants (every waiting
-request points at a reading walk of its page, and every reading walk has its AXI read), and a model with two mapped
-context entries is needed to check it directly.
+``make model-mutants`` was run, and every row failed on its broken copy with the named check. The sweep that
+ignores held refills is caught first by the micro-TLB check, which is the earlier symptom of the same stale entry.
+
+The broken copy that takes a walk slot with a pending refill fails the slot check at the walk start. In the
+shortest trace, a walk of ASID 0 gets its R beat and leaves its refill pending, a context write maps ASID 1 and
+makes that walk old, and a miss of ASID 1 takes its slot. While a miss took the first free slot, this copy fired
+exactly the rules of the correct model and passed. The refill that it overwrites is always an old one, which would
+install nothing. The harmful case, a current refill lost or written with the new walk's fields, is left to the
+bench (see Left out).
 
 Rules of the design
 -------------------
@@ -190,6 +193,9 @@ test                                 case
                                      After the acknowledge the same port must not hit the old value.
 ``port_order_mixed_hits``            a miss followed by micro-TLB hits on one port. Responses in request
                                      order.
+``walk_slot_refill_pending``         four walks of different contexts hold every slot and end together
+                                     while a fifth page waits, with lookups of the four on every edge.
+                                     Each page reads its leaf once and hits the main TLB afterwards.
 ===================================  =====================================================================
 
 Left out
@@ -200,6 +206,11 @@ slots instead of four. It leaves out the micro-TLBs, the cycle timing, the hold 
 (with one ASID a page it equals INV_VA), translation faults and external aborts (they take the same uncached path as
 "no context"), port-queue check bits, the register port handshake and R beats on ids with no read outstanding, which
 are dropped without a change of state. The clk reset is one step and includes the sweep.
+
+With one context entry and one ASID a page, two walks are in flight only across a command, which leaves the older
+walk with nothing to install. The message model therefore never reuses a slot whose refill must still be written.
+In the RTL the refill takes its PPN, attributes and stale flag from the slot when it writes, so such a reuse would
+install the page with the new walk's fields. The bench test ``walk_slot_refill_pending`` covers that case.
 
 The pipeline model has one walk slot, no AXI ids, no recovery, no context writes and no INV_ALL, and responses are
 not delayed by the hold line because the port queue keeps their order. Values between the compare and the SRAM or
