@@ -23,21 +23,21 @@ HANDOFF_RUN = $(HANDOFF_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/handoff_$(1)
 	$(addprefix handoff-liberty-,$(HANDOFF_CORNERS)) $(addprefix handoff-check-liberty-,$(HANDOFF_CORNERS)) \
 	handoff-check-abstract handoff-check-gds
 
-# The commit and the layout go into each SDC's header
+# The commit and the layout go into each SDC's header. Only the line that
+# calls make runs under make -n, and it removes nothing.
 handoff:
 	@test -f $(HANDOFF_LAYOUT) || { echo "handoff: no routed layout $(HANDOFF_LAYOUT), run make pnr-final"; exit 1; }
-	@start=$$(date +%s); \
-	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK); \
-	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK); \
-	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) handoff-build \
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@date +%s > $(HANDOFF_WORK)/started
+	@$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) handoff-build \
 	  HANDOFF_COMMIT="$$(git -C $(PNR_PROJECT) describe --always --dirty)" \
 	  HANDOFF_LAYOUT_ID="$(patsubst $(PNR_PROJECT)/%,%,$(HANDOFF_LAYOUT)) md5 $$(md5sum < $(HANDOFF_LAYOUT) | cut -c 1-32)" \
-	  > $(HANDOFF_WORK)/handoff.log 2>&1; \
-	status=$$?; \
-	grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/handoff.log; \
+	  > $(HANDOFF_WORK)/handoff.log 2>&1; echo $$? > $(HANDOFF_WORK)/status
+	@grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/handoff.log; \
 	cat $(HANDOFF_WORK)/compare_*.txt 2>/dev/null; \
-	echo "handoff: $$(( $$(date +%s) - start )) s, log in $(HANDOFF_WORK)/handoff.log"; \
-	if [ $$status -ne 0 ]; then grep -E 'Error|\*\*\*' $(HANDOFF_WORK)/handoff.log | head -20; echo "handoff: FAIL"; exit 1; fi; \
+	echo "handoff: $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/started) )) s, log in $(HANDOFF_WORK)/handoff.log"; \
+	if [ "$$(cat $(HANDOFF_WORK)/status)" != 0 ]; then grep -E 'Error|\*\*\*' $(HANDOFF_WORK)/handoff.log | head -20; echo "handoff: FAIL"; exit 1; fi; \
 	(cd $(HANDOFF_DIR) && ls -1 | grep -v '^checksums' | xargs md5sum > checksums.md5); \
 	ls -l $(HANDOFF_DIR); \
 	echo "handoff: every view was built and read back"
