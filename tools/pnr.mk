@@ -65,18 +65,27 @@ pnr-final: pnr-inputs
 	$(PNR_FLOW) finish
 	$(call PNR_RUN,odb_to_def,6_final)
 
-# CI runs the flow through placement and the project's checks on it. Cells
-# touch the rails only once legal, so the checks read detailed placement.
+# One project script on one stage's database
 PNR_RUN = $(PNR_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$(2) CHECK_STAGE=$(2) \
 	CHECK_LAYOUT=$(PNR_RESULTS)/$(2).odb
+
+# CI runs the flow through detailed placement and the project's checks on it.
+# On global placement the keep-out and region checks fail on cells that are
+# not legal yet, and the cells that scan stitching adds have no supply nets
+# until the hook before detailed placement connects them. Every check runs,
+# and the target fails if any of them did.
+PNR_CI_STAGE = 3_5_place_dp
+PNR_CI_CHECKS = check_flow check_floorplan
 
 pnr-place-ci: pnr-place pnr-checks
 
 pnr-checks:
-	$(call PNR_RUN,odb_to_def,3_3_place_gp)
-	$(call PNR_RUN,odb_to_def,3_5_place_dp)
-	$(call PNR_RUN,check_flow,3_5_place_dp)
-	$(call PNR_RUN,check_floorplan,3_5_place_dp)
+	$(call PNR_RUN,odb_to_def,$(PNR_CI_STAGE))
+	@failed=""; for check in $(PNR_CI_CHECKS); do \
+	  $(call PNR_RUN,$${check},$(PNR_CI_STAGE)) || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory scan-check SCAN_LAYOUT=$(PNR_RESULTS)/$(PNR_CI_STAGE).odb || failed="$$failed scan-check"; \
+	if [ -n "$$failed" ]; then echo "pnr-checks failed:$$failed"; exit 1; fi
 
 # The same checks on the routed layout, with its cell mix and clock tree.
 # Every check runs, and the target fails if any of them did.

@@ -68,9 +68,10 @@ equiv: $(EQUIV_NETLIST)
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
 		tail -5 equiv.log; echo "equivalence exit $$status"; exit $$status
 
-# Global placement against the RTL. The placement must come from the present
-# netlist, whose synthesis stages then guide the search.
-EQUIV_PLACED_STAGE ?= 3_3_place_gp
+# Detailed placement, the last stage of the CI flow, against the RTL. The
+# placement must come from the present netlist, whose synthesis stages then
+# guide the search.
+EQUIV_PLACED_STAGE ?= $(PNR_CI_STAGE)
 
 equiv-placed:
 	@cmp -s $(PNR_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST) || { \
