@@ -19,13 +19,13 @@ include mk/signoff.mk
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
 
-# Flow through global placement, with the project's floorplan and flow checks
+# Flow through detailed placement, with the project's flow, floorplan and scan chain checks
 place: synth
 	$(MAKE) pnr-place-ci
 
 # Constraints and taps on the placed layout
 early: place
-	signoff run $(CONFIG) --early $(PNR_RESULTS)/3_3_place_gp.def --out build/signoff-early
+	signoff run $(CONFIG) --early $(PNR_RESULTS)/$(PNR_CI_STAGE).def --out build/signoff-early
 
 ci:
 	bash .ci/run
