@@ -10,7 +10,7 @@ the translation logic run in lockstep. The checker copy sees every input two
 cycles after the main copy, and every value that the main copy sends out of
 the block waits in a hold line until the checker has produced the same value.
 The arrays and their SEC-DED logic are shared by the two copies. The block is
-one flat level, ``chalkline_mmu``, in ASAP7 at 800 MHz, with about 60,000
+one flat level, ``chalkline_mmu``, in ASAP7 at 800 MHz, with about 60,500
 cells after synthesis, 84,000 after layout, and ten SRAM macros.
 
 What is seen at the ports and registers is specified in the interface
@@ -492,13 +492,18 @@ therefore use 6 entries, the nearest, which takes about 800 flops and 3,000
 cells off the 8-entry figures above. The outline is corrected from what is
 measured, without cutting function.
 
-The frozen RTL synthesized to 60,495 cells and 19,270 registers, and the
-routed layout (final layout 3) holds 83,579 cells without fill and taps.
-Of the cells that layout added, 5,128 are clock buffers, and most of the
-rest are timing and hold repair and the ``scan_en`` tree. Each register
-costs more than we assumed, because the ASAP7 scan flops give only QN and
-the kit has no flop with an enable, so a register often comes with an
-inverter and a hold multiplexer.
+The planned size is now the measured one: 60,495 cells after synthesis, of
+which 19,270 are registers, and about 84,000 logic cells in the routed
+layout besides the ten SRAMs. The requirements' figure of about 50,000 was
+an estimate, and the micro-TLBs are already at their smallest size, so
+nothing is left to trade against it without cutting function. The cell
+breakdown of the closing layout (``runs/015-cell-breakdown.rst``) gives the
+causes. Each register costs more than we assumed, because the ASAP7 scan
+flops give only QN and the kit has no flop with an enable, so a register
+often comes with an inverter and a hold multiplexer. The layout then adds
+about 24,600 cells, mostly setup and slew buffers on the long nets between
+the copies and the shared middle (10,650), hold buffers on the lockstep
+shell (6,900) and the clock tree (5,000).
 
 Area and outline
 ----------------
