@@ -36,6 +36,11 @@ hold margin 25         GDS               +46       0           +15.2      3,124 
 grid over row 2        GDS               +42       0           -4.2       2,608 edges                  0      26,669 (53.0%)
 route hold repair      GDS               +41       0           +14.6      2,608 edges                  0      26,679 (53.0%)
 whole sign-off (pass)  sign-off, whole   +37.5     0           +12.4      not read                     0      26,679 (53.0%)
+routed balance 10 ps   GDS               +31       0           +8.0       2,608 edges                  0      26,690 (53.0%)
+routed balance 25 ps   GDS               +41       0           +11.1      2,608 edges                  0      26,683 (53.0%)
+tree setup repair      GDS               +22       0           +9.9       3,028 edges                  0      26,696 (53.1%)
+route SDC reread       GDS               +18       0           +11.0      2,608 edges                  0      26,690 (53.0%)
+routed SDC reread      GDS               +38       0           +11.1      2,608 edges                  0      26,675 (53.0%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -50,9 +55,14 @@ Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``003-clock-tree-and-route.rst``, ``004-gated-netlist.rst``,
 ``005-equivalence.rst``, ``006-final-layout.rst``, ``007-first-signoff.rst``,
 ``008-scan-mode-closure.rst``, ``009-power-grid-and-route-eco.rst``,
-``010-signoff-pass.rst``. From
+``010-signoff-pass.rst``, ``011-bench-status-and-mbist-fail.rst``,
+``012-ci-time.rst``, ``013-handoff-views.rst``,
+``014-clock-balance-on-routed-wires.rst``, ``015-cell-breakdown.rst``. From
 scan closure 1 on, WNS and hold are the flow's final report on extracted
 wires, the overflow column gives the congested edges of the last global
 route, and DRC counts the router's markers, except on sign-off rows, where
 the figures are sign-off's and DRC counts the deck's markers in judged
-rules. Route hold repair is the layout in ``build/flow``.
+rules. The five runs after the whole sign-off share the layout of route hold
+repair up to global routing, except tree setup repair, which starts again
+after placement, and route SDC reread, which starts again after the tree. Routed SDC reread is the layout of the closing commit, and
+the flow rebuilt it byte for byte from a clean start.
