@@ -6,9 +6,9 @@ mutants), the four-state reset check, synthesis, the flow through detailed
 placement with its checks, equivalence of the placed netlist with the RTL
 and the early sign-off of the placed layout. The last landing's run took
 1,432 s on the CI machine, and the README gave about an hour. After the
-changes below the whole run takes 17 minutes with 8 threads, from a fresh
-clone with an empty environment, and we expect about 11 minutes with the
-15 threads that CI may use.
+changes below the whole run takes 15 to 18 minutes with 8 threads, from a
+fresh clone with an empty environment, and we expect about 11 minutes with
+the 15 threads that CI may use.
 
 Where the time went
 -------------------
@@ -101,27 +101,30 @@ Times
 -----
 
 Before is the old ``.ci/run`` on ``947cb62``. Its first run failed from
-synthesis on, so the layout steps were timed again with ``FLOW_HOME`` set. After is the whole run of ``.ci/run`` on ``af0314d``
-with ``CI_THREADS=8``. Other work shared the machine in both (load 5 to 15),
-which moved the RTL checks by up to a quarter between runs.
+synthesis on, so the layout steps were timed again with ``FLOW_HOME`` set.
+After is the last whole run of ``.ci/run`` on ``68342b0``, which differs
+from this record's commit only by the record, with ``CI_THREADS=8``. Other
+work shared the machine in all runs (load 5 to 15), which moved the RTL
+checks by up to a third between runs.
 
 =====================  ==================================  ==================================
 Step                   Before (s)                          After, 8 threads (s)
 =====================  ==================================  ==================================
-RTL checks             729 (4 jobs)                        814 (4 jobs)
+RTL checks             729 (4 jobs)                        852 (4 jobs)
 reset X check          1                                   2
-synthesis              28                                  29
-placement and checks   171 (8 threads, to detailed         172 (4 threads, to detailed
+synthesis              28                                  31
+placement and checks   171 (8 threads, to detailed         183 (4 threads, to detailed
                        placement)                          placement, with the chain check)
-equivalence            43 (global placement)               42 (detailed placement)
-early sign-off         740 (4 jobs, global placement)      830 (4 jobs, detailed placement)
-whole run              1,712, one step after another       1,031, two tracks side by side
+equivalence            43 (global placement)               38 (detailed placement)
+early sign-off         740 (4 jobs, global placement)      848 (4 jobs, detailed placement)
+whole run              1,712, one step after another       1,062, two tracks side by side
 =====================  ==================================  ==================================
 
-The layout track set the length of the run after the change (29 + 172 +
-830 s). An earlier whole run on ``050ded3`` took 910 s, with 649 s for the
-RTL checks and 743 s for the early sign-off. At eight jobs alone the RTL
-checks took 511 s and the early sign-off on detailed placement 570 s.
+The layout track set the length of the run after the change (31 + 183 +
+848 s). Two earlier whole runs took 910 s on ``050ded3`` and 1,031 s on
+``af0314d``, with 649 and 814 s for the RTL checks and 743 and 830 s for
+the early sign-off. At eight jobs alone the RTL checks took 511 s and the
+early sign-off on detailed placement 570 s.
 
 What was not checked
 --------------------
@@ -130,7 +133,8 @@ Our runs were held to 8 threads, so the 15-thread split was not run. The
 11 minutes come from the pieces above: 25 + 145 + about 470 s on the layout
 track, with the audits in one wave at ten jobs, and about 600 + 45 s on the
 RTL track. That ten jobs start all four audits together follows from the
-order seen at eight jobs, not from a run at ten. The thread counts are what
-each tool was asked for; we did not measure what the tools really used.
+order seen at eight jobs, not from a run at ten. The thread counts are
+those that each tool was asked for, and we did not measure what the tools
+really used.
 The bench is being extended at the same time, which will lengthen the RTL
 checks a little.
