@@ -17,10 +17,79 @@ module fakeram_256x128 (
 
   reg [127:0] memory [0:255];
 
+  // stuck bit for the memory test
+  reg         fault_on;
+  reg  [7:0]  fault_word;
+  integer     fault_bit;
+  reg         fault_value;
+  integer     fault_first;
+  integer     fault_last;
+  integer     clk_edges;
+
+  // The bench names a faulty word in +sram_fault=PATH,WORD,BIT,VALUE,FIRST,LAST (several are
+  // joined by '/'). Reads of WORD in the instance whose name ends in PATH then return BIT as
+  // VALUE from rising clk edge FIRST up to, not including, edge LAST, counted from time 0.
+  // Only the read data is forced, so the word is intact again once the window has closed.
+  function automatic bit ends_with(input string name, input string tail);
+    if (tail.len() == 0 || tail.len() > name.len()) return 1'b0;
+    if (tail.len() < name.len() && name[name.len() - tail.len() - 1] != ".") return 1'b0;
+    return name.substr(name.len() - tail.len(), name.len() - 1) == tail;
+  endfunction
+
+  function automatic void take_fault(input string spec, input string own_name);
+    string path;
+    integer word;
+    integer bit_index;
+    integer value;
+    integer first;
+    integer last;
+    for (int i = 0; i < spec.len(); i++) if (spec[i] == ",") spec[i] = " ";
+    if ($sscanf(spec, "%s %d %d %d %d %d", path, word, bit_index, value, first, last) == 6 && ends_with(own_name, path)) begin
+      fault_on = 1'b1;
+      fault_word = word;
+      fault_bit = bit_index;
+      fault_value = value != 0;
+      fault_first = first;
+      fault_last = last;
+    end
+  endfunction
+
+  // Netlists escape the flattened instance names, so backslashes and spaces are dropped.
+  function automatic void select_faults(input string instance_name);
+    string own_name;
+    string list;
+    int start;
+    own_name = "";
+    for (int i = 0; i < instance_name.len(); i++)
+      if (instance_name[i] != "\\" && instance_name[i] != " ") own_name = {own_name, instance_name.substr(i, i)};
+    if (!$value$plusargs("sram_fault=%s", list)) return;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == "/") begin
+        take_fault(list.substr(start, i - 1), own_name);
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  initial begin
+    fault_on = 1'b0;
+    clk_edges = 0;
+    select_faults($sformatf("%m"));
+    if (fault_on) $display("%m: word %0d bit %0d stuck at %0d from clk edge %0d to %0d", fault_word, fault_bit,
+                           fault_value, fault_first, fault_last);
+  end
+
   // A read returns the word held before this edge, also when it is written.
   always @(posedge clk) begin
+    if (fault_on) begin
+      clk_edges = clk_edges + 1;
+    end
     if (ce_in) begin
       rd_out <= memory[addr_in];
+      if (fault_on && addr_in == fault_word && clk_edges >= fault_first && clk_edges < fault_last) begin
+        rd_out[fault_bit] <= fault_value;
+      end
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end

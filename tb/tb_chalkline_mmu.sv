@@ -22,6 +22,16 @@ module tb_chalkline_mmu;
   } expectation_t;
 
   typedef struct {
+    string path;
+    int macro;
+    int word;
+    int bit_index;
+    int value;
+    longint first;
+    longint last;
+  } sram_fault_t;
+
+  typedef struct {
     logic [1:0] id;
     logic [39:0] address;
     logic [63:0] data;
@@ -2426,61 +2436,129 @@ module tb_chalkline_mmu;
     end_test();
   endtask
 
-  // A STATUS read is under way when an upset response starts recovery. The read was performed
-  // before recovery, since every access waits while recovery runs, so RECOVERY_ACTIVE reads 0.
-  // Recovery starts 9 to 21 edges after the request, after the read was taken in (about 5 edges)
-  // and before its data crosses to cfg_clk. A read taken in during the first recovery cycle, 3 or
-  // 4 edges after its request, does see RECOVERY_ACTIVE, so the offsets stay clear of that.
+  // A STATUS read meets a recovery started by an upset response, at a distance d in clk edges
+  // from the read request to the first non-code err_pair. An access starts only while no recovery
+  // runs and then completes, returning RECOVERY_ACTIVE as it is two edges after its start. The
+  // bench cannot see the start edge, but a read that had to wait is acknowledged later than a
+  // plain one, so the largest d that still waits marks it. We look for that d first and then
+  // place trials on both sides of it.
+  bit status_waited[int];
+  bit status_after_recovery[int];
+  logic [31:0] status_value[int];
+  string status_results;
+
   task automatic test_status_read_at_recovery(request_t resident[$]);
+    logic [31:0] status;
+    int plain_latency;
+    int offset;
+    int distance;
+    int wanted;
+    int last_wait;
+    int trials;
+    int targets[$];
+    bit found;
+
+    begin_test("status_read_at_recovery");
+    status_waited.delete();
+    status_after_recovery.delete();
+    status_value.delete();
+    status_results = "";
+    reg_read(REG_STATUS, status);
+    plain_latency = int'(cfg_ack_edge - cfg_req_edge);
+
+    // Step from a first guess until one distance waits and the next does not, then try a request
+    // that rises while recovery runs and the three distances after the last wait.
+    offset = -4;
+    wanted = 0;
+    last_wait = 0;
+    found = 1'b0;
+    trials = 0;
+    do begin
+      status_read_trial(resident[trials % resident.size()], trials % 2, offset, plain_latency, distance);
+      trials++;
+      if (!found) begin
+        if (distance == wanted || trials == 1) wanted = status_waited[distance] ? distance + 1 : distance - 1;
+        if (status_waited.exists(wanted) && status_waited[wanted] != status_waited[distance]) begin
+          found = 1'b1;
+          last_wait = status_waited[distance] ? distance : wanted;
+          targets = '{-1, last_wait + 1, last_wait + 2, last_wait + 3};
+        end
+      end
+      if (found) begin
+        while (targets.size() > 0 && status_waited.exists(targets[0])) void'(targets.pop_front());
+        if (targets.size() > 0) wanted = targets[0];
+      end
+      offset += wanted - distance;
+    end while (trials < 16 && !(found && targets.size() == 0));
+    if (!found) begin
+      miss($sformatf("no distance found at which a STATUS read stops waiting for recovery, %0d trials", trials));
+      end_test();
+      return;
+    end
+
+    // every trial against the rule
+    foreach (status_waited[d]) begin
+      if (status_waited[d] != (d <= last_wait))
+        miss($sformatf("a STATUS read %s at d = %0d, while reads up to d = %0d wait",
+                       status_waited[d] ? "waits" : "runs at once", d, last_wait));
+      if (status_waited[d] && !status_after_recovery[d])
+        miss($sformatf("a STATUS read that waited at d = %0d is acknowledged before recovery ends", d));
+      if (status_waited[d] && status_value[d][ST_RECOVERY_ACTIVE] !== 1'b0)
+        miss($sformatf("a STATUS read that waited for recovery at d = %0d reads %08h", d, status_value[d]));
+      if (!status_waited[d] && d <= last_wait + 2 && status_value[d][ST_RECOVERY_ACTIVE] !== 1'b1)
+        miss($sformatf("a STATUS read executing in recovery (d = %0d, last wait at %0d) reads %08h", d, last_wait,
+                       status_value[d]));
+      if (!status_waited[d] && d > last_wait + 2 && status_value[d][ST_RECOVERY_ACTIVE] !== 1'b0)
+        miss($sformatf("a STATUS read executing before recovery (d = %0d, last wait at %0d) reads %08h", d, last_wait,
+                       status_value[d]));
+    end
+    $display("status_read_at_recovery: %0d trials, reads wait up to d = %0d, d:result in trial order%s", trials, last_wait,
+             status_results);
+
+    // each case hit
+    if (!status_waited.exists(-1)) miss("no STATUS read was requested while recovery ran");
+    if (!status_waited.exists(last_wait + 2)) miss("no STATUS read executed in the first cycle of recovery");
+    if (!status_waited.exists(last_wait + 3)) miss("no STATUS read executed just before recovery started");
+    end_test();
+  endtask
+
+  // One STATUS read with an upset micro-TLB hit sent offset clk edges after the read request rises
+  task automatic status_read_trial(request_t resident_page, int port, int offset, int plain_latency, output int distance);
     request_t hit;
     logic [31:0] status;
     int noncode_before;
-    int port;
     longint request_edge;
     longint ack_edge;
-    longint nearest;
-    longint farthest;
-    longint distance;
 
-    begin_test("status_read_at_recovery");
-    nearest = 1000;
-    farthest = -1000;
-    for (int offset = 2; offset <= 14; offset += 4) begin
-      port = offset / 4 % 2;
-      hit = same_page(resident[offset / 4]);
-      send(port, hit);
-      drain();
-      reg_write(REG_ERR_INJ, 32'h100);
-      noncode_before = err_noncode_cycles;
-      recovery_window_open();
+    hit = same_page(resident_page);
+    send(port, hit);
+    drain();
+    reg_write(REG_ERR_INJ, 32'h100);
+    noncode_before = err_noncode_cycles;
+    recovery_window_open();
 
-      // cfg_req rises four cfg_clk periods, 32 clk edges, after this negedge
-      @(negedge cfg_clk);
-      fork
-        begin
-          repeat (2) @(negedge cfg_clk);
-          reg_read(REG_STATUS, status);
-        end
-        begin
-          repeat (32 + offset) @(posedge clk);
-          send(port, same_page(hit));
-        end
-      join
-      request_edge = cfg_req_edge;
-      ack_edge = cfg_ack_edge;
-      recovery_window_close(noncode_before, "response upset during a STATUS read");
-      distance = noncode_start_edge - request_edge;
-      if (distance < nearest) nearest = distance;
-      if (distance > farthest) farthest = distance;
-      if (noncode_start_edge <= request_edge || noncode_start_edge >= ack_edge)
-        miss($sformatf("recovery started at edge %0d, outside the STATUS read from edge %0d to its acknowledge at %0d",
-                       noncode_start_edge, request_edge, ack_edge));
-      if (status[ST_RECOVERY_ACTIVE] !== 1'b0)
-        miss($sformatf("a STATUS read under way when recovery started %0d edges after its request reads %08h", distance, status));
-      drain();
-    end
-    $display("status_read_at_recovery: recovery from %0d to %0d edges after the STATUS request rose", nearest, farthest);
-    end_test();
+    // cfg_req rises four cfg_clk periods, 32 clk edges, after this negedge
+    @(negedge cfg_clk);
+    fork
+      begin
+        repeat (2) @(negedge cfg_clk);
+        reg_read(REG_STATUS, status);
+      end
+      begin
+        repeat (32 + offset) @(posedge clk);
+        send(port, same_page(hit));
+      end
+    join
+    request_edge = cfg_req_edge;
+    ack_edge = cfg_ack_edge;
+    recovery_window_close(noncode_before, "response upset during a STATUS read");
+    distance = int'(noncode_start_edge - request_edge);
+    status_waited[distance] = int'(ack_edge - request_edge) > plain_latency;
+    status_after_recovery[distance] = ack_edge > code_return_edge;
+    status_value[distance] = status;
+    if (status_waited[distance]) status_results = {status_results, $sformatf(" %0d:wait", distance)};
+    else status_results = {status_results, $sformatf(" %0d:%0d", distance, status[ST_RECOVERY_ACTIVE])};
+    drain();
   endtask
 
   // ERR_INJ bit 9 flips set bit 0 of the next main-TLB write after its parity was taken. The target
@@ -2673,6 +2751,7 @@ module tb_chalkline_mmu;
     realtime start_time;
     int polls;
 
+    test_mbist_faults();
     standard_contexts();
     for (int i = 0; i < 8; i++) pages.push_back(new_page(i % 3, 17, 0, 0, i));
     foreach (pages[i]) send(i % 2, pages[i]);
@@ -2742,6 +2821,114 @@ module tb_chalkline_mmu;
     drain();
 
     test_mbist_end_status();
+  endtask
+
+  // The SRAM models take +sram_fault=PATH,WORD,BIT,VALUE,FIRST,LAST, several joined by '/': reads of
+  // WORD in the macro whose instance name ends in PATH return BIT as VALUE from clk edge FIRST up
+  // to edge LAST. The bench reads the same list and runs one pass inside each window, which must
+  // fail that macro alone, with a clear between passes. The last fail bit must stay after its
+  // window has closed, and the next pass, the first of test_mbist, has no fault and must report
+  // none.
+  localparam int MACROS = 10;
+
+  function automatic string macro_path(int macro);
+    if (macro < 8) return $sformatf("u_tlb.g_way[%0d].g_bank[%0d].u_sram.u_macro", macro / 2, macro % 2);
+    return $sformatf("u_wcache.g_way[%0d].u_sram.u_macro", macro - 8);
+  endfunction
+
+  function automatic bit ends_with(string name, string tail);
+    if (tail.len() == 0 || tail.len() > name.len()) return 1'b0;
+    if (tail.len() < name.len() && name[name.len() - tail.len() - 1] != ".") return 1'b0;
+    return name.substr(name.len() - tail.len(), name.len() - 1) == tail;
+  endfunction
+
+  task automatic read_sram_faults(output sram_fault_t faults[$]);
+    string list;
+    string text;
+    string spec;
+    sram_fault_t fault;
+    int start;
+    int fields;
+    int named;
+
+    faults.delete();
+    if (!$value$plusargs("sram_fault=%s", list)) return;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list[i] != "/") continue;
+      text = list.substr(start, i - 1);
+      spec = text;
+      start = i + 1;
+      for (int k = 0; k < spec.len(); k++) if (spec[k] == ",") spec[k] = " ";
+      fields = $sscanf(spec, "%s %d %d %d %d %d", fault.path, fault.word, fault.bit_index, fault.value, fault.first,
+                       fault.last);
+      named = 0;
+      for (int m = 0; m < MACROS; m++) begin
+        if (ends_with({"dut.", macro_path(m)}, fault.path)) begin
+          fault.macro = m;
+          named++;
+        end
+      end
+      if (fields != 6 || named != 1 || fault.word > 255 || fault.bit_index >= (fault.macro < 8 ? 128 : 64)
+          || fault.first >= fault.last)
+        miss($sformatf("SRAM fault %s names %0d macros with %0d of its six fields", text, named, fields));
+      else
+        faults.push_back(fault);
+    end
+    faults.sort(f) with (f.first);
+  endtask
+
+  task automatic test_mbist_faults();
+    sram_fault_t faults[$];
+    logic [31:0] data;
+    longint start_edge;
+    longint closing;
+    int polls;
+
+    read_sram_faults(faults);
+    if (faults.size() == 0) return;
+    closing = 0;
+    foreach (faults[i]) if (faults[i].last > closing) closing = faults[i].last;
+    begin_test("mbist_faults");
+    start_tck();
+    tap_reset();
+    foreach (faults[i]) begin
+      while (edge_count < faults[i].first) @(posedge clk);
+      tap_instruction(IR_MBIST_CTRL);
+      tap_shift_dr(2, 32'h1, data);
+      start_edge = edge_count;
+      tap_instruction(IR_MBIST_STATUS);
+      polls = 0;
+      do begin
+        tap_shift_dr(12, 32'h0, data);
+        polls++;
+      end while (data[0] !== 1'b1 && polls < 60);
+      $display("mbist_faults: macro %0d (%s) word %0d bit %0d stuck at %0d, pass from clk edge %0d to %0d %s",
+               faults[i].macro, faults[i].path, faults[i].word, faults[i].bit_index, faults[i].value, start_edge,
+               edge_count, $sformatf("in a window from %0d to %0d, MBIST_STATUS %03h", faults[i].first, faults[i].last,
+               data[11:0]));
+      if (edge_count >= faults[i].last)
+        miss($sformatf("the pass with a fault in macro %0d ended at clk edge %0d, after its window closed", faults[i].macro,
+                       edge_count));
+      if (data[11:0] !== {10'(1 << faults[i].macro), 2'b01})
+        miss($sformatf("a pass with a fault in macro %0d reads MBIST_STATUS %03h, expected %03h", faults[i].macro,
+                       data[11:0], {10'(1 << faults[i].macro), 2'b01}));
+      wait_ports_ready();
+      if (i == faults.size() - 1) break;
+
+      tap_instruction(IR_MBIST_CTRL);
+      tap_shift_dr(2, 32'h2, data);
+      tap_instruction(IR_MBIST_STATUS);
+      tap_shift_dr(12, 32'h0, data);
+      if (data[11:0] !== 12'h0) miss($sformatf("MBIST_STATUS reads %03h after a clear that followed a failed pass", data[11:0]));
+    end
+
+    // the fail bit outlives the fault
+    while (edge_count < closing) @(posedge clk);
+    tap_shift_dr(12, 32'h0, data);
+    if (data[11:0] !== {10'(1 << faults[$].macro), 2'b01})
+      miss($sformatf("MBIST_STATUS reads %03h after the fault window closed", data[11:0]));
+    end_test();
   endtask
 
   // Running stays high until done rises, so no sample of MBIST_STATUS after a start reads neither.
