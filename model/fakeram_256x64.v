@@ -26,14 +26,17 @@ module fakeram_256x64 (
   integer     fault_last;
   integer     clk_edges;
 
-  // The bench names a faulty word in +sram_fault=PATH,WORD,BIT,VALUE,FIRST,LAST (several are
-  // joined by '/'). Reads of WORD in the instance whose name ends in PATH then return BIT as
-  // VALUE from rising clk edge FIRST up to, not including, edge LAST, counted from time 0.
-  // Only the read data is forced, so the word is intact again once the window has closed.
-  function automatic bit ends_with(input string name, input string tail);
-    if (tail.len() == 0 || tail.len() > name.len()) return 1'b0;
-    if (tail.len() < name.len() && name[name.len() - tail.len() - 1] != ".") return 1'b0;
-    return name.substr(name.len() - tail.len(), name.len() - 1) == tail;
+  // The bench names faulty words in +sram_fault=PATH,WORD,BIT,VALUE,FIRST,LAST, several joined by
+  // ':'. Reads of WORD in the macro at or below the instance PATH (u_tlb.g_way[1].g_bank[0], say)
+  // then return BIT as VALUE from rising clk edge FIRST up to, not including, edge LAST, counted
+  // from time 0. Only the read data is forced, so the word is whole again after the window.
+  function automatic bit names_instance(input string name, input string path);
+    int last;
+    last = name.len() - path.len();
+    for (int i = 0; i <= last; i++)
+      if ((i == 0 || name[i - 1] == ".") && (i == last || name[i + path.len()] == ".")
+          && name.substr(i, i + path.len() - 1) == path) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic void take_fault(input string spec, input string own_name);
@@ -44,7 +47,7 @@ module fakeram_256x64 (
     integer first;
     integer last;
     for (int i = 0; i < spec.len(); i++) if (spec[i] == ",") spec[i] = " ";
-    if ($sscanf(spec, "%s %d %d %d %d %d", path, word, bit_index, value, first, last) == 6 && ends_with(own_name, path)) begin
+    if ($sscanf(spec, "%s %d %d %d %d %d", path, word, bit_index, value, first, last) == 6 && path.len() > 0 && names_instance(own_name, path)) begin
       fault_on = 1'b1;
       fault_word = word;
       fault_bit = bit_index;
@@ -65,7 +68,7 @@ module fakeram_256x64 (
     if (!$value$plusargs("sram_fault=%s", list)) return;
     start = 0;
     for (int i = 0; i <= list.len(); i++) begin
-      if (i == list.len() || list[i] == "/") begin
+      if (i == list.len() || list[i] == ":") begin
         take_fault(list.substr(start, i - 1), own_name);
         start = i + 1;
       end

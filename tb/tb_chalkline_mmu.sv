@@ -2823,8 +2823,8 @@ module tb_chalkline_mmu;
     test_mbist_end_status();
   endtask
 
-  // The SRAM models take +sram_fault=PATH,WORD,BIT,VALUE,FIRST,LAST, several joined by '/': reads of
-  // WORD in the macro whose instance name ends in PATH return BIT as VALUE from clk edge FIRST up
+  // The SRAM models take +sram_fault=PATH,WORD,BIT,VALUE,FIRST,LAST, several joined by ':'. Reads
+  // of WORD in the macro at or below the instance PATH return BIT as VALUE from clk edge FIRST up
   // to edge LAST. The bench reads the same list and runs one pass inside each window, which must
   // fail that macro alone, with a clear between passes. The last fail bit must stay after its
   // window has closed, and the next pass, the first of test_mbist, has no fault and must report
@@ -2836,10 +2836,13 @@ module tb_chalkline_mmu;
     return $sformatf("u_wcache.g_way[%0d].u_sram.u_macro", macro - 8);
   endfunction
 
-  function automatic bit ends_with(string name, string tail);
-    if (tail.len() == 0 || tail.len() > name.len()) return 1'b0;
-    if (tail.len() < name.len() && name[name.len() - tail.len() - 1] != ".") return 1'b0;
-    return name.substr(name.len() - tail.len(), name.len() - 1) == tail;
+  function automatic bit names_instance(string name, string path);
+    int last;
+    last = name.len() - path.len();
+    for (int i = 0; i <= last; i++)
+      if ((i == 0 || name[i - 1] == ".") && (i == last || name[i + path.len()] == ".")
+          && name.substr(i, i + path.len() - 1) == path) return 1'b1;
+    return 1'b0;
   endfunction
 
   task automatic read_sram_faults(output sram_fault_t faults[$]);
@@ -2855,7 +2858,7 @@ module tb_chalkline_mmu;
     if (!$value$plusargs("sram_fault=%s", list)) return;
     start = 0;
     for (int i = 0; i <= list.len(); i++) begin
-      if (i < list.len() && list[i] != "/") continue;
+      if (i < list.len() && list[i] != ":") continue;
       text = list.substr(start, i - 1);
       spec = text;
       start = i + 1;
@@ -2864,16 +2867,16 @@ module tb_chalkline_mmu;
                        fault.last);
       named = 0;
       for (int m = 0; m < MACROS; m++) begin
-        if (ends_with({"dut.", macro_path(m)}, fault.path)) begin
+        if (fault.path.len() > 0 && names_instance({"dut.", macro_path(m)}, fault.path)) begin
           fault.macro = m;
           named++;
         end
       end
-      if (fields != 6 || named != 1 || fault.word > 255 || fault.bit_index >= (fault.macro < 8 ? 128 : 64)
-          || fault.first >= fault.last)
-        miss($sformatf("SRAM fault %s names %0d macros with %0d of its six fields", text, named, fields));
-      else
-        faults.push_back(fault);
+      if (fields != 6) miss($sformatf("SRAM fault %s does not have six fields", text));
+      else if (named != 1) miss($sformatf("SRAM fault %s names %0d macros", text, named));
+      else if (fault.word > 255 || fault.bit_index >= (fault.macro < 8 ? 128 : 64) || fault.first >= fault.last)
+        miss($sformatf("SRAM fault %s has a word, bit or window outside the macro or the run", text));
+      else faults.push_back(fault);
     end
     faults.sort(f) with (f.first);
   endtask
