@@ -3089,6 +3089,7 @@ module tb_chalkline_mmu;
     test_replay_after_refill();
     test_refill_same_set_offsets();
     test_refill_after_stale_walk();
+    test_walk_slot_refill_pending();
     reg_write(REG_CTRL, 32'h3);
   endtask
 
@@ -3251,6 +3252,61 @@ module tb_chalkline_mmu;
     end
     $display("refill_after_stale_walk: %0d of 9 trials installed the page while a second walk of it ran", raced);
     if (raced == 0) miss("no trial installed the page while a second walk of it ran");
+    end_test();
+  endtask
+
+  // Four walks of different contexts end together and queue for the refill, while a fifth page
+  // waits for a slot. A slot is free only after its refill has been written and its answer has
+  // lingered, so each page reads its leaf once and later lookups of all five hit the main TLB.
+  task automatic test_walk_slot_refill_pending();
+    request_t pages[$];
+    request_t waiting;
+    int offset;
+
+    begin_test("walk_slot_refill_pending");
+    for (int trial = 0; trial < 24; trial++) begin
+      offset = trial <= 16 ? trial - 1 : 3 * trial - 33;
+
+      // every slot taken by a walk held at its leaf
+      pages.delete();
+      for (int i = 0; i < 4; i++) begin
+        pages.push_back(new_page(i % 3, 33, trial, 0, 50 * i + trial));
+        axi_held[leaf_of(pages[i])] = 1'b1;
+        send(1, pages[i]);
+      end
+      foreach (pages[i]) wait_reads(leaf_of(pages[i]), 1, "walk holding a slot");
+      waiting = new_page(trial % 3, 33, trial, 1, 230 + trial);
+
+      // In the first trial the fifth miss waits in the core before the leaves return.
+      if (offset < 0) begin
+        send(1, waiting);
+        repeat (60) @(posedge clk);
+        if (reads_of(leaf_of(waiting)) != 0) miss("a fifth walk read its leaf while four walks held every slot");
+      end
+
+      // Port 0 looks the four pages up on every edge through their refills and lingering answers.
+      foreach (pages[i]) release_read(leaf_of(pages[i]));
+      for (int n = 0; n < 48; n++) send(0, same_page(pages[n % 4]));
+      if (offset >= 0) begin
+        repeat (offset) @(posedge clk);
+        send(1, waiting);
+      end
+      drain();
+
+      // Micro-TLBs are off in this run, so these lookups read the main TLB.
+      for (int n = 0; n < 2; n++) begin
+        foreach (pages[i]) send(n, same_page(pages[i]));
+        send(1 - n, same_page(waiting));
+      end
+      drain();
+      foreach (pages[i])
+        if (reads_of(leaf_of(pages[i])) != 1)
+          miss($sformatf("fifth miss %0d edges after the leaves were released: page %0d read its leaf %0d times", offset, i,
+                         reads_of(leaf_of(pages[i]))));
+      if (reads_of(leaf_of(waiting)) != 1)
+        miss($sformatf("fifth miss %0d edges after the leaves were released: it read its leaf %0d times", offset,
+                       reads_of(leaf_of(waiting))));
+    end
     end_test();
   endtask
 
