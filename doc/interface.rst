@@ -254,8 +254,14 @@ holds them until ``cfg_ack`` rises. It then lowers ``cfg_req``, and the block
 lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is low. A read,
 or a write that starts no command, is acknowledged within 8 ``cfg_clk``
 cycles of ``cfg_req`` rising. Writes to ``INV_CMD``, ``CTX_ID`` and
-``CTX_ROOT`` are acknowledged only when their command has completed. Any
-access waits while recovery runs and while the ``clk`` domain is in reset.
+``CTX_ROOT`` are acknowledged only when their command has completed. An
+access starts in the ``clk`` domain only while no recovery runs and the
+domain is out of reset, and once started it runs to its end. A read
+executes two ``clk`` edges after it starts, and a ``STATUS`` read returns
+the live bits (``RECOVERY_ACTIVE``, ``SWEEP_ACTIVE``, ``CMD_PENDING``) as they
+are at that edge. A read started in the last cycle before recovery can
+therefore return ``RECOVERY_ACTIVE`` = 1, while a read requested during
+recovery waits and returns after it.
 
 Registers
 ~~~~~~~~~
@@ -495,8 +501,10 @@ Two register operations              The handshake serializes them. A command ru
 Recovery against outstanding AXI     Recovery ends only after every outstanding read has
 reads                                returned. Those beats are dropped without setting
                                      ``STRAY_R``, and the replayed walks read again.
-Register access during recovery      The access is held and runs after recovery, which may
-                                     delay its acknowledge by thousands of cycles.
+Register access during recovery      An access requested during recovery is held and runs
+                                     after it, which may delay its acknowledge by thousands of
+                                     cycles. One started just before recovery completes during
+                                     it, as described under Register port.
 Invalidation pending at an error     The command is restarted after recovery and acknowledged
                                      when it has completed.
 Memory test start against traffic    The ports drop ready, held requests complete, and the test
