@@ -122,7 +122,9 @@ module mbist_ctrl (
       done <= 1'b0;
       fail <= '0;
     end else begin
-      fail <= fail | macro_fail;
+      // The wrappers clear their sticky flags on the edge after a start or
+      // clear, so their old flags are kept out in that cycle.
+      fail <= fail | (macro_fail & ~{10{mbist_clear}});
       if (drain == 2'd1 && !stop) begin
         done <= 1'b1;
       end
