@@ -732,12 +732,19 @@ check holds the drop at that power to 2.4%, which is the requirements' 3% at
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``1ad2c14`` (six micro-TLB entries a port by
-default). It is the last commit that changed the RTL, and the final layout
-was synthesized from it. Any later change of the RTL must name its reason
-in the commit message: a failing test, a finding in a run or sign-off
-report, or a review row. Such a change then needs a new synthesis, layout
-and equivalence run before its figures replace those above.
+The RTL was frozen at commit ``1ad2c14`` (six micro-TLB entries a port by
+default). Any later change of the RTL must name its reason in the commit
+message: a failing test, a finding in a run or sign-off report, or a review
+row. Such a change then needs a new synthesis, layout and equivalence run
+before its figures replace those above.
+
+One change has been made since. The SRAM models gained a stuck bit for the
+memory test, and the ``mbist`` bench run then showed that a clear or a start
+after a failed pass left the old fail bit set, because the wrappers clear
+their own flags one edge later and the controller took them in again in
+that cycle (``runs/011-bench-status-and-mbist-fail.rst``). Commit
+``05ef093`` keeps the wrappers' flags out in that cycle. It changes a few
+cells of ``mbist_ctrl`` and nothing else.
 
 The outline for 53% is derived from the routed design. Final layout 3
 fills 51.7% of its 455.004 x 113.4 um core (51,597 um2) with cells, taps

@@ -94,8 +94,10 @@ the fail bit of the last failed macro is set again after a clear, and it
 appears in the result of the next pass. Before the faults, no macro ever
 failed, so no run could show it. On a copy of the RTL with that line
 changed to ``fail <= fail | (macro_fail & ~{10{mbist_clear}})`` the run
-passes with the same figures. The RTL is frozen, so the change is left to
-its owners.
+passes with the same figures. The RTL was frozen, so the change was left
+to a commit of its own with this failing run as its reason: ``05ef093``
+makes it, and the layout was rebuilt from that RTL
+(``runs/016-closing-signoff.rst``).
 
 The same run on the synthesized netlist and on the routed netlist in
 ``build/flow``, in the project's simulator with the kit's cell models, put
