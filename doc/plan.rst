@@ -492,7 +492,7 @@ therefore use 6 entries, the nearest, which takes about 800 flops and 3,000
 cells off the 8-entry figures above. The outline is corrected from what is
 measured, without cutting function.
 
-The planned size is now the measured one: 60,495 cells after synthesis, of
+The planned size is now the measured one: 60,886 cells after synthesis, of
 which 19,270 are registers, and about 84,000 logic cells in the routed
 layout besides the ten SRAMs. The requirements' figure of about 50,000 was
 an estimate, and the micro-TLBs are already at their smallest size, so
@@ -501,9 +501,9 @@ breakdown of the closing layout (``runs/015-cell-breakdown.rst``) gives the
 causes. Each register costs more than we assumed, because the ASAP7 scan
 flops give only QN and the kit has no flop with an enable, so a register
 often comes with an inverter and a hold multiplexer. The layout then adds
-about 24,600 cells, mostly setup and slew buffers on the long nets between
-the copies and the shared middle (10,650), hold buffers on the lockstep
-shell (6,900) and the clock tree (5,000).
+about 24,900 cells, mostly setup and slew buffers on the long nets between
+the copies and the shared middle (10,700), hold buffers on the lockstep
+shell (6,700) and the clock tree (4,750).
 
 Area and outline
 ----------------
