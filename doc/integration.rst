@@ -36,15 +36,15 @@ edge   layer  span (um)            pins in order
 =====  =====  ===================  ====================================================
 north  M5     21.708 to 46.236     ``ireq_valid``, ``ireq_ready``, ``ireq_va``,
                                    ``ireq_asid``, ``ireq_vmid``
-north  M5     47.484 to 72.012     ``dreq_*`` in the same order
+north  M5     47.532 to 72.060     ``dreq_*`` in the same order
 north  M5     224.652 to 226.620   ``clk``, ``rst_n``
-north  M5     342.972 to 366.732   ``iresp_valid``, ``iresp_ready``, ``iresp_pa``,
+north  M5     343.020 to 366.780   ``iresp_valid``, ``iresp_ready``, ``iresp_pa``,
                                    ``iresp_attr``, ``iresp_fault``
-north  M5     368.316 to 392.076   ``dresp_*`` in the same order
-south  M5     342.732 to 366.924   ``axi_arvalid``, ``axi_arready``, ``axi_araddr``,
+north  M5     368.268 to 392.028   ``dresp_*`` in the same order
+south  M5     342.780 to 366.972   ``axi_arvalid``, ``axi_arready``, ``axi_araddr``,
                                    ``axi_arid``, ``axi_arlen``, ``axi_arsize``,
                                    ``axi_arburst``, ``axi_arcache``, ``axi_arprot``
-south  M5     368.460 to 391.980   ``axi_rvalid``, ``axi_rready``, ``axi_rdata``,
+south  M5     368.412 to 391.932   ``axi_rvalid``, ``axi_rready``, ``axi_rdata``,
                                    ``axi_rid``, ``axi_rresp``, ``axi_rlast``
 west   M4     2.988 to 28.572      ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 west   M4     31.500 to 55.116     ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``,
@@ -179,9 +179,9 @@ delay buffers that bring their mean arrival close to that of ``clk``.
 ===========  =========  =======  =========  ==================  =========  ==================
 clock        pin        func     mean, SS   spread, SS          mean, FF   spread, FF
 ===========  =========  =======  =========  ==================  =========  ==================
-``clk``      north      800 MHz  473.9 ps   436.3 to 496.4 ps   279.8 ps   258.6 to 297.5 ps
-``cfg_clk``  west       100 MHz  496.2 ps   496.0 to 497.0 ps   292.6 ps   292.3 to 293.2 ps
-``tck``      west       25 MHz   497.1 ps   496.5 to 498.0 ps   293.9 ps   293.1 to 295.0 ps
+``clk``      north      800 MHz  476.3 ps   456.6 to 497.5 ps   282.4 ps   266.4 to 305.6 ps
+``cfg_clk``  west       100 MHz  498.3 ps   497.6 to 498.8 ps   295.2 ps   294.5 to 295.6 ps
+``tck``      west       25 MHz   507.8 ps   506.9 to 513.5 ps   299.0 ps   297.9 to 305.6 ps
 ===========  =========  =======  =========  ==================  =========  ==================
 
 These insertion delays are the arrivals of the rising edge at the clock pins
@@ -190,9 +190,10 @@ pin and taken midway between the early and late derates of the constraints
 (5% on cells and nets). The port is driven by ``BUFx2_ASAP7_75t_L``, as
 sign-off assumes. An ideal edge at the pin arrives 4 to 7 ps sooner at SS.
 SRAM clock pins, clock gates, the lockup latches and the falling-edge
-``tdo`` flop are left out. We measured them on the routed layout of the run
-"route hold repair" (``09db5e3``) with the flow's extraction, in one timing
-session for each corner, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
+``tdo`` flop are left out. We measured them on the routed layout
+of the closing sign-off (``runs/016-closing-signoff.rst``), with the flow's
+extraction, in one timing session for each corner, at SS (0.63 V, 100 C)
+and FF (0.77 V, 0 C).
 The extraction of sign-off puts the means up to 7 ps later.
 
 Port budgets
