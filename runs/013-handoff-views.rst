@@ -63,7 +63,7 @@ Each mode's SDC is written by the router's ``write_sdc`` from a timing
 session of the routed layout with both corners loaded, after the mode's own
 constraints have run with the clock tree marked as built. The port budgets
 then stand as numbers against a reference pin, so the file needs neither
-the sign-off helper nor the project's other SDC files. The writer names
+the sign-off command's clock-arrival procedures nor the project's other SDC files. The writer names
 each corner's library in ``get_lib_cells``, writes such a line once for
 each corner, and gives ``set_driving_cell`` the slow library.
 ``scripts/handoff_sdc.tcl`` makes those references library-free and writes
@@ -71,7 +71,7 @@ a header line with the mode, the commit and the layout::
 
   # chalkline_mmu, mode func, from commit c2b50da-dirty and layout build/flow/results/asap7/chalkline_mmu/base/6_final.odb md5 08255bfa2a1a3e4db7dc4bc227347aa3
 
-The helper picks as reference the register nearest the mean clock arrival
+The procedure ``at_mean_arrival`` picks as reference the register nearest the mean clock arrival
 at every loaded corner. Sign-off times one corner a session, so its pin is
 nearest the mean at that corner only, while the hand-off's pin is near it
 at both. The offsets below are from the mean of early and late arrival,
@@ -107,7 +107,7 @@ scan_capture  +671.1          +10.6          +826.1          +14.1
 The same session with the project's own ``constraints/func.sdc`` in place
 of the written file gave the same four func figures. With
 ``constraints/scan_shift.sdc`` it gave +671.7, +10.6, +825.4 and +14.6 ps,
-because OpenSTA's side of the helper picks its reference pins by its own
+because OpenSTA's version of that procedure picks its reference pins by its own
 arrival times. It kept ``u_check.resp_pa[43]`` for ``clk`` but chose
 ``u_reg_file.u_sync_clk_ready.stage1`` for ``cfg_clk`` and ``u_tap.ir[3]``
 for ``tck``. The two scan modes come out equal because their worst paths

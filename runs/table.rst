@@ -41,6 +41,9 @@ routed balance 25 ps   GDS               +41       0           +11.1      2,608 
 tree setup repair      GDS               +22       0           +9.9       3,028 edges                  0      26,696 (53.1%)
 route SDC reread       GDS               +18       0           +11.0      2,608 edges                  0      26,690 (53.0%)
 routed SDC reread      GDS               +38       0           +11.1      2,608 edges                  0      26,675 (53.0%)
+make signoff 68342b0   sign-off, whole   +38.8     0           +10.4      not read                     0      26,675 (53.0%)
+MBIST RTL fix          GDS               +70       0           +9.0       1,988 edges                  0      26,665 (53.0%)
+{{CLOSING_ROW}}
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -57,12 +60,15 @@ Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``008-scan-mode-closure.rst``, ``009-power-grid-and-route-eco.rst``,
 ``010-signoff-pass.rst``, ``011-bench-status-and-mbist-fail.rst``,
 ``012-ci-time.rst``, ``013-handoff-views.rst``,
-``014-clock-balance-on-routed-wires.rst``, ``015-cell-breakdown.rst``. From
+``014-clock-balance-on-routed-wires.rst``, ``015-cell-breakdown.rst``,
+``016-closing-signoff.rst``. From
 scan closure 1 on, WNS and hold are the flow's final report on extracted
 wires, the overflow column gives the congested edges of the last global
 route, and DRC counts the router's markers, except on sign-off rows, where
 the figures are sign-off's and DRC counts the deck's markers in judged
 rules. The five runs after the whole sign-off share the layout of route hold
 repair up to global routing, except tree setup repair, which starts again
-after placement, and route SDC reread, which starts again after the tree. Routed SDC reread is the layout of the closing commit, and
-the flow rebuilt it byte for byte from a clean start.
+after placement, and route SDC reread, which starts again after the tree.
+The flow rebuilt routed SDC reread byte for byte from a clean start, and
+``make signoff`` signed it off at ``68342b0``. MBIST RTL fix is the same
+flow on the RTL of ``05ef093``, and the layout of the closing sign-off.
