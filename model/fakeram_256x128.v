@@ -34,7 +34,7 @@ module fakeram_256x128 (
     int last;
     last = name.len() - path.len();
     for (int i = 0; i <= last; i++)
-      if ((i == 0 || name[i - 1] == ".") && (i == last || name[i + path.len()] == ".")
+      if ((i == 0 || name[i - 1] == "." || name[i - 1] == "_") && (i == last || name[i + path.len()] == ".")
           && name.substr(i, i + path.len() - 1) == path) return 1'b1;
     return 1'b0;
   endfunction
@@ -57,7 +57,9 @@ module fakeram_256x128 (
     end
   endfunction
 
-  // Netlists escape the flattened instance names, so backslashes and spaces are dropped.
+  // Netlists escape the flattened instance names, so backslashes and spaces are dropped. A
+  // netlist flattened once more carries a prefix such as u_ on the whole name, so a path may
+  // also start after an underscore.
   function automatic void select_faults(input string instance_name);
     string own_name;
     string list;
