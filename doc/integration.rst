@@ -14,10 +14,13 @@ The chip routes nothing over the block.
 We wrote these notes for the chip team, who take the block from its views
 alone. What happens at the ports is specified in the interface
 specification, and the plan explains how the block works inside and derives
-its sizes. Layout figures below come from the routed layout of the run
-"route hold repair" and sign-off figures from the run "whole sign-off
-(pass)", both made at commit ``09db5e3``. Run names are those of the runs
-table.
+its sizes. Layout and sign-off figures below come from the closing layout
+and its whole sign-off at commit ``ce2237f``
+(``runs/016-closing-signoff.rst``), except the power table by mode and
+the figures that name the run "whole sign-off (pass)", which come from the
+layout "route hold repair" at ``09db5e3``. The closing sign-off gave
+68.8 mW for the functional mode against 69.0 mW there. Run names are those
+of the runs table.
 
 Outline and pins
 ----------------
@@ -161,7 +164,7 @@ the package and the chip's supply network get the rest.
 rail  drop at the storm's power     at 1.25 times          left to the chip
 ====  ============================  =====================  ====================
 VDD   1.33% (9.33 mV), TLB way 2    1.67% (11.7 mV)        1.33% (9.3 mV)
-VSS   1.60% (11.2 mV), walk cache   2.00% (14.0 mV)        1.00% (7.0 mV)
+VSS   1.58% (11.1 mV), walk cache   1.98% (13.9 mV)        1.02% (7.1 mV)
 ====  ============================  =====================  ====================
 
 The worst points lie on SRAMs (``u_tlb.g_way[2].g_bank[0]`` and

@@ -43,6 +43,7 @@ route SDC reread       GDS               +18       0           +11.0      2,608 
 routed SDC reread      GDS               +38       0           +11.1      2,608 edges                  0      26,675 (53.0%)
 make signoff 68342b0   sign-off, whole   +38.8     0           +10.4      not read                     0      26,675 (53.0%)
 MBIST RTL fix          GDS               +70       0           +9.0       1,988 edges                  0      26,665 (53.0%)
+closing sign-off       sign-off, whole   +64.2     0           -12.5      not read                     0      26,665 (53.0%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
