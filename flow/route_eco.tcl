@@ -8,8 +8,10 @@
 # Repair after global routing also keeps 15 ps of hold margin on estimated
 # wires, and detailed routing can take 20 ps of it from a short scan hop once
 # the clock wires are drawn, so each endpoint that still misses hold gets
-# delay buffers as well. Only the nets that either step touched are routed
-# again.
+# delay buffers as well. The resets' removal checks of the scan modes,
+# which the layout constraints leave out, are mended last on their own
+# branches (reset_removal.tcl). Only the nets that these steps touched are
+# routed again.
 set flow_dir [file dirname [info script]]
 source $flow_dir/regions.tcl
 source $flow_dir/clock_balance.tcl
@@ -44,6 +46,16 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
 repair_timing -hold -hold_margin 5 -skip_cell_moves -verbose
+
+# Removal of the resets as the scan modes time them. The aim of 10 ps keeps
+# the margin that sign-off shows on the other hold checks; this session reads
+# these checks 0 to 4 ps worse than sign-off does. From here on, the session
+# keeps the scan modes' view of the resets, so the reports below include
+# those checks.
+source $flow_dir/reset_removal.tcl
+scan_view_of_resets
+report_reset_removal "Reset removal on extracted wires"
+repair_reset_removal 10.0 4 reset_delay
 source $flow_dir/regions_update.tcl
 detailed_placement
 check_placement
@@ -76,3 +88,4 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 utl::report [format "Routed hold WNS after the repair: %.2f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_reset_removal "Reset removal after the repair"
