@@ -33,7 +33,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPAIR_TOOL_ARGS="$(PNR_REPAIR_ARGS)" \
 	-o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: pnr-inputs pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-place-ci pnr-route-check pnr-checks pnr-final-checks pnr-check-faults pnr-picture pnr-generated pnr-clean
+.PHONY: pnr-clock-insertion pnr-inputs pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-place-ci pnr-route-check pnr-checks pnr-final-checks pnr-check-faults pnr-picture pnr-generated pnr-clean
 
 # A new netlist or SDC restarts the flow from synthesis import. The SDC is
 # sourced from its own folder, since it finds its parts next to itself.
@@ -166,6 +166,15 @@ pnr-picture:
 	  -rd congestion_file= -rd out_file=$(PNR_PICTURES)/layout.png
 	klayout -zz -r $(PNR_PROJECT)/scripts/layout_picture.py -rd def_file=$(PNR_RESULTS)/6_final.def \
 	  -rd congestion_file=$(PNR_REPORTS)/congestion_post_repair.rpt -rd out_file=$(PNR_PICTURES)/congestion.png
+
+# Clock insertion delays of the routed layout for the integration notes,
+# one corner a session
+pnr-clock-insertion:
+	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion_slow \
+	  CHECK_LAYOUT=$(PNR_RESULTS)/6_final.odb CHECK_CORNER=slow
+	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion_fast \
+	  CHECK_LAYOUT=$(PNR_RESULTS)/6_final.odb CHECK_CORNER=fast
+	@grep -h -E '^(clock|clk|cfg_clk|tck|FAIL) ' $(PNR_LOGS)/clock_insertion_slow.log $(PNR_LOGS)/clock_insertion_fast.log
 
 # Generated tables that are committed
 pnr-generated:
