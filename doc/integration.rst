@@ -14,13 +14,13 @@ The chip routes nothing over the block.
 We wrote these notes for the chip team, who take the block from its views
 alone. What happens at the ports is specified in the interface
 specification, and the plan explains how the block works inside and derives
-its sizes. Layout and sign-off figures below come from the closing layout
-and its whole sign-off at commit ``ce2237f``
-(``runs/016-closing-signoff.rst``), except the power table by mode and
-the figures that name the run "whole sign-off (pass)", which come from the
-layout "route hold repair" at ``09db5e3``. The closing sign-off gave
-68.8 mW for the functional mode against 69.0 mW there. Run names are those
-of the runs table.
+its sizes. Layout and sign-off figures below come from the layout of
+commit ``c4171a6`` and its whole sign-off by ``make signoff`` from a clean
+checkout (``runs/017-reset-removal-eco.rst``), except the power table by
+mode, which comes from the layout "route hold repair" at ``09db5e3``. That
+layout lacks the MBIST fix of ``05ef093`` and the later clock and reset
+ECO buffers. Sign-off gave 68.8 mW for the functional mode on the layout of
+``c4171a6`` against 69.0 mW there. Run names are those of the runs table.
 
 Outline and pins
 ----------------
@@ -194,7 +194,7 @@ pin and taken midway between the early and late derates of the constraints
 sign-off assumes. An ideal edge at the pin arrives 4 to 7 ps sooner at SS.
 SRAM clock pins, clock gates, the lockup latches and the falling-edge
 ``tdo`` flop are left out. We measured them on the routed layout
-of the closing sign-off (``runs/016-closing-signoff.rst``), with the flow's
+of ``c4171a6`` with ``make pnr-clock-insertion``, with the flow's
 extraction, in one timing session for each corner, at SS (0.63 V, 100 C)
 and FF (0.77 V, 0 C).
 The extraction of sign-off puts the means up to 7 ps later.
@@ -314,7 +314,7 @@ The chain description lists the flops in shift order with their clock and
 polarity. Its format is explained in the scan notes. The shift through all 20
 chains of the routed netlist passes in the project's simulation, and
 setup and hold in both scan modes pass at SS, TT and FF with the 4 ns port
-budgets (run "whole sign-off (pass)"). No ATPG patterns have been made, so
+budgets (run "make signoff c4171a6"). No ATPG patterns have been made, so
 the fault coverage is not known.
 
 Memory test through the TAP
@@ -343,7 +343,7 @@ aborts the test. The sequence is:
 
 The bench's run from the start instruction to the last edge of the status
 readback takes 3,617 ``clk`` cycles against the specification's 30,000
-(run "whole sign-off (pass)"), and MBIST passed there in the gate simulation
+(run "make signoff c4171a6"), and MBIST passed there in the gate simulation
 of the routed netlist.
 
 ===============  =====  ===========================================  ==============

@@ -691,43 +691,46 @@ each extra readback. Either way the figure stays far below the limit of
 Measured results
 ================
 
-Each figure below names the run that measured it. Layout runs carry the
-names of the runs table, and the bench figures come from the testbench runs
-of the full sign-off on the frozen RTL. The plan column gives our estimate,
-or the limit where we made none. Timing rests on the typical-only SRAM
-view, so every slack is an estimate.
+Each figure below names the run that measured it, by its name in the runs
+table: the layout "reset removal ECO" and its whole sign-off
+"make signoff c4171a6" (``runs/017-reset-removal-eco.rst``), which rebuilt
+that layout byte for byte from a clean checkout. The bench figures come from
+the testbench runs of that sign-off. The plan column gives our estimate, or
+the limit where we made none. Timing rests on the typical-only SRAM view, and
+power on the requirements' SRAM figures, so every slack, power and drop
+figure is an estimate.
 
-==================================  ==================  =========================  ===================
+==================================  ==================  =========================  ======================
 figure                              plan                measured                   run
-==================================  ==================  =========================  ===================
-cells after synthesis               55,950              60,495                     route hold repair
-registers                           18,300              19,270                     route hold repair
-routed cells, no fill or taps       60,000              84,055                     route hold repair
-scan flops in chains                18,217              19,183                     route hold repair
-core                                110 x 396 um        449.064 x 112.05 um        route hold repair
-die                                 no estimate         451.224 x 114.21 um        route hold repair
-utilization                         53%                 53.0%                      route hold repair
-setup WNS, slow (estimate)          no estimate         +37.5 ps, TNS 0            sign-off 09db5e3
-hold WNS, any corner (estimate)     no estimate         +12.4 ps, TNS 0            sign-off 09db5e3
-``clk`` skew, slow                  under 60 ps         63.5 ps                    route hold repair
-``clk`` latest register, slow       under 600 ps        530.1 ps                   route hold repair
-SLVT share of logic cells           under 28%           3.8%                       route hold repair
-global-route congestion             67% cut load        2,608 edges                route hold repair
-router DRC markers                  no estimate         0                          route hold repair
-micro-TLB hit latency               5                   5                          sign-off 09db5e3
-main-TLB hit latency                9                   9                          sign-off 09db5e3
-hit translations per cycle          1.0                 1.0                        sign-off 09db5e3
-MBIST ``clk`` cycles                3,648               3,617                      sign-off 09db5e3
-workload power (estimate)           50.7 mW storm       69.0 mW                    sign-off 09db5e3
-IR drop at the storm's power       0.8%                1.33% VDD, 1.60% VSS       sign-off 09db5e3
-==================================  ==================  =========================  ===================
+==================================  ==================  =========================  ======================
+cells after synthesis               55,950              60,886                     reset removal ECO
+registers                           18,300              19,270                     reset removal ECO
+routed cells, no fill or taps       60,000              83,844                     make signoff c4171a6
+scan flops in chains                18,217              19,183                     reset removal ECO
+core                                110 x 396 um        449.064 x 112.05 um        reset removal ECO
+die                                 no estimate         451.224 x 114.21 um        reset removal ECO
+utilization                         53%                 53.0%                      reset removal ECO
+setup WNS, slow (estimate)          no estimate         +64.2 ps, TNS 0            make signoff c4171a6
+hold WNS, any corner (estimate)     no estimate         +10.1 ps, TNS 0            make signoff c4171a6
+``clk`` skew, slow                  under 60 ps         43.2 ps                    reset removal ECO
+``clk`` latest register, slow       under 600 ps        531.5 ps                   reset removal ECO
+SLVT share of logic cells           under 28%           1.6%                       reset removal ECO
+global-route congestion             67% cut load        1,988 edges                reset removal ECO
+router DRC markers                  no estimate         0                          reset removal ECO
+micro-TLB hit latency               5                   5                          make signoff c4171a6
+main-TLB hit latency                9                   9                          make signoff c4171a6
+hit translations per cycle          1.0                 1.0                        make signoff c4171a6
+MBIST ``clk`` cycles                3,648               3,617                      make signoff c4171a6
+workload power (estimate)           50.7 mW storm       68.8 mW                    make signoff c4171a6
+IR drop at the storm's power        0.8%                1.33% VDD, 1.58% VSS       make signoff c4171a6
+==================================  ==================  =========================  ======================
 
-The layout figures come from the flow's own reports and checks on the
-layout in ``runs/009-power-grid-and-route-eco.rst``, and the rest from the
-whole sign-off of that layout at commit ``09db5e3``. Sign-off's power check
-reads the activity of the workload run over its storm window, and its IR
-check holds the drop at that power to 2.4%, which is the requirements' 3% at
-1.25 times the power.
+The layout figures come from the flow's own reports and checks
+(``make pnr-final-checks``), and the rest from the whole sign-off. The
+synthesis count is the netlist's; sign-off counts 60,876, without the ten
+SRAMs. Sign-off's power check reads the activity of the workload run over
+its storm window, and its IR check holds the drop at that power to 2.4%,
+which is the requirements' 3% at 1.25 times the power.
 
 RTL freeze
 ==========

@@ -7,16 +7,16 @@ chalkline_mmu,bench_storm_start_ns,4670
 chalkline_mmu,bench_tlb_hit_latency_cycles,9
 chalkline_mmu,bench_tlb_hit_translations_per_cycle,1
 chalkline_mmu,bench_utlb_hit_latency_cycles,5
-chalkline_mmu,cell_area_um2,13837.1
+chalkline_mmu,cell_area_um2,13837.6
 chalkline_mmu,core_area_um2,50317.6
 chalkline_mmu,die_area_um2,51534.3
 chalkline_mmu,excepted_endpoints,10860
 chalkline_mmu,exceptions,27
-chalkline_mmu,hold_slack_ns,-0.012528
+chalkline_mmu,hold_slack_ns,0.010098
 chalkline_mmu,max_delays_ns,16.5
 chalkline_mmu,period_ns,1.25
 chalkline_mmu,power_mw,68.8147
 chalkline_mmu,setup_slack_ns,0.064208
 chalkline_mmu,synth_cells,60876
 chalkline_mmu,timed_endpoints,102845
-chalkline_mmu,wire_length_um,1.16134e+06
+chalkline_mmu,wire_length_um,1.16135e+06

@@ -44,6 +44,8 @@ routed SDC reread      GDS               +38       0           +11.1      2,608 
 make signoff 68342b0   sign-off, whole   +38.8     0           +10.4      not read                     0      26,675 (53.0%)
 MBIST RTL fix          GDS               +70       0           +9.0       1,988 edges                  0      26,665 (53.0%)
 closing sign-off       sign-off, whole   +64.2     0           -12.5      not read                     0      26,665 (53.0%)
+reset removal ECO      GDS               +70       0           +9.0       1,988 edges                  0      26,666 (53.0%)
+make signoff c4171a6   sign-off, whole   +64.2     0           +10.1      not read                     0      26,666 (53.0%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -61,7 +63,7 @@ Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``010-signoff-pass.rst``, ``011-bench-status-and-mbist-fail.rst``,
 ``012-ci-time.rst``, ``013-handoff-views.rst``,
 ``014-clock-balance-on-routed-wires.rst``, ``015-cell-breakdown.rst``,
-``016-closing-signoff.rst``. From
+``016-closing-signoff.rst``, ``017-reset-removal-eco.rst``. From
 scan closure 1 on, WNS and hold are the flow's final report on extracted
 wires, the overflow column gives the congested edges of the last global
 route, and DRC counts the router's markers, except on sign-off rows, where
@@ -72,3 +74,6 @@ after placement, and route SDC reread, which starts again after the tree.
 The flow rebuilt routed SDC reread byte for byte from a clean start, and
 ``make signoff`` signed it off at ``68342b0``. MBIST RTL fix is the same
 flow on the RTL of ``05ef093``, and the layout of the closing sign-off.
+Reset removal ECO repeats its routing stage from the same global route with
+seven reset delay buffers, and ``make signoff`` rebuilt it byte for byte
+from a clean checkout of ``c4171a6``.
