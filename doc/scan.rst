@@ -52,20 +52,18 @@ serpentine is then cut into consecutive chains. If the group holds N flops
 in all, the first N mod 20 chains get one flop more than the others, so all
 lengths are within one flop.
 
-========================  ==========  ========  ======
-group                     chains      lengths   flops
-========================  ==========  ========  ======
-``u_main`` and top-up     0 to 5      972       5,832
-``u_check`` and top-up    6 to 11     971, 972  5,830
-shared                    12 to 19    971       7,768
-========================  ==========  ========  ======
+========================  ==========  ==========  ======
+group                     chains      lengths     flops
+========================  ==========  ==========  ======
+``u_main`` and top-up     0 to 5      960, 959    5,757
+``u_check`` and top-up    6 to 11     959         5,754
+shared                    12 to 19    959         7,672
+========================  ==========  ==========  ======
 
-These figures come from the synthesized netlist placed on a core widened to
-478.9 um, since the committed floorplan was still too narrow for it (see the
-run record on the scan checks). The split into 6, 6 and 8 chains follows the
-plan's sizes.
-On the final layout of the frozen RTL the chains hold 959 and 960 flops,
-19,183 in all (``runs/006-final-layout.rst``).
+These figures come from ``make scan-check`` on the layout of ``c4171a6``,
+in the run "make signoff c4171a6" of the runs table: 19,183 flops in all,
+and the chains hold 959 and 960 flops. The split into 6, 6 and 8 chains
+follows the plan's sizes.
 
 Clocks and lockup latches
 -------------------------
@@ -111,10 +109,10 @@ flop before it holds. The description marks every flop with ``+`` when it
 holds the bit that entered at ``scan_in`` and ``-`` when it holds the
 complement. ``scan_out`` shows the bit that entered ``length`` shifts
 earlier, inverted when the length is odd. For example, a pattern 1, 0, 0 fed
-into a chain of 971 flops leaves stage 0 holding 0 (``+``), stage 1 holding
+into a chain of 959 flops leaves stage 0 holding 0 (``+``), stage 1 holding
 1 (``-``, the complement of 0) and stage 2 holding 1 (``+``, the first 1
 shifted twice and inverted twice), and the first 1 appears at ``scan_out``
-as 0 after 971 shifts.
+as 0 after 959 shifts.
 
 Chain description
 -----------------
