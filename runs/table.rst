@@ -46,6 +46,8 @@ MBIST RTL fix          GDS               +70       0           +9.0       1,988 
 closing sign-off       sign-off, whole   +64.2     0           -12.5      not read                     0      26,665 (53.0%)
 reset removal ECO      GDS               +70       0           +9.0       1,988 edges                  0      26,666 (53.0%)
 make signoff c4171a6   sign-off, whole   +64.2     0           +10.1      not read                     0      26,666 (53.0%)
+make signoff 4f3cd1e   sign-off, whole   +64.2     0           +10.1      not read                     0      26,666 (53.0%)
+release 1.0            --release         +64.2     0           +10.1      not read                     0      26,666 (53.0%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -63,7 +65,8 @@ Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``010-signoff-pass.rst``, ``011-bench-status-and-mbist-fail.rst``,
 ``012-ci-time.rst``, ``013-handoff-views.rst``,
 ``014-clock-balance-on-routed-wires.rst``, ``015-cell-breakdown.rst``,
-``016-closing-signoff.rst``, ``017-reset-removal-eco.rst``. From
+``016-closing-signoff.rst``, ``017-reset-removal-eco.rst``,
+``018-release-1.0.rst``. From
 scan closure 1 on, WNS and hold are the flow's final report on extracted
 wires, the overflow column gives the congested edges of the last global
 route, and DRC counts the router's markers, except on sign-off rows, where
@@ -76,4 +79,5 @@ The flow rebuilt routed SDC reread byte for byte from a clean start, and
 flow on the RTL of ``05ef093``, and the layout of the closing sign-off.
 Reset removal ECO repeats its routing stage from the same global route with
 seven reset delay buffers, and ``make signoff`` rebuilt it byte for byte
-from a clean checkout of ``c4171a6``.
+from a clean checkout of ``c4171a6`` and again of ``4f3cd1e``, the
+release 1.0, whose ``--release`` run is the last row.
