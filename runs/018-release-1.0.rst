@@ -49,3 +49,10 @@ tagged ``1.0``.
 
 What stays open in 1.0 is listed in the README with its figure and reason;
 none of it is a sign-off check, and ``signoff/pending`` is empty.
+
+CI after the release
+--------------------
+
+``.ci/run`` passed whole at ``e4d6bc1`` (the release record), from a clean
+clone with an empty ``HOME`` and the default 15 threads, with nothing else
+running: 6 passed, 0 failed, 644 s for the steps and 10 min 44 s in all.
