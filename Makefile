@@ -14,6 +14,8 @@ include tools/handoff.mk
 include tools/sim.mk
 -include mk/model.mk
 include mk/signoff.mk
+include mk/eco.mk
+include tools/eco.mk
 
 # Testbench on the RTL, as sign-off runs it
 bench:
