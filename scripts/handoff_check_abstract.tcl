@@ -62,11 +62,11 @@ foreach box [$master getObstructions] {
 set closed [lsort -unique $closed]
 result "lef obstructions" [expr {$closed eq {M1 M2 M3 M4 M5 M6 M7}}] "on [join $closed {, }]"
 
-# Liberty at each corner
-foreach corner {slow fast} {
-  read_liberty $views/chalkline_mmu_$corner.lib
+# Liberty of each mode and corner
+foreach view {chalkline_mmu_slow chalkline_mmu_fast chalkline_mmu_mbist_slow chalkline_mmu_mbist_fast} {
+  read_liberty $views/$view.lib
   set names {}
-  foreach pin [get_lib_pins chalkline_mmu_$corner/chalkline_mmu/*] {
+  foreach pin [get_lib_pins $view/chalkline_mmu/*] {
     dict set names [get_name $pin] [get_property $pin direction]
   }
   # Buses come with their bits, and only the bits are pins of the LEF
@@ -87,7 +87,7 @@ foreach corner {slow fast} {
       lappend extra $name
     }
   }
-  result "liberty $corner pins" [expr {![llength $mismatched] && ![llength $extra]}] \
+  result "liberty $view pins" [expr {![llength $mismatched] && ![llength $extra]}] \
     "[dict size $names] pins, [llength $mismatched] missing or of another direction than in the LEF, [llength $extra] not in the LEF"
 }
 

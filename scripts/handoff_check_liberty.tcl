@@ -1,10 +1,12 @@
-# Read the Liberty abstract of one corner back, and time the compared port
-# paths through it against the flat timing of the routed layout
+# Read the Liberty abstract of one mode and corner back, and time the compared
+# port paths through it against the flat timing of the routed layout
 
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set view [expr {$mode eq "func" ? "chalkline_mmu_$corner" : "chalkline_mmu_${mode}_$corner"}]
 set views $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
-read_liberty $views/chalkline_mmu_$corner.lib
+read_liberty $views/$view.lib
 
 # A top that holds one instance of the abstract, with the block's ports
 set netlist [open $views/chalkline_mmu.v]
@@ -17,7 +19,7 @@ while {[gets $netlist line] >= 0} {
   }
 }
 close $netlist
-set top [open $work/abstract_top_$corner.v w]
+set top [open $work/abstract_top_$view.v w]
 puts $top "module chalkline_mmu_top ([join [lmap item $declarations {lindex $item 2}] {, }]);"
 foreach item $declarations {
   lassign $item direction range name
@@ -26,14 +28,14 @@ foreach item $declarations {
 puts $top "  chalkline_mmu u_block ([join [lmap item $declarations {format .%s(%s) [lindex $item 2] [lindex $item 2]}] {, }]);"
 puts $top "endmodule"
 close $top
-read_verilog $work/abstract_top_$corner.v
+read_verilog $work/abstract_top_$view.v
 link_design chalkline_mmu_top
 
-# Clocks, loads and derates of the functional mode
+# Clocks, loads and derates of the mode
 # The abstract holds the derates in its checks but not in its delays, so the
 # top applies them as it would to a cell. The SRAMs' own derates are inside.
-set source [open $views/chalkline_mmu.func.sdc]
-set constraints [open $work/abstract_top_$corner.sdc w]
+set source [open $views/chalkline_mmu.$mode.sdc]
+set constraints [open $work/abstract_top_$view.sdc w]
 foreach line [split [read $source] \n] {
   if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_load|set_timing_derate) } $line]
       && ![string match *get_lib_cells* $line]} {
@@ -42,7 +44,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
-read_sdc $work/abstract_top_$corner.sdc
+read_sdc $work/abstract_top_$view.sdc
 
 # The same port delays as in the flat session. Slacks are read at the
 # instance's pins, which the top's ideal wires join to its ports.
@@ -55,26 +57,35 @@ foreach {port clock} $compared_outputs {
 }
 
 # Flat against abstract
-# A positive difference means that the abstract is the optimistic one.
-set flat [open $work/flat_$corner.txt]
-set table [open $work/compare_$corner.txt w]
+# A positive difference means that the abstract is the optimistic one. The
+# model is written from the same timing graph, so more than 2 ps on a port
+# means that it was made from another layout, mode or corner.
+set tolerance 2.0
+set flat [open $work/flat_$view.txt]
+set table [open $work/compare_$view.txt w]
 set missing 0
+set apart 0
 foreach row [split [string trim [read $flat]] \n] {
   lassign $row port flat_setup flat_hold
   set pin [get_pins u_block/$port]
   set setup [get_property $pin slack_max]
   set hold [get_property $pin slack_min]
   if {![string is double -strict $setup] || ![string is double -strict $hold]} {
-    puts "FAIL $corner: $port has no timing through the abstract"
+    puts "FAIL $mode $corner: $port has no timing through the abstract"
     incr missing
     continue
   }
-  puts $table [format "%-6s %-16s %10.1f %10.1f %7.1f %10.1f %10.1f %7.1f" $corner $port \
+  puts $table [format "%-6s %-6s %-16s %10.1f %10.1f %7.1f %10.1f %10.1f %7.1f" $mode $corner $port \
     $flat_setup $setup [expr {$setup - $flat_setup}] $flat_hold $hold [expr {$hold - $flat_hold}]]
+  set difference [expr {max(abs($setup - $flat_setup), abs($hold - $flat_hold))}]
+  if {$difference > $tolerance} {
+    puts [format "FAIL %s %s: %s is %.1f ps away from flat timing" $mode $corner $port $difference]
+    incr apart
+  }
 }
 close $flat
 close $table
-if {$missing} {
+if {$missing || $apart} {
   exit 1
 }
-puts "PASS $corner: the abstract reads back and times every compared path"
+puts "PASS $mode $corner: the abstract reads back and times every compared path within $tolerance ps of flat timing"

@@ -32,7 +32,15 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(HANDOFF_DIR)/chalkline_mmu.v
 
 # Signal pins
+# Each pin gets a notch in its layer's obstruction: the pin grown on every
+# side by the layer's spacing to a shape as wide as the die. The kit counts
+# an obstruction at its drawn width, so a wire beside it on M4 or M5 needs
+# 0.072 um, and a cut of the layer's 0.024 um leaves no pin reachable. A
+# wire end that faces the obstruction runs parallel to it over its own
+# width, so 0.072 um holds past the pin's end too, beyond the 0.048 um
+# end-of-line keepout.
 set pins {}
+set notches {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$net getSigType] in {POWER GROUND}} {
@@ -41,7 +49,12 @@ foreach bterm [$block getBTerms] {
   set shapes {}
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      lappend shapes [list [[$box getTechLayer] getName] [rect $box]]
+      set layer [$box getTechLayer]
+      lappend shapes [list [$layer getName] [rect $box]]
+      set clearance [$layer getSpacing [expr {min([$die dx], [$die dy])}] 0]
+      dict lappend notches [$layer getName] [list \
+        [expr {max([$box xMin] - $clearance, [$die xMin])}] [expr {max([$box yMin] - $clearance, [$die yMin])}] \
+        [expr {min([$box xMax] + $clearance, [$die xMax])}] [expr {min([$box yMax] + $clearance, [$die yMax])}]]
     }
   }
   dict set pins [$bterm getName] [list [$bterm getIoType] [$net getSigType] $shapes]
@@ -103,11 +116,89 @@ foreach {name pin} [concat [lsort -stride 2 -index 0 $pins] [lsort -stride 2 -in
 
 # Obstructions
 # Signals route on M2 to M7 and the cells use M1, so those layers are closed
-# over the whole die. M8 and M9 hold only the grid, whose straps are pins.
+# over the whole die except for the notches at the pins. M8 and M9 hold only
+# the grid, whose straps are pins.
+proc uncovered {notches} {
+  set die $::die
+  set edges [list [$die xMin] [$die xMax]]
+  foreach notch $notches {
+    lappend edges [lindex $notch 0] [lindex $notch 2]
+  }
+  set edges [lsort -integer -unique $edges]
+
+  # Free spans of each slab between notch edges, equal neighbours merged
+  set slabs {}
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set cuts {}
+    foreach notch $notches {
+      lassign $notch x0 y0 x1 y1
+      if {$x0 < $right && $x1 > $left} {
+        lappend cuts [list $y0 $y1]
+      }
+    }
+    set spans {}
+    set y [$die yMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut low high
+      if {$low > $y} {
+        lappend spans [list $y $low]
+      }
+      set y [expr {max($y, $high)}]
+    }
+    if {$y < [$die yMax]} {
+      lappend spans [list $y [$die yMax]]
+    }
+    if {[llength $slabs] && [lindex $slabs end 2] eq $spans} {
+      lset slabs end 1 $right
+    } else {
+      lappend slabs [list $left $right $spans]
+    }
+  }
+
+  # Each span is stretched over the neighbouring slabs that leave it free.
+  # The rectangles then overlap, but every point of the obstruction lies in
+  # one as wide as the obstruction there, for a router that reads them one
+  # at a time.
+  set rects {}
+  set last [expr {[llength $slabs] - 1}]
+  for {set index 0} {$index <= $last} {incr index} {
+    foreach span [lindex $slabs $index 2] {
+      lassign $span low high
+      set first $index
+      while {$first > 0 && [free [lindex $slabs [expr {$first - 1}] 2] $low $high]} {
+        incr first -1
+      }
+      set final $index
+      while {$final < $last && [free [lindex $slabs [expr {$final + 1}] 2] $low $high]} {
+        incr final
+      }
+      set left [lindex $slabs $first 0]
+      set right [lindex $slabs $final 1]
+      lappend rects [join [lmap value [list $left $low $right $high] {microns $value}]]
+    }
+  }
+  return [lsort -unique $rects]
+}
+
+proc free {spans low high} {
+  foreach span $spans {
+    if {[lindex $span 0] <= $low && [lindex $span 1] >= $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
 puts $lef "  OBS"
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   puts $lef "    LAYER $layer ;"
-  puts $lef "      RECT [rect $die] ;"
+  if {[dict exists $notches $layer]} {
+    foreach coordinates [uncovered [dict get $notches $layer]] {
+      puts $lef "      RECT $coordinates ;"
+    }
+  } else {
+    puts $lef "      RECT [rect $die] ;"
+  }
 }
 puts $lef "  END"
 puts $lef "END chalkline_mmu\n"
