@@ -12,6 +12,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
+include tools/power.mk
 -include mk/model.mk
 include mk/signoff.mk
 include mk/eco.mk

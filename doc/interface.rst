@@ -276,7 +276,8 @@ address        name              access    reset        fields
 0x01           ``STATUS``        ro, w1c   0x00000000   sticky, write 1 to clear: [0] ``LOCKSTEP_ERR``,
                                                         [1] ``TLB_CE``, [2] ``TLB_UE``, [3] ``WC_CE``,
                                                         [4] ``WC_UE``, [5] ``PQ_CE``, [6] ``PQ_UE``,
-                                                        [7] ``STRAY_R``, [8] ``INTERNAL_ERR``.
+                                                        [7] ``STRAY_R``, [8] ``INTERNAL_ERR``,
+                                                        [9] ``COPY_CE``.
                                                         Live: [16] ``RECOVERY_ACTIVE``,
                                                         [17] ``SWEEP_ACTIVE``, [18] ``CMD_PENDING``
 0x02           ``INV_CMD``       wo        0            [1:0] 0 all, 1 by ASID and VMID, 2 by VA, ASID and
@@ -286,7 +287,7 @@ address        name              access    reset        fields
 0x05           ``INV_VA_HI``     rw        0            [15:0] VA[47:32]
 0x08 + 2i      ``CTX_ID(i)``     rw        0            [15:0] ASID, [23:16] VMID, [31] valid
 0x09 + 2i      ``CTX_ROOT(i)``   rw        0            [27:0] root table PA[39:12]
-0x18           ``ERR_INJ``       wo        0            [9:0] one-shot requests, see below
+0x18           ``ERR_INJ``       wo        0            [11:0] one-shot requests, see below
 0x19           ``CNT_UTLB_HIT``  ro, wc    0            micro-TLB hits, both ports
 0x1A           ``CNT_TLB_HIT``   ro, wc    0            main-TLB hits
 0x1B           ``CNT_WALK``      ro, wc    0            walks started
@@ -305,7 +306,8 @@ counted again. ``CNT_UTLB_HIT`` can advance by two in one cycle.
 
 ``STATUS.TLB_CE`` and the other array bits are set by any read of that
 structure that reports the error, on any way. ``CNT_CE`` and ``CNT_UE`` count
-one per lookup, walk-cache read or issued request that reports the error.
+one per lookup, walk-cache read, issued request or read of the register copy
+that reports the error.
 SEC-DED corrects the data that is used, but the stored word is not written
 back. A TLB or walk-cache way with an uncorrectable error is treated as a
 miss, and the refill that follows writes over it.
@@ -320,14 +322,90 @@ anything. Its acknowledge comes when the last array write of the command has
 been released. Requests accepted after the acknowledge never see a removed
 entry.
 
+Register copy
+~~~~~~~~~~~~~
+
+The register file keeps ``CTRL`` and the eight context entries as SEC-DED
+(60,53) codewords in a protected copy, and writes every change of them to
+the shadow registers of both copies. A context word holds the valid bit in
+data bit 52, the VMID in 51:44, the ASID in 43:28 and the root table
+PA[39:12] in 27:0. The ``CTRL`` word holds ``CTRL[1:0]`` in data bits 1:0
+and zeros above.
+
+Every read of the copy checks its word. The copy is read in two places:
+
+* in the cycle after a register access starts, which reads context word i
+  for ``CTX_ID(i)`` and ``CTX_ROOT(i)`` and the ``CTRL`` word for every other
+  address, reads and writes alike,
+* in each cycle of a reload, which streams the nine words to both shadows
+  during recovery.
+
+A correctable error sets ``STATUS.COPY_CE`` and adds one to ``CNT_CE``. An
+uncorrectable error sets ``STATUS.INTERNAL_ERR`` and adds one to ``CNT_UE``.
+Each read counts once. The register file lies outside both copies, so these
+counts do not wait for the lockstep compare. Copy errors never change
+``err_pair`` and never start recovery. The word that is left in the copy and sent to the shadows depends
+on who read it.
+
+=====================================  ==========================================  ==========================================
+read by                                correctable error                           uncorrectable error
+=====================================  ==========================================  ==========================================
+read, or a write to another address    The corrected word is written back. The     The word stays as it is. A read of
+                                       shadows are not written.                    ``CTRL``, ``CTX_ID(i)`` or ``CTX_ROOT(i)``
+                                                                                   returns the stored data bits uncorrected.
+``CTX_ID(i)`` or ``CTX_ROOT(i)``       The written fields are merged into the      The write is refused. Word i becomes the
+write                                  corrected word, which goes to the copy      invalid entry (all 53 data bits 0) with
+                                       and both shadows.                           clean check bits, in the copy and both
+                                                                                   shadows.
+``CTRL`` write                         The written value replaces the word.        The written value replaces the word.
+reload                                 The corrected word is streamed and          The invalid entry for a context word, or
+                                       written back.                               0x3 for ``CTRL``, is streamed and written
+                                                                                   back.
+=====================================  ==========================================  ==========================================
+
+A refused context write still runs its context write command, so the walk
+cache is cleared and walks in flight install nothing, and the write is
+acknowledged when the command completes. An entry that is not valid never
+matches, so a walk under a (VMID, ASID) that only entry i held ends with
+fault 4'hC. Software should write both registers of that entry again.
+
+An access reads its word in its second ``clk`` cycle and writes back in its
+third, the cycle in which a ``CTX_ID``, ``CTX_ROOT`` or ``CTRL`` write writes
+its own word. A reload streams a word in one cycle and writes it back in the
+next, which keeps the decoder and the encoder in separate cycles. A reload
+never starts while an access is in its second or third cycle, and no access
+starts while a reload is busy, so a write-back never meets the reload stream
+or a register write. An access dropped by a ``cfg_clk`` reset in its second
+cycle still sets its flag and count but writes nothing back.
+
+The flags and counts of an access's own copy read are seen by every access
+that starts after it is acknowledged. Whether a ``STATUS`` or counter read
+already shows those of its own copy read is not specified. A write of 1 to
+``STATUS.COPY_CE`` or ``STATUS.INTERNAL_ERR`` whose own read finds an error
+of that kind leaves the bit set. A write to ``CNT_CE`` or ``CNT_UE`` clears
+it, and the error found by that write's own read is not counted.
+
+After a reset of the ``clk`` domain the copy holds unknown words until the
+initialization stream has written the reset values. That stream is not
+checked, so it sets no flag, counts nothing and writes nothing back. After
+a reset from an unknown state, ``STATUS`` and ``CNT_CE`` read 0.
+
+As an example, write ``ERR_INJ`` bit 11 and then ``CTX_ROOT(2)``. The copy
+now holds word 2 with root bits 0 and 1 flipped, while both shadows hold the
+written root. A following ``CTX_ID(2)`` write finds the word uncorrectable,
+sets ``STATUS.INTERNAL_ERR``, adds one to ``CNT_UE`` and leaves context 2
+invalid in the copy and both shadows. Had bit 10 been used instead, the
+``CTX_ID(2)`` write would set ``STATUS.COPY_CE``, add one to ``CNT_CE`` and
+merge its fields into the corrected root.
+
 Error injection
 ~~~~~~~~~~~~~~~
 
 Each bit of ``ERR_INJ`` written as 1 requests one injection. Bits 1 to 6 wait
 for the next write of their structure, bit 8 for the next response that
-passes the lockstep compare and bit 9 for the next main-TLB write that passes
-it, and they are then taken. Writing a bit again before it is taken has no
-further effect.
+passes the lockstep compare, bit 9 for the next main-TLB write that passes
+it, and bits 10 and 11 for the next write of the register copy, and they are
+then taken. Writing a bit again before it is taken has no further effect.
 
 ===  ===============================================================================
 bit  injection
@@ -349,7 +427,19 @@ bit  injection
      is set and recovery starts. The request whose refill was dropped is replayed
      and walks again, and a dropped invalidation or sweep write is restarted with
      its command
+10   single-bit error in the next write of the register copy, at codeword bit 0
+     (data bit 0, which is root PA bit 12 of a context word and ``UTLB_EN`` of
+     ``CTRL``)
+11   double-bit error in the next write of the register copy, at codeword bits 0
+     and 1
 ===  ===============================================================================
+
+A write of the register copy is a ``CTX_ID``, ``CTX_ROOT`` or ``CTRL`` write,
+a write-back of a corrected word, or a word of a reload. Bits 10 and 11 are
+taken by the first such write after the ``ERR_INJ`` write, so not by a
+write-back in the ``ERR_INJ`` write's own third cycle. Only the copy's stored
+codeword is flipped, and the shadows get the correct word. When both bits are
+waiting, the next write gets the double-bit error and takes both.
 
 Note that the next array write after an injection can be a sweep or
 invalidation write of zeros, whose error is found only when that set is read.

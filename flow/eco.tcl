@@ -89,7 +89,7 @@ utl::report "Buffers and inverters of the update removed from test_mode: [llengt
 
 # Other new nets of high fanout
 # The update leaves the new gates unbuffered. A new net of more than 24 pins
-# gets a tree of the same kind under its driver.
+# gets a tree of the same kind under its driver, which repair may then size.
 foreach net [$block getNets] {
   set driver [eco_driver $net]
   if {$driver eq "NULL" || [dict exists $released [[$driver getInst] getName]]} {
@@ -101,7 +101,7 @@ foreach net [$block getNets] {
   }
   regsub -all {[^A-Za-z0-9_]} "fanout_[[$driver getInst] getName]" _ name
   set tree [eco_buffer_tree $block $net $loads $name \
-    [$db findMaster BUFx4f_ASAP7_75t_R] [$db findMaster BUFx12f_ASAP7_75t_R] 24 [expr {20 * $dbu}] 12 [expr {60 * $dbu}]]
+    [$db findMaster BUFx4f_ASAP7_75t_R] [$db findMaster BUFx12f_ASAP7_75t_R] 24 [expr {20 * $dbu}] 12 [expr {60 * $dbu}] 0]
   utl::report "Tree under [$net getName] ([llength $loads] pins): $tree"
 }
 

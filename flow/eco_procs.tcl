@@ -153,16 +153,23 @@ proc eco_clusters {points limit span} {
 
 # A placed buffer tree under one net for the given loads (iterms). Each level
 # clusters the pins below it by place and drives each cluster from one buffer
-# at its centre, until one level fits on the root net. Returns the number of
-# buffers on each level, the leaves first.
-proc eco_buffer_tree {block root_net loads prefix leaf_master branch_master leaf_limit leaf_span branch_limit branch_span} {
+# at its centre, until one buffer drives the rest, which hangs on the root
+# net. With keep, the tree is marked dont-touch, so that repair, which cannot
+# see the slew of a net that is constant in every mode, leaves it as built. Returns
+# the number of buffers on each level, the leaves first.
+proc eco_buffer_tree {block root_net loads prefix leaf_master branch_master leaf_limit leaf_span branch_limit branch_span {keep 1}} {
   set points [lmap iterm $loads {concat [eco_center [$iterm getInst]] [list $iterm]}]
+  set built {}
   set level 0
   set counts {}
   set master $leaf_master
   set limit $leaf_limit
   set span $leaf_span
-  while {[llength $points] > $branch_limit || $level == 0} {
+  while {[llength $points] > 1 || $level == 0} {
+    if {$level > 0 && [llength $points] <= $limit} {
+      # One buffer drives the last few branches wherever they lie
+      set span [expr {1 << 40}]
+    }
     set next {}
     set index 0
     foreach cluster [eco_clusters $points $limit $span] {
@@ -186,6 +193,7 @@ proc eco_buffer_tree {block root_net loads prefix leaf_master branch_master leaf
         $iterm disconnect
         $iterm connect $net
       }
+      lappend built $inst $net
       lappend next [concat [eco_center $inst] [list [$inst findITerm A]]]
       incr index
     }
@@ -198,6 +206,11 @@ proc eco_buffer_tree {block root_net loads prefix leaf_master branch_master leaf
   }
   foreach point $points {
     [lindex $point 2] connect $root_net
+  }
+  if {$keep} {
+    foreach object $built {
+      $object setDoNotTouch 1
+    }
   }
   return $counts
 }
@@ -219,7 +232,7 @@ proc eco_new_loads {block net record} {
         }
         set inst [$iterm getInst]
         set old [dict exists $record [$inst getName]]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName] kind]} {
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] kind]} {
           if {!$old} {
             lappend cells $inst
           }
@@ -292,6 +305,14 @@ proc eco_clock_port {iterm} {
     set net [[$cell findITerm $pin] getNet]
   }
   return none
+}
+
+# Connects a pin to a net that may be dont-touch, such as a scan-enable leaf
+proc eco_connect {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
 }
 
 # Chains of a scan description: index -> {group length head_clock head tail_clock tail}
@@ -378,19 +399,19 @@ proc eco_stitch_new_flops {block released description insertions_file} {
     if {$end eq "head"} {
       set neighbour [$block findInst $head]
       set si [$neighbour findITerm SI]
-      [$inst findITerm SI] connect [$si getNet]
+      eco_connect [$inst findITerm SI] [$si getNet]
       $si disconnect
-      $si connect $output
+      eco_connect $si $output
       dict set chains $chain [list $chain_group [expr {$length + 1}] $clock $name $tail_clock $tail]
     } else {
       set neighbour [$block findInst $tail]
       set tail_net [[$neighbour findITerm QN] getNet]
-      [$inst findITerm SI] connect $tail_net
+      eco_connect [$inst findITerm SI] $tail_net
       set moved 0
       foreach iterm [$tail_net getITerms] {
         if {[string match scan_out_buffer_* [[$iterm getInst] getName]]} {
           $iterm disconnect
-          $iterm connect $output
+          eco_connect $iterm $output
           incr moved
         }
       }
@@ -399,8 +420,8 @@ proc eco_stitch_new_flops {block released description insertions_file} {
       }
       dict set chains $chain [list $chain_group [expr {$length + 1}] $head_clock $head $clock $name]
     }
-    [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
-    lappend lines "$chain $end $name $clock"
+    eco_connect [$inst findITerm SE] [[$neighbour findITerm SE] getNet]
+    lappend lines "$chain $end [string map {\\ {}} $name] $clock"
     utl::report "Scan: $name joins chain $chain at its $end"
   }
   set channel [open $insertions_file w]

@@ -351,5 +351,42 @@ result "scan enable" [expr {$loose == 0}] "$loose scan flops whose SE does not r
 result "scan enable tree" [expr {$scan_enable_depth <= $scan_enable_depth_limit}] \
   "at most $scan_enable_depth cells from scan_en to SE (at $scan_enable_deepest), limit $scan_enable_depth_limit"
 
+# test_mode tree
+# test_mode is a constant in every mode, so repair never sees its slew. It
+# reaches its pins through a placed tree whose depth and fanout are bounded
+# here: the breadth-first walk goes through buffers and inverters from the
+# port and counts the cells on the way to each pin.
+set test_mode_depth_limit [expr {[info exists ::env(TEST_MODE_DEPTH_LIMIT)] ? $::env(TEST_MODE_DEPTH_LIMIT) : 6}]
+set test_mode_fanout_limit [expr {[info exists ::env(TEST_MODE_FANOUT_LIMIT)] ? $::env(TEST_MODE_FANOUT_LIMIT) : 40}]
+set work [list [[$block findBTerm test_mode] getNet]]
+set depth 0
+set test_mode_pins 0
+set test_mode_depth 0
+set test_mode_fanout 0
+while {[llength $work] > 0 && $depth <= 200} {
+  set next {}
+  foreach net $work {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+      } else {
+        incr test_mode_pins
+        set test_mode_depth [expr {max($test_mode_depth, $depth)}]
+      }
+    }
+    set test_mode_fanout [expr {max($test_mode_fanout, $loads)}]
+  }
+  set work $next
+  incr depth
+}
+result "test_mode tree" [expr {$test_mode_depth <= $test_mode_depth_limit && $test_mode_fanout <= $test_mode_fanout_limit}] \
+  "$test_mode_pins pins at most $test_mode_depth cells from test_mode (limit $test_mode_depth_limit), at most $test_mode_fanout pins on one net (limit $test_mode_fanout_limit)"
+
 puts "check_floorplan: $failures failed"
 exit [expr {$failures > 0}]

@@ -10,7 +10,13 @@ stand as in the layout, and each scan output is driven by the end of its chain.
 Buffers, the clock tree and the scan-enable tree are left out: they only
 repeat a signal, and the netlist update keeps them where the signal stays.
 
-Usage: eco_netlist.py NEW.v LAYOUT_CONNECTIONS.txt OUT.v REPORT.txt
+Some endpoints keep the layout's own cone instead of the new netlist's (each
+given as INSTANCE/PIN after the four files). The netlist update proves most
+unchanged logic equal to the layout's and keeps it, but where its solver gives
+up, it rebuilds the cone in the new netlist's form. Given the layout's cone
+under the layout's names, it finds the same cells and keeps them.
+
+Usage: eco_netlist.py NEW.v LAYOUT_CONNECTIONS.txt OUT.v REPORT.txt [INSTANCE/PIN...]
 """
 
 import re
@@ -142,8 +148,10 @@ def source_of(net, layout, drivers):
 
 def main():
     new_path, layout_path, out_path, report_path = sys.argv[1:5]
+    kept_cones = [item.rsplit("/", 1) for item in sys.argv[5:]]
     header, wires, instances, tail = read_netlist(new_path)
     layout, ports, drivers, loads = read_layout(layout_path)
+    synthesized = {id(instance) for instance in instances}
 
     layout_registers = {base_name(n): n for n, (m, _, _) in layout.items() if is_register(m)}
     report = []
@@ -215,6 +223,8 @@ def main():
         for pin in pins:
             if pin[0] in ("CLK", "SE") or pin[0] in layout[name][2] or pin[0] not in layout_pins:
                 continue
+            if [name, pin[0]] in kept_cones:
+                continue
             chain = chain_of(layout_pins[pin[0]], layout, drivers, loads)
             if not chain:
                 continue
@@ -228,6 +238,50 @@ def main():
             kept_buffers += len(chain)
     report.append(f"buffers kept ahead of register and macro inputs: {kept_buffers}")
     report.append(f"scan flops given their scan inputs: {scan_inputs}")
+
+    # Cones kept as the layout has them
+    cone_cells = 0
+    seen = set()
+    for name, pin_name in kept_cones:
+        if name not in by_name or name not in layout:
+            raise SystemExit(f"{name}: no such register in both netlists")
+        cone = []
+        work = [layout[name][1][pin_name]]
+        while work:
+            net = work.pop()
+            if net not in drivers:
+                raise SystemExit(f"{net} in the cone of {name}/{pin_name} has no driver")
+            driver, _ = drivers[net]
+            if driver == "PORT" or is_register(layout[driver][0]) or layout[driver][0].startswith("fakeram"):
+                continue
+            if driver in seen:
+                continue
+            seen.add(driver)
+            cone.append(driver)
+            master, cell_pins, outputs = layout[driver]
+            work.extend(n for p, n in cell_pins.items() if p not in outputs)
+
+        def cone_net(net):
+            driver = drivers[net][0]
+            if driver in seen:
+                return "layout_" + net
+            return mapped(net)
+
+        for cell in cone:
+            master, cell_pins, outputs = layout[cell]
+            pins = []
+            for p, n in cell_pins.items():
+                if p in outputs:
+                    pins.append([p, "layout_" + n])
+                    new_wires.append("layout_" + n)
+                else:
+                    pins.append([p, cone_net(n)])
+            instances_added.append([master, cell, pins])
+        for pin in by_name[name][2]:
+            if pin[0] == pin_name:
+                pin[1] = cone_net(layout[name][1][pin_name])
+        cone_cells += len(cone)
+    report.append(f"cones kept as the layout has them: {len(kept_cones)}, {cone_cells} cells")
 
     instances.extend(instances_added)
     for name in sorted(carried):
@@ -265,11 +319,10 @@ def main():
     # Gates and nets of the new netlist get names of their own. Synthesis
     # numbers them afresh, so a number can name another gate in the layout,
     # and the update would pair the two by name.
-    kept_names = carried | {i[1] for i in instances_added}
     gates = 0
     for instance in instances:
         cell, name = instance[0], instance[1]
-        if name in kept_names or is_register(cell) or cell.startswith("fakeram"):
+        if id(instance) not in synthesized or is_register(cell) or cell.startswith("fakeram"):
             continue
         instance[1] = "eco_" + name.strip("_")
         gates += 1

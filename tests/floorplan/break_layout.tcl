@@ -133,6 +133,27 @@ switch $fault {
     $input connect $net
     set detail "15 buffers ahead of [$leaf getName]"
   }
+  test_mode_chain {
+    # 8 repeaters between test_mode's port and the rest of its tree
+    set net [[$block findBTerm test_mode] getNet]
+    set master [$db findMaster BUFx4f_ASAP7_75t_L]
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    for {set index 0} {$index < 8} {incr index} {
+      set buffer [odb::dbInst_create $block $master test_mode_repeater_$index]
+      $buffer setLocation 2000 2000
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block test_mode_repeater_${index}_out]
+      [$buffer findITerm Y] connect $net
+    }
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+    set detail "8 buffers between test_mode and its tree"
+  }
 
   default {
     error "break_layout: unknown fault $fault"
