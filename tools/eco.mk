@@ -33,7 +33,7 @@ eco-start:
 # The new netlist with the released layout's scan structure
 eco-netlist:
 	python3 scripts/eco_netlist.py $(ECO_SYNTH_NETLIST) $(ECO_NETLIST_DIR)/layout_connections.txt \
-	  $(ECO_NETLIST_DIR)/chalkline_mmu.v $(ECO_NETLIST_DIR)/report.txt
+	  $(ECO_NETLIST_DIR)/chalkline_mmu.v $(ECO_NETLIST_DIR)/report.txt $(ECO_KEPT_CONES)
 
 # The ECO stage on the released database, then fill, the final report and GDS
 ECO_KEPT_FILES = 1_2_yosys.v 1_2_yosys.sdc 5_1_grt.sdc pin_order.csv power_sources.toml scan_chains.txt
@@ -56,3 +56,23 @@ eco: pnr-final
 	$(MAKE) --no-print-directory eco-start
 	$(MAKE) --no-print-directory eco-netlist
 	$(MAKE) --no-print-directory eco-layout
+
+# Functional mode of the ECO against release 1.0: both routed netlists with
+# scan_en and test_mode at 0 and the register file's registers cut. The
+# checker refuses paths through the build link and inputs in its own folder.
+ECO_EQUIV_DIR ?= $(realpath build)/eco/equiv
+ECO_EQUIV_WALL_S ?= 3600
+ECO_CUT = u_reg_file.
+ECO_EQUIV_TEST_MODE ?= 0
+.PHONY: eco-equiv
+eco-equiv:
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	python3 scripts/eco_cut.py $(PNR_RESULTS)/6_final.v $(ECO_EQUIV_DIR)/in/golden.v $(ECO_EQUIV_DIR)/golden_cut.txt $(ECO_CUT)
+	python3 scripts/eco_cut.py $(ECO_RESULTS)/6_final.v $(ECO_EQUIV_DIR)/in/net.v $(ECO_EQUIV_DIR)/net_cut.txt \
+	  --ports $(ECO_EQUIV_DIR)/golden_cut.txt $(ECO_CUT)
+	python3 scripts/eco_cut.py $(PNR_RESULTS)/6_final.v $(ECO_EQUIV_DIR)/in/golden.v $(ECO_EQUIV_DIR)/golden_cut.txt \
+	  --ports $(ECO_EQUIV_DIR)/net_cut.txt $(ECO_CUT)
+	python3 tools/eqcheck/eco_job.py $(ECO_EQUIV_DIR) $(ECO_EQUIV_WALL_S) $(ECO_EQUIV_TEST_MODE) $(SS_LIBS) $(RAM_LIBS)
+	cd $(ECO_EQUIV_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
+		tail -5 equiv.log; echo "equivalence exit $$status"; exit $$status

@@ -5,6 +5,8 @@ HANDOFF_WORK    = $(PNR_PROJECT)/build/handoff-work
 HANDOFF_LAYOUT  = $(PNR_RESULTS)/6_final.odb
 HANDOFF_MODES   = func mbist scan_shift scan_capture
 HANDOFF_CORNERS = slow fast
+HANDOFF_MBIST_CORNERS = $(addprefix mbist-,$(HANDOFF_CORNERS))
+HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),chalkline_mmu_$(corner).lib chalkline_mmu_mbist_$(corner).lib)
 HANDOFF_JOBS   ?= 3
 
 # The kit ships no layout for its SRAMs, so their cells stay empty in the GDS
@@ -20,8 +22,9 @@ HANDOFF_RUN = $(HANDOFF_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/handoff_$(1)
 
 .PHONY: handoff handoff-build handoff-files handoff-views handoff-update \
 	$(addprefix handoff-sdc-,$(HANDOFF_MODES)) $(addprefix handoff-check-sdc-,$(HANDOFF_MODES)) \
-	$(addprefix handoff-liberty-,$(HANDOFF_CORNERS)) $(addprefix handoff-check-liberty-,$(HANDOFF_CORNERS)) \
-	handoff-check-abstract handoff-check-gds
+	$(addprefix handoff-liberty-,$(HANDOFF_CORNERS) $(HANDOFF_MBIST_CORNERS)) \
+	$(addprefix handoff-check-liberty-,$(HANDOFF_CORNERS) $(HANDOFF_MBIST_CORNERS)) \
+	handoff-check-abstract handoff-check-gds abstract-route-check abstract-route-check-baseline
 
 # The commit and the layout go into each SDC's header. Only the line that
 # calls make runs under make -n, and it removes nothing.
@@ -42,8 +45,8 @@ handoff:
 	ls -l $(HANDOFF_DIR); \
 	echo "handoff: every view was built and read back"
 
-handoff-build: handoff-check-gds handoff-check-abstract \
-	$(addprefix handoff-check-sdc-,$(HANDOFF_MODES)) $(addprefix handoff-check-liberty-,$(HANDOFF_CORNERS))
+handoff-build: handoff-check-gds handoff-check-abstract $(addprefix handoff-check-sdc-,$(HANDOFF_MODES)) \
+	$(addprefix handoff-check-liberty-,$(HANDOFF_CORNERS) $(HANDOFF_MBIST_CORNERS))
 
 # GDS, parasitics and scan chains as the flow wrote them. The kit has one
 # extraction model, and the final timing reads the same SPEF at both corners.
@@ -61,17 +64,25 @@ handoff-views:
 $(addprefix handoff-sdc-,$(HANDOFF_MODES)): handoff-sdc-%:
 	$(call HANDOFF_RUN,sdc,sdc_$*) HANDOFF_MODE=$* HANDOFF_COMMIT="$(HANDOFF_COMMIT)" HANDOFF_LAYOUT_ID="$(HANDOFF_LAYOUT_ID)"
 
+# Liberty abstracts of func and mbist. The scan modes have none: at the chip
+# they are timed flat, with the block's crossings between the three clocks.
 $(addprefix handoff-liberty-,$(HANDOFF_CORNERS)): handoff-liberty-%: handoff-sdc-func
-	$(call HANDOFF_RUN,liberty,liberty_$*) HANDOFF_CORNER=$*
+	$(call HANDOFF_RUN,liberty,liberty_$*) HANDOFF_MODE=func HANDOFF_CORNER=$*
+
+$(addprefix handoff-liberty-mbist-,$(HANDOFF_CORNERS)): handoff-liberty-mbist-%: handoff-sdc-mbist
+	$(call HANDOFF_RUN,liberty,liberty_mbist_$*) HANDOFF_MODE=mbist HANDOFF_CORNER=$*
 
 # Read-back by each view's consumer
 $(addprefix handoff-check-sdc-,$(HANDOFF_MODES)): handoff-check-sdc-%: handoff-sdc-% handoff-views handoff-files
 	$(call HANDOFF_RUN,check_sdc,check_sdc_$*) OPENROAD_EXE=$$(command -v sta) HANDOFF_MODE=$*
 
 $(addprefix handoff-check-liberty-,$(HANDOFF_CORNERS)): handoff-check-liberty-%: handoff-liberty-% handoff-views
-	$(call HANDOFF_RUN,check_liberty,check_liberty_$*) OPENROAD_EXE=$$(command -v sta) HANDOFF_CORNER=$*
+	$(call HANDOFF_RUN,check_liberty,check_liberty_$*) OPENROAD_EXE=$$(command -v sta) HANDOFF_MODE=func HANDOFF_CORNER=$*
 
-handoff-check-abstract: handoff-views $(addprefix handoff-liberty-,$(HANDOFF_CORNERS))
+$(addprefix handoff-check-liberty-mbist-,$(HANDOFF_CORNERS)): handoff-check-liberty-mbist-%: handoff-liberty-mbist-% handoff-views
+	$(call HANDOFF_RUN,check_liberty,check_liberty_mbist_$*) OPENROAD_EXE=$$(command -v sta) HANDOFF_MODE=mbist HANDOFF_CORNER=$*
+
+handoff-check-abstract: handoff-views $(addprefix handoff-liberty-,$(HANDOFF_CORNERS) $(HANDOFF_MBIST_CORNERS))
 	$(call HANDOFF_RUN,check_abstract,check_abstract) OPENROAD_EXE=$$(command -v openroad)
 
 handoff-check-gds: handoff-files
@@ -82,4 +93,55 @@ handoff-check-gds: handoff-files
 # The abstracts that chip integration reads first are committed
 handoff-update:
 	mkdir -p $(PNR_PROJECT)/views
-	cp $(HANDOFF_DIR)/chalkline_mmu.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/chalkline_mmu_$(corner).lib) $(PNR_PROJECT)/views/
+	cp $(HANDOFF_DIR)/chalkline_mmu.lef $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LIBERTY)) $(PNR_PROJECT)/views/
+
+# Skew that the scan modes' margins allow between the clk, cfg_clk and tck
+# pins, for the integration notes: one session for each scan mode and corner
+HANDOFF_SKEW_DIR ?= $(PNR_PROJECT)/build/scan-skew
+HANDOFF_SKEW_RUNS = $(foreach mode,scan_shift scan_capture,$(foreach corner,$(HANDOFF_CORNERS),$(mode)-$(corner)))
+
+.PHONY: handoff-skew handoff-skew-runs $(addprefix handoff-skew-,$(HANDOFF_SKEW_RUNS))
+
+handoff-skew:
+	rm -rf $(HANDOFF_SKEW_DIR)
+	mkdir -p $(HANDOFF_SKEW_DIR)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-skew-runs
+	tclsh $(PNR_PROJECT)/scripts/scan_skew_table.tcl $(HANDOFF_SKEW_DIR)/skew.txt \
+	  $(foreach run,$(HANDOFF_SKEW_RUNS),$(HANDOFF_SKEW_DIR)/skew_$(subst -,_,$(run)).txt)
+
+handoff-skew-runs: $(addprefix handoff-skew-,$(HANDOFF_SKEW_RUNS))
+
+$(addprefix handoff-skew-,$(HANDOFF_SKEW_RUNS)): handoff-skew-%:
+	$(PNR_FLOW) WORK_HOME=$(HANDOFF_SKEW_DIR) NUM_CORES=1 run RUN_SCRIPT=$(PNR_PROJECT)/scripts/scan_skew.tcl \
+	  RUN_LOG_NAME_STEM=skew_$(subst -,_,$*) SKEW_MODE=$(firstword $(subst -, ,$*)) SKEW_CORNER=$(lastword $(subst -, ,$*)) \
+	  SKEW_DIR=$(HANDOFF_SKEW_DIR) SKEW_LAYOUT=$(HANDOFF_LAYOUT) SKEW_SPEF=$(PNR_RESULTS)/6_final.spef \
+	  SKEW_CONSTRAINTS=$(PNR_PROJECT)/constraints
+
+# A top of four instances of the LEF abstract, routed by laypnr on
+# ABSTRACT_THREADS threads. laypnr takes an obstruction over a pin for part
+# of the pin and routes the 1.0 abstract without a violation, so the check
+# fails that abstract on the clearance at its pins. The baseline target
+# passes only when the check fails on the abstract of ABSTRACT_BASELINE.
+ABSTRACT_LEF      ?= $(HANDOFF_DIR)/chalkline_mmu.lef
+ABSTRACT_WORK     ?= $(HANDOFF_WORK)/abstract
+ABSTRACT_THREADS  ?= 4
+ABSTRACT_BASELINE ?= 1.0
+ABSTRACT_RUN = $(PNR_FLOW) WORK_HOME=$(1) NUM_CORES=$(ABSTRACT_THREADS) \
+	ABSTRACT_LEF=$(2) run RUN_SCRIPT=$(PNR_PROJECT)/tests/abstract/route_top.tcl RUN_LOG_NAME_STEM=abstract_route
+
+abstract-route-check:
+	@test -f $(ABSTRACT_LEF) || { echo "abstract-route-check: no abstract $(ABSTRACT_LEF), run make handoff-views"; exit 1; }
+	rm -rf $(ABSTRACT_WORK)
+	$(call ABSTRACT_RUN,$(ABSTRACT_WORK),$(abspath $(ABSTRACT_LEF)))
+
+abstract-route-check-baseline:
+	rm -rf $(ABSTRACT_WORK)-baseline
+	mkdir -p $(ABSTRACT_WORK)-baseline
+	git -C $(PNR_PROJECT) show $(ABSTRACT_BASELINE):views/chalkline_mmu.lef > $(ABSTRACT_WORK)-baseline/chalkline_mmu.lef
+	@$(call ABSTRACT_RUN,$(ABSTRACT_WORK)-baseline,$(ABSTRACT_WORK)-baseline/chalkline_mmu.lef) \
+	  > $(ABSTRACT_WORK)-baseline/check.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(ABSTRACT_WORK)-baseline/check.log; \
+	if [ $$status = 0 ]; then echo "FAIL baseline: the check passed the $(ABSTRACT_BASELINE) abstract"; exit 1; fi; \
+	if ! grep -q '^FAIL ' $(ABSTRACT_WORK)-baseline/check.log; then \
+	  echo "FAIL baseline: the check stopped before its results, see $(ABSTRACT_WORK)-baseline/check.log"; exit 1; fi; \
+	echo "PASS baseline: the check failed the $(ABSTRACT_BASELINE) abstract"

@@ -111,7 +111,8 @@ PNR_FAULTS = \
 	macro_keepout:macro_keep-out \
 	signal_layer:no_signal_above_M7 \
 	max_routing_layer:signal_layers \
-	scan_enable_chain:scan_enable_tree
+	scan_enable_chain:scan_enable_tree \
+	test_mode_chain:test_mode_tree
 
 # The later WORK_HOME and NUM_CORES on the make command line win, so the
 # main flow's logs stay as they are and the runs take two threads.
@@ -183,3 +184,9 @@ pnr-generated:
 
 pnr-clean:
 	rm -rf $(PNR_WORK)
+
+# Worst setup slack of the SRAM read and write paths on a routed layout
+pnr-sram-paths:
+	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/sram_paths.tcl RUN_LOG_NAME_STEM=sram_paths \
+	  CHECK_LAYOUT=$(PNR_RESULTS)/6_final.odb
+	@sed -n '/^macro /,/^u_wcache.g_way.1/p' $(PNR_LOGS)/sram_paths.log

@@ -1,4 +1,4 @@
-# Scan and reset checks: Poppy runs the scan shift and the four-state reset check, laypnr traces the chains
+# Scan and reset checks: Poppy runs the scan shift, the capture X check and the four-state reset check, laypnr traces the chains
 # Included by the top Makefile from the project root; `make -f tools/sim.mk TARGET` works too.
 
 SHELL := /bin/bash
@@ -12,7 +12,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 POPPY = poppy sim --threads 4 --build-threads 4
 
-.PHONY: scan-sim scan-sim-broken scan-check xcheck xcheck-broken
+.PHONY: scan-sim scan-sim-broken scan-xprop scan-check xcheck xcheck-broken
 
 # Cell models of all three Vt flavours, with a delay on flop outputs
 $(SIM_WORK)/cells.v: tests/scan/cell_models.tcl
@@ -28,7 +28,8 @@ SCAN_DIR ?= $(SIM_WORK)/shift
 scan-sim: $(SIM_WORK)/cells.v
 	mkdir -p $(SCAN_DIR)
 	tclsh tests/scan/gen_tb.tcl $(SCAN_DESCRIPTION) $(SCAN_NETLIST) $(SCAN_DIR)
-	$(POPPY) -nospecify +incdir+$(SCAN_DIR) $(SIM_WORK)/cells.v $(SIM_SRAM_MODELS) $(SCAN_NETLIST) \
+	$(POPPY) -nospecify +incdir+$(SCAN_DIR) +define+SRAM_TEST_MODE=tb_scan_shift.dut.test_mode \
+		$(SIM_WORK)/cells.v $(SIM_SRAM_MODELS) $(SCAN_NETLIST) \
 		tests/scan/tb_scan_shift.sv --top tb_scan_shift 2>&1 | tee $(SCAN_DIR)/sim.log; exit $${PIPESTATUS[0]}
 
 # The same run on a copy of the netlist with the SI nets of two flops in chain 0 swapped; it must fail
@@ -42,6 +43,19 @@ scan-sim-broken: $(SIM_WORK)/cells.v
 	grep -E "^(PASS|FAIL|FATAL)" $(SCAN_BROKEN_DIR)/make.log | head -8; \
 	if [ $$status -eq 0 ]; then echo "scan-sim-broken: the broken chain passed"; exit 1; fi; \
 	echo "scan-sim-broken: the broken chain failed, as it must"
+
+# Capture in test mode with every SRAM word and output at X, which must leave scan_out known
+XPROP_DIR ?= $(SIM_WORK)/xprop
+XPROP_CAPTURES ?= 2
+
+scan-xprop: $(SIM_WORK)/cells.v
+	mkdir -p $(XPROP_DIR)
+	tclsh tests/scan/gen_tb.tcl $(SCAN_DESCRIPTION) $(SCAN_NETLIST) $(XPROP_DIR)
+	tclsh tests/scan/gen_xprop.tcl $(SCAN_NETLIST) $(XPROP_DIR)
+	$(POPPY) -nospecify +incdir+$(XPROP_DIR) +define+SRAM_TEST_MODE=tb_scan_xprop.test_mode \
+		$(SIM_WORK)/cells.v $(SIM_SRAM_MODELS) $(SCAN_NETLIST) \
+		tests/scan/tb_scan_xprop.sv --top tb_scan_xprop +captures=$(XPROP_CAPTURES) \
+		2>&1 | tee $(XPROP_DIR)/sim.log; exit $${PIPESTATUS[0]}
 
 # Four-state run of the RTL from unknown flops through reset
 XCHECK_DIR = $(SIM_WORK)/xcheck
