@@ -231,6 +231,89 @@ Second review
        ``held_control_upset`` (bit 9) in ``+test=errors``, and the count of
        held bits in the plan
 
+Release 1.1 review
+------------------
+
+The plan's section on release 1.1 was reviewed once more against release
+1.0, by one reviewer, before the ECO was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 31 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R16
+     - Copy word 2 holds two flipped root bits while both shadows hold the
+       right root. A ``CTX_ID(2)`` write merges the stored, uncorrected root,
+       encodes it as a clean codeword and streams it to both shadows, so
+       both copies walk from a wrong root and nothing is raised. 1.0 checks
+       the copy only during a reload.
+     - high
+     - Every read of the copy checks its word. An uncorrectable word is
+       never re-encoded: the context write is refused, the entry becomes
+       the invalid entry in the copy and both shadows, and ``INTERNAL_ERR``
+       and ``CNT_UE`` record it. ``ERR_INJ`` bits 10 and 11 put single and
+       double errors into the next copy write.
+     - ``copy_double_error`` in ``+test=errors +seed=1`` (double injection
+       into ``CTX_ROOT(2)``, a ``CTX_ID(2)`` write, a walk under context 2
+       that ends with the invalid-context fault), ``copy_single_error`` and
+       ``copy_error_meets_write`` in ``+test=errors +seed=2``,
+       ``copy_error_reload`` in ``+test=errors +seed=1``
+   * - R17
+     - The initialization stream after a reset decodes copy words that have
+       no reset, so about half of them show a single error: ``CNT_CE``
+       starts non-zero (X in a four-state run), and a write-back of a
+       corrected random word can race the stream's reset value.
+     - medium
+     - The new flags, counts and the write-back are masked while the
+       initialization stream runs, as the reload flag is in 1.0, and no
+       access starts while the stream is busy.
+     - ``expect_clean_reset`` after the power-up reset of every run, and
+       after ``rst_n`` in mid-traffic and during the memory test in
+       ``+test=resets`` and ``+test=mbist`` (``STATUS`` and ``CNT_CE`` read 0)
+   * - R18
+     - The LEF obstructions pulled back only by the layer spacing
+       (0.024 um) leave every pin unreachable, because the kit counts an
+       obstruction at its drawn width: a wide shape needs 0.072 um beside
+       it on M4 and M5.
+     - high
+     - Each signal pin gets a notch of 0.072 um on every side in its
+       layer's obstruction, which also covers the 0.048 um end-of-line
+       keepout.
+     - ``make abstract-route-check`` on the 1.1 abstract: four instances
+       (N, FN, N, FN), 523 access points each, 0 violations, 2,092 pins
+       joined. It fails the 1.0 abstract on the clearance at its pins
+       (the router itself routes over 1.0's obstructions), and a cut of
+       0.024 um leaves 2,080 of the 2,092 pins without access.
+   * - R19
+     - ``test_mode`` becomes a net of several hundred pins, and it is a
+       case-analysis constant in every mode, so repair sees no slew on it,
+       as happened to ``scan_en`` in the first sign-off.
+     - medium
+     - A placed buffer tree for ``test_mode``, built by the ECO stage and
+       marked dont-touch, with its depth and fanout checked.
+     - ``test_mode tree`` in ``make eco-final-checks`` (depth at most 6
+       cells, at most 40 pins a net; seen to fail with eight buffers put
+       ahead of the tree in ``make pnr-check-faults``), and sign-off's
+       electrical check of the ECO layout
+   * - R20
+     - Scan-mode Liberty abstracts would drop the crossings between
+       ``clk``, ``cfg_clk`` and ``tck``, which the scan modes time together
+       with little hold margin, so a chip whose ``cfg_clk`` arrives early
+       would lose that hold unseen.
+     - medium
+     - The scan modes stay flat at the chip level, with that reason in the
+       integration notes, which give the skew between the clock pins that
+       the block's scan-mode hold margins allow. ``mbist`` gets an
+       abstract.
+     - ``make handoff-skew`` on the 1.1 layout (at most 40.9 ps between any
+       two clock pins), and the read-back of the four Liberty abstracts in
+       ``make eco-handoff``
+
 Protocol models
 ---------------
 

@@ -14,13 +14,35 @@ The chip routes nothing over the block.
 We wrote these notes for the chip team, who take the block from its views
 alone. What happens at the ports is specified in the interface
 specification, and the plan explains how the block works inside and derives
-its sizes. Layout and sign-off figures below come from the layout of
-commit ``c4171a6`` and its whole sign-off by ``make signoff`` from a clean
-checkout (``runs/017-reset-removal-eco.rst``), except the power table by
-mode, which comes from the layout "route hold repair" at ``09db5e3``. That
-layout lacks the MBIST fix of ``05ef093`` and the later clock and reset
-ECO buffers. Sign-off gave 68.8 mW for the functional mode on the layout of
-``c4171a6`` against 69.0 mW there. Run names are those of the runs table.
+its sizes. These notes describe release 1.1. Layout and sign-off figures
+below come from the ECO layout of release 1.1 and its whole sign-off by
+``make signoff`` from a clean checkout (``runs/019-release-1.1-eco.rst``),
+unless a figure names another run. Run names are those of the runs table.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is an ECO on the layout of release 1.0. The outline, the pins
+and their order, the supply grid, the placement of every 1.0 cell and the
+clock tree are unchanged, so a chip floorplan made for 1.0 takes 1.1 as it
+is. What the chip sees changes in these places:
+
+* In ``scan_shift`` and ``scan_capture`` the SRAMs are never enabled, and
+  no SRAM output reaches a scan flop in capture. A pattern generator can
+  treat the SRAMs as black boxes with unknown outputs, and every captured
+  value is known. In 1.0 the SRAMs read and wrote at random while the
+  chains shifted.
+* The register port has a new sticky bit ``STATUS.COPY_CE`` and two new
+  ``ERR_INJ`` bits (10 and 11) for the register file's protected copy, and
+  ``CNT_CE`` and ``CNT_UE`` also count its errors. Every other register and
+  every port behaves as in 1.0.
+* The LEF abstract leaves a notch at each signal pin, so a chip router can
+  reach the pins. Liberty abstracts of the ``mbist`` mode stand beside
+  those of ``func``. The scan modes stay flat, and the table under Hand-off
+  views gives the clock skew they allow between ``clk``, ``cfg_clk`` and
+  ``tck``.
+* The power by mode and the IR split below come from the 1.1 layout by
+  committed scripts (``make power``).
 
 Outline and pins
 ----------------
@@ -398,23 +420,26 @@ field.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed layout into
-``build/handoff/`` and reads each one back with the tool that consumes it.
-The LEF and Liberty abstracts, which the chip reads first, are also
-committed in ``views/``, and sign-off compares the committed files with the
-ones just built.
+``make eco-handoff`` builds the views from the ECO layout into
+``build/eco/handoff/`` and reads each one back with the tool that consumes
+it. The LEF and Liberty abstracts, which the chip reads first, are also
+committed in ``views/1.1/``, and sign-off compares the committed files with
+the ones just built. Release 1.0's abstracts stay in ``views/``, and
+``make handoff`` still builds 1.0's views from 1.0's layout.
 
 ==================================  ====================================================
 file                                content and use
 ==================================  ====================================================
 ``chalkline_mmu.lef``               Outline, signal pins with their layers, M1 to M7
-                                    blocked over the whole outline, and the M8 and M9
-                                    straps as the VDD and VSS pins. For the chip's
-                                    floorplan, routing and bump map.
+                                    blocked over the outline except for a notch at each
+                                    signal pin, and the M8 and M9 straps as the VDD and
+                                    VSS pins. For the chip's floorplan, routing and bump
+                                    map.
 ``chalkline_mmu_slow.lib``,         Timing abstracts of the ``func`` mode at SS
 ``chalkline_mmu_fast.lib``          (0.63 V, 100 C) and FF (0.77 V, 0 C): port arcs and
-                                    checks, pin loads and clock tree paths. For the
-                                    chip's timing in ``func`` and ``mbist``.
+                                    checks, pin loads and clock tree paths.
+``chalkline_mmu_mbist_slow.lib``,   The same for the ``mbist`` mode.
+``chalkline_mmu_mbist_fast.lib``
 ``chalkline_mmu.v``                 Netlist of the routed layout with scan and MBIST,
                                     without fill, tap and decap cells. For the chip's
                                     netlist, gate-level simulation and test patterns.
@@ -435,10 +460,54 @@ the same for ``mbist``,             delays as numbers. Their header names the co
 ``checksums.md5``                   MD5 sums of the files above.
 ==================================  ====================================================
 
-The abstracts cover only the functional mode. The ``mbist`` mode has the
-same clocks, ports and crossings, and the same abstracts serve it. The scan
-modes are timed flat with the netlist, the SPEF and their constraints. The
-SDC files name the register nearest the mean clock arrival as their
+The LEF abstract blocks M1 to M7 over the whole outline, except for a
+notch around each signal pin on the pin's own layer, which is M5 on the
+north and south edges and M4 on the west edge. Each notch is the pin grown
+by 0.072 um on every side, so it is 0.168 um wide and reaches 0.472 um into
+the block. The kit counts an obstruction at its drawn width, so a wire
+beside it on M4 or M5 needs the wide-shape spacing of 0.072 um, not the
+layer's 0.024 um. A wire end that faces the obstruction runs parallel to it
+over its own width, so the same 0.072 um applies past the end of the pin,
+which also covers the 0.048 um end-of-line keepout. With a cut of only
+0.024 um our router finds no way into 2,080 of the 2,092 pins of four
+instances. The chip's router enters each pin along its layer from outside
+the outline, and with the block's origin on a multiple of 0.048 um the pins
+sit on the chip's M4 and M5 tracks in both N and FN. ``make
+abstract-route-check`` places four instances (N, FN, N, FN), routes every
+signal pin to its own top-level pin and checks that the router left no
+violation, that every pin has an access point, that every port is joined to
+its pin by metal, and that no obstruction comes within that clearance of a
+pin. The router treats an obstruction over a pin as part of the pin and
+routes 1.0's abstract without a violation, so 1.0's abstract fails the
+check only on the clearance at its pins.
+
+The Liberty abstracts cover ``func`` and ``mbist``. Each is read back and
+must time every compared port within 2 ps of flat timing. The two modes
+have the same clocks, ports and crossings, so their arcs are equal. The
+scan modes have no abstract. In those modes the three clocks are timed
+together, and an abstract has no register-to-register paths, so it would
+drop the block's crossings between them. They are timed flat with the
+netlist, the SPEF and their constraints. The table gives, for each pair of
+clock pins, how much earlier or later than ``clk`` the other pin's edge may
+arrive before a register-to-register hold check between them fails, in
+``scan_shift`` and ``scan_capture`` at SS and FF (``make handoff-skew``).
+Every limit comes from a hold path at FF in ``scan_shift``, and the figures
+keep the 10 ps hold uncertainty and the 5% derates. Setup between the
+clocks leaves more than 4 ns.
+
+==========  ======================  ========================  ==================================================
+pin         later than ``clk``      earlier than ``clk``      path that sets the limit
+==========  ======================  ========================  ==================================================
+``cfg_clk`` 41.7 ps                 58.0 ps                   ``read_value`` to ``rdata_hold``; ``cfg_clk``
+                                                              reset synchronizer to ``u_sync_cfg_ready``
+``tck``     52.9 ps                 40.9 ps                   ``mbist_wait`` to the TAP's status synchronizer;
+                                                              the TAP's clear toggle to its synchronizer
+==========  ======================  ========================  ==================================================
+
+There is no path between ``cfg_clk`` and ``tck``. The chip should therefore
+hold the three clock pins within 40 ps of each other in the scan modes.
+
+The SDC files name the register nearest the mean clock arrival as their
 reference pin, and they only apply with the netlist. The Liberty abstracts
 carry a minimum and a maximum clock tree path for each clock pin. For
 ``clk`` the minimum is that of the SRAM clock pins, which are tapped early

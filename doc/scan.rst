@@ -57,13 +57,17 @@ group                     chains      lengths     flops
 ========================  ==========  ==========  ======
 ``u_main`` and top-up     0 to 5      960, 959    5,757
 ``u_check`` and top-up    6 to 11     959         5,754
-shared                    12 to 19    959         7,672
+shared                    12 to 19    960, 959    7,677
 ========================  ==========  ==========  ======
 
-These figures come from ``make scan-check`` on the layout of ``c4171a6``,
-in the run "make signoff c4171a6" of the runs table: 19,183 flops in all,
-and the chains hold 959 and 960 flops. The split into 6, 6 and 8 chains
-follows the plan's sizes.
+These figures come from ``make scan-check`` on the ECO layout of release
+1.1: 19,188 flops in all, and the chains hold 959 and 960 flops. The split
+into 6, 6 and 8 chains follows the plan's sizes. Release 1.0 had 19,183
+flops, with all shared chains at 959. The ECO's five new flops of the
+register file are shared logic and joined chains 12 to 16, each at the end
+that runs on ``clk``: the heads of chains 12, 13 and 16 and the tails of
+chains 14 and 15, whose heads are ``cfg_clk`` flops. No lockup latch was
+added, and the chain description of the ECO layout lists them in place.
 
 Clocks and lockup latches
 -------------------------
@@ -143,6 +147,26 @@ shift order. Below is part of chain 13 from the placed netlist.
 
 A closing section lists the sequential cells that are not in any chain.
 
+Memories in the scan modes
+--------------------------
+
+The SRAMs are not in the chains and are not tested by scan; MBIST tests
+them. Since release 1.1 they also stay out of the way of scan. While
+``test_mode`` is 1, every macro's chip enable and write enable are held
+inactive after the port select, on the function side and the MBIST side,
+because both come from scan flops that shift at random. The macros are
+therefore never read or written in ``scan_shift`` or ``scan_capture``, and
+their outputs are unknown to a pattern generator. No value from them reaches
+a scan flop in capture: the main TLB's read registers load zeros, the
+walk-cache read data is forced to zero by its read-valid select, and each
+wrapper's MBIST compare is off. A pattern generator can therefore treat the
+SRAMs as black boxes whose outputs are unknown, and every capture stays
+known.
+
+Release 1.0 did not gate them. A capture with the macros at X left 1,128
+flops unknown after two pulses there (seed 1), spread from the main TLB's
+read registers into the copies and the input delay line.
+
 Checks
 ------
 
@@ -165,3 +189,15 @@ requirements: ``scan_in[i]`` to ``scan_out[i]``, lengths within one flop, no
 chain across the copies, a latch at every change of clock, and no chain
 ending on a synchronizer's first stage. It works on the placed layout as well
 as the routed one.
+
+``make scan-xprop`` loads all 20 chains with a pseudo-random pattern, fills
+every SRAM word and output with X, gives two capture pulses on ``clk`` and
+``cfg_clk`` with ``test_mode`` at 1 and ``scan_en`` at 0, and shifts out.
+It fails on any X at a ``scan_out``, and counts the unknown flops per chain.
+The resets are held inactive and the other inputs at 0, as a tester would
+hold them, so the SRAMs are the only source of X. The project's SRAM models
+also take a check, compiled in only for the scan runs (``SRAM_TEST_MODE``),
+that raises an error on any chip or write enable at a clock edge while
+``test_mode`` is 1; ``make scan-sim`` runs it. Both failed on release 1.0's
+routed netlist (1,128 unknown flops, and 30 enable errors) and pass on the
+ECO's.

@@ -109,10 +109,12 @@ foreach net [$block getNets] {
 # A new gate starts at the centre of the cells on its nets; test_mode's nets
 # do not count, since it is constant in every mode. Detailed placement then
 # moves it to the nearest free sites, with every cell of release 1.0 locked.
-# The strip along the SRAMs' read pins and the channel under the SRAM row
-# carried most of 1.0's routing overflow (1,132 of 1,228 overflowing gcells
-# lay below 50 um), so a blockage keeps new cells out of it while they are
-# placed; they go to the free rows beside the SRAM row instead.
+# The strip under the SRAM row and the lower channels, along the SRAMs' read
+# pins, carried most of 1.0's routing overflow: 1,177 of the 1,228 gcells
+# that global routing left over capacity lie within the row's span and less
+# than 35 um above its bottom edge. A blockage keeps new cells out of that
+# strip while they are placed, and they go to the free rows beside the SRAM
+# row instead.
 set changes [eco_changes $block $released]
 set skip_nets {}
 foreach net [$block getNets] {

@@ -9,7 +9,7 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 # Endpoints whose released cone the ECO netlist keeps. The netlist update's
 # solver gives up on the error pair's compare tree, some 3,300 cells under
 # each rail, although neither change touches it, and would rebuild it in the
-# new synthesis's form, 170 ps slower on the new wires. Given the released
+# new synthesis's form, which routed 190 ps slower. Given the released
 # cells under their names, it keeps them; sign-off's equivalence check then
 # proves the final netlist against the new synthesis.
 ECO_KEPT_CONES = 'u_compare.err_pair[0]$$_SDFF_PP0_/D' 'u_compare.err_pair[1]$$_SDFF_PP1_/D'

@@ -2,6 +2,7 @@
 # corner, in ps: for each macro, the worst path that starts at its read data, and the
 # worst that ends at its address, enable and write data pins. The layout's
 # own SPEF and the functional constraints of the flow; one corner a session.
+# The table goes to sram_paths.txt beside the layout.
 
 source $::env(PLATFORM_TCL)
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -22,10 +23,12 @@ proc worst {paths} {
     [get_full_name [get_property $path endpoint]]]
 }
 
-puts [format "%-40s %s" macro "read data out | inputs in"]
+set report [open [file dirname $::env(CHECK_LAYOUT)]/sram_paths.txt w]
+puts $report [format "%-40s %s" macro "read data out | inputs in"]
 foreach inst [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   set name [get_full_name $inst]
   set reads [find_timing_paths -from [get_pins $name/rd_out*] -path_delay max -group_path_count 1]
   set inputs [find_timing_paths -to [get_pins -of_objects $inst -filter "direction == input"] -path_delay max -group_path_count 1]
-  puts [format "%-40s %s | %s" $name [worst $reads] [worst $inputs]]
+  puts $report [format "%-40s %s | %s" $name [worst $reads] [worst $inputs]]
 }
+close $report

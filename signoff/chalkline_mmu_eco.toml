@@ -162,3 +162,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 8000
+
+# A sequencer whose command kind loads on every cycle, as mutant 94 does: the
+# bench's assertion on the kind must fail
+[[fault]]
+patch = "tests/faults/sequencer_kind.patch"
+fails = "bench"
