@@ -189,4 +189,4 @@ pnr-clean:
 pnr-sram-paths:
 	$(PNR_FLOW) run RUN_SCRIPT=$(PNR_PROJECT)/scripts/sram_paths.tcl RUN_LOG_NAME_STEM=sram_paths \
 	  CHECK_LAYOUT=$(PNR_RESULTS)/6_final.odb
-	@sed -n '/^macro /,/^u_wcache.g_way.1/p' $(PNR_LOGS)/sram_paths.log
+	@cat $(PNR_RESULTS)/sram_paths.txt
