@@ -296,7 +296,7 @@ The plan's section on release 1.1 was reviewed once more against release
      - medium
      - A placed buffer tree for ``test_mode``, built by the ECO stage and
        marked dont-touch, with its depth and fanout checked.
-     - ``test_mode tree`` in ``make eco-final-checks`` (depth at most 6
+     - ``test mode tree`` in ``make eco-final-checks`` (depth at most 6
        cells, at most 40 pins a net; seen to fail with eight buffers put
        ahead of the tree in ``make pnr-check-faults``), and sign-off's
        electrical check of the ECO layout

@@ -385,7 +385,7 @@ while {[llength $work] > 0 && $depth <= 200} {
   set work $next
   incr depth
 }
-result "test_mode tree" [expr {$test_mode_depth <= $test_mode_depth_limit && $test_mode_fanout <= $test_mode_fanout_limit}] \
+result "test mode tree" [expr {$test_mode_depth <= $test_mode_depth_limit && $test_mode_fanout <= $test_mode_fanout_limit}] \
   "$test_mode_pins pins at most $test_mode_depth cells from test_mode (limit $test_mode_depth_limit), at most $test_mode_fanout pins on one net (limit $test_mode_fanout_limit)"
 
 puts "check_floorplan: $failures failed"
