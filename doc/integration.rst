@@ -140,29 +140,31 @@ them, which is what an unchanged map does to an FN copy, was not analysed.
 Power and static IR drop
 ------------------------
 
-Sign-off measured the power of the functional mode over the storm window of
-the workload run (4,670 to 14,211 ns, in which each request misses both
-micro-TLBs with four walks in flight), at TT and 0.7 V on the extracted
-layout, in the run "whole sign-off (pass)". For ``mbist`` and ``scan_shift``
-we simulated the routed netlist of "route hold repair" (``09db5e3``)
-ourselves, with the kit's cell models and without cell delays, and read the
-dump into a power analysis of the same layout at TT with the flow's
-extraction and the constraints of the mode. The ``mbist`` figure covers 2,000
-``clk`` cycles of a March C- pass from 100 cycles after its start, and the
-``scan_shift`` figure 256 shifts of a random pattern through all 20 chains at
-100 MHz after the chains had filled. ``scan_capture`` was not analysed,
+The power of the functional mode is sign-off's own figure, measured over the
+storm window of the workload run (4,670 to 14,211 ns, in which each request
+misses both micro-TLBs with four walks in flight) at TT and 0.7 V on the
+extracted ECO layout. For ``mbist`` and ``scan_shift`` we simulate the
+routed netlist ourselves with the kit's cell models and no cell delays, and
+read each dump into a power analysis of the same layout at TT, with the
+flow's extraction and the mode's constraints. The ``mbist`` figure covers
+2,000 ``clk`` cycles of a March C- pass started through the TAP, from 100
+cycles after the start. The ``scan_shift`` figure covers 256 shifts of
+random patterns through all 20 chains at 100 MHz, after the chains have
+filled. ``make eco-power`` regenerates both tables below from the ECO layout
+and its sign-off report; these come from the layout and the sign-off of
+``runs/019-release-1.1-eco.rst``. ``scan_capture`` was not analysed,
 because no test patterns exist.
 
 ==========================================  ============  ===========  ==============
 part (mW)                                   ``func``      ``mbist``    ``scan_shift``
 ==========================================  ============  ===========  ==============
 SRAMs, Liberty's own figure                 22.9          22.9         4.0
-clock tree                                  9.2           9.3          3.9
-registers                                   7.9           7.6          4.2
-other logic                                 1.4           2.8          3.3
-total from Liberty                          41.4          42.6         15.3
+clock tree                                  9.1           9.1          3.7
+registers                                   7.9           7.4          4.2
+other logic                                 1.5           2.8          3.2
+total from Liberty                          41.4          42.3         15.1
 SRAMs, the specification's figure           27.6          27.6         not added
-total                                       69.0          70.2         15.3
+total                                       69.0          69.9         15.1
 ==========================================  ============  ===========  ==============
 
 Sign-off counts the SRAMs twice, once from their Liberty view and once from
@@ -171,8 +173,11 @@ the figures that the specification gives for this analysis (3.0 mW for each
 them the same way to compare with the storm. Both totals, and the drop
 below, are therefore high by the Liberty part. A memory test draws about as
 much as the storm, and the drop budget below covers it. In scan shift the
-SRAM enables come from shifted flops and the SRAMs read and write at random,
-but at 100 MHz only their Liberty figure is given.
+SRAMs are never enabled, because ``test_mode`` gates them, but their
+Liberty view charges every ``clk`` edge whatever the enables do, so the
+SRAM row of that column is their clock and leakage energy and did not fall
+from release 1.0's figure. Release 1.0 gave 68.8, 69.8 and 15.1 mW by the
+same scripts.
 
 The specification allows a static drop of 3% per rail at 1.25 times the
 storm's power, from the bump to the cell. Sign-off checks the block's
@@ -185,8 +190,8 @@ the package and the chip's supply network get the rest.
 ====  ============================  =====================  ====================
 rail  drop at the storm's power     at 1.25 times          left to the chip
 ====  ============================  =====================  ====================
-VDD   1.33% (9.33 mV), TLB way 2    1.67% (11.7 mV)        1.33% (9.3 mV)
-VSS   1.58% (11.1 mV), walk cache   1.98% (13.9 mV)        1.02% (7.1 mV)
+VDD   1.33% (9.34 mV), TLB way 2    1.67% (11.7 mV)        1.33% (9.3 mV)
+VSS   1.58% (11.09 mV), walk cache  1.98% (13.9 mV)        1.02% (7.1 mV)
 ====  ============================  =====================  ====================
 
 The worst points lie on SRAMs (``u_tlb.g_way[2].g_bank[0]`` and

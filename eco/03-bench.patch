@@ -17,7 +17,7 @@ diff -ruN a/tb/tb_chalkline_mmu.sv b/tb/tb_chalkline_mmu.sv
  
    // TAP instructions
    localparam logic [3:0] IR_IDCODE = 4'b0001;
-@@ -2063,6 +2070,178 @@
+@@ -2063,6 +2070,189 @@
      test_mismatch_during_invalidation(pages);
      foreach (pages[i]) send(i % 2, same_page(pages[i]));
      drain();
@@ -159,23 +159,33 @@ diff -ruN a/tb/tb_chalkline_mmu.sv b/tb/tb_chalkline_mmu.sv
 +    expect_copy_flags(32'h0, 1, 0, "after reads of a written-back context word");
 +    walk_under(4, 0);
 +
-+    // CTRL is read by every access outside the context registers.
++    // CTRL is read by every access outside the context registers. A STATUS write whose own read
++    // finds the error leaves COPY_CE set, and a CNT_CE write clears the count without that error.
 +    reg_write(REG_ERR_INJ, INJ_COPY_SINGLE);
 +    reg_write(REG_CTRL, 32'h3);
-+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL with a single error");
-+    expect_copy_flags(32'h200, 2, 0, "after a read of CTRL with a single error");
 +    reg_write(REG_STATUS, 32'h200);
-+    expect_copy_flags(32'h0, 2, 0, "after the write-back of CTRL");
++    reg_write(REG_ERR_INJ, INJ_COPY_SINGLE);
++    reg_write(REG_CTRL, 32'h3);
++    reg_write(REG_CNT_CE, 32'h0);
++    expect_copy_flags(32'h200, 0, 0, "after STATUS and CNT_CE writes found single errors in CTRL");
 +
-+    // A double error in CTRL is never corrected. Each access counts it until a CTRL write replaces the word.
-+    reg_write(REG_ERR_INJ, INJ_COPY_DOUBLE);
++    // The second ERR_INJ write finds the single error and writes it back, and its requests must
++    // wait for the next CTRL write.
++    reg_write(REG_ERR_INJ, INJ_COPY_SINGLE);
++    reg_write(REG_CTRL, 32'h3);
++    reg_write(REG_ERR_INJ, INJ_COPY_SINGLE | INJ_COPY_DOUBLE);
++    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL after the write-back of a single error");
++    expect_copy_flags(32'h200, 1, 0, "after the write-back of a single error in CTRL");
++
++    // Both requests make one double error, which is never corrected. Each access counts it until
++    // a CTRL write replaces the word.
 +    reg_write(REG_CTRL, 32'h3);
 +    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL with a double error, read uncorrected");
 +    reg_write(REG_CTRL, 32'h3);
-+    expect_copy_flags(32'h100, 2, 2, "after a read and a write of CTRL with a double error");
-+    reg_write(REG_STATUS, 32'h100);
++    expect_copy_flags(32'h300, 1, 2, "after a read and a write of CTRL with a double error");
++    reg_write(REG_STATUS, 32'h300);
 +    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL after a write replaced a double error");
-+    expect_copy_flags(32'h0, 2, 2, "after a write replaced a double error in CTRL");
++    expect_copy_flags(32'h0, 1, 2, "after a write replaced a double error in CTRL");
 +    end_test();
 +  endtask
 +
@@ -184,6 +194,7 @@ diff -ruN a/tb/tb_chalkline_mmu.sv b/tb/tb_chalkline_mmu.sv
 +    begin_test("copy_error_meets_write");
 +    clear_copy_flags();
 +    model.set_context(5, '{1'b1, 8'h15, 16'h0155, model.allocate_table()});
++    reg_write(REG_ERR_INJ, INJ_COPY_SINGLE);
 +    reg_write(REG_ERR_INJ, INJ_COPY_SINGLE);
 +    reg_write(ctx_root_address(5), {4'h0, model.contexts[5].root});
 +    reg_write(ctx_id_address(5), {1'b1, 7'h0, 8'h15, 16'h0155});
@@ -196,7 +207,7 @@ diff -ruN a/tb/tb_chalkline_mmu.sv b/tb/tb_chalkline_mmu.sv
    endtask
  
    // A mismatch lands within a few edges of a CTX_ROOT write reaching the copies. The upset of
-@@ -2624,6 +2803,13 @@
+@@ -2624,6 +2814,13 @@
      for (int i = 0; i < 12; i++) pages.push_back(new_page(i % 3, 15, 0, 0, i));
      foreach (pages[i]) background_pool.push_back(pages[i]);
  
@@ -210,7 +221,7 @@ diff -ruN a/tb/tb_chalkline_mmu.sv b/tb/tb_chalkline_mmu.sv
      // rst_n with four walks outstanding and reads slower than the sweep
      axi_latency_min = 700;
      axi_latency_max = 800;
-@@ -2639,12 +2825,15 @@
+@@ -2639,12 +2836,15 @@
      // A request in the first cycle after the reset finds the context table cleared.
      send(0, pages[0]);
      send(1, pages[1]);
@@ -226,7 +237,7 @@ diff -ruN a/tb/tb_chalkline_mmu.sv b/tb/tb_chalkline_mmu.sv
      restore_contexts();
      foreach (pages[i]) send(i % 2, same_page(pages[i]));
      drain();
-@@ -2735,6 +2924,7 @@
+@@ -2735,6 +2935,7 @@
      tap_shift_dr(12, 32'h0, data);
      if (data[1:0] !== 2'b10) miss($sformatf("MBIST_STATUS reads %03h just after the second start", data[11:0]));
      assert_rst_n(8);
@@ -234,7 +245,7 @@ diff -ruN a/tb/tb_chalkline_mmu.sv b/tb/tb_chalkline_mmu.sv
      wait_ports_ready();
      tap_shift_dr(12, 32'h0, data);
      if (data[1:0] !== 2'b00) miss($sformatf("MBIST_STATUS reads %03h after rst_n stopped the test", data[11:0]));
-@@ -3418,6 +3608,7 @@
+@@ -3418,6 +3619,7 @@
      @(negedge cfg_clk);
      #2.2;
      cfg_rst_n = 1'b1;

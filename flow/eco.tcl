@@ -231,7 +231,8 @@ report_worst_slack -min
 # with the same aims, and route again only the nets that the repair touched.
 set setup_aim 15e-12
 set hold_aim 10e-12
-for {set round 1} {$round <= 2} {incr round} {
+set rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 2}]
+for {set round 1} {$round <= $rounds} {incr round} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   utl::report [format "Routed round %d: setup WNS %.2f ps, hold WNS %.2f ps" $round [expr {$setup * 1e12}] [expr {$hold * 1e12}]]

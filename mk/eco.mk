@@ -10,8 +10,12 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 # solver gives up on the error pair's compare tree, some 3,300 cells under
 # each rail, although neither change touches it, and would rebuild it in the
 # new synthesis's form, which routed 190 ps slower. Given the released
-# cells under their names, it keeps them; sign-off's equivalence check then
-# proves the final netlist against the new synthesis.
+# cells under their names, it keeps them. Sign-off's equivalence search
+# cannot prove the two forms of that parity tree equal either (both points
+# were left undecided), so its reference is the new synthesis with the same
+# cones taken from release 1.0's synthesis (scripts/eco_splice_cone.py), and
+# the equivalence checker proves that reference against the patched RTL
+# (make eco-equiv-reference).
 ECO_KEPT_CONES = 'u_compare.err_pair[0]$$_SDFF_PP0_/D' 'u_compare.err_pair[1]$$_SDFF_PP1_/D'
 
 # The released rtl/, tb/ and model/ stay as they are. The patches, in the
@@ -73,3 +77,21 @@ eco-xcheck:
 eco-handoff-update:
 	mkdir -p views/1.1
 	cp $(ECO_HANDOFF_DIR)/chalkline_mmu.lef $(addprefix $(ECO_HANDOFF_DIR)/,$(HANDOFF_LIBERTY)) views/1.1/
+
+# Pictures of the ECO layout, with the ECO's new cells in magenta, and of the
+# congestion that the ECO's last global route left
+.PHONY: eco-picture
+eco-picture:
+	mkdir -p doc/img
+	awk '$$1 == "added" { print $$2 }' $(ECO_RESULTS)/eco_changes.txt > build/eco/added_cells.txt
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO_RESULTS)/6_final.def \
+	  -rd congestion_file= -rd highlight_file=build/eco/added_cells.txt -rd out_file=doc/img/layout-1.1.png
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(ECO_RESULTS)/6_final.def \
+	  -rd congestion_file=$(PNR_WORK)/reports/asap7/chalkline_mmu/$(ECO_VARIANT)/congestion_eco.rpt \
+	  -rd out_file=doc/img/congestion-1.1.png
+
+# Power by mode and the IR split of the ECO layout, for the integration notes
+ECO_POWER_REPORT ?= $(SIGNOFF_OUT)/report.json
+eco-power:
+	$(MAKE) --no-print-directory power PNR_RESULTS=$(ECO_RESULTS) POWER_REPORT=$(PNR_PROJECT)/$(ECO_POWER_REPORT) \
+	  POWER_SRAM_MODELS="$(addprefix $(PNR_PROJECT)/,$(ECO_SRAM_MODELS))" POWER_DIR=$(PNR_PROJECT)/build/eco/power

@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG ?= $(ECO_CONFIG)
 SIGNOFF_OUT ?= build/signoff/chalkline_mmu-1.1
-SIGNOFF_CHECKS = eco-scan-sim eco-scan-xprop eco-scan-check eco-final-checks eco-xcheck eco-equiv abstract-route-check
+SIGNOFF_CHECKS = eco-scan-sim eco-scan-xprop eco-scan-check eco-final-checks eco-xcheck eco-equiv eco-equiv-reference abstract-route-check
 
 .PHONY: signoff signoff-build signoff-run signoff-checks cell-breakdown
 

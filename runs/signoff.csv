@@ -20,3 +20,24 @@ chalkline_mmu,setup_slack_ns,0.064208
 chalkline_mmu,synth_cells,60876
 chalkline_mmu,timed_endpoints,102845
 chalkline_mmu,wire_length_um,1.16135e+06
+chalkline_mmu-1.1,bench_cycles,11459
+chalkline_mmu-1.1,bench_hit_translations_per_cycle,1
+chalkline_mmu-1.1,bench_mbist_clk_cycles,3617
+chalkline_mmu-1.1,bench_storm_end_ns,14211
+chalkline_mmu-1.1,bench_storm_start_ns,4670
+chalkline_mmu-1.1,bench_tlb_hit_latency_cycles,9
+chalkline_mmu-1.1,bench_tlb_hit_translations_per_cycle,1
+chalkline_mmu-1.1,bench_utlb_hit_latency_cycles,5
+chalkline_mmu-1.1,cell_area_um2,13969
+chalkline_mmu-1.1,core_area_um2,50317.6
+chalkline_mmu-1.1,die_area_um2,51534.3
+chalkline_mmu-1.1,excepted_endpoints,10880
+chalkline_mmu-1.1,exceptions,27
+chalkline_mmu-1.1,hold_slack_ns,0.010148
+chalkline_mmu-1.1,max_delays_ns,16.5
+chalkline_mmu-1.1,period_ns,1.25
+chalkline_mmu-1.1,power_mw,68.9522
+chalkline_mmu-1.1,setup_slack_ns,0.040827
+chalkline_mmu-1.1,synth_cells,60183
+chalkline_mmu-1.1,timed_endpoints,101606
+chalkline_mmu-1.1,wire_length_um,1.20226e+06

@@ -38,7 +38,14 @@ layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("chalkline_mmu")
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(
-    ["die", "shared", "u_main", "u_check", "macro", "overflow_low", "overflow_mid", "overflow_high", "clock"], start=1)}
+    ["die", "shared", "u_main", "u_check", "macro", "overflow_low", "overflow_mid", "overflow_high", "clock", "new"],
+    start=1)}
+
+# Cells named in the highlight file (one name a line), such as an ECO's new cells, are drawn
+# on top in a colour of their own
+highlight = set()
+if globals().get("highlight_file"):
+    highlight = set(open(highlight_file).read().split())
 top.shapes(layers["die"]).insert(pya.DBox(*die))
 
 components = re.search(r"\nCOMPONENTS \d+ ;(.*?)END COMPONENTS", text, re.S).group(1)
@@ -55,6 +62,8 @@ for entry in components.split(";"):
     else:
         kind = members.get(name, "shared")
     top.shapes(layers[kind]).insert(pya.DBox(x, y, x + width, y + height))
+    if name.replace("\\", "") in highlight:
+        top.shapes(layers["new"]).insert(pya.DBox(x - 0.3, y - 0.3, x + width + 0.3, y + height + 0.3))
     # Clock trunk, taps and tree buffers are drawn larger, so they show at this scale
     if re.match(r"clk_(root|trunk|feed|tap)|clkbuf", name):
         size = 2.5 if name.startswith("clk_") else 0.3
@@ -72,8 +81,11 @@ view = pya.LayoutView()
 index = view.show_layout(layout, False)
 view.clear_layers()
 colors = {"die": 0x000000, "shared": 0x9aa5b1, "u_main": 0x3b7dd8, "u_check": 0x2ca25f, "macro": 0x555555,
-          "overflow_low": 0xffd000, "overflow_mid": 0xff7a00, "overflow_high": 0xe00000, "clock": 0xd62728}
+          "overflow_low": 0xffd000, "overflow_mid": 0xff7a00, "overflow_high": 0xe00000, "clock": 0xd62728,
+          "new": 0xff00ff}
 shown = ["die", "macro"] + (["overflow_low", "overflow_mid", "overflow_high"] if congestion_file else ["shared", "u_main", "u_check", "clock"])
+if highlight and not congestion_file:
+    shown.append("new")
 for kind in shown:
     node = pya.LayerPropertiesNode()
     node.source = "%d/0@%d" % (list(layers).index(kind) + 1, index + 1)

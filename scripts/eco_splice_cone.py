@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+"""Give a synthesized netlist the cones of some register inputs from another synthesis.
+
+The ECO keeps the released layout's cone of the error pair, since the
+netlist update could not prove the new synthesis's form of it equal. The
+reference netlist for sign-off's equivalence check must then hold that cone
+in the released form too: this script takes it from release 1.0's
+synthesized netlist, under names of its own, drives the named register
+inputs from it, and sweeps the new netlist's gates that then drive nothing.
+The cone's leaves are registers, which keep their names in both netlists,
+and ports.
+
+Usage: eco_splice_cone.py NEW.v OLD.v OUT.v INSTANCE/PIN...
+"""
+
+import re
+import sys
+
+sys.path.insert(0, __import__("os").path.dirname(__file__))
+from eco_netlist import is_register, read_netlist  # noqa: E402
+
+
+def outputs_of(cell):
+    """Output pins of the kit's cells and the SRAMs, by name."""
+    return {"Y", "QN", "Q", "GCLK", "H", "L", "SN", "CON", "rd_out"}
+
+
+def index(instances):
+    by_name = {}
+    drivers = {}
+    for instance in instances:
+        cell, name, pins = instance
+        by_name[name] = instance
+        for pin, net in pins:
+            if pin in outputs_of(cell):
+                for bit in re.findall(r"[\\\w$.\[\]]+", net):
+                    drivers[bit] = (name, pin)
+    return by_name, drivers
+
+
+def main():
+    new_path, old_path, out_path = sys.argv[1:4]
+    endpoints = [item.rsplit("/", 1) for item in sys.argv[4:]]
+    header, wires, instances, tail = read_netlist(new_path)
+    _, _, old_instances, _ = read_netlist(old_path)
+    new_by_name, new_drivers = index(instances)
+    old_by_name, old_drivers = index(old_instances)
+
+    def new_net(old_net):
+        """The new netlist's net for a leaf of the old cone."""
+        driver, pin = old_drivers.get(old_net, (None, None))
+        if driver is None:
+            return old_net
+        if driver not in new_by_name:
+            raise SystemExit(f"leaf {driver} of the old cone is not in the new netlist")
+        for p, n in new_by_name[driver][2]:
+            if p == pin:
+                return n
+        raise SystemExit(f"{driver} has no pin {pin} in the new netlist")
+
+    # The old cone, down to registers and ports
+    cone = []
+    seen = set()
+    for name, pin_name in endpoints:
+        if name not in old_by_name or name not in new_by_name:
+            raise SystemExit(f"{name}: no such register in both netlists")
+        work = [n for p, n in old_by_name[name][2] if p == pin_name]
+        while work:
+            net = work.pop()
+            driver = old_drivers.get(net, (None, None))[0]
+            if driver is None or driver in seen or is_register(old_by_name[driver][0]) \
+                    or old_by_name[driver][0].startswith("fakeram"):
+                continue
+            seen.add(driver)
+            cone.append(driver)
+            cell, _, pins = old_by_name[driver]
+            work.extend(n for p, n in pins if p not in outputs_of(cell))
+
+    def renamed(net):
+        driver = old_drivers.get(net, (None, None))[0]
+        if driver in seen:
+            return "released_" + net.strip("_")
+        return new_net(net)
+
+    added_wires = []
+    for driver in cone:
+        cell, name, pins = old_by_name[driver]
+        new_pins = []
+        for p, n in pins:
+            if p in outputs_of(cell):
+                new_pins.append([p, "released_" + n.strip("_")])
+                added_wires.append("released_" + n.strip("_"))
+            else:
+                new_pins.append([p, renamed(n)])
+        instances.append([cell, "released_" + name.strip("_"), new_pins])
+    for name, pin_name in endpoints:
+        old_net = [n for p, n in old_by_name[name][2] if p == pin_name][0]
+        for pin in new_by_name[name][2]:
+            if pin[0] == pin_name:
+                pin[1] = renamed(old_net)
+
+    # Sweep of the gates that drive nothing now
+    swept = 0
+    while True:
+        loads = set()
+        for cell, name, pins in instances:
+            for p, n in pins:
+                if p not in outputs_of(cell):
+                    loads.update(re.findall(r"[\\\w$.\[\]]+", n))
+        ports = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\w+)", "".join(header), re.M))
+        dead = []
+        for instance in instances:
+            cell, name, pins = instance
+            if is_register(cell) or cell.startswith("fakeram"):
+                continue
+            driven = [n for p, n in pins if p in outputs_of(cell)]
+            if driven and all(n not in loads and n.split("[")[0] not in ports for n in driven):
+                dead.append(instance)
+        if not dead:
+            break
+        dead_ids = {id(i) for i in dead}
+        instances = [i for i in instances if id(i) not in dead_ids]
+        swept += len(dead)
+
+    with open(out_path, "w") as out:
+        out.write("/* Generated by scripts/eco_splice_cone.py: the ECO's synthesized netlist with the "
+                  "released cones of " + ", ".join(f"{n}/{p}" for n, p in endpoints) + " */\n")
+        out.writelines(h for h in header if not h.startswith("/*"))
+        out.writelines(wires)
+        for net in added_wires:
+            out.write(f"  wire {net};\n")
+        for cell, name, pins in instances:
+            escaped = name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name + " "
+            out.write(f"  {cell} {escaped} (\n")
+            out.write(",\n".join(f"    .{p}({n})" for p, n in pins))
+            out.write("\n  );\n")
+        out.writelines(tail)
+    print(f"{out_path}: {len(cone)} cells of the released cones spliced in, {swept} gates swept")
+
+
+if __name__ == "__main__":
+    main()
