@@ -4,6 +4,7 @@
 
 ECO_SYNTH_DIR     = build/eco/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/chalkline_mmu.v
+ECO_REFERENCE     = $(ECO_SYNTH_DIR)/chalkline_mmu_reference.v
 ECO_RTL_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_NETLIST_DIR   = build/eco/netlist
 ECO_VARIANT       = eco
@@ -16,12 +17,15 @@ ECO_START_STAGE   = 5_2_route
 
 .PHONY: eco-synth eco-start eco-netlist eco-layout eco-final eco
 
-# Synthesis of the patched sources with release 1.0's script
+# Synthesis of the patched sources with release 1.0's script, and the
+# reference netlist for sign-off's equivalence check: the same netlist with
+# the released cones that the ECO keeps, from release 1.0's synthesis
 eco-synth: eco-source
 	mkdir -p $(ECO_SYNTH_DIR)
 	SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" gatesyn tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1
 	test -s $(ECO_SYNTH_NETLIST)
 	grep -E '^(cells|registers|area)' $(ECO_SYNTH_DIR)/results.txt
+	python3 scripts/eco_splice_cone.py $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_REFERENCE) $(ECO_KEPT_CONES)
 
 # DEF of the start for the frozen check, and its connections for the netlist
 eco-start:
@@ -76,3 +80,10 @@ eco-equiv:
 	python3 tools/eqcheck/eco_job.py $(ECO_EQUIV_DIR) $(ECO_EQUIV_WALL_S) $(ECO_EQUIV_TEST_MODE) $(SS_LIBS) $(RAM_LIBS)
 	cd $(ECO_EQUIV_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
 		tail -5 equiv.log; echo "equivalence exit $$status"; exit $$status
+
+# The reference netlist of the ECO's sign-off against the patched RTL, as
+# make equiv checks release 1.0's synthesis
+.PHONY: eco-equiv-reference
+eco-equiv-reference:
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_REFERENCE) EQUIV_STAGES=$(ECO_SYNTH_DIR)/stages \
+	  RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(realpath build)/eco/equiv-reference
