@@ -500,14 +500,14 @@ Every limit comes from a hold path at FF in ``scan_shift``, and the figures
 keep the 10 ps hold uncertainty and the 5% derates. Setup between the
 clocks leaves more than 4 ns.
 
-==========  ======================  ========================  ==================================================
-pin         later than ``clk``      earlier than ``clk``      path that sets the limit
-==========  ======================  ========================  ==================================================
-``cfg_clk`` 41.7 ps                 58.0 ps                   ``read_value`` to ``rdata_hold``; ``cfg_clk``
-                                                              reset synchronizer to ``u_sync_cfg_ready``
-``tck``     52.9 ps                 40.9 ps                   ``mbist_wait`` to the TAP's status synchronizer;
-                                                              the TAP's clear toggle to its synchronizer
-==========  ======================  ========================  ==================================================
+============  ======================  ========================  ==================================================
+pin           later than ``clk``      earlier than ``clk``      path that sets the limit
+============  ======================  ========================  ==================================================
+``cfg_clk``   41.7 ps                 58.0 ps                   ``read_value`` to ``rdata_hold``; ``cfg_clk``
+                                                                reset synchronizer to ``u_sync_cfg_ready``
+``tck``       52.9 ps                 40.9 ps                   ``mbist_wait`` to the TAP's status synchronizer;
+                                                                the TAP's clear toggle to its synchronizer
+============  ======================  ========================  ==================================================
 
 There is no path between ``cfg_clk`` and ``tck``. The chip should therefore
 hold the three clock pins within 40 ps of each other in the scan modes.

@@ -783,8 +783,8 @@ id    change                                                      where
 E1    every SRAM's enables held inactive while ``test_mode`` is   ``eco/01-memories-in-scan-modes.patch``
       1, and no SRAM read data reaches a scan flop in capture
 E2    every read of the register file's protected copy checked,   ``eco/02-register-copy-errors.patch``,
-      with ``STATUS.COPY_CE``, ``CNT_CE``, ``CNT_UE``, write-back  ``doc/interface.rst``
-      and two new ``ERR_INJ`` bits
+      with ``STATUS.COPY_CE``, ``CNT_CE``, ``CNT_UE``,            ``doc/interface.rst``
+      write-back and two new ``ERR_INJ`` bits
 E3    assertions on the five array reads that synthesis flags,    ``eco/02-register-copy-errors.patch``
       and on the sequencer's command kind
 E4    LEF obstructions cut back at each signal pin                ``scripts/handoff_views.tcl``
@@ -859,3 +859,29 @@ read-valid select takes ``test_mode`` instead (one gate). Each wrapper's
 MBIST compare and enables take ``test_mode`` after the port select (three
 gates a macro). In ``func`` and ``mbist`` ``test_mode`` is 0 and nothing
 changes, which the equivalence run against 1.0's netlist shows.
+
+Measured on release 1.1
+-----------------------
+
+These figures come from the whole sign-off of the ECO layout in the runs
+table ("ECO whole sign-off", ``runs/019-release-1.1-eco.rst``) and from the
+project's own scripts on the same layout.
+
+==================================  ====================  ====================
+figure                              release 1.0           release 1.1
+==================================  ====================  ====================
+setup at SS                         +64.2 ps              +40.8 ps
+hold, every mode                    +10.1 ps              +10.1 ps
+power of the workload (estimate)    68.8 mW               68.95 mW
+IR drop, VDD / VSS                  1.33% / 1.58%         1.33% / 1.58%
+placed logic cells                  83,844                85,438
+utilization                         53.0%                 53.3%
+scan flops, chain lengths           19,183, 959 to 960    19,188, 959 to 960
+worst read path of the main TLB     +571.7 ps             +418.1 ps
+worst read path of the walk cache   +118.5 ps             +114.3 ps
+==================================  ====================  ====================
+
+The main TLB's read paths lost about 170 ps to the read-data gate and the
+detour to the free rows above the blocked strip, and keep over 400 ps. The
+SRAM paths are the flow's figures at SS (``make pnr-sram-paths``) and, like
+every path through an SRAM, estimates.

@@ -48,6 +48,11 @@ reset removal ECO      GDS               +70       0           +9.0       1,988 
 make signoff c4171a6   sign-off, whole   +64.2     0           +10.1      not read                     0      26,666 (53.0%)
 make signoff 4f3cd1e   sign-off, whole   +64.2     0           +10.1      not read                     0      26,666 (53.0%)
 release 1.0            --release         +64.2     0           +10.1      not read                     0      26,666 (53.0%)
+ECO E1 alone           GDS               +33       0           +14.0      not read                     0      (53.2%)
+ECO E1 alone           sign-off, slack   +47.9     0           +10.1      not read                     n/a    (53.2%)
+ECO rebuilt compare    GDS               -23       -24         +14.0      not read                     0      not read
+ECO kept compare       GDS               +21       0           +13.3      not read                     0      26,798 (53.3%)
+ECO whole sign-off     sign-off, whole   +40.8     0           +10.1      not read                     0      26,798 (53.3%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -66,7 +71,7 @@ Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``012-ci-time.rst``, ``013-handoff-views.rst``,
 ``014-clock-balance-on-routed-wires.rst``, ``015-cell-breakdown.rst``,
 ``016-closing-signoff.rst``, ``017-reset-removal-eco.rst``,
-``018-release-1.0.rst``. From
+``018-release-1.0.rst``, ``019-release-1.1-eco.rst``. From
 scan closure 1 on, WNS and hold are the flow's final report on extracted
 wires, the overflow column gives the congested edges of the last global
 route, and DRC counts the router's markers, except on sign-off rows, where
@@ -80,4 +85,8 @@ flow on the RTL of ``05ef093``, and the layout of the closing sign-off.
 Reset removal ECO repeats its routing stage from the same global route with
 seven reset delay buffers, and ``make signoff`` rebuilt it byte for byte
 from a clean checkout of ``c4171a6`` and again of ``4f3cd1e``, the
-release 1.0, whose ``--release`` run is the last row.
+release 1.0, whose ``--release`` run is the row after. The ECO rows are
+release 1.1's ECO stage on that database (``019-release-1.1-eco.rst``): the
+layout of E1 alone, with its timing checked by sign-off; E1 and E2 with the
+error pair's cone rebuilt by the netlist update; and with the released cone
+kept, which is the layout of release 1.1 and of its first whole sign-off.
