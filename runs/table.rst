@@ -53,6 +53,7 @@ ECO E1 alone           sign-off, slack   +47.9     0           +10.1      not re
 ECO rebuilt compare    GDS               -23       -24         +14.0      not read                     0      not read
 ECO kept compare       GDS               +21       0           +13.3      not read                     0      26,798 (53.3%)
 ECO whole sign-off     sign-off, whole   +40.8     0           +10.1      not read                     0      26,798 (53.3%)
+make signoff 081a83f   --release, whole  +40.8     0           +10.1      not read                     0      26,798 (53.3%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -89,4 +90,6 @@ release 1.0, whose ``--release`` run is the row after. The ECO rows are
 release 1.1's ECO stage on that database (``019-release-1.1-eco.rst``): the
 layout of E1 alone, with its timing checked by sign-off; E1 and E2 with the
 error pair's cone rebuilt by the netlist update; and with the released cone
-kept, which is the layout of release 1.1 and of its first whole sign-off.
+kept, which is the layout of release 1.1 and of its first whole sign-off;
+and ``make signoff`` of the release commit ``081a83f`` from a clean
+checkout, with the release bars, which rebuilt it byte for byte.
