@@ -196,8 +196,12 @@ every SRAM word and output with X, gives two capture pulses on ``clk`` and
 It fails on any X at a ``scan_out``, and counts the unknown flops per chain.
 The resets are held inactive and the other inputs at 0, as a tester would
 hold them, so the SRAMs are the only source of X. The project's SRAM models
-also take a check, compiled in only for the scan runs (``SRAM_TEST_MODE``),
-that raises an error on any chip or write enable at a clock edge while
-``test_mode`` is 1; ``make scan-sim`` runs it. Both failed on release 1.0's
-routed netlist (1,128 unknown flops, and 30 enable errors) and pass on the
-ECO's.
+also take a check, compiled in only where ``SRAM_TEST_MODE`` names the
+test-mode signal, that raises an error on any chip or write enable at a
+clock edge while ``test_mode`` is 1; ``make scan-sim`` runs it. Both failed
+on release 1.0's routed netlist (1,128 unknown flops, and 30 enable errors)
+and pass on the ECO's. After release 1.1 the bench compiles the check in
+too, and ``+test=resets`` ends with a reset released while ``test_mode`` is
+1 and ``scan_en`` 0, so that the invalidation sweep runs with the memories
+held idle: a chip enable that does not take ``test_mode`` then fails the
+run, on the RTL and on the netlists.

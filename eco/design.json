@@ -70,6 +70,9 @@
    "build/eco/src/tb/tb_chalkline_mmu.sv"
   ],
   "inc": [],
+  "defines": [
+   "SRAM_TEST_MODE=tb_chalkline_mmu.test_mode"
+  ],
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [

@@ -213,7 +213,14 @@ Not run or weak
 
 * The three survivors of the mutants check stand in the release (17, 94 and
   105, above). A bench step that holds ``test_mode`` at 1 across a reset
-  and the sweep it starts came after the release (``eco/05``).
+  and the sweep it starts came after the release (``eco/05``, with the SRAM
+  models' enable check compiled into the bench). ``signoff run
+  signoff/chalkline_mmu_eco.toml --only design,bench,mutants`` on those
+  sources passed design (14 of 14), bench (17 of 17) and mutants, and caught
+  17 in ``+test=resets``: 30 of 30 caught over all modules, 18 of 20 in
+  control logic (94 and 105 survive). Gate simulation of the new step ran
+  only in its writer's own runs (``+test=resets`` on the synthesized and
+  final netlists, four starts each), not in sign-off.
 * The twelve bench runs took about 50 s together on the loaded machine,
   over the 40 s aim; the copy-error tests add 4% of simulated cycles.
 * ``make abstract-route-check`` fails release 1.0's abstract only on its
