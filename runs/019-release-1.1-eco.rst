@@ -206,7 +206,9 @@ sign-off run; no second ``--release`` run followed. ``.ci/run`` passed at
 ``081a83f`` from a clean clone with an empty HOME: 7 passed, 0 failed, in
 2,112 s with ``CI_THREADS=6`` while ``make signoff`` ran beside it, so its
 time says little about the 20-minute aim (the ECO's new step,
-``eco-function``, took 228 s of it).
+``eco-function``, took 228 s of it). At ``553c266``, after the release,
+``.ci/run`` passed again from a clean clone with an empty HOME on the idle
+machine with 15 threads: 7 passed, 0 failed, 973 s (``eco-function`` 240 s).
 
 Not run or weak
 ---------------
