@@ -85,6 +85,9 @@
    "+test=resets",
    "+test=mbist +sram_fault=u_tlb.g_way[1].g_bank[0],165,77,0,1,5600:u_wcache.g_way[1],90,63,1,5600,11000",
    "+test=hazards"
+  ],
+  "defines": [
+   "SRAM_TEST_MODE=tb_chalkline_mmu.test_mode"
   ]
  },
  "spec": "doc/plan.rst",

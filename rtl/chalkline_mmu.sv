@@ -590,6 +590,7 @@ module chalkline_mmu
   tlb_array u_tlb (
     .clk           (clk),
     .rst           (rst),
+    .test_mode     (test_mode),
     .rd_en         (main_out.tlb_rd_en),
     .rd_set        (main_out.tlb_rd_set),
     .wr_en         (rel_tlb_wr_en & release_enable),
@@ -618,6 +619,7 @@ module chalkline_mmu
   wcache_array u_wcache (
     .clk           (clk),
     .rst           (rst),
+    .test_mode     (test_mode),
     .rd_en         (main_out.wc_rd_en),
     .rd_set        (main_out.wc_rd_set),
     .wr_en         (rel_wc_wr_en & release_enable),

@@ -93,6 +93,11 @@ module inv_sequencer
   assign done = (state == Q_RUN) & (tlb_finished | tlb_last) & (wc_finished | wc_last);
   assign settled = (state == Q_IDLE) & (quiet == '0) & ~cmd_valid;
 
+  // cmd_kind is held through every run, so a kind register that loaded on every cycle would
+  // show nothing at the ports. We check that it holds while the sequencer runs.
+  a_kind_held: assert property (@(posedge clk) disable iff (rst)
+    (state != Q_IDLE && !cmd_valid && !flush) |=> kind == $past(kind));
+
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       state <= Q_IDLE;

@@ -245,6 +245,13 @@ module port_queue
     end
   end
 
+  // index bounds
+  a_send_index: assert property (@(posedge clk) disable iff (rst)
+    send_ptr <= LAST_TAG);
+
+  a_replay_index: assert property (@(posedge clk) disable iff (rst)
+    (replay_issue && !accept) |-> replay_ptr <= LAST_TAG);
+
   assign replay_busy = replay_issue;
   assign empty = count == '0;
 

@@ -2,6 +2,7 @@
 module sram_256x64 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
 
   // function side
   input  logic         ce,
@@ -28,8 +29,10 @@ module sram_256x64 (
   logic [63:0] macro_wdata;
 
   // port select
-  assign macro_ce    = mbist_active ? mbist_ce : ce;
-  assign macro_we    = mbist_active ? mbist_we : we;
+  // The test modes never enable the macro, from either side, because the
+  // enables come from scan flops that shift at random.
+  assign macro_ce    = ~test_mode & (mbist_active ? mbist_ce : ce);
+  assign macro_we    = ~test_mode & (mbist_active ? mbist_we : we);
   assign macro_addr  = mbist_active ? mbist_addr : addr;
   assign macro_wdata = mbist_active ? {64{mbist_data}} : wdata;
 
@@ -46,7 +49,7 @@ module sram_256x64 (
   always_ff @(posedge clk) begin
     if (rst || mbist_clear) begin
       mbist_fail <= 1'b0;
-    end else if (mbist_compare && rdata != {64{mbist_expect}}) begin
+    end else if (mbist_compare && !test_mode && rdata != {64{mbist_expect}}) begin
       mbist_fail <= 1'b1;
     end
   end

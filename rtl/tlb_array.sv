@@ -6,6 +6,7 @@
 module tlb_array (
   input  logic               clk,
   input  logic               rst,
+  input  logic               test_mode,
 
   // lookup and refill
   input  logic               rd_en,
@@ -89,6 +90,7 @@ module tlb_array (
       sram_256x128 u_sram (
         .clk           (clk),
         .rst           (rst),
+      .test_mode     (test_mode),
         .ce            (write_here | read_here),
         .we            (write_here),
         .addr          (write_here ? wr_set[7:0] : rd_set[7:0]),
@@ -129,10 +131,16 @@ module tlb_array (
 
     // read register
     // No reset and no enable: the macro drives X after a cycle without a read, and read_valid
-    // masks everything behind this register.
+    // masks everything behind this register. In the test modes the register loads zeros, since
+    // the macros are never read there and their outputs would be captured as unknown.
     always_ff @(posedge clk) begin
-      read_data <= way_code[119:0];
-      read_syndrome <= expected_check ^ way_code[127:120];
+      if (test_mode) begin
+        read_data <= '0;
+        read_syndrome <= '0;
+      end else begin
+        read_data <= way_code[119:0];
+        read_syndrome <= expected_check ^ way_code[127:120];
+      end
     end
 
     // correction

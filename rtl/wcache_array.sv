@@ -5,6 +5,7 @@
 module wcache_array (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,
 
   // lookup and refill
   input  logic              rd_en,
@@ -44,6 +45,11 @@ module wcache_array (
 
   assign read_issue = rd_en & ~wr_en & ~mbist_active;
 
+  // Read data is zero in the test modes, where the macros are never read and their outputs would
+  // reach the walkers' registers as unknown.
+  logic             read_shown;
+  assign read_shown = read_sampled & ~test_mode;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_sampled <= 1'b0;
@@ -68,6 +74,7 @@ module wcache_array (
     sram_256x64 u_sram (
       .clk           (clk),
       .rst           (rst),
+      .test_mode     (test_mode),
       .ce            (write_here | read_issue),
       .we            (write_here),
       .addr          (write_here ? wr_set : rd_set),
@@ -93,9 +100,9 @@ module wcache_array (
       .double_error (double_error)
     );
 
-    assign rd_data[way] = read_sampled ? corrected : '0;
-    assign rd_ce[way] = read_sampled & single_error;
-    assign rd_ue[way] = read_sampled & double_error;
+    assign rd_data[way] = read_shown ? corrected : '0;
+    assign rd_ce[way] = read_shown & single_error;
+    assign rd_ue[way] = read_shown & double_error;
   end
 
   assign rd_valid = read_sampled;
