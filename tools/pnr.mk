@@ -13,7 +13,11 @@ PNR_LOGS     = $(PNR_WORK)/logs/asap7/chalkline_mmu/base
 
 # laypnr's tree builder spends skew on data paths unless it is bounded. The
 # bound keeps registers on port paths within sign-off's 30 ps of the mean.
-PNR_CTS_ARGS ?= -max_skew 30
+# Its leaves aim at 37.5 ps of slew at the registers unless told otherwise,
+# which gave five registers a buffer in release 1.1. At 50 ps (SS) the leaves
+# drive about twice as many, within sign-off's 60 ps at the typical corner.
+# At 60 ps the tree lost another 590 buffers, and hold repair added 1,240.
+PNR_CTS_ARGS ?= -max_skew 30 -max_slew 50
 
 # laypnr's timing repair also moves cells along late paths, and it ignores
 # the copy regions when it does. Detailed placement then drags those cells

@@ -16,7 +16,7 @@ SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF AO OA SIMPLE,$(wildca
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 RAM_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 
-.PHONY: synth synth-trial synth-timing equiv equiv-placed
+.PHONY: synth synth-trial synth-timing equiv equiv-placed equiv-1.1 equiv-1.1-broken
 
 synth: $(SYNTH_NETLIST)
 
@@ -48,6 +48,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_DIR ?= $(realpath build)/equiv
 EQUIV_WALL_S ?= 1800
+EQUIV_CLOCK_GATES ?= as_cells
 
 # The netlist whose age is held against the RTL
 EQUIV_SOURCE ?= $(EQUIV_NETLIST)
@@ -64,7 +65,8 @@ equiv: $(EQUIV_NETLIST)
 	gatesyn ref --top chalkline_mmu $(addprefix --lib ,$(SS_LIBS) $(RAM_LIBS)) $(EQUIV_REMOVE) \
 		--findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
-	python3 tools/eqcheck/job.py $(EQUIV_DIR) $(EQUIV_NETLIST) $(EQUIV_SCAN) $(EQUIV_WALL_S) $(SS_LIBS) $(RAM_LIBS)
+	python3 tools/eqcheck/job.py $(EQUIV_DIR) $(EQUIV_NETLIST) $(EQUIV_SCAN) $(EQUIV_WALL_S) $(SS_LIBS) $(RAM_LIBS) \
+		--clock-gates $(EQUIV_CLOCK_GATES)
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
 		tail -5 equiv.log; echo "equivalence exit $$status"; exit $$status
 
@@ -81,3 +83,49 @@ equiv-placed:
 	$(call PNR_RUN,odb_to_verilog,$(EQUIV_PLACED_STAGE))
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_RESULTS)/$(EQUIV_PLACED_STAGE).v \
 		EQUIV_SOURCE=$(SYNTH_NETLIST) EQUIV_SCAN=1 EQUIV_DIR=$(realpath build)/equiv_placed
+
+# Release 1.1's function against this synthesis, with scan_en and test_mode at
+# 0. The reference is the rtl/ of the commit that folded in 1.1's patches,
+# taken from the history. The clock gates that 1.2 adds stand where 1.1 has
+# register enables, so the job reads every library clock gate as an enable.
+EQUIV_11_COMMIT ?= 73582f8
+EQUIV_11_DIR ?= $(realpath build)/equiv-1.1
+EQUIV_11_WALL_S ?= 3600
+EQUIV_11_SOURCE = $(EQUIV_11_DIR)/source
+
+equiv-1.1: $(SYNTH_NETLIST)
+	@newer="$$(find $(RTL_FILES) -newer $(SYNTH_NETLIST))"; if [ -n "$$newer" ]; then \
+		echo "RTL changed after the netlist was written: $$newer"; exit 1; fi
+	rm -rf $(EQUIV_11_DIR)
+	mkdir -p $(EQUIV_11_DIR)/in $(EQUIV_11_SOURCE)
+	git archive $(EQUIV_11_COMMIT) rtl design.json | tar -x -C $(EQUIV_11_SOURCE)
+	cd $(EQUIV_11_SOURCE) && gatesyn ref --top chalkline_mmu $(addprefix --lib ,$(SS_LIBS) $(RAM_LIBS)) \
+		--findings $(EQUIV_11_DIR)/in/ref.found -o $(EQUIV_11_DIR)/in/ref.v \
+		$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') > $(EQUIV_11_DIR)/ref.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_11_DIR)/in/stages
+	python3 tools/eqcheck/job.py $(EQUIV_11_DIR) $(SYNTH_NETLIST) 0 $(EQUIV_11_WALL_S) $(SS_LIBS) $(RAM_LIBS) \
+		--clock-gates as_enables
+	cd $(EQUIV_11_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
+		grep -E 'Verdict|Found difference|diagnosis' equiv.log | tail -8 | cut -c 1-400; \
+		python3 $(CURDIR)/tools/eqcheck/summary.py equiv.json || [ $$status -ne 0 ] || status=1; \
+		echo "equivalence with $(EQUIV_11_COMMIT): exit $$status"; exit $$status
+
+# The same check on a copy of the netlist whose AND gate at cfg_rdata[3] is
+# an OR gate. It must end with exit 1, not equivalent.
+EQUIV_11_BROKEN_DIR ?= $(realpath build)/equiv-1.1-broken
+
+equiv-1.1-broken: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_11_BROKEN_DIR)
+	mkdir -p $(EQUIV_11_BROKEN_DIR)/synth
+	perl -0777 -pe 's/AND2x2_ASAP7_75t_R(\s+\S+\s*\(\s*\.Y\(cfg_rdata\[3\]\))/OR2x2_ASAP7_75t_R$$1/' \
+		$(SYNTH_NETLIST) > $(EQUIV_11_BROKEN_DIR)/synth/chalkline_mmu.v
+	@! cmp -s $(SYNTH_NETLIST) $(EQUIV_11_BROKEN_DIR)/synth/chalkline_mmu.v || { \
+		echo "equiv-1.1-broken: no AND2x2 drives cfg_rdata[3], so no broken copy was made"; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_11_BROKEN_DIR)/synth/stages
+	@$(MAKE) --no-print-directory equiv-1.1 SYNTH_DIR=$(EQUIV_11_BROKEN_DIR)/synth \
+		EQUIV_11_DIR=$(EQUIV_11_BROKEN_DIR)/run > $(EQUIV_11_BROKEN_DIR)/make.log 2>&1; status=$$?; \
+	grep -E '^(verdict|open|difference|FAIL|PASS)' $(EQUIV_11_BROKEN_DIR)/make.log | cut -c 1-300 | head -8; \
+	if [ $$status -eq 0 ]; then echo "equiv-1.1-broken: the broken netlist passed"; exit 1; fi; \
+	if ! grep -q '^verdict NOT-EQUIVALENT (exit 1)' $(EQUIV_11_BROKEN_DIR)/make.log; then \
+		echo "equiv-1.1-broken: the run found no difference (exit $$status)"; exit 1; fi; \
+	echo "equiv-1.1-broken: the broken netlist was found not equivalent, as it must be"

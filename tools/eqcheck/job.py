@@ -1,12 +1,18 @@
-"""Write the equivalence job, the golden and a copy of the netlist into a run folder.
-
-Usage: job.py RUN_DIR NETLIST SCAN WALL_S LIBERTY...
-"""
+"""Write the equivalence job, the golden and a copy of the netlist into a run folder."""
+import argparse
 import re
 import sys
 
-run_dir, netlist, scan, wall = sys.argv[1], sys.argv[2], sys.argv[3] == "1", sys.argv[4]
-libraries = sys.argv[5:]
+parser = argparse.ArgumentParser()
+parser.add_argument("run_dir")
+parser.add_argument("netlist")
+parser.add_argument("scan", choices=["0", "1"])
+parser.add_argument("wall")
+parser.add_argument("libraries", nargs="+")
+parser.add_argument("--clock-gates", choices=["as_cells", "as_enables"], default="as_cells")
+arguments = parser.parse_args()
+run_dir, netlist, scan, wall = arguments.run_dir, arguments.netlist, arguments.scan == "1", arguments.wall
+libraries = arguments.libraries
 
 # Netlist copy
 # Stitched chains drive scan_out, which the RTL ties low, so it becomes an inner wire.
@@ -69,6 +75,9 @@ def quoted(names):
 # coarse_cells: the reference is written in word-level cells.
 # hints: the stages of the same synthesis run guide the search, and nothing in them is
 #   taken on trust.
+# clock_gates: as_cells unless asked. A reference of older RTL holds an enable where the
+#   netlist may hold a clock gate of the newer RTL, and as_enables lets the gate stand for
+#   that enable.
 # threads: four, the share of the machine that one run may take.
 # budget_wall_s: a pass takes under a minute and the faults put in on purpose were found
 #   within six, so half an hour is ample. A run without an answer by then ends with
@@ -89,6 +98,7 @@ clock: ['clk', 'cfg_clk', 'tck']
 control_rule: off
 constants: {{scan_en: 0, test_mode: 0}}
 hints: ['in/stages']
+clock_gates: {arguments.clock_gates}
 threads: 4
 budget_wall_s: {wall}
 report_json: equiv.json

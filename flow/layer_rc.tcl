@@ -1,5 +1,0 @@
-# M8 and M9 resistance for the flow's own drop analysis
-# The platform leaves both at zero, which stops the grid analysis. The values
-# are those of the extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
