@@ -15,8 +15,6 @@ include tools/sim.mk
 include tools/power.mk
 -include mk/model.mk
 include mk/signoff.mk
-include mk/eco.mk
-include tools/eco.mk
 
 # Testbench on the RTL, as sign-off runs it
 bench:

@@ -87,7 +87,7 @@
    "+test=hazards"
   ],
   "defines": [
-   "SRAM_TEST_MODE=tb_chalkline_mmu.test_mode"
+   "SRAM_TEST_MODE=chalkline_mmu.test_mode"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1,28 +1,25 @@
 # Sign-off from a clean checkout
-# Release 1.1: release 1.0's database is rebuilt from its own sources and
-# checked against the released DEF, the ECO is made on it, the views are
-# built from the ECO layout, and the ECO configuration's sign-off runs beside
-# the project's own scripts on the same layout.
+# Release 1.2 is built as an ordinary flow: synthesis, the layout to GDS and
+# the hand-off views, then the sign-off command beside the project's own
+# checks on the same layout.
 
 # The flow runs with the thread count that made the signed-off layout, since
 # its placement and routing repeat exactly only at a fixed count.
 SIGNOFF_PNR_THREADS := 6
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIG ?= $(ECO_CONFIG)
-SIGNOFF_OUT ?= build/signoff/chalkline_mmu-1.1
-SIGNOFF_CHECKS = eco-scan-sim eco-scan-xprop eco-scan-check eco-final-checks eco-xcheck eco-equiv eco-equiv-reference abstract-route-check
+SIGNOFF_CONFIG ?= $(CONFIG)
+SIGNOFF_OUT ?= build/signoff/chalkline_mmu-1.2
+SIGNOFF_CHECKS = scan-sim scan-xprop scan-check pnr-final-checks xcheck abstract-route-check abstract-pins-check equiv-1.1
 
-.PHONY: signoff signoff-build signoff-run signoff-checks cell-breakdown
+.PHONY: signoff signoff-build signoff-run signoff-checks cell-breakdown abstract-pins-check abstract-pins-check-broken
 
-# Synthesis and the flow to GDS of release 1.0, the ECO, and the views
+# Synthesis, the flow to GDS and the views
 signoff-build:
 	mkdir -p build
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory pnr-final PNR_THREADS=$(SIGNOFF_PNR_THREADS)
-	$(MAKE) --no-print-directory eco-release-check
-	$(MAKE) --no-print-directory eco PNR_THREADS=$(SIGNOFF_PNR_THREADS)
-	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory handoff
 
 # The sign-off command, which passes only on SIGNOFF PASS
 signoff-run:
@@ -31,12 +28,12 @@ signoff-run:
 	echo "sign-off verdict: $$verdict"; \
 	[ "$$verdict" = PASS ]
 
-# The project's own scripts on the same layout, each run even if one fails.
-# They take four threads while the sign-off command takes its jobs.
+# The project's own checks on the same layout, views and netlist, each run
+# even if one fails. They take four threads while the sign-off command takes
+# its jobs.
 signoff-checks:
 	@failed=""; for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check PNR_THREADS=4 ABSTRACT_LEF=$(ECO_HANDOFF_DIR)/chalkline_mmu.lef \
-	    ABSTRACT_WORK=$(PNR_PROJECT)/build/eco/abstract > build/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check PNR_THREADS=4 > build/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -3 build/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -49,9 +46,32 @@ signoff: signoff-build
 	wait $$checks || status=1; \
 	cat build/signoff-checks.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; exit 1; fi; \
-	echo "make signoff: sign-off passed and the project's own scripts passed"
+	echo "make signoff: sign-off passed and the project's own checks passed"
 
 # Cells of the routed layout by the step that made them
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 cell-breakdown:
 	python3 scripts/cell_breakdown.py $(SYNTH_NETLIST) $(PNR_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef
+
+# Pins of the new abstract against release 1.1's, which chip integration has
+# already placed: name, direction, use and every shape must be the same
+ABSTRACT_PINS_REFERENCE = views/1.1/chalkline_mmu.lef
+ABSTRACT_PINS_LEF ?= $(HANDOFF_DIR)/chalkline_mmu.lef
+ABSTRACT_PINS_WORK ?= build/abstract-pins
+
+abstract-pins-check:
+	python3 scripts/abstract_pins.py $(ABSTRACT_PINS_REFERENCE) $(ABSTRACT_PINS_LEF)
+
+# The reference with axi_araddr[0] one M5 track to the right; the check must fail
+abstract-pins-check-broken:
+	mkdir -p $(ABSTRACT_PINS_WORK)
+	sed '/^  PIN axi_araddr\[0\]$$/,/^  END axi_araddr\[0\]$$/s/RECT 358.512 0 358.536 0.4 ;/RECT 358.56 0 358.584 0.4 ;/' \
+	  $(ABSTRACT_PINS_REFERENCE) > $(ABSTRACT_PINS_WORK)/moved_pin.lef
+	! cmp -s $(ABSTRACT_PINS_REFERENCE) $(ABSTRACT_PINS_WORK)/moved_pin.lef
+	@python3 scripts/abstract_pins.py $(ABSTRACT_PINS_REFERENCE) $(ABSTRACT_PINS_WORK)/moved_pin.lef \
+	  > $(ABSTRACT_PINS_WORK)/moved_pin.log 2>&1; status=$$?; \
+	cat $(ABSTRACT_PINS_WORK)/moved_pin.log; \
+	if [ $$status -eq 0 ]; then echo "abstract-pins-check-broken: the moved pin passed"; exit 1; fi; \
+	if ! grep -q '^FAIL abstract pins: 2 differences in 1 pin of' $(ABSTRACT_PINS_WORK)/moved_pin.log; then \
+	  echo "abstract-pins-check-broken: the check did not name the one moved pin"; exit 1; fi; \
+	echo "abstract-pins-check-broken: the moved pin failed, as it must"

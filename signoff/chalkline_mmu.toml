@@ -1,4 +1,5 @@
 include = ["signoff/chalkline_mmu.limits.toml", "flow/power_sources.toml"]
+name = "chalkline_mmu-1.2"
 design = "design.json"
 patience = 3
 
@@ -143,3 +144,43 @@ built = "build/handoff/*.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/handoff/*.lib"
+
+# Goals of release 1.2
+# Release 1.1 placed 85,438 logic cells. The kit's flops have no enable pin,
+# so every enabled register carries a multiplexer, which a clock gate on its
+# bank removes.
+[[goal]]
+figure = "placed_cells"
+max = 72000
+
+# Release 1.1 drew 68.95 mW on the workload, of which the standard cells took
+# 18.5 mW (clock tree 9.1, registers 7.9, other logic 1.5). Gated banks stop
+# both their clock pins and their tree branches on idle cycles.
+[[goal]]
+figure = "power_mw"
+max = 65.5
+
+# Margins kept over sign-off's zero while cells and tree branches are taken
+# out: setup at the slow corner, hold in every mode at both corners. Release
+# 1.1 had +41 ps and +10 ps.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+# Tests of release 1.2 in a bench of their own, since the locked bench stays as it is
+[[extra_bench]]
+top = "tb_release12"
+files = ["tests/cases/tb_release12.sv"]
+plusargs = ["+seed=1"]
+defines = ["SRAM_TEST_MODE=chalkline_mmu.test_mode"]
+timescale = "1ns/1ps"
+
+# A sequencer whose command kind loads on every cycle, as mutant 94 does: the
+# bench's assertion on the kind must fail
+[[fault]]
+patch = "tests/faults/sequencer_kind.patch"
+fails = "bench"
