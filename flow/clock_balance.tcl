@@ -42,8 +42,14 @@ proc gate_sinks {inst} {
 }
 
 # Groups of the built tree: each tap and each clock gate, with the pin that
-# delay buffers go ahead of
+# delay buffers go ahead of. Where clk has no taps, the tree builder has
+# balanced the whole tree, gated branches included, and the only group is a
+# sample of clk's registers, which no buffer goes ahead of and which the test
+# clocks follow.
 proc clock_groups {block} {
+  if {[llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clk_tap_\d+$}]] == 0} {
+    return [list [list "" [clock_reference_sinks $block]]]
+  }
   set groups {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -63,11 +69,45 @@ proc clock_groups {block} {
   return $groups
 }
 
+# Every 40th register under the trunks of clk, through the tree's buffers
+proc clock_reference_sinks {block} {
+  set sinks {}
+  set work {}
+  foreach name {clk_trunk_west clk_trunk_east} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend work [[$inst findITerm Y] getNet]
+    }
+  }
+  set count 0
+  while {[llength $work] > 0} {
+    set next {}
+    foreach net $work {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend next [[$load findITerm Y] getNet]
+        } elseif {[regexp {^ICG} $master]} {
+          lappend next [[$load findITerm GCLK] getNet]
+        } elseif {[copy_sequential $load] && [incr count] % 40 == 0} {
+          lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set work $next
+  }
+  return $sinks
+}
+
 # Buffers go ahead of each group's pin until its registers see the clock with
-# the latest group. A group more than 40 ps behind the median is not
-# followed, so that one slow tree does not delay all others. An empty
-# parasitics option keeps the parasitics that are loaded, which on a routed
-# layout are the extracted ones. A positive offset aims that far below the
+# the latest group, or with the reference group that has no pin. A group more
+# than 40 ps behind the median is not followed, so that one slow tree does
+# not delay all others. An empty parasitics option keeps the parasitics that
+# are loaded, which on a routed layout are the extracted ones. A positive offset aims that far below the
 # latest group, so that rounding to whole buffers does not carry a group
 # past it.
 proc balance_clock_groups {groups rounds prefix parasitics {offset 0.0}} {
@@ -84,11 +124,19 @@ proc balance_clock_groups {groups rounds prefix parasitics {offset 0.0}} {
     set sorted [lsort -real $latencies]
     set median [lindex $sorted [expr {[llength $sorted] / 2}]]
     set latest [tcl::mathfunc::max {*}[lmap latency $latencies {expr {$latency <= $median + 40.0 ? $latency : $median}}]]
+    foreach group $groups latency $latencies {
+      if {[lindex $group 0] eq ""} {
+        set latest $latency
+      }
+    }
     set latest [expr {$latest - $offset}]
     utl::report [format "Balance round %d: %d groups, earliest %.1f ps, median %.1f ps, target %.1f ps, latest %.1f ps" \
       $round [llength $groups] [lindex $sorted 0] $median $latest [lindex $sorted end]]
     foreach group $groups latency $latencies {
       set load_pin [lindex $group 0]
+      if {$load_pin eq ""} {
+        continue
+      }
       set owner [file dirname $load_pin]
       # A group that took a chain of buffers last round gives its own step,
       # since a chain ahead of a test clock's root loads each buffer less than

@@ -5,10 +5,13 @@
 # row, and each trunk buffer drives the feeds of the taps of its half. Every
 # tap takes an equal share of one copy's registers (or of the shared ones) by
 # x, so the trees that the tree builder grows under the taps are of about one
-# depth. The SRAM and clock gate pins are taken off the net here and hung on
-# the feeds once the trees exist. The SRAMs then see the clock a tree depth
-# before the registers, and a gate's own tree starts about where the tap's
-# tree does.
+# depth. The clock gate pins are taken off the net here and hung on the feeds
+# once the trees exist, so that a gate's own tree starts about where the
+# tap's tree does. The SRAMs are sinks of the taps' trees like the registers.
+# Clocked a tree depth early, as they were in release 1.1, their read data
+# reached the read registers too soon once the balance had delayed the taps,
+# and hold repair put about 2,000 buffers on the read data, while the SRAM
+# inputs, launched a tree depth late, had over 200 ps of hold to spare.
 set flow_dir [file dirname [info script]]
 source $flow_dir/regions.tcl
 
@@ -101,26 +104,37 @@ foreach inst [$block getInsts] {
 utl::report "Clock gates made stronger: $gate_count"
 
 # Sinks of clk by copy
+# The lockstep shell's registers that feed each other (the three hold stages,
+# the compare and the first stage of the checker's input delay, whose second
+# stage sits in u_check) get taps of their own on the east trunk, beside the
+# checker. Their hops then share the clock down to the tap, and the only hop
+# across the root is the main copy's result into the first hold stage, a
+# long wire whose own delay covers the unshared part of the tree.
+set shell_pattern {^u_(hold|compare|input_delay[./\\]stage1|reset_delay[./\\]stage1)}
 set port_net [[$block findBTerm clk] getNet]
-array set sinks {u_main {} u_check {} shared {}}
+array set sinks {u_main {} u_check {} shared {} shell {}}
 set early_pins {}
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   lassign [clock_center $inst] x y
-  if {[[$inst getMaster] getType] eq "BLOCK" || ($sinks_per_tap > 0 && [regexp {^ICG} [[$inst getMaster] getName]])} {
+  if {$sinks_per_tap > 0 && [regexp {^ICG} [[$inst getMaster] getName]]} {
     lappend early_pins [list $iterm $x [copy_by_name [$inst getName]]]
     $iterm disconnect
     continue
   }
-  lappend sinks([copy_by_name [$inst getName]]) [list $iterm $x]
+  set label [copy_by_name [$inst getName]]
+  if {$label eq "shared" && [regexp $shell_pattern [$inst getName]]} {
+    set label shell
+  }
+  lappend sinks($label) [list $iterm $x]
 }
-utl::report "Clock sinks: u_main [llength $sinks(u_main)], shared [llength $sinks(shared)], u_check [llength $sinks(u_check)], SRAM and clock gate pins [llength $early_pins]"
+utl::report "Clock sinks: u_main [llength $sinks(u_main)], shared [llength $sinks(shared)], shell [llength $sinks(shell)], u_check [llength $sinks(u_check)], clock gate pins [llength $early_pins]"
 
 # Taps
 set taps {}
 set ::clock_tap_samples {}
 set tap_index 0
-foreach label [expr {$sinks_per_tap > 0 ? {u_main shared u_check} : {}}] {
+foreach label [expr {$sinks_per_tap > 0 ? {u_main shared shell u_check} : {}}] {
   set sorted [lsort -integer -index 1 $sinks($label)]
   set count [llength $sorted]
   if {$count == 0} {
@@ -132,7 +146,7 @@ foreach label [expr {$sinks_per_tap > 0 ? {u_main shared u_check} : {}}] {
     set last [expr {($part + 1) * $count / $tap_count - 1}]
     set members [lrange $sorted $first $last]
     set x [lindex $members [expr {[llength $members] / 2}] 1]
-    if {$label eq "shared"} {
+    if {$label in {shared shell}} {
       foreach span $region_spans {
         lassign $span span_lx span_ux
         if {$x >= $span_lx && $x <= $span_ux} {
@@ -149,7 +163,7 @@ foreach label [expr {$sinks_per_tap > 0 ? {u_main shared u_check} : {}}] {
     }
     set feed [clock_buffer $block clk_feed_$tap_index $x $trunk_y]
     [$tap findITerm A] connect [[$feed findITerm Y] getNet]
-    if {$label ne "shared"} {
+    if {$label in {u_main u_check}} {
       [$block findGroup $label] addInst $tap
       [$block findGroup $label] addInst $feed
     }
@@ -173,14 +187,24 @@ set root [clock_buffer $block clk_root $root_x [expr {[$core yMax] - 2 * $dbu}]]
 set trunk_buffers [list $root]
 # Without taps the registers of each half hang on its trunk buffer, and the
 # tree builder grows one tree under each trunk, gated branches included.
-set direct_sinks [expr {$sinks_per_tap > 0 ? {} : [concat $sinks(u_main) $sinks(shared) $sinks(u_check)]}]
+# The shell's registers hang on the east trunk, as their taps do.
+set direct_sinks {}
+if {$sinks_per_tap == 0} {
+  foreach label {u_main shared shell u_check} {
+    foreach sink $sinks($label) {
+      lappend direct_sinks [list {*}$sink $label]
+    }
+  }
+}
 foreach side {west east} {
   set side_taps [lmap tap $taps {
-    if {($side eq "west") != ([lindex $tap 2] < $root_x)} continue
+    set west [expr {[lindex $tap 2] < $root_x && [lindex $tap 1] ne "shell"}]
+    if {($side eq "west") != $west} continue
     set tap
   }]
   set side_sinks [lmap sink $direct_sinks {
-    if {($side eq "west") != ([lindex $sink 1] < $root_x)} continue
+    set west [expr {[lindex $sink 1] < $root_x && [lindex $sink 2] ne "shell"}]
+    if {($side eq "west") != $west} continue
     set sink
   }]
   set xs [concat [lmap tap $side_taps {lindex $tap 2}] [lmap sink $side_sinks {lindex $sink 1}]]
@@ -212,15 +236,17 @@ foreach tap $taps {
 set kept_cells [concat $trunk_buffers [lmap tap $taps {lindex $tap 0}] [lmap tap $taps {lindex $tap 4}]]
 set_dont_touch [get_cells [lmap inst $kept_cells {$inst getName}]]
 
-# SRAM and clock gate pins go on the feed of the nearest tap of their copy
-# after the tree. The feed drives the tap, so a tap can be delayed without
-# delaying the gates and SRAMs that hang on its feed.
+# Clock gate pins go on the feed of the nearest tap of their copy after the
+# tree, the shared ones on a shared or shell tap. The feed drives
+# the tap, so a tap can be delayed without delaying the gates and SRAMs that
+# hang on its feed.
 set ::clock_early_pins {}
 foreach pin $early_pins {
   lassign $pin iterm x label
   set best ""
   foreach tap $taps {
-    if {[lindex $tap 1] ne $label} {
+    set tap_label [lindex $tap 1]
+    if {$tap_label ne $label && !($label eq "shared" && $tap_label eq "shell")} {
       continue
     }
     set distance [expr {abs([lindex $tap 2] - $x)}]

@@ -40,6 +40,7 @@ export POST_PDN_TCL        = $(FLOW_DIR)/bumps.tcl
 
 # Placement
 export PLACE_DENSITY          = 0.62
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/signal_rc.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
@@ -48,12 +49,21 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/regions_update.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
 
 # Clock tree and repair
-# Registers per tap under the trunk; 0 hangs them on the trunk buffers
-export CLOCK_TAP_SINKS       ?= 1200
+# Registers per tap under the trunk; 0 hangs them on the trunk buffers, and
+# the tree builder then grows one tree under each trunk with the gated
+# branches in it. Taps of 1,200 registers needed about 1,000 delay buffers to
+# bring the gated branches and the test clocks to the taps' latency, and 2.3
+# mW went into them in release 1.1; the whole tree needs none and left about
+# 2,300 fewer hold buffers in the same placement.
+export CLOCK_TAP_SINKS       ?= 0
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 5
+# Sign-off read setup 7 ps above the flow's last report on the whole tree. The
+# repair aims 20 ps further, for the release's 25 ps, and the aim cost sizing
+# and a few dozen cells.
+export SETUP_SLACK_MARGIN     = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -64,5 +74,11 @@ export POST_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_eco.tcl
 
 # Reports
 export SKIP_REPORT_METRICS = 1
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+# No drop analysis in the flow. The stock one feeds the grid over every top
+# strap, and the flow has neither the workload's activity nor the
+# specification's SRAM power, so its figure is not that of the limit. Fed
+# from the bumps with the SRAMs' Liberty power it read 6.1% of VDD; sign-off
+# reads the grid from the bumps at the storm's power.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

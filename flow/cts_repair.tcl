@@ -44,7 +44,7 @@ foreach inst $tree_buffers {
 utl::report "Tree buffers moved into their copies: [llength $tree_buffers]"
 detailed_placement
 
-# SRAM and clock gate pins on their taps
+# Clock gate pins on their taps
 foreach pin $::clock_early_pins {
   lassign $pin inst_name pin_name tap_name
   set tap_net [[[$block findInst $tap_name] findITerm Y] getNet]
@@ -72,6 +72,9 @@ foreach pin $::clock_early_pins {
 }
 
 set_propagated_clock [all_clocks]
+if {[llength $groups] == 0} {
+  set groups [clock_groups $block]
+}
 set groups [concat $groups [test_clock_groups $block]]
 balance_clock_groups $groups 2 clk_delay -placement
 
@@ -82,12 +85,15 @@ source $flow_dir/regions_update.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_wire_rc -clock -layer M5
+source $flow_dir/signal_rc.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper {*}[env_var_or_empty REPAIR_TOOL_ARGS]
+# Setup alone: hold waits for global-route wires, since the placement's
+# estimate of the clock's wires is further off than the hold margin
+repair_timing_helper -setup {*}[env_var_or_empty REPAIR_TOOL_ARGS]
 
 source $flow_dir/regions_update.tcl
 detailed_placement

@@ -18,15 +18,15 @@ source $flow_dir/regions.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set se_leaf_limit 32
-set se_leaf_span [expr {20 * $dbu}]
+set se_leaf_limit 64
+set se_leaf_span [expr {40 * $dbu}]
 set se_branch_limit 12
 set se_branch_span [expr {50 * $dbu}]
 set se_top_span [expr {60 * $dbu}]
 set se_spine_pitch [expr {80 * $dbu}]
-set se_leaf_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set se_leaf_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set se_branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set se_inverter_master [$db findMaster INVx4_ASAP7_75t_L]
+set se_inverter_master [$db findMaster INVx6_ASAP7_75t_L]
 
 set se_bterm [$block findBTerm scan_en]
 set se_port_net [$se_bterm getNet]

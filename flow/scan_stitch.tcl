@@ -524,3 +524,6 @@ utl::report "Scan chain description: $description_file"
 
 # The scan enable's tree, now that the flops have their places
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# test_mode's tree
+source [file join [file dirname [info script]] test_mode_tree.tcl]

@@ -5,7 +5,7 @@
 
 # The flow runs with the thread count that made the signed-off layout, since
 # its placement and routing repeat exactly only at a fixed count.
-SIGNOFF_PNR_THREADS := 6
+SIGNOFF_PNR_THREADS := 4
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG ?= $(CONFIG)
