@@ -7,6 +7,7 @@ module axi_read_port
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   // from the hold line
   input  logic                    rel_valid,
@@ -90,10 +91,20 @@ module axi_read_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rel_valid) begin
-      place_addr[rel_id] <= rel_addr;
-      place_check[rel_id] <= rel_check;
+  // one clock gate a place
+  for (genvar i = 0; i < PLACES; i++) begin : g_place
+    logic place_clk;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (rel_valid & (rel_id == AXI_ID_W'(i))),
+      .test_en (scan_en),
+      .gclk    (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place_addr[i] <= rel_addr;
+      place_check[i] <= rel_check;
     end
   end
 
@@ -108,11 +119,18 @@ module axi_read_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      ar_id <= select_id;
-      ar_addr <= place_addr[select_id];
-    end
+  logic ar_clk;
+
+  clock_gate u_ar_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    ar_id <= select_id;
+    ar_addr <= place_addr[select_id];
   end
 
   // outstanding reads

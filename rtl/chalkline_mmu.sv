@@ -435,6 +435,7 @@ module chalkline_mmu
   lockstep_recovery u_recovery (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .mismatch        (mismatch),
     .check_err       (|pq_check_err | axi_check_err | hold_ctrl_err),
     .force_error     (force_error),
@@ -556,6 +557,7 @@ module chalkline_mmu
   axi_read_port u_axi (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .rel_valid  (rel_ar_valid & release_enable),
     .rel_id     (rel_ar_id),
     .rel_addr   (rel_ar_addr),
@@ -724,6 +726,7 @@ module chalkline_mmu
   mbist_ctrl u_mbist (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .start         (mbist_start),
     .clear         (mbist_clear),
     .stop          (mbist_stop),

@@ -9,6 +9,7 @@ module inv_sequencer
   input  logic                                 clk,
   input  logic                                 rst,
   input  logic                                 flush,
+  input  logic                                 scan_en,
 
   input  logic                                 cmd_valid,
   input  logic [2:0]                           cmd_kind,
@@ -98,27 +99,53 @@ module inv_sequencer
   a_kind_held: assert property (@(posedge clk) disable iff (rst)
     (state != Q_IDLE && !cmd_valid && !flush) |=> kind == $past(kind));
 
-  always_ff @(posedge clk) begin
+  // The command fields change only with a command and the run state only while one runs.
+  // Both gates also open in reset.
+  logic command_clk;
+  logic run_clk;
+
+  clock_gate u_command_gate (
+    .clk     (clk),
+    .en      (rst | flush | cmd_valid),
+    .test_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  clock_gate u_run_gate (
+    .clk     (clk),
+    .en      (rst | flush | cmd_valid | (state != Q_IDLE)),
+    .test_en (scan_en),
+    .gclk    (run_clk)
+  );
+
+  // command fields
+  always_ff @(posedge command_clk) begin
     if (rst | flush) begin
-      state <= Q_IDLE;
       kind <= CMD_SWEEP;
-      settle <= '0;
-      pace <= 1'b0;
-      quiet <= '0;
-      read_count <= '0;
-      result_count <= '0;
-      wc_count <= '0;
-      active <= 1'b0;
-      utlb_inv <= 1'b0;
       utlb_inv_all <= 1'b0;
       by_page <= 1'b0;
       inv_key <= '0;
       cmd_set_q <= '0;
     end else begin
-      utlb_inv <= cmd_valid & (cmd_kind != CMD_CTX_WRITE);
-      if (quiet != '0) begin
-        quiet <= quiet - 1'b1;
-      end
+      kind <= cmd_kind;
+      utlb_inv_all <= (cmd_kind == CMD_SWEEP) | (cmd_kind == CMD_INV_ALL);
+      by_page <= cmd_kind == CMD_INV_VA;
+      inv_key <= {cmd_vmid, cmd_asid, cmd_vpn};
+      cmd_set_q <= cmd_vpn[TLB_SET_W-1:0];
+    end
+  end
+
+  // run state
+  always_ff @(posedge run_clk) begin
+    if (rst | flush) begin
+      state <= Q_IDLE;
+      settle <= '0;
+      pace <= 1'b0;
+      read_count <= '0;
+      result_count <= '0;
+      wc_count <= '0;
+      active <= 1'b0;
+    end else begin
       case (state)
         Q_SETTLE: begin
           if (settle != '0) begin
@@ -141,7 +168,6 @@ module inv_sequencer
           if (done) begin
             state <= Q_IDLE;
             active <= 1'b0;
-            quiet <= 2'd3;
           end
         end
         default: begin
@@ -151,17 +177,28 @@ module inv_sequencer
       // A new command restarts the sequence, and earlier refills land while it settles.
       if (cmd_valid) begin
         state <= Q_SETTLE;
-        kind <= cmd_kind;
         pace <= 1'b1;
         settle <= 2'd2;
         read_count <= '0;
         result_count <= '0;
         wc_count <= '0;
         active <= 1'b1;
-        utlb_inv_all <= (cmd_kind == CMD_SWEEP) | (cmd_kind == CMD_INV_ALL);
-        by_page <= cmd_kind == CMD_INV_VA;
-        inv_key <= {cmd_vmid, cmd_asid, cmd_vpn};
-        cmd_set_q <= cmd_vpn[TLB_SET_W-1:0];
+      end
+    end
+  end
+
+  // micro-TLB strobe and the quiet time after a command
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      quiet <= '0;
+      utlb_inv <= 1'b0;
+    end else begin
+      utlb_inv <= cmd_valid & (cmd_kind != CMD_CTX_WRITE);
+      if (quiet != '0) begin
+        quiet <= quiet - 1'b1;
+      end
+      if (done) begin
+        quiet <= 2'd3;
       end
     end
   end

@@ -9,6 +9,7 @@ module lockstep_recovery
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // error sources
   input  logic                 mismatch,
@@ -165,11 +166,6 @@ module lockstep_recovery
       pending_sweep <= 1'b0;
       issue <= 1'b0;
       cmd_complete <= 1'b0;
-      core_cmd_kind <= CMD_SWEEP;
-      core_cmd_asid <= '0;
-      core_cmd_vmid <= '0;
-      core_cmd_vpn <= '0;
-      core_cmd_ctx <= '0;
     end else begin
       mbist_active_q <= mbist_active;
       issue <= load_sweep | load_request | ((state == RESTART) & cmd_pending);
@@ -185,21 +181,37 @@ module lockstep_recovery
         sweep_wanted <= 1'b0;
         cmd_pending <= 1'b1;
         pending_sweep <= 1'b1;
-        core_cmd_kind <= CMD_SWEEP;
-        core_cmd_asid <= '0;
-        core_cmd_vmid <= '0;
-        core_cmd_vpn <= '0;
-        core_cmd_ctx <= '0;
       end
       if (load_request) begin
         cmd_pending <= 1'b1;
         pending_sweep <= 1'b0;
-        core_cmd_kind <= cmd_kind;
-        core_cmd_asid <= cmd_asid;
-        core_cmd_vmid <= cmd_vmid;
-        core_cmd_vpn <= cmd_vpn;
-        core_cmd_ctx <= cmd_ctx;
       end
+    end
+  end
+
+  // The command fields load only with a new command. The sweep takes the reset values.
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk     (clk),
+    .en      (rst | load_sweep | load_request),
+    .test_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (rst | ~load_request) begin
+      core_cmd_kind <= CMD_SWEEP;
+      core_cmd_asid <= '0;
+      core_cmd_vmid <= '0;
+      core_cmd_vpn <= '0;
+      core_cmd_ctx <= '0;
+    end else begin
+      core_cmd_kind <= cmd_kind;
+      core_cmd_asid <= cmd_asid;
+      core_cmd_vmid <= cmd_vmid;
+      core_cmd_vpn <= cmd_vpn;
+      core_cmd_ctx <= cmd_ctx;
     end
   end
 

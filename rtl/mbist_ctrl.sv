@@ -7,6 +7,7 @@
 module mbist_ctrl (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
 
   // control
   input  logic       start,
@@ -53,8 +54,18 @@ module mbist_ctrl (
   assign last_op_of_word = !two_ops || phase;
   assign last_word = descending ? address == 8'd0 : address == 8'd255;
 
+  // The sequencer moves only during a test.
+  logic sequencer_clk;
+
+  clock_gate u_sequencer_gate (
+    .clk     (clk),
+    .en      (rst | stop | start | issuing | (drain != 2'd0)),
+    .test_en (scan_en),
+    .gclk    (sequencer_clk)
+  );
+
   // sequencer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (rst || stop) begin
       mbist_active <= 1'b0;
       issuing <= 1'b0;

@@ -156,6 +156,7 @@ module mmu_core
     .clk          (clk),
     .rst          (rst),
     .flush        (flush),
+    .scan_en      (scan_en),
     .cmd_valid    (cmd_valid),
     .cmd_kind     (cmd_kind),
     .cmd_asid     (cmd_asid),

@@ -232,14 +232,23 @@ module port_queue
   end
 
   // replay
-  always_ff @(posedge clk) begin
+  logic replay_clk;
+
+  clock_gate u_replay_gate (
+    .clk     (clk),
+    .en      (rst | flush | replay_start | replay_issue),
+    .test_en (scan_en),
+    .gclk    (replay_clk)
+  );
+
+  always_ff @(posedge replay_clk) begin
     if (rst | flush) begin
       replay_ptr <= '0;
       replay_left <= '0;
     end else if (replay_start) begin
       replay_ptr <= send_ptr;
       replay_left <= count - COUNT_W'(out_valid);
-    end else if (replay_issue) begin
+    end else begin
       replay_ptr <= next_tag(replay_ptr);
       replay_left <= replay_left - 1'b1;
     end
@@ -266,11 +275,18 @@ module port_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_tag <= send_ptr;
-      out_data <= candidate_code[RESP_W-1:0];
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_tag <= send_ptr;
+    out_data <= candidate_code[RESP_W-1:0];
   end
 
   assign resp_valid = out_valid;

@@ -135,8 +135,10 @@ module reg_file
   logic        reload_streaming;
   logic [3:0]  reload_index;
   logic        op_blocked;
+  logic        op_start;
 
   assign op_blocked = recovery_active | reload_busy;
+  assign op_start = (state == IDLE) && req_sync && cfg_ready && !op_blocked;
 
   // address decode
   logic       op_is_ctx;
@@ -223,55 +225,24 @@ module reg_file
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      op_write <= 1'b0;
-      op_addr <= '0;
-      op_wdata <= '0;
-      op_word <= '0;
       ack_level <= 1'b0;
-      read_value <= '0;
       cmd_req <= 1'b0;
-      cmd_kind <= '0;
-      cmd_asid <= '0;
-      cmd_vmid <= '0;
-      cmd_vpn <= '0;
-      cmd_ctx <= '0;
     end else begin
       case (state)
         IDLE: begin
           ack_level <= 1'b0;
-          if (req_sync && cfg_ready && !op_blocked) begin
-            op_write <= cfg_write;
-            op_addr <= cfg_addr;
-            op_wdata <= cfg_wdata;
+          if (op_start) begin
             state <= FETCH;
           end
         end
 
         FETCH: begin
-          op_word <= decoded;
           state <= EXECUTE;
         end
 
         EXECUTE: begin
-          read_value <= '0;
-          if (!op_write) begin
-            if (op_addr == ADDR_CTRL) read_value <= {30'd0, op_word[1:0]};
-            if (op_addr == ADDR_STATUS) read_value <= {13'd0, cmd_pending, sweep_active, recovery_active, 6'd0, status_sticky};
-            if (op_addr == ADDR_INV_ID) read_value <= {8'd0, inv_id};
-            if (op_addr == ADDR_INV_VA_LO) read_value <= {inv_va_lo, 12'd0};
-            if (op_addr == ADDR_INV_VA_HI) read_value <= {16'd0, inv_va_hi};
-            if (op_is_ctx && !op_is_root) read_value <= {op_word[52], 7'd0, op_word[51:28]};
-            if (op_is_ctx && op_is_root) read_value <= {4'd0, op_word[27:0]};
-            if (op_is_counter) read_value <= counter[op_counter];
-            if (op_addr == ADDR_ID) read_value <= ID_VALUE;
-          end
           if (op_starts_cmd) begin
             cmd_req <= 1'b1;
-            cmd_kind <= op_is_ctx ? CMD_CTX_WRITE : CMD_INV_ALL + 3'(op_wdata[1:0]);
-            cmd_asid <= inv_id[15:0];
-            cmd_vmid <= inv_id[23:16];
-            cmd_vpn <= {inv_va_hi, inv_va_lo};
-            cmd_ctx <= op_ctx;
             state <= WAIT_ACCEPT;
           end else begin
             ack_level <= cfg_ready;
@@ -311,6 +282,97 @@ module reg_file
         ack_level <= 1'b0;
         state <= IDLE;
       end
+    end
+  end
+
+  // access registers
+  // Each group loads in one state of the access and sits behind its own clock gate, which
+  // also opens in reset.
+  logic op_clk;
+  logic fetch_clk;
+  logic execute_clk;
+  logic command_clk;
+
+  clock_gate u_op_gate (
+    .clk     (clk),
+    .en      (rst | op_start),
+    .test_en (scan_en),
+    .gclk    (op_clk)
+  );
+
+  clock_gate u_fetch_gate (
+    .clk     (clk),
+    .en      (rst | (state == FETCH)),
+    .test_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
+  clock_gate u_execute_gate (
+    .clk     (clk),
+    .en      (rst | (state == EXECUTE)),
+    .test_en (scan_en),
+    .gclk    (execute_clk)
+  );
+
+  clock_gate u_command_gate (
+    .clk     (clk),
+    .en      (rst | ((state == EXECUTE) && op_starts_cmd)),
+    .test_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    if (rst) begin
+      op_write <= 1'b0;
+      op_addr <= '0;
+      op_wdata <= '0;
+    end else begin
+      op_write <= cfg_write;
+      op_addr <= cfg_addr;
+      op_wdata <= cfg_wdata;
+    end
+  end
+
+  always_ff @(posedge fetch_clk) begin
+    if (rst) begin
+      op_word <= '0;
+    end else begin
+      op_word <= decoded;
+    end
+  end
+
+  always_ff @(posedge execute_clk) begin
+    if (rst) begin
+      read_value <= '0;
+    end else begin
+      read_value <= '0;
+      if (!op_write) begin
+        if (op_addr == ADDR_CTRL) read_value <= {30'd0, op_word[1:0]};
+        if (op_addr == ADDR_STATUS) read_value <= {13'd0, cmd_pending, sweep_active, recovery_active, 6'd0, status_sticky};
+        if (op_addr == ADDR_INV_ID) read_value <= {8'd0, inv_id};
+        if (op_addr == ADDR_INV_VA_LO) read_value <= {inv_va_lo, 12'd0};
+        if (op_addr == ADDR_INV_VA_HI) read_value <= {16'd0, inv_va_hi};
+        if (op_is_ctx && !op_is_root) read_value <= {op_word[52], 7'd0, op_word[51:28]};
+        if (op_is_ctx && op_is_root) read_value <= {4'd0, op_word[27:0]};
+        if (op_is_counter) read_value <= counter[op_counter];
+        if (op_addr == ADDR_ID) read_value <= ID_VALUE;
+      end
+    end
+  end
+
+  always_ff @(posedge command_clk) begin
+    if (rst) begin
+      cmd_kind <= '0;
+      cmd_asid <= '0;
+      cmd_vmid <= '0;
+      cmd_vpn <= '0;
+      cmd_ctx <= '0;
+    end else begin
+      cmd_kind <= op_is_ctx ? CMD_CTX_WRITE : CMD_INV_ALL + 3'(op_wdata[1:0]);
+      cmd_asid <= inv_id[15:0];
+      cmd_vmid <= inv_id[23:16];
+      cmd_vpn <= {inv_va_hi, inv_va_lo};
+      cmd_ctx <= op_ctx;
     end
   end
 
@@ -406,15 +468,53 @@ module reg_file
   assign op_write_now = state == EXECUTE && op_write;
   assign status_clear = (op_write_now && op_addr == ADDR_STATUS) ? op_wdata[9:0] : 10'd0;
 
-  always_ff @(posedge clk) begin
+  // one clock gate a register
+  logic inv_id_clk;
+  logic inv_va_lo_clk;
+  logic inv_va_hi_clk;
+
+  clock_gate u_inv_id_gate (
+    .clk     (clk),
+    .en      (rst | (op_write_now && op_addr == ADDR_INV_ID)),
+    .test_en (scan_en),
+    .gclk    (inv_id_clk)
+  );
+
+  clock_gate u_inv_va_lo_gate (
+    .clk     (clk),
+    .en      (rst | (op_write_now && op_addr == ADDR_INV_VA_LO)),
+    .test_en (scan_en),
+    .gclk    (inv_va_lo_clk)
+  );
+
+  clock_gate u_inv_va_hi_gate (
+    .clk     (clk),
+    .en      (rst | (op_write_now && op_addr == ADDR_INV_VA_HI)),
+    .test_en (scan_en),
+    .gclk    (inv_va_hi_clk)
+  );
+
+  always_ff @(posedge inv_id_clk) begin
     if (rst) begin
       inv_id <= '0;
+    end else begin
+      inv_id <= op_wdata[23:0];
+    end
+  end
+
+  always_ff @(posedge inv_va_lo_clk) begin
+    if (rst) begin
       inv_va_lo <= '0;
+    end else begin
+      inv_va_lo <= op_wdata[31:12];
+    end
+  end
+
+  always_ff @(posedge inv_va_hi_clk) begin
+    if (rst) begin
       inv_va_hi <= '0;
-    end else if (op_write_now) begin
-      if (op_addr == ADDR_INV_ID) inv_id <= op_wdata[23:0];
-      if (op_addr == ADDR_INV_VA_LO) inv_va_lo <= op_wdata[31:12];
-      if (op_addr == ADDR_INV_VA_HI) inv_va_hi <= op_wdata[15:0];
+    end else begin
+      inv_va_hi <= op_wdata[15:0];
     end
   end
 
@@ -452,15 +552,26 @@ module reg_file
   assign increment[5] = 2'(events_released[EV_PQ_CE]) + 2'(events_released[EV_ARRAY_CE]) + 2'(copy_ce_found);
   assign increment[6] = 2'(events_released[EV_PQ_UE]) + 2'(events_released[EV_ARRAY_UE]) + 2'(copy_ue_found);
 
+  // A counter's clock runs only when it counts, clears or resets.
   for (genvar k = 0; k < 7; k++) begin : g_counter
     logic [32:0] sum;
+    logic        clear;
+    logic        counter_clk;
 
     assign sum = {1'b0, counter[k]} + 33'(increment[k]);
+    assign clear = op_write_now && op_is_counter && op_counter == 3'(k);
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (rst | clear | (increment[k] != 2'd0)),
+      .test_en (scan_en),
+      .gclk    (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (rst) begin
         counter[k] <= '0;
-      end else if (op_write_now && op_is_counter && op_counter == 3'(k)) begin
+      end else if (clear) begin
         counter[k] <= '0;
       end else begin
         counter[k] <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];

@@ -45,6 +45,12 @@ module sram_256x128 (
     .rd_out  (rdata)
   );
 
+  // enable source
+  // The arrays raise ce only for a lookup read or a write, and MBIST has its own enable. An
+  // extra read changes no output, so this check is the only one that sees it.
+  a_macro_enable: assert property (@(posedge clk) disable iff (rst)
+    macro_ce |-> (mbist_active ? mbist_ce : ce));
+
   // MBIST compare
   always_ff @(posedge clk) begin
     if (rst || mbist_clear) begin

@@ -89,7 +89,17 @@ module utlb
     inv_clear = inv_match & {ENTRIES{inv_valid}};
   end
 
-  always_ff @(posedge clk) begin
+  // valid and next_fill change only on a fill or an invalidation
+  logic state_clk;
+
+  clock_gate u_state_gate (
+    .clk     (clk),
+    .en      (rst | clear | inv_valid | fill_valid),
+    .test_en (scan_en),
+    .gclk    (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (rst | clear) begin
       valid <= '0;
       next_fill <= '0;
