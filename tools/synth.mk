@@ -84,30 +84,41 @@ equiv-placed:
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PNR_RESULTS)/$(EQUIV_PLACED_STAGE).v \
 		EQUIV_SOURCE=$(SYNTH_NETLIST) EQUIV_SCAN=1 EQUIV_DIR=$(realpath build)/equiv_placed
 
-# Release 1.1's function against this synthesis, with scan_en and test_mode at
-# 0. The reference is the rtl/ of the commit that folded in 1.1's patches,
-# taken from the history. The clock gates that 1.2 adds stand where 1.1 has
-# register enables, so the job reads every library clock gate as an enable.
+# Release 1.1's function against this synthesis, with scan_en and test_mode at 0,
+# as a chain of two steps. The netlist is proved against the present RTL by the job
+# of equiv. Then every module whose RTL differs from that of the commit that folded
+# in 1.1's patches is synthesized alone, and the unit netlist is paired register by
+# register with the 1.1 module and with the present one. The top differs only by
+# the scan_en wires to its modules and is not run alone, because its reset bypass
+# does not meet the plain controls that pairing needs.
 EQUIV_11_COMMIT ?= 73582f8
 EQUIV_11_DIR ?= $(realpath build)/equiv-1.1
-EQUIV_11_WALL_S ?= 3600
 EQUIV_11_SOURCE = $(EQUIV_11_DIR)/source
+EQUIV_11_UNIT_WALL_S ?= 600
+
+# Modules with the parameters that chalkline_mmu gives them (UTLB_ENTRIES is 6)
+EQUIV_11_UNITS ?= axi_read_port inv_sequencer lockstep_recovery mbist_ctrl port_queue reg_file \
+	sram_256x128 sram_256x64 utlb:ENTRIES=6 mmu_core:UTLB_ENTRIES=6
 
 equiv-1.1: $(SYNTH_NETLIST)
 	@newer="$$(find $(RTL_FILES) -newer $(SYNTH_NETLIST))"; if [ -n "$$newer" ]; then \
 		echo "RTL changed after the netlist was written: $$newer"; exit 1; fi
 	rm -rf $(EQUIV_11_DIR)
-	mkdir -p $(EQUIV_11_DIR)/in $(EQUIV_11_SOURCE)
+	mkdir -p $(EQUIV_11_SOURCE)
 	git archive $(EQUIV_11_COMMIT) rtl design.json | tar -x -C $(EQUIV_11_SOURCE)
-	cd $(EQUIV_11_SOURCE) && gatesyn ref --top chalkline_mmu $(addprefix --lib ,$(SS_LIBS) $(RAM_LIBS)) \
-		--findings $(EQUIV_11_DIR)/in/ref.found -o $(EQUIV_11_DIR)/in/ref.v \
-		$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') > $(EQUIV_11_DIR)/ref.log 2>&1
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_11_DIR)/in/stages
-	python3 tools/eqcheck/job.py $(EQUIV_11_DIR) $(SYNTH_NETLIST) 0 $(EQUIV_11_WALL_S) $(SS_LIBS) $(RAM_LIBS) \
-		--clock-gates as_enables
-	cd $(EQUIV_11_DIR) && eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; \
-		grep -E 'Verdict|Found difference|diagnosis' equiv.log | tail -8 | cut -c 1-400; \
-		python3 $(CURDIR)/tools/eqcheck/summary.py equiv.json || [ $$status -ne 0 ] || status=1; \
+	@for file in $(RTL_FILES); do module=$$(basename $$file .sv); \
+		if ! cmp -s $$file $(EQUIV_11_SOURCE)/rtl/$$module.sv && [ $$module != chalkline_mmu ] && \
+			! echo " $(EQUIV_11_UNITS) " | grep -q " $$module[ :]"; then \
+			echo "$$file differs from $(EQUIV_11_COMMIT) and is in no unit of EQUIV_11_UNITS"; exit 1; fi; done
+	@$(MAKE) --no-print-directory equiv EQUIV_DIR=$(EQUIV_11_DIR)/netlist > $(EQUIV_11_DIR)/netlist.log 2>&1; made=$$?; \
+		echo "netlist against the present RTL:"; \
+		python3 tools/eqcheck/summary.py $(EQUIV_11_DIR)/netlist/equiv.json; status=$$?; \
+		[ $$made -eq 0 ] || [ $$status -ne 0 ] || status=1; \
+		failed=0; for unit in $(EQUIV_11_UNITS); do \
+			RTL_FILES="$(RTL_FILES)" tools/eqcheck/unit.sh $(EQUIV_11_DIR)/units/$${unit%%:*} $(EQUIV_11_SOURCE) $$unit \
+				$(EQUIV_11_UNIT_WALL_S) $(SS_LIBS) $(RAM_LIBS) || failed=$$?; \
+		done; \
+		[ $$status -ne 0 ] || status=$$failed; \
 		echo "equivalence with $(EQUIV_11_COMMIT): exit $$status"; exit $$status
 
 # The same check on a copy of the netlist whose AND gate at cfg_rdata[3] is

@@ -9,7 +9,8 @@ import sys
 try:
     report = json.load(open(sys.argv[1]))
 except (OSError, ValueError) as error:
-    sys.exit(f"FAIL equivalence: no readable report ({error})")
+    print(f"FAIL equivalence: no readable report ({error})")
+    sys.exit(5)
 
 verdict = report.get("verdict", "missing")
 exit_code = report.get("exit_code")
@@ -48,4 +49,6 @@ if verdict == "EQUIVALENT" and exit_code == 0 and not open_points:
     print("PASS equivalence")
     sys.exit(0)
 print(f"FAIL equivalence: {verdict}, {len(open_points)} groups of open points, {len(differences)} differences")
-sys.exit(1)
+
+# The checker's own code, or 2 for a pass with points left open
+sys.exit(exit_code if exit_code in (1, 2, 3, 4, 5) else 2)
