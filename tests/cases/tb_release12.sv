@@ -1,7 +1,46 @@
-// Release 1.2 bench: reset and the error pair's alternation with idle ports
+// Release 1.2 bench: reset, the error pair's alternation, and accesses that must leave the register copy alone
 module tb_release12;
 
   localparam int CHECKED_EDGES = 200;
+  localparam int CFG_TIMEOUT = 2000;
+  localparam int PORT_TIMEOUT = 2000;
+
+  // registers
+  localparam logic [7:0] REG_CTRL = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h01;
+  localparam logic [7:0] REG_INV_ID = 8'h03;
+  localparam logic [7:0] REG_CTX_BASE = 8'h08;
+  localparam logic [7:0] REG_ERR_INJ = 8'h18;
+  localparam logic [7:0] REG_CNT_FAULT = 8'h1C;
+  localparam logic [7:0] REG_CNT_RECOVERY = 8'h1D;
+  localparam logic [7:0] REG_CNT_CE = 8'h1E;
+  localparam logic [7:0] REG_CNT_UE = 8'h1F;
+  localparam logic [7:0] REG_ID = 8'h20;
+
+  localparam logic [31:0] ID_VALUE = 32'h0C1A_0001;
+  localparam logic [31:0] STATUS_STICKY = 32'h0000_03FF;
+  localparam logic [31:0] STATUS_INTERNAL_ERR = 32'h0000_0100;
+  localparam logic [31:0] STATUS_COPY_CE = 32'h0000_0200;
+  localparam logic [31:0] INJECT_COPY_SINGLE = 32'h0000_0400;
+  localparam logic [31:0] INJECT_COPY_DOUBLE = 32'h0000_0800;
+
+  localparam logic [3:0] FAULT_EXTERNAL_LEVEL0 = 4'h8;
+  localparam logic [3:0] FAULT_CONTEXT = 4'hC;
+
+  // Reads drive this pattern on cfg_wdata instead of zeros. A read that wrongly writes a word
+  // would then leave a valid bit, a changed root or a CTRL of 2 for a later read to find.
+  localparam logic [31:0] READ_FILLER = 32'hA5A5_5A5A;
+
+  // contexts under test
+  localparam logic [7:0] VMID_SINGLE = 8'h33;
+  localparam logic [15:0] ASID_SINGLE = 16'h0303;
+  localparam logic [27:0] ROOT_SINGLE_FIRST = 28'h012_3450;
+  localparam logic [27:0] ROOT_SINGLE_SECOND = 28'h054_3218;
+  localparam logic [7:0] VMID_DOUBLE = 8'h22;
+  localparam logic [15:0] ASID_DOUBLE = 16'h0202;
+  localparam logic [27:0] ROOT_DOUBLE_FIRST = 28'h0AB_CDE0;
+  localparam logic [27:0] ROOT_DOUBLE_SECOND = 28'h0FE_DCB4;
+  localparam logic [47:0] PROBE_VA = 48'h5A7F_1234_5000;
 
   // clocks and resets
   real clk_period = 1.25;
@@ -31,7 +70,18 @@ module tb_release12;
     forever #20.0 tck = ~tck;
   end
 
-  // design under test, every port idle
+  // design under test, the instruction port and the TAP idle
+  logic dreq_valid = 1'b0;
+  logic [47:0] dreq_va = '0;
+  logic [15:0] dreq_asid = '0;
+  logic [7:0] dreq_vmid = '0;
+  logic axi_rvalid = 1'b0;
+  logic [1:0] axi_rid = '0;
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = READ_FILLER;
+
   wire ireq_ready;
   wire iresp_valid;
   wire [39:0] iresp_pa;
@@ -70,11 +120,11 @@ module tb_release12;
     .iresp_pa(iresp_pa),
     .iresp_attr(iresp_attr),
     .iresp_fault(iresp_fault),
-    .dreq_valid(1'b0),
+    .dreq_valid(dreq_valid),
     .dreq_ready(dreq_ready),
-    .dreq_va(48'h0),
-    .dreq_asid(16'h0),
-    .dreq_vmid(8'h0),
+    .dreq_va(dreq_va),
+    .dreq_asid(dreq_asid),
+    .dreq_vmid(dreq_vmid),
     .dresp_valid(dresp_valid),
     .dresp_ready(1'b1),
     .dresp_pa(dresp_pa),
@@ -89,18 +139,18 @@ module tb_release12;
     .axi_arburst(axi_arburst),
     .axi_arcache(axi_arcache),
     .axi_arprot(axi_arprot),
-    .axi_rvalid(1'b0),
+    .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
     .axi_rdata(64'h0),
-    .axi_rid(2'h0),
-    .axi_rresp(2'h0),
-    .axi_rlast(1'b0),
+    .axi_rid(axi_rid),
+    .axi_rresp(2'b10),
+    .axi_rlast(1'b1),
     .cfg_clk(cfg_clk),
     .cfg_rst_n(cfg_rst_n),
-    .cfg_req(1'b0),
-    .cfg_write(1'b0),
-    .cfg_addr(8'h0),
-    .cfg_wdata(32'h0),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
     .cfg_ack(cfg_ack),
     .cfg_rdata(cfg_rdata),
     .tck(tck),
@@ -119,17 +169,236 @@ module tb_release12;
 
   task automatic miss(string text);
     misses++;
-    if (misses <= 10) $display("MISS %0t %s", $realtime, text);
+    if (misses <= 10) $error("MISS %0t %s", $realtime, text);
   endtask
 
   // watchdog
   initial begin
-    #20000.0;
+    #200000.0;
     $display("BENCH FAIL watchdog at %0t", $realtime);
     $finish;
   end
 
+  // error pair, checked on every edge once it has started
+  bit pair_watch = 1'b0;
+  int pair_edges = 0;
   logic [1:0] previous;
+
+  always @(posedge clk) begin
+    #0.05;
+    if (pair_watch) begin
+      if (err_pair !== 2'b01 && err_pair !== 2'b10) miss($sformatf("err_pair is %b, not a code word", err_pair));
+      else if (err_pair === previous) miss($sformatf("err_pair stayed at %b for two edges", err_pair));
+      pair_edges++;
+    end
+    previous = err_pair;
+  end
+
+  // AXI slave that answers every descriptor read with SLVERR
+  int reads_seen = 0;
+  logic [39:0] last_read_address = '0;
+  logic [1:0] reply_ids[$];
+
+  always @(posedge clk) begin
+    if (rst_n && axi_arvalid === 1'b1) begin
+      reads_seen++;
+      last_read_address = axi_araddr;
+      reply_ids.push_back(axi_arid);
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      axi_rvalid = 1'b0;
+      if (reply_ids.size() > 0) begin
+        repeat (3) @(negedge clk);
+        axi_rid = reply_ids.pop_front();
+        axi_rvalid = 1'b1;
+        do @(posedge clk); while (axi_rready !== 1'b1);
+      end
+    end
+  end
+
+  // register port
+  task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data);
+    int cycles;
+    @(negedge cfg_clk);
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = write ? data : READ_FILLER;
+    @(negedge cfg_clk);
+    cfg_req = 1'b1;
+
+    cycles = 0;
+    do begin
+      @(negedge cfg_clk);
+      cycles++;
+    end while (cfg_ack !== 1'b1 && cycles < CFG_TIMEOUT);
+    if (cycles >= CFG_TIMEOUT) miss($sformatf("no cfg_ack for %s of register %02h", write ? "write" : "read", address));
+    read_data = cfg_rdata;
+    cfg_req = 1'b0;
+
+    cycles = 0;
+    do begin
+      @(negedge cfg_clk);
+      cycles++;
+    end while (cfg_ack !== 1'b0 && cycles < CFG_TIMEOUT);
+    if (cycles >= CFG_TIMEOUT) miss("cfg_ack did not fall");
+    cfg_wdata = READ_FILLER;
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    access(1'b1, address, data, unused);
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    access(1'b0, address, 32'h0, data);
+    if ((data & mask) !== (value & mask))
+      miss($sformatf("%s: register %02h reads %08h, expected %08h under mask %08h", what, address, data, value, mask));
+  endtask
+
+  task automatic expect_copy_flags(logic [31:0] sticky, int corrected, int uncorrectable, string what);
+    expect_register(REG_STATUS, STATUS_STICKY, sticky, {"STATUS ", what});
+    expect_register(REG_CNT_CE, 32'hFFFF_FFFF, corrected, {"CNT_CE ", what});
+    expect_register(REG_CNT_UE, 32'hFFFF_FFFF, uncorrectable, {"CNT_UE ", what});
+  endtask
+
+  task automatic clear_copy_flags();
+    write_register(REG_STATUS, STATUS_STICKY);
+    write_register(REG_CNT_CE, 32'h0);
+    write_register(REG_CNT_UE, 32'h0);
+  endtask
+
+  function automatic logic [7:0] ctx_id_address(int index);
+    return REG_CTX_BASE + 8'(2 * index);
+  endfunction
+
+  function automatic logic [7:0] ctx_root_address(int index);
+    return REG_CTX_BASE + 8'(2 * index + 1);
+  endfunction
+
+  function automatic logic [31:0] ctx_id_value(logic [7:0] vmid, logic [15:0] asid);
+    return {1'b1, 7'h0, vmid, asid};
+  endfunction
+
+  // context registers as written, all 0 after reset
+  logic [31:0] written_id[8] = '{default: 32'h0};
+  logic [31:0] written_root[8] = '{default: 32'h0};
+
+  task automatic write_context(int index, bit root, logic [31:0] data);
+    if (root) written_root[index] = data;
+    else written_id[index] = data;
+    write_register(root ? ctx_root_address(index) : ctx_id_address(index), data);
+  endtask
+
+  // Reads every word of the copy once, the CTRL word through CTRL and ID
+  task automatic read_every_word(string what);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {"ID ", what});
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h3, {"CTRL ", what});
+    for (int i = 0; i < 8; i++) begin
+      expect_register(ctx_id_address(i), 32'hFFFF_FFFF, written_id[i], $sformatf("CTX_ID(%0d) %s", i, what));
+      expect_register(ctx_root_address(i), 32'hFFFF_FFFF, written_root[i], $sformatf("CTX_ROOT(%0d) %s", i, what));
+    end
+  endtask
+
+  // One data-port translation. Every walk ends at its level-0 read, which the slave answers with SLVERR.
+  task automatic expect_translation(logic [7:0] vmid, logic [15:0] asid, logic [3:0] fault, bit reads,
+                                    logic [27:0] root, string what);
+    int reads_before;
+    int cycles;
+    reads_before = reads_seen;
+    @(negedge clk);
+    dreq_va = PROBE_VA;
+    dreq_asid = asid;
+    dreq_vmid = vmid;
+    dreq_valid = 1'b1;
+    cycles = 0;
+    while (dreq_ready !== 1'b1 && cycles < PORT_TIMEOUT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    @(negedge clk);
+    dreq_valid = 1'b0;
+
+    cycles = 0;
+    while (dresp_valid !== 1'b1 && cycles < PORT_TIMEOUT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles >= PORT_TIMEOUT) begin
+      miss($sformatf("%s: no response", what));
+      return;
+    end
+    if (dresp_fault !== fault || dresp_pa !== 40'h0 || dresp_attr !== 10'h0)
+      miss($sformatf("%s: response fault %h pa %h attr %h, expected fault %h", what, dresp_fault, dresp_pa,
+                     dresp_attr, fault));
+    if (reads_seen - reads_before != (reads ? 1 : 0))
+      miss($sformatf("%s: %0d descriptor reads, expected %0d", what, reads_seen - reads_before, reads ? 1 : 0));
+    else if (reads && last_read_address !== {root, PROBE_VA[47:39], 3'b000})
+      miss($sformatf("%s: level-0 read at %h, expected root %h", what, last_read_address, root));
+    @(negedge clk);
+  endtask
+
+  // A single-bit request waits through reads of every word and writes of other registers, and the
+  // next context write takes it. A read of that word then corrects it, and the write-back leaves it clean.
+  task automatic test_single_error_waits();
+    write_context(3, 1'b0, ctx_id_value(VMID_SINGLE, ASID_SINGLE));
+    write_context(3, 1'b1, {4'h0, ROOT_SINGLE_FIRST});
+    clear_copy_flags();
+
+    write_register(REG_ERR_INJ, INJECT_COPY_SINGLE);
+    read_every_word("with a single error waiting");
+    write_register(REG_INV_ID, 32'h0012_3456);
+    expect_copy_flags(32'h0, 0, 0, "while a single error waits for a copy write");
+    read_every_word("after the flags, with a single error waiting");
+    expect_copy_flags(32'h0, 0, 0, "after a second read of every word");
+
+    write_context(3, 1'b1, {4'h0, ROOT_SINGLE_SECOND});
+    expect_copy_flags(32'h0, 0, 0, "after the CTX_ROOT(3) write took the single error");
+    expect_register(ctx_root_address(3), 32'hFFFF_FFFF, {4'h0, ROOT_SINGLE_SECOND}, "CTX_ROOT(3) with a single error");
+    expect_copy_flags(STATUS_COPY_CE, 1, 0, "after a read of a context word with a single error");
+    read_every_word("after the write-back");
+    expect_copy_flags(STATUS_COPY_CE, 1, 0, "after reads of a written-back context word");
+    expect_translation(VMID_SINGLE, ASID_SINGLE, FAULT_EXTERNAL_LEVEL0, 1'b1, ROOT_SINGLE_SECOND, "walk under context 3");
+  endtask
+
+  // A double-bit request waits in the same way. The word that takes it stays uncorrectable through
+  // reads, the shadows keep the written root, and the refused CTX_ID write leaves the entry invalid.
+  task automatic test_double_error_stays();
+    write_context(2, 1'b1, {4'h0, ROOT_DOUBLE_FIRST});
+    write_context(2, 1'b0, ctx_id_value(VMID_DOUBLE, ASID_DOUBLE));
+    clear_copy_flags();
+
+    write_register(REG_ERR_INJ, INJECT_COPY_DOUBLE);
+    read_every_word("with a double error waiting");
+    write_register(REG_CNT_FAULT, 32'h0);
+    expect_copy_flags(32'h0, 0, 0, "while a double error waits for a copy write");
+
+    // root bits 0 and 1 flipped in the copy only
+    write_context(2, 1'b1, {4'h0, ROOT_DOUBLE_SECOND});
+    expect_copy_flags(32'h0, 0, 0, "after the CTX_ROOT(2) write took the double error");
+    expect_register(ctx_root_address(2), 32'hFFFF_FFFF, {4'h0, ROOT_DOUBLE_SECOND ^ 28'h3}, "CTX_ROOT(2) read uncorrected");
+    expect_register(ctx_root_address(2), 32'hFFFF_FFFF, {4'h0, ROOT_DOUBLE_SECOND ^ 28'h3}, "CTX_ROOT(2) read again");
+    expect_register(ctx_id_address(2), 32'hFFFF_FFFF, ctx_id_value(VMID_DOUBLE, ASID_DOUBLE), "CTX_ID(2) read uncorrected");
+    expect_copy_flags(STATUS_INTERNAL_ERR, 0, 3, "after three reads of a context word with a double error");
+    expect_translation(VMID_DOUBLE, ASID_DOUBLE, FAULT_EXTERNAL_LEVEL0, 1'b1, ROOT_DOUBLE_SECOND,
+                       "walk under context 2 with a double error in the copy");
+
+    // the refused write leaves the invalid entry
+    write_register(ctx_id_address(2), ctx_id_value(VMID_DOUBLE, ASID_DOUBLE));
+    written_id[2] = 32'h0;
+    written_root[2] = 32'h0;
+    expect_copy_flags(STATUS_INTERNAL_ERR, 0, 4, "after the refused CTX_ID(2) write");
+    write_register(REG_STATUS, STATUS_INTERNAL_ERR);
+    read_every_word("after the refused write");
+    read_every_word("after the refused write, read again");
+    expect_copy_flags(32'h0, 0, 4, "after reads of the invalid entry");
+    expect_translation(VMID_DOUBLE, ASID_DOUBLE, FAULT_CONTEXT, 1'b0, '0, "walk under the invalid context 2");
+  endtask
 
   initial begin
     // reset
@@ -144,19 +413,27 @@ module tb_release12;
     repeat (3) @(posedge clk);
     #0.05;
     if (err_pair !== 2'b01) miss($sformatf("err_pair is %b three edges after the reset, expected 01", err_pair));
+    @(negedge clk);
+    pair_watch = 1'b1;
 
-    // alternation
-    previous = err_pair;
-    repeat (CHECKED_EDGES) begin
-      @(posedge clk);
-      #0.05;
-      if (err_pair !== 2'b01 && err_pair !== 2'b10) miss($sformatf("err_pair is %b, not a code word", err_pair));
-      else if (err_pair === previous) miss($sformatf("err_pair stayed at %b for two edges", err_pair));
-      previous = err_pair;
-    end
-
+    // alternation with idle ports
+    repeat (CHECKED_EDGES) @(posedge clk);
+    #0.05;
     if (iresp_valid !== 1'b0 || dresp_valid !== 1'b0 || axi_arvalid !== 1'b0)
       miss("a response or read started with every port idle");
+
+    // register copy
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reset");
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL after reset");
+    expect_copy_flags(32'h0, 0, 0, "after reset");
+    test_single_error_waits();
+    test_double_error_stays();
+
+    // Copy errors never start recovery, and the alternation ran throughout
+    expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL at the end");
+    expect_register(REG_STATUS, 32'h1, 32'h0, "STATUS.LOCKSTEP_ERR at the end");
+    expect_register(REG_CNT_RECOVERY, 32'hFFFF_FFFF, 32'h0, "CNT_RECOVERY at the end");
+    if (pair_edges < CHECKED_EDGES) miss($sformatf("err_pair checked on only %0d edges", pair_edges));
 
     if (misses == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d misses", misses);
