@@ -43,14 +43,16 @@ proc gate_sinks {inst} {
 
 # Groups of the built tree: each tap and each clock gate, with the pin that
 # delay buffers go ahead of. Where clk has no taps, the tree builder has
-# balanced the whole tree, gated branches included, and the only group is a
-# sample of clk's registers, which no buffer goes ahead of and which the test
-# clocks follow.
+# grown the whole tree, gated branches included, and the groups are the
+# clock gates and a sample of clk's registers, which no buffer goes ahead of
+# and which the gates and the test clocks follow. The builder left the gated
+# branches of the west copy up to 45 ps before that sample, and registers
+# 86 ps apart, against the plan's 60 ps.
 proc clock_groups {block} {
-  if {[llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clk_tap_\d+$}]] == 0} {
-    return [list [list "" [clock_reference_sinks $block]]]
-  }
   set groups {}
+  if {[llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^clk_tap_\d+$}]] == 0} {
+    lappend groups [list "" [clock_reference_sinks $block]]
+  }
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^clk_tap_\d+$} [$inst getName]]} {

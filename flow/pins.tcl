@@ -26,6 +26,20 @@ proc bus_bits {name} {
   return [lsort -dictionary -decreasing $bits]
 }
 
+# Pin places frozen with the outline
+# The groups below placed the pins of the first full pass, and chip
+# integration has placed the block by them since release 1.0. Every pin now
+# takes its place from that table, so that a netlist whose copy regions come
+# out a little wider or narrower moves no pin.
+set ::pin_frozen {}
+set table [open [file join [file dirname [info script]] pin_order.csv]]
+gets $table
+while {[gets $table line] >= 0} {
+  lassign [split $line ,] name edge layer x y
+  dict set ::pin_frozen $name [list $edge $layer $x $y]
+}
+close $table
+
 proc place_pin_group {edge names from to} {
   set pins {}
   foreach name $names {
@@ -63,6 +77,14 @@ proc place_pin_group {edge names from to} {
         set size {0.4 0.024}
       }
     }
+    if {![dict exists $::pin_frozen $pin]} {
+      utl::error FLW 907 "Pin $pin has no place in flow/pin_order.csv"
+    }
+    lassign [dict get $::pin_frozen $pin] frozen_edge frozen_layer frozen_x frozen_y
+    if {$frozen_edge ne $edge || $frozen_layer ne $layer} {
+      utl::error FLW 908 "Pin $pin is on $frozen_edge $frozen_layer in flow/pin_order.csv, not $edge $layer"
+    }
+    set location [list $frozen_x $frozen_y]
     place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
     lappend ::pin_order [list $pin $edge $layer {*}$location]
     incr index

@@ -5,10 +5,10 @@
 # checker's gated registers) therefore come out up to 50 ps early once the
 # wires are drawn. The routed layout is extracted here, and each clk group
 # that is still early gets delay buffers ahead of its tap or gate.
-# Repair after global routing also keeps 15 ps of hold margin on estimated
-# wires, and detailed routing can take 20 ps of it from a short scan hop once
-# the clock wires are drawn, so each endpoint that still misses hold gets
-# delay buffers as well. The resets' removal checks of the scan modes,
+# Hold is first repaired after global routing, with 5 ps of margin on
+# estimated wires, and detailed routing can take that and more from a short
+# scan hop once the clock wires are drawn, so each endpoint that misses the
+# margin on extracted wires gets delay buffers here. The resets' removal checks of the scan modes,
 # which the layout constraints leave out, are mended last on their own
 # branches (reset_removal.tcl). Only the nets that these steps touched are
 # routed again.
@@ -32,11 +32,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Clock groups on extracted wires
-# One round, aimed one delay buffer (25 ps) below the latest group, so that
-# only groups more than a buffer and a half early take one. Those are the
-# dozen gated groups at the east end, and the rest of the tree, with the
-# hold and setup repair made on it, stays as it is. The test clocks follow
-# clk's mean from the earlier rounds and are left as they are.
+# One round, aimed one delay buffer (25 ps) below the latest group, or below
+# the sample of clk's registers where clk has no taps, so that only groups
+# more than a buffer and a half early take one. The rest of the tree, with
+# the hold and setup repair made on it, stays as it is. Aimed 5 ps above the
+# sample, 31 buffers took the registers' spread from 68 to 61 ps and the
+# routed hold from 7.9 to 5.5 ps, too close to the 5 ps that the release
+# keeps, so the aim stays a buffer below.
 set_propagated_clock [all_clocks]
 balance_clock_groups [clock_groups $block] 1 clk_routed_delay "" 25.0
 
