@@ -14,12 +14,15 @@ SIGNOFF_CHECKS = scan-sim scan-xprop scan-check pnr-final-checks xcheck abstract
 
 .PHONY: signoff signoff-build signoff-run signoff-checks cell-breakdown abstract-pins-check abstract-pins-check-broken
 
-# Synthesis, the flow to GDS and the views
+# Synthesis, the flow to GDS and the views. A view that is built but fails
+# its read-back still goes to sign-off, which compares it with the committed
+# one, and make signoff fails at the end.
 signoff-build:
 	mkdir -p build
+	rm -f build/handoff.failed
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory pnr-final PNR_THREADS=$(SIGNOFF_PNR_THREADS)
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff || touch build/handoff.failed
 
 # The sign-off command, which passes only on SIGNOFF PASS
 signoff-run:
@@ -45,6 +48,7 @@ signoff: signoff-build
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	wait $$checks || status=1; \
 	cat build/signoff-checks.log; \
+	if [ -e build/handoff.failed ]; then echo "make signoff: the hand-off views failed their read-back"; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; exit 1; fi; \
 	echo "make signoff: sign-off passed and the project's own checks passed"
 
