@@ -29,3 +29,17 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 unset_path_exceptions -hold -from [get_clocks tck] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks tck]
 unset_path_exceptions -hold -from [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+
+# Clock pin skew for the chip
+# Release 1.1's integration notes let the chip skew the clk, cfg_clk and tck
+# pins by up to 40.9 ps in the scan modes, and a chip built to them must take
+# this block unchanged. The layout keeps that much more hold on the paths
+# between the three clocks: at a margin of 5 ps and the usual 10 ps, the first
+# 1.2 layout allowed only 33.7 ps.
+foreach from {clk cfg_clk tck} {
+  foreach to {clk cfg_clk tck} {
+    if {$from ne $to} {
+      set_clock_uncertainty -hold 55 -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
