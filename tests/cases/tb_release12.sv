@@ -1,9 +1,11 @@
-// Release 1.2 bench: reset, the error pair's alternation, and accesses that must leave the register copy alone
+// Release 1.2 bench: reset, the error pair, the register copy and the start of the memory test
 module tb_release12;
 
   localparam int CHECKED_EDGES = 200;
   localparam int CFG_TIMEOUT = 2000;
   localparam int PORT_TIMEOUT = 2000;
+  localparam int STATUS_POLLS = 20;
+  localparam int SWEEP_TIMEOUT = 5000;
 
   // registers
   localparam logic [7:0] REG_CTRL = 8'h00;
@@ -42,6 +44,18 @@ module tb_release12;
   localparam logic [27:0] ROOT_DOUBLE_SECOND = 28'h0FE_DCB4;
   localparam logic [47:0] PROBE_VA = 48'h5A7F_1234_5000;
 
+  // TAP instructions and values
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_UNUSED = 4'b0101;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1C1A_0001;
+  localparam logic [11:0] MBIST_IDLE = 12'h000;
+  localparam logic [11:0] MBIST_DONE = 12'h001;
+  localparam logic [1:0] MBIST_START = 2'b01;
+  localparam logic [1:0] MBIST_CLEAR = 2'b10;
+
   // clocks and resets
   real clk_period = 1.25;
   logic clk = 1'b0;
@@ -70,7 +84,7 @@ module tb_release12;
     forever #20.0 tck = ~tck;
   end
 
-  // design under test, the instruction port and the TAP idle
+  // design under test, with the instruction port idle
   logic dreq_valid = 1'b0;
   logic [47:0] dreq_va = '0;
   logic [15:0] dreq_asid = '0;
@@ -81,6 +95,8 @@ module tb_release12;
   logic cfg_write = 1'b0;
   logic [7:0] cfg_addr = '0;
   logic [31:0] cfg_wdata = READ_FILLER;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
 
   wire ireq_ready;
   wire iresp_valid;
@@ -154,8 +170,8 @@ module tb_release12;
     .cfg_ack(cfg_ack),
     .cfg_rdata(cfg_rdata),
     .tck(tck),
-    .tms(1'b1),
-    .tdi(1'b0),
+    .tms(tms),
+    .tdi(tdi),
     .trst_n(trst_n),
     .tdo(tdo),
     .err_pair(err_pair),
@@ -321,6 +337,7 @@ module tb_release12;
       @(negedge clk);
       cycles++;
     end
+    if (cycles >= PORT_TIMEOUT) miss($sformatf("%s: dreq_ready stayed low", what));
     @(negedge clk);
     dreq_valid = 1'b0;
 
@@ -400,6 +417,149 @@ module tb_release12;
     expect_translation(VMID_DOUBLE, ASID_DOUBLE, FAULT_CONTEXT, 1'b0, '0, "walk under the invalid context 2");
   endtask
 
+  // ready edges seen low while the ports must stay open
+  bit ready_watch = 1'b0;
+  int ready_low_edges = 0;
+
+  always @(posedge clk) begin
+    if (ready_watch && (ireq_ready !== 1'b1 || dreq_ready !== 1'b1)) ready_low_edges++;
+  end
+
+  // TAP, driven on falling tck and sampled on rising tck
+  task automatic tap_step(bit mode, bit data_in, output logic data_out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  // One scan from Run-Test/Idle back to it. A length of 0 goes from Capture to Exit1 without a shift.
+  task automatic tap_scan(bit instruction, int length, logic [31:0] data_in, output logic [31:0] data_out);
+    logic unused;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (length == 0) begin
+      tap_step(1'b1, 1'b0, unused);
+    end else begin
+      tap_step(1'b0, 1'b0, unused);
+      for (int i = 0; i < length; i++) tap_step(i == length - 1, data_in[i], data_out[i]);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_reset();
+    logic unused;
+    for (int i = 0; i < 5; i++) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_select(logic [3:0] code);
+    logic [31:0] captured;
+    tap_scan(1'b1, 4, {28'h0, code}, captured);
+    if (captured[3:0] !== 4'b0001) miss($sformatf("Capture-IR loaded %b before instruction %b", captured[3:0], code));
+  endtask
+
+  task automatic read_mbist_status(output logic [11:0] status);
+    logic [31:0] shifted;
+    tap_select(IR_MBIST_STATUS);
+    tap_scan(1'b0, 12, 32'h0, shifted);
+    status = shifted[11:0];
+  endtask
+
+  task automatic expect_mbist_status(logic [11:0] expected, string what);
+    logic [11:0] status;
+    read_mbist_status(status);
+    if (status !== expected) miss($sformatf("MBIST_STATUS %s reads %03h, expected %03h", what, status, expected));
+  endtask
+
+  // An Update-DR with ones shifted in, under an instruction other than MBIST_CTRL. The ports must
+  // stay ready, a walk is still answered, and MBIST_STATUS must not change.
+  task automatic tap_update_elsewhere(logic [3:0] code, int length, logic [31:0] expected, logic [11:0] status,
+                                      string what);
+    logic [31:0] shifted;
+    logic [31:0] mask;
+    mask = length == 32 ? 32'hFFFF_FFFF : (32'h1 << length) - 1;
+    ready_low_edges = 0;
+    tap_select(code);
+    tap_scan(1'b0, length, 32'hFFFF_FFFF, shifted);
+    if ((shifted & mask) !== (expected & mask))
+      miss($sformatf("%s: shifted out %08h, expected %08h", what, shifted & mask, expected & mask));
+
+    expect_translation(VMID_SINGLE, ASID_SINGLE, FAULT_EXTERNAL_LEVEL0, 1'b1, ROOT_SINGLE_SECOND,
+                       {"walk after ", what});
+    expect_mbist_status(status, {"after ", what});
+    if (ready_low_edges != 0) miss($sformatf("%s: ready low on %0d clk edges", what, ready_low_edges));
+  endtask
+
+  task automatic updates_elsewhere(logic [11:0] status, string when);
+    tap_update_elsewhere(IR_IDCODE, 0, 32'h0, status, {"IDCODE capture and update ", when});
+    tap_update_elsewhere(IR_IDCODE, 32, IDCODE_VALUE, status, {"IDCODE shift of ones ", when});
+    tap_update_elsewhere(IR_BYPASS, 4, 32'hE, status, {"BYPASS shift of ones ", when});
+    tap_update_elsewhere(IR_UNUSED, 4, 32'hE, status, {"unused code 0101 shift of ones ", when});
+    tap_update_elsewhere(IR_MBIST_STATUS, 12, {20'h0, status}, status, {"MBIST_STATUS shift of ones ", when});
+  endtask
+
+  task automatic write_mbist_ctrl(logic [1:0] value);
+    logic [31:0] shifted;
+    tap_select(IR_MBIST_CTRL);
+    tap_scan(1'b0, 2, {30'h0, value}, shifted);
+    if (shifted[1:0] !== 2'b00) miss($sformatf("Capture-DR of MBIST_CTRL loaded %b", shifted[1:0]));
+  endtask
+
+  task automatic wait_ports_ready(string what);
+    int cycles;
+    cycles = 0;
+    while ((ireq_ready !== 1'b1 || dreq_ready !== 1'b1) && cycles < SWEEP_TIMEOUT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles >= SWEEP_TIMEOUT) miss($sformatf("ports not ready %s", what));
+  endtask
+
+  // Only MBIST_CTRL starts the test. Other Update-DRs, before and after a pass, must not start one.
+  task automatic test_memory_test_start();
+    logic [11:0] status;
+    int polls;
+
+    // From some power-up states a pass runs after the first reset, so wait for its end and clear it
+    tap_reset();
+    read_mbist_status(status);
+    polls = 0;
+    while (status[1] !== 1'b0 && polls < STATUS_POLLS) begin
+      read_mbist_status(status);
+      polls++;
+    end
+    write_mbist_ctrl(MBIST_CLEAR);
+    expect_mbist_status(MBIST_IDLE, "after a clear");
+    wait_ports_ready("after the clear");
+    ready_watch = 1'b1;
+    updates_elsewhere(MBIST_IDLE, "before any start");
+
+    // a real pass, which also shows that the watch sees ready fall
+    ready_low_edges = 0;
+    write_mbist_ctrl(MBIST_START);
+    read_mbist_status(status);
+    if (status[1:0] !== 2'b10) miss($sformatf("MBIST_STATUS reads %03h just after the start", status));
+    polls = 0;
+    while (status[1] === 1'b1 && polls < STATUS_POLLS) begin
+      read_mbist_status(status);
+      polls++;
+    end
+    if (status !== MBIST_DONE) miss($sformatf("MBIST_STATUS reads %03h after the pass", status));
+    wait_ports_ready("after the pass");
+    if (ready_low_edges == 0) miss("ready never fell during the pass");
+    updates_elsewhere(MBIST_DONE, "after a pass");
+
+    write_mbist_ctrl(MBIST_CLEAR);
+    expect_mbist_status(MBIST_IDLE, "after a clear");
+    updates_elsewhere(MBIST_IDLE, "after a clear");
+    ready_watch = 1'b0;
+  endtask
+
   initial begin
     // reset
     repeat (8) @(posedge clk);
@@ -428,6 +588,7 @@ module tb_release12;
     expect_copy_flags(32'h0, 0, 0, "after reset");
     test_single_error_waits();
     test_double_error_stays();
+    test_memory_test_start();
 
     // Copy errors never start recovery, and the alternation ran throughout
     expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h3, "CTRL at the end");
