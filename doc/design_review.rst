@@ -314,6 +314,81 @@ The plan's section on release 1.1 was reviewed once more against release
        two clock pins), and the read-back of the four Liberty abstracts in
        ``make eco-handoff``
 
+Release 1.2 changes
+-------------------
+
+The plan's section on release 1.2 was reviewed before its levers were
+tried.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 31 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R21
+     - A1 as first planned sent the long nets that cross the SRAM row to
+       M7, but M7 runs north and south, and over the macros only M6 runs
+       east and west. The held bits and the corrected read data alone
+       need about 1,090 of the 1,313 M6 tracks there (83%). Forcing the
+       long nets onto M6 and M7 would also take M2 and M4 in the strips
+       away from them.
+     - high
+     - Crossings of the row are counted against M6 alone, M2 and M4 stay
+       open to every net, and the repair after global routing prices each
+       net on the layers that the router gave it.
+     - the count by layer at each cut of the 1.1 layout
+       (``runs/020-measure-1.1.rst``, "Tracks at the SRAM row"), and the
+       A1 trials 1, 8 and 9 (``runs/021-release-1.2-levers.rst``)
+   * - R22
+     - A 1.2 layout that misses sign-off or one of its goals could be
+       released in place of 1.1, which passed sign-off.
+     - high
+     - 1.2 is released only when the whole sign-off ends in
+       ``SIGNOFF PASS``, its goals included. Otherwise 1.1 stays the
+       released layout, and the README gives 1.2's best figures beside
+       1.1's.
+     - the release run of the whole sign-off with ``--release``, which is
+       not made while a goal of 1.2 is missed (the placed-cell goal is
+       missed now)
+   * - R23
+     - Shared taps cannot cover a hop that crosses the clock root. If the
+       crossing hop is a short one, the unshared part of the tree brings
+       30 to 60 ps of pessimism and the 10 ps of uncertainty onto about
+       1,000 bits, and the hold buffers come back.
+     - high
+     - The shell's stages that feed each other (hold stages, compare, the
+       first stage of the checker's input delay) hang on one branch, the
+       east trunk. The only hop across the root is the main copy's result
+       into hold stage 1, a long wire whose own delay covers the unshared
+       part of the tree.
+     - sign-off's hold ends counted by hop (``scripts/hold_hops.py`` on
+       the timing folder of a sign-off run), in
+       ``runs/021-release-1.2-levers.rst``
+   * - R24
+     - A2 would be judged on the counts at global route, before its hold
+       repair on extracted wires has run.
+     - medium
+     - A2 is judged on the routed and repaired layout against sign-off's
+       hold. The other trials keep hold repair on global-route wires.
+     - sign-off's slack runs on the routed trials 2, 3 and 7
+       (``runs/021-release-1.2-levers.rst``)
+   * - R25
+     - Thinner hold margins could take the block below the 40.9 ps of
+       scan-mode skew between clock pins that 1.1's integration notes
+       publish, and a chip built around 1.1 would lose hold unseen.
+     - medium
+     - The allowed skew between any two clock pins stays at least
+       40.9 ps: the layout repairs hold on the paths between the three
+       clocks against 55 ps of uncertainty.
+     - ``make handoff-skew`` on the 1.2 layout: 33.7 ps on the first
+       one, 82.5 ps once the layout constraints give the paths between
+       the clocks 55 ps of hold uncertainty
+       (``runs/021-release-1.2-levers.rst``, trial 20)
+
 Protocol models
 ---------------
 

@@ -885,3 +885,253 @@ The main TLB's read paths lost about 170 ps to the read-data gate and the
 detour to the free rows above the blocked strip, and keep over 400 ps. The
 SRAM paths are the flow's figures at SS (``make pnr-sram-paths``) and, like
 every path through an SRAM, estimates.
+
+Release 1.2
+===========
+
+Release 1.2 is the function, outline and pins of release 1.1 on a new full
+layout with fewer cells and less power. It is not an ECO. The patches of
+1.1's ECO are folded into ``rtl/``, ``tb/`` and ``model/``, and ``make
+signoff`` builds 1.2 with the ordinary flow: synthesis, the layout to GDS,
+the hand-off views and the sign-off of ``signoff/chalkline_mmu.toml``.
+Releases 1.0 and 1.1 are rebuilt from their tags (``1.0`` and ``1.1``), each
+with the scripts and configuration it was released with.
+
+What stays as in 1.1
+--------------------
+
+Chip integration must be able to swap 1.1's abstract for 1.2's and change
+nothing else. The die stays at 451.224 x 114.21 um (51,534 um2) with the
+core derived under RTL freeze, and the 523 signal pins keep their names,
+layers, shapes and order. ``make abstract-pins-check`` compares every pin of
+the new abstract with 1.1's abstract in ``views/1.1``, shape for shape. The
+copy regions, the SRAM row and its instance paths, the port budgets, the
+four modes, the 20 scan chains, MBIST and the locked limits are kept as
+well. In the scan modes the clock pins must still be allowed at least the
+40.9 ps of skew that 1.1's integration notes publish, since a chip built
+around 1.1 may already use it.
+
+The function is 1.1's. ``make equiv-1.1`` must prove the synthesized netlist
+equivalent to 1.1's RTL in the functional mode, with each new clock gate standing
+for the register enable that it replaces. An extra bench
+(``tests/cases/tb_release12.sv``) checks the error pair from reset with
+every port idle.
+
+The flow runs no drop analysis of its own. The stock step feeds the grid
+over every top strap and has neither the workload's activity nor the SRAM
+power of the requirements, so its figure is not the one that the limit
+applies to. Sign-off's IR check feeds the grid from the bumps at the
+storm's power.
+
+Where 1.1's cells and power go
+------------------------------
+
+We measured 1.1 before changing anything (``runs/020-measure-1.1.rst``).
+Its layout holds 85,438 logic cells, of which 58,795 come from synthesis.
+Most of the other 26,643 are buffers on the long nets between the copies
+and the shared middle, and the clock tree.
+
+==================================  ======  ==================================================
+cause in the 1.1 layout             cells   where
+==================================  ======  ==================================================
+setup and slew repair               11,121  8,394 between the copy regions, 5,714 on nets of
+                                            50 um or more
+hold repair                         6,927   5,083 between the copy regions
+clock tree builder                  3,593   leaves aimed at a slew of 37.5 ps
+clock balance delay                 1,145   gated branches and test clocks brought to the
+                                            taps' latency
+``scan_en`` tree                    1,065
+==================================  ======  ==================================================
+
+Of the workload's 68.95 mW, the standard cells draw 18.47 mW. The rest is
+the SRAMs' figure (50.48 mW), which comes from their Liberty views and the
+requirements, so no standard-cell lever moves it.
+
+==================================  ========
+standard cells in 1.1               mW
+==================================  ========
+clock tree builder's buffers        6.39
+clock balance delays                2.31
+trunk, taps and clock gates         0.37
+registers                           7.87
+other logic                         1.53
+total                               18.47
+==================================  ========
+
+Of the 19,275 flops, 11,394 sit behind the 169 clock gates, 1,414 hold their
+value through an enable mux on the free clock, and 6,467 load on every
+cycle. The wiring is tightest in the strip below the TLB macros, at 64 to
+68% of its tracks, while M6 over the macros carries 35 to 46% of its 1,313
+tracks. The last full global route, 1.0's, left 1,228 gcells over
+capacity, 819 of them in that strip, and its first route had put 820 of its
+1,988 tracks of overflow on M4 and as many on M6.
+
+Levers
+------
+
+We tried five levers, A1 to A5, each on the full flow from synthesis of the
+folded RTL (the 1.2 RTL for A4) with 1.1's floorplan, pins and grid. The trials and their
+figures are in the record of the levers (``runs/021-release-1.2-levers.rst``),
+and the table gives what each lever gained there.
+
+====  ================================================  =================================================
+id    lever, as built                                   gain
+====  ================================================  =================================================
+A1    wire estimates for long nets                      setup and slew buffers 10,716 to 9,761
+A2    SRAMs on the register tree, shell registers on    no hold buffer left on the TLB read data, hold
+      the east trunk, hold repaired on global-route     buffers 6,927 to 2,803 with A3
+      and extracted wires
+A3    leaf slew of 50 ps, one tree per trunk, setup     tree buffers 3,593 to 2,504, balance delays 1,145
+      repair aimed 20 ps beyond zero                    to 22, about 2,300 fewer hold buffers
+A4    33 clock gates on idle register banks             standard cells 15.64 to 13.42 mW, for 1,356 cells
+A5    a new arrangement of the SRAM row                 not tried
+====  ================================================  =================================================
+
+**A1.** The platform prices every signal wire at 32 ohm/um, but the long
+crossings of the row route on M4 to M7 at 12 to 20 ohm/um, so repair spaced
+their repeaters too close. Placement's estimates now price signal wires as
+M4 and M5 (``flow/signal_rc.tcl``), and the repair after global routing
+prices each net by the layers that the router gave it. Three stronger forms
+were tried and left out. Raising the global router's capacity on M4 to M7
+cut M2's resource by a third and raised the overflow. Keeping the nets of
+100 um or more on M4 to M7 made placement's setup repair insert 3,948
+buffers where it had inserted 1,429. Pricing placement's wires as M6 and M7
+moved 862 setup buffers into slew, hold and remapped gates for the same
+count. Estimates in global placement itself added more slew and hold
+buffers than they saved.
+
+**A2.** The lockstep shell's registers that feed each other (the three hold
+stages, the compare and the first stage of the checker's input delay) hang
+on the east trunk, so the only hop across the clock root is the main copy's
+result into hold stage 1, a long wire. Counted by hop, though, most of 1.1's
+hold buffers were not on the shell. At global route 2,287 of 1.0's hold
+buffers lay on the main TLB's read data, between the SRAMs' read pins and
+the read registers. The SRAMs were clocked from the taps' feeds, a tree
+depth before the registers, so once the balance had delayed the taps by 50
+to 70 ps their read data arrived too soon. The SRAMs are now sinks of the
+register tree, which leaves 94 hold buffers at their inputs and none on the
+read data. Hold repair waits for global-route wires, with a margin of 5 ps,
+and the routed layout adds about 150 more buffers on extracted wires.
+
+**A3.** The tree builder aimed its leaves at 37.5 ps. At 50 ps the same taps
+needed 2,271 buffers instead of 3,593 (``PNR_CTS_ARGS`` in ``tools/pnr.mk``).
+Taps still needed about 1,000 balance delays, because the gated branches
+hang on a tap's feed and are shallower than the tap's own tree. With
+``CLOCK_TAP_SINKS`` at 0 the tree builder grows one tree under each trunk
+with the gated branches in it. That leaves 22 delay buffers, all on the
+test clocks, and 2,504 tree buffers, and hold repair needed 2,329 fewer
+buffers in the same placement. The skew of the single tree is higher, and
+sign-off's setup fell to +15.3 ps at ``dreq_va[1]``. Setup repair therefore
+aims 20 ps beyond zero (``SETUP_SLACK_MARGIN``), which cost 25 cells and
+brought sign-off's setup to +63.4 ps. A leaf slew of 60 ps took 589 more
+tree buffers out but added 1,238 hold buffers, so we keep 50 ps.
+
+The single tree spreads clk's registers further than the taps did. The
+builder left the west copy's gated branches up to 45 ps early and the
+register file's 25 ps late, 86 ps apart in all against the plan's 60 ps,
+where the taps had given 52.6 ps. The clock gates are therefore balance
+groups aimed at a sample of clk's registers, after the tree and after
+global routing (about 120 delay buffers in all), which brings the spread to
+64 to 68 ps. Aiming the last balance, on extracted wires, 5 ps higher took
+it to 61 ps but the routed hold from +7.9 to +5.5 ps, so it stays as it is,
+and the 60 ps of the plan is missed by a few picoseconds.
+
+The scan modes time the three clocks together, and 1.1's integration notes
+let the chip skew their pins by up to 40.9 ps there. At the new hold margin
+of 5 ps the first 1.2 layout allowed only 33.7 ps, at the reset and status
+synchronizers between the clocks. The layout constraints therefore give
+the paths between ``clk``, ``cfg_clk`` and ``tck`` 55 ps of hold
+uncertainty (sign-off's own constraints keep 10 ps), and the block now
+allows 82.5 ps (``make handoff-skew``).
+
+**A4.** The RTL gains 33 clock gates in front of banks that load on a shared
+condition and idle on most cycles of the workload, 1,170 flops in all: the
+sequencers' command fields and run state and the micro-TLBs' valid bits in
+both copies, the port queues' output and replay registers, the AXI places
+and AR register, recovery's command, and the register file's operation,
+command, invalidation and counter registers, besides the MBIST sequencer.
+Each gate goes through ``clock_gate`` with its test enable on ``scan_en``,
+and it opens on exactly the cycles on which its bank could take a new
+value, so the next state of every register is 1.1's. Synthesis gives
+60,335 cells against 60,193, because most gated banks keep a reset gate at
+each flop, and the layout 77,364 against 76,008, because an enable must
+settle a gate stage before the clock and repair sized and remapped about
+1,600 more cells. The gain is power, measured on the workload by sign-off's
+power check.
+
+=====================  ========  ====================  ====================
+group (mW)             1.1       A1 to A3 (trial 7)    A1 to A4 (trial 14)
+=====================  ========  ====================  ====================
+clock tree             9.07      6.41                  5.32
+registers              7.87      7.89                  6.76
+other logic            1.53      1.34                  1.34
+SRAMs (estimate)       50.48     50.48                 50.48
+total                  68.95     66.12                 63.90
+=====================  ========  ====================  ====================
+
+Without the gates the block misses the power goal, so A4 goes in. The banks
+that load on every cycle were left alone. They take unused data on idle
+cycles, so a gate would leave a different value in them than 1.1 does, and
+the equivalence with 1.1 would fail. The largest are the lookup pipeline
+of each copy (about 760 flops) and the main-TLB read register (512). The
+ten sticky status bits stay on the free clock because their enable comes
+from the walk cache's SEC-DED decoder, which would end a read path at a
+gate enable. The MBIST done and fail bits stay as well. A gate there left
+a survivor in the mutants check, for the clock pins of eleven flops that
+are idle in every functional cycle. Both SRAM wrappers also assert
+(``a_macro_enable``) that the macro enable rises only for a lookup read, a
+released write or MBIST, since an extra read changes no output and the
+bench cannot see it.
+
+**A5.** Not tried. The strip under the macros still carries most of the
+overflow, but the outline, the pins and the pairs facing their channels are
+fixed, and we found no orientation or spacing in the same row that frees
+that strip.
+
+Goals
+-----
+
+The sign-off configuration holds the goals of 1.2 beside the locked limits.
+The 1.2 column gives the best figures so far, from trial 14 of the record
+of the levers (``runs/021-release-1.2-levers.rst``), which is trial 7 with
+``scan_en`` leaves of 64 on the 1.2 RTL. Sign-off's slack check has not been run on trial 14, so its
+setup and hold are the flow's last report on extracted wires. Trial 7,
+without A4, read +63.4 ps and +7.0 ps at sign-off.
+
+==================================  ===============  ==========  ==========
+figure                              goal             1.1         1.2
+==================================  ===============  ==========  ==========
+placed logic cells                  at most 72,000   85,438      77,364
+workload power (estimate)           at most 65.5 mW  68.95 mW    63.90 mW
+standard cells of that power        at most 15 mW    18.47 mW    13.42 mW
+setup at SS                         at least +25 ps  +40.8 ps    +43.1 ps
+hold, every mode at SS and FF       at least +5 ps   +10.1 ps    +9.4 ps
+==================================  ===============  ==========  ==========
+
+The trials miss the placed-cell goal. The best count is 76,008 without A4
+and 77,364 with it, against 72,000. Trial 7 keeps 58,545 cells of the
+synthesized netlist, so the layout may add about 13,500 cells, and it still
+adds 17,463. The table counts trial 7's final DEF with
+``scripts/cell_breakdown.py``.
+
+=====================================  =======  =======
+cause                                  1.1      trial 7
+=====================================  =======  =======
+synthesized netlist                    58,795   58,545
+setup repair (rebuffer, split)         9,744    8,263
+hold repair                            6,927    2,803
+clock tree builder, trunk and taps     3,608    2,507
+slew, capacitance and fanout repair    1,377    1,498
+gate clones and remaps                 1,148    1,023
+``scan_en`` tree                       1,065    743
+port buffers                           409      390
+tie cells, lockup latches and other    1,220    214
+clock balance delay                    1,145    22
+logic cells                            85,438   76,008
+=====================================  =======  =======
+
+Setup repair on the long nets between the copies and the shared middle is
+still the largest part, followed by the hold buffers and the tree. 1.2 is
+released only when the whole sign-off ends in ``SIGNOFF PASS`` with its
+goals included. While a goal is missed, 1.1 stays the signed-off release,
+and the README gives 1.2's best figures beside 1.1's.

@@ -54,6 +54,16 @@ ECO rebuilt compare    GDS               -23       -24         +14.0      not re
 ECO kept compare       GDS               +21       0           +13.3      not read                     0      26,798 (53.3%)
 ECO whole sign-off     sign-off, whole   +40.8     0           +10.1      not read                     0      26,798 (53.3%)
 make signoff 081a83f   --release, whole  +40.8     0           +10.1      not read                     0      26,798 (53.3%)
+1.2 trial 2            GDS               +32       0           +6.4       3,028 edges                  0      25,949 (51.6%)
+1.2 trial 2            sign-off, slack   +43.4     0           +5.8       not read                     n/a    25,949 (51.6%)
+1.2 trial 3            GDS               +8        0           +8.6       3,554 edges                  0      25,725 (51.1%)
+1.2 trial 3            sign-off, slack   +15.3     0           +7.5       not read                     n/a    25,725 (51.1%)
+1.2 trial 7            GDS               +54       0           +8.1       5,071 edges                  0      25,704 (51.1%)
+1.2 trial 7            sign-off, slack   +63.4     0           +7.0       not read                     n/a    25,704 (51.1%)
+1.2 trial 14           GDS               +43       0           +9.4       4,233 edges                  0      25,750 (51.2%)
+1.2 trial 14           sign-off, slack   +55.3     0           +8.9       not read                     n/a    25,750 (51.2%)
+1.2 trial 17           GDS               +44       0           +7.9       7,528 edges                  0      25,692 (51.1%)
+1.2 trial 20           GDS               +82       0           +8.5       7,983 edges                  0      25,804 (51.3%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -72,7 +82,9 @@ Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``012-ci-time.rst``, ``013-handoff-views.rst``,
 ``014-clock-balance-on-routed-wires.rst``, ``015-cell-breakdown.rst``,
 ``016-closing-signoff.rst``, ``017-reset-removal-eco.rst``,
-``018-release-1.0.rst``, ``019-release-1.1-eco.rst``. From
+``018-release-1.0.rst``, ``019-release-1.1-eco.rst``,
+``020-measure-1.1.rst``, ``021-release-1.2-levers.rst``,
+``022-signoff-1.2.rst``. From
 scan closure 1 on, WNS and hold are the flow's final report on extracted
 wires, the overflow column gives the congested edges of the last global
 route, and DRC counts the router's markers, except on sign-off rows, where
@@ -93,3 +105,6 @@ error pair's cone rebuilt by the netlist update; and with the released cone
 kept, which is the layout of release 1.1 and of its first whole sign-off;
 and ``make signoff`` of the release commit ``081a83f`` from a clean
 checkout, with the release bars, which rebuilt it byte for byte.
+The 1.2 rows are the trials of ``021-release-1.2-levers.rst`` on four
+threads, each on the routed layout of its flow, with the area of every cell
+but fill, decap and taps, SRAMs included, against the core.
