@@ -14,10 +14,12 @@ The chip routes nothing over the block.
 We wrote these notes for the chip team, who take the block from its views
 alone. What happens at the ports is specified in the interface
 specification, and the plan explains how the block works inside and derives
-its sizes. These notes describe release 1.1. Layout and sign-off figures
-below come from the ECO layout of release 1.1 and its whole sign-off by
-``make signoff`` from a clean checkout (``runs/019-release-1.1-eco.rst``),
-unless a figure names another run. Run names are those of the runs table.
+its sizes. These notes describe release 1.1, the released block. Layout and
+sign-off figures below come from the ECO layout of release 1.1 and its whole
+sign-off by ``make signoff`` from a clean checkout
+(``runs/019-release-1.1-eco.rst``), unless a figure names another run. Run
+names are those of the runs table. The last section gives what would change
+for the chip with release 1.2, which is not released.
 
 Changes from release 1.0
 ------------------------
@@ -538,3 +540,75 @@ on them are estimates too.
 
 The clock insertion delays and the pins, outline and grid are read from the
 layout and rest on none of these.
+
+Release 1.2, not released
+-------------------------
+
+Release 1.2 is the same function, outline and pins on a new layout with
+fewer cells and less power. It is not signed off (the README says why), so
+the chip takes release 1.1. The figures of this section come from the layout
+that ``make signoff`` builds on main (``runs/022-signoff-1.2.rst``) and from
+the project's scripts on it.
+
+* The abstract's pins equal 1.1's, shape for shape (``make
+  abstract-pins-check``), so a floorplan made for 1.1 takes 1.2 as it is.
+* The SRAMs' clock pins hang on the register tree, no longer a tree depth
+  early, so the Liberty abstracts' minimum clock tree path of ``clk`` is
+  that of the registers.
+* Every function at the ports is 1.1's (``make equiv-1.1``).
+
+The clock insertion delays by ``make pnr-clock-insertion`` (the flow's
+extraction, one corner a session):
+
+===========  =========  ==================  =========  ==================
+clock        mean, SS   spread, SS          mean, FF   spread, FF
+===========  =========  ==================  =========  ==================
+``clk``      386.7 ps   351.7 to 409.8 ps   235.3 ps   208.5 to 253.0 ps
+``cfg_clk``  408.4 ps   407.4 to 409.0 ps   242.3 ps   241.8 to 242.8 ps
+``tck``      394.1 ps   393.7 to 394.6 ps   237.1 ps   236.7 to 237.5 ps
+===========  =========  ==================  =========  ==================
+
+The chip's tree should balance each clock pin to these means, about 90 ps
+earlier at SS than in 1.1, since the tree has no taps and no balance delays.
+The scan modes allow more skew between the clock pins than in 1.1 (``make
+handoff-skew``):
+
+============  ======================  ========================  ==================================================
+pin           later than ``clk``      earlier than ``clk``      path that sets the limit
+============  ======================  ========================  ==================================================
+``cfg_clk``   82.6 ps                 101.0 ps                  ``read_value`` to ``rdata_hold``; ``cfg_clk``
+                                                                reset synchronizer to ``u_sync_cfg_ready``
+``tck``       82.5 ps                 85.7 ps                   MBIST's fail bit to the TAP's status
+                                                                synchronizer; the TAP's clear toggle to its
+                                                                synchronizer
+============  ======================  ========================  ==================================================
+
+A chip that holds the three pins within 40 ps of each other, as these notes
+ask for 1.1, therefore holds 1.2 as well.
+
+Power by mode and the IR split, by ``make power`` on this layout with the
+report of its sign-off run, in the same way as for 1.1 above (SRAM power
+counted twice, so the figures are estimates and high ones):
+
+part (mW)                          ``func``  ``mbist``  ``scan_shift``
+=================================  ========  =========  ==============
+SRAMs, Liberty's own figure        22.9      22.9       4.0
+clock tree                         6.2       6.3        2.8
+registers                          6.8       6.4        4.2
+other logic                        1.3       2.9        3.4
+total from Liberty                 37.2      38.5       14.3
+SRAMs, the specification's figure  27.6      27.6       not added
+total                              64.8      66.1       14.3
+=================================  ========  =========  ==============
+
+====  =========================  ===============  ================  =======================================
+rail  drop at the storm's power  at 1.25 times    left to the chip  worst point
+====  =========================  ===============  ================  =======================================
+VDD   1.35% (9.42 mV)            1.68% (11.8 mV)  1.32% (9.2 mV)    u_tlb.g_way[2].g_bank[0].u_sram.u_macro
+VSS   1.58% (11.03 mV)           1.97% (13.8 mV)  1.03% (7.2 mV)    u_wcache.g_way[1].u_sram.u_macro
+====  =========================  ===============  ================  =======================================
+
+The storm draws 4.2 mW less than in 1.1, and a memory test 3.8 mW less,
+almost all of it in the clock tree and the registers. The drop is that of
+1.1 within 0.02% of VDD.
+

@@ -1092,24 +1092,22 @@ Goals
 -----
 
 The sign-off configuration holds the goals of 1.2 beside the locked limits.
-The 1.2 column gives the best figures so far, from trial 14 of the record
-of the levers (``runs/021-release-1.2-levers.rst``), which is trial 7 with
-``scan_en`` leaves of 64 on the 1.2 RTL. Sign-off's slack check has not been run on trial 14, so its
-setup and hold are the flow's last report on extracted wires. Trial 7,
-without A4, read +63.4 ps and +7.0 ps at sign-off.
+The 1.2 column gives the whole sign-off of the layout that main builds
+(``runs/022-signoff-1.2.rst``).
 
 ==================================  ===============  ==========  ==========
 figure                              goal             1.1         1.2
 ==================================  ===============  ==========  ==========
-placed logic cells                  at most 72,000   85,438      77,364
-workload power (estimate)           at most 65.5 mW  68.95 mW    63.90 mW
-standard cells of that power        at most 15 mW    18.47 mW    13.42 mW
-setup at SS                         at least +25 ps  +40.8 ps    +43.1 ps
-hold, every mode at SS and FF       at least +5 ps   +10.1 ps    +9.4 ps
+placed logic cells                  at most 72,000   85,438      77,744
+workload power (estimate)           at most 65.5 mW  68.95 mW    64.80 mW
+standard cells of that power        at most 15 mW    18.47 mW    14.32 mW
+setup at SS                         at least +25 ps  +40.8 ps    +78.8 ps
+hold, every mode at SS and FF       at least +5 ps   +10.1 ps    +8.9 ps
 ==================================  ===============  ==========  ==========
 
-The trials miss the placed-cell goal. The best count is 76,008 without A4
-and 77,364 with it, against 72,000. Trial 7 keeps 58,545 cells of the
+The placed-cell goal is missed. The best count of the trials is 76,008
+without A4 and 77,364 with it, and the layout that main builds holds
+77,744, against 72,000. Trial 7 keeps 58,545 cells of the
 synthesized netlist, so the layout may add about 13,500 cells, and it still
 adds 17,463. The table counts trial 7's final DEF with
 ``scripts/cell_breakdown.py``.

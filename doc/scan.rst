@@ -68,6 +68,10 @@ register file are shared logic and joined chains 12 to 16, each at the end
 that runs on ``clk``: the heads of chains 12, 13 and 16 and the tails of
 chains 14 and 15, whose heads are ``cfg_clk`` flops. No lockup latch was
 added, and the chain description of the ECO layout lists them in place.
+Release 1.2's layout, stitched by the flow again, has the same 19,188 flops
+in chains of 959 and 960 (``make scan-check`` in ``runs/022-signoff-1.2.rst``),
+and its new clock gates take ``scan_en`` as their test enable, so every
+flop behind them shifts (``make scan-sim``).
 
 Clocks and lockup latches
 -------------------------

@@ -22,40 +22,136 @@ logic cells. Release 1.1 is that layout plus its ECO, 85,438 cells.
 Trials
 ------
 
-========  =====================================================  ==========  ==========  ===========  ============
-trial     change                                                 cells at    cells       flow setup   sign-off
-                                                                 global      routed      / hold (ps)  setup / hold
-                                                                 route                                (ps)
-========  =====================================================  ==========  ==========  ===========  ============
-1.0 flow  release 1.0's flow, rebuilt from its tag               83,727      83,844      n/a          n/a
-1         leaf slew 60 ps, placement RC of M4/M5, hold at        80,949      stopped     n/a          n/a
-          global route only (5 ps), shell taps on the east
-          trunk, test_mode tree, layer capacities
-2         1 less the layer capacities, SRAMs on the register     78,787      79,130      +31.6 / +6.4 +43.4 / +5.8
-          tree, leaf slew 50 ps, scan_en leaves of 48
-3         2 with one tree per trunk, gated branches in it,       75,787      75,983      +8.1 / +8.6  +15.3 / +7.5
-          and no balance delays
-4         3 with placement RC in global placement and only       n/a         77,978      +39.7 / +7.9 not run
-          its second repair pass kept
-5         3 without setup repair before the tree                 78,252      stopped     n/a          n/a
-6         3 with a skew bound of 20 ps                           same tree   stopped     n/a          n/a
-7         3 with setup repair aimed 20 ps beyond zero            75,836      76,008      +54.3 / +8.1 +63.4 / +7.0
-8         7 with nets of 100 um or more kept on M4 to M7         stopped     stopped     n/a          n/a
-9         7 with placement RC of M6/M7                           75,839      not run     n/a          n/a
-10        7 with placement RC in global placement                76,421      76,751      +65.3 / +6.2 not run
-11        7 with power recovery after the global-route repair    n/a         76,086      +54.4 / +10.4 not run
-13        7 with leaf slew 60 ps and scan_en leaves of 64        n/a         76,490      +38.0 / +8.6 not run
-14        7 and scan_en leaves of 64 on the 1.2 RTL (A4)         n/a         77,364      +43.1 / +9.4 +55.3 / +8.9
-15        14 with the pins at their frozen places                n/a         78,403      +54.7 / +7.2 not run
-16        15 with taps again, the gates on the taps' outputs     n/a         99,037      -129.6 /     not run
-                                                                                         -105.8
-17        15 with the gated branches balanced to a sample of     n/a         78,084      +43.9 / +7.9 see
-          clk's registers                                                                             runs/022
-18        17 with the routed balance aimed 10 ps below           n/a         78,084      +43.9 / +7.9 not run
-19        17 with the routed balance aimed 5 ps above            n/a         78,115      +43.9 / +5.5 not run
-20        17 with 55 ps of hold uncertainty between the three    n/a         77,744      +82.1 / +8.5 see
-          clocks in the layout constraints                                                            runs/022
-========  =====================================================  ==========  ==========  ===========  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 10 10 14 16
+
+   * - trial
+     - change
+     - cells at global route
+     - cells routed
+     - flow setup / hold (ps)
+     - sign-off setup / hold (ps)
+   * - 1.0 flow
+     - release 1.0's flow, rebuilt from its tag
+     - 83,727
+     - 83,844
+     - n/a
+     - n/a
+   * - 1
+     - leaf slew 60 ps, placement RC of M4/M5, hold at global route only (5 ps), shell taps on the east trunk, test_mode tree, layer capacities
+     - 80,949
+     - stopped
+     - n/a
+     - n/a
+   * - 2
+     - 1 less the layer capacities, SRAMs on the register tree, leaf slew 50 ps, scan_en leaves of 48
+     - 78,787
+     - 79,130
+     - +31.6 / +6.4
+     - +43.4 / +5.8
+   * - 3
+     - 2 with one tree per trunk, gated branches in it, and no balance delays
+     - 75,787
+     - 75,983
+     - +8.1 / +8.6
+     - +15.3 / +7.5
+   * - 4
+     - 3 with placement RC in global placement and only its second repair pass kept
+     - n/a
+     - 77,978
+     - +39.7 / +7.9
+     - not run
+   * - 5
+     - 3 without setup repair before the tree
+     - 78,252
+     - stopped
+     - n/a
+     - n/a
+   * - 6
+     - 3 with a skew bound of 20 ps
+     - same tree
+     - stopped
+     - n/a
+     - n/a
+   * - 7
+     - 3 with setup repair aimed 20 ps beyond zero
+     - 75,836
+     - 76,008
+     - +54.3 / +8.1
+     - +63.4 / +7.0
+   * - 8
+     - 7 with nets of 100 um or more kept on M4 to M7
+     - stopped
+     - stopped
+     - n/a
+     - n/a
+   * - 9
+     - 7 with placement RC of M6/M7
+     - 75,839
+     - not run
+     - n/a
+     - n/a
+   * - 10
+     - 7 with placement RC in global placement
+     - 76,421
+     - 76,751
+     - +65.3 / +6.2
+     - not run
+   * - 11
+     - 7 with power recovery after the global-route repair
+     - n/a
+     - 76,086
+     - +54.4 / +10.4
+     - not run
+   * - 13
+     - 7 with leaf slew 60 ps and scan_en leaves of 64
+     - n/a
+     - 76,490
+     - +38.0 / +8.6
+     - not run
+   * - 14
+     - 7 and scan_en leaves of 64 on the 1.2 RTL (A4)
+     - n/a
+     - 77,364
+     - +43.1 / +9.4
+     - +55.3 / +8.9
+   * - 15
+     - 14 with the pins at their frozen places
+     - n/a
+     - 78,403
+     - +54.7 / +7.2
+     - not run
+   * - 16
+     - 15 with taps again, the gates on the taps' outputs
+     - n/a
+     - 99,037
+     - -129.6 / -105.8
+     - not run
+   * - 17
+     - 15 with the gated branches balanced to a sample of clk's registers
+     - n/a
+     - 78,084
+     - +43.9 / +7.9
+     - not run
+   * - 18
+     - 17 with the routed balance aimed 10 ps below
+     - n/a
+     - 78,084
+     - +43.9 / +7.9
+     - not run
+   * - 19
+     - 17 with the routed balance aimed 5 ps above
+     - n/a
+     - 78,115
+     - +43.9 / +5.5
+     - not run
+   * - 20
+     - 17 with 55 ps of hold uncertainty between the three clocks in the layout constraints
+     - n/a
+     - 77,744
+     - +82.1 / +8.5
+     - +78.8 / +8.9 (runs/022)
 
 Sign-off's figures are ``--only slack,electrical`` on the trial's final DEF
 (every item passed in each). The flow's figures are its last report on

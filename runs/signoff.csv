@@ -41,3 +41,24 @@ chalkline_mmu-1.1,setup_slack_ns,0.040827
 chalkline_mmu-1.1,synth_cells,60183
 chalkline_mmu-1.1,timed_endpoints,101606
 chalkline_mmu-1.1,wire_length_um,1.20226e+06
+chalkline_mmu-1.2,bench_cycles,11459
+chalkline_mmu-1.2,bench_hit_translations_per_cycle,1
+chalkline_mmu-1.2,bench_mbist_clk_cycles,3617
+chalkline_mmu-1.2,bench_storm_end_ns,14211
+chalkline_mmu-1.2,bench_storm_start_ns,4670
+chalkline_mmu-1.2,bench_tlb_hit_latency_cycles,9
+chalkline_mmu-1.2,bench_tlb_hit_translations_per_cycle,1
+chalkline_mmu-1.2,bench_utlb_hit_latency_cycles,5
+chalkline_mmu-1.2,cell_area_um2,13163.8
+chalkline_mmu-1.2,core_area_um2,50317.6
+chalkline_mmu-1.2,die_area_um2,51534.3
+chalkline_mmu-1.2,excepted_endpoints,10968
+chalkline_mmu-1.2,exceptions,27
+chalkline_mmu-1.2,hold_slack_ns,0.008858
+chalkline_mmu-1.2,max_delays_ns,16.5
+chalkline_mmu-1.2,period_ns,1.25
+chalkline_mmu-1.2,power_mw,64.7977
+chalkline_mmu-1.2,setup_slack_ns,0.078821
+chalkline_mmu-1.2,synth_cells,60325
+chalkline_mmu-1.2,timed_endpoints,101738
+chalkline_mmu-1.2,wire_length_um,1.24282e+06
