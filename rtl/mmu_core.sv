@@ -751,6 +751,8 @@ module mmu_core
   end
 
   // Stage payloads take no reset, because every use is qualified by the stage valid.
+  // The second stage holds the key and tag as their complements, which spares the
+  // inverters that the library's inverting flops would need on both hops around it.
   always_ff @(posedge clk) begin
     s1_kind <= read_kind;
     s1_port <= read_port;
@@ -759,13 +761,13 @@ module mmu_core
     s1_clean <= read_clean;
     s2_kind <= s1_kind;
     s2_port <= s1_port;
-    s2_tag <= s1_tag;
-    s2_key <= s1_key;
+    s2_tag <= ~s1_tag;
+    s2_key <= ~s1_key;
     s2_clean <= s1_clean & ~cmd_valid;
     sc_kind <= s2_kind;
     sc_port <= s2_port;
-    sc_tag <= s2_tag;
-    sc_key <= s2_key;
+    sc_tag <= ~s2_tag;
+    sc_key <= ~s2_key;
     sc_clean <= s2_clean & ~cmd_valid;
     s3_kind <= sc_kind;
     s3_port <= sc_port;
