@@ -22,7 +22,11 @@ PNR_CTS_ARGS ?= -max_skew 30 -max_slew 50
 # laypnr's timing repair also moves cells along late paths, and it ignores
 # the copy regions when it does. Detailed placement then drags those cells
 # back into their regions, up to 300 um, so the hooks' repairs move none.
-PNR_REPAIR_ARGS ?= -skip_cell_moves
+# Its hold repair also pads ends that already meet the margin: after global
+# routing it reached the 5 ps margin at 1,691 buffers and went on to 2,906,
+# which left the input ports 19 to 80 ps of hold. -hold_missed_only stops it
+# at the margin.
+PNR_REPAIR_ARGS ?= -skip_cell_moves -hold_missed_only
 
 # The netlist and SDC are copied in by hand and marked old (-o), so the
 # flow never tries to synthesize.

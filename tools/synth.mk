@@ -96,9 +96,11 @@ EQUIV_11_DIR ?= $(realpath build)/equiv-1.1
 EQUIV_11_SOURCE = $(EQUIV_11_DIR)/source
 EQUIV_11_UNIT_WALL_S ?= 600
 
-# Modules with the parameters that chalkline_mmu gives them (UTLB_ENTRIES is 6)
+# Modules with the parameters that chalkline_mmu gives them (UTLB_ENTRIES is 6). The
+# delay line is the same for every bit, so four bits, two of them cleared by a flush,
+# stand for its 1,000-odd.
 EQUIV_11_UNITS ?= axi_read_port inv_sequencer lockstep_recovery mbist_ctrl port_queue reg_file \
-	sram_256x128 sram_256x64 utlb:ENTRIES=6 mmu_core:UTLB_ENTRIES=6
+	sram_256x128 sram_256x64 utlb:ENTRIES=6 mmu_core:UTLB_ENTRIES=6 lockstep_delay:WIDTH=4,CLEAR_MASK=5
 
 equiv-1.1: $(SYNTH_NETLIST)
 	@newer="$$(find $(RTL_FILES) -newer $(SYNTH_NETLIST))"; if [ -n "$$newer" ]; then \
