@@ -228,3 +228,74 @@ proc test_clock_port_location {block port} {
   set y [expr {max([$core yMin], min([$core yMax], [$box yMin])) / double($dbu)}]
   return [list $x $y]
 }
+
+# Leaves of clk's free-running tree: each tree buffer under the trunks, behind
+# no clock gate, that drives registers, with the registers on its net
+proc free_leaf_groups {block} {
+  set groups {}
+  set work {}
+  foreach name {clk_trunk_west clk_trunk_east} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend work $inst
+    }
+  }
+  while {[llength $work] > 0} {
+    set next {}
+    foreach driver $work {
+      set sinks {}
+      foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+          lappend next $load
+        } elseif {[copy_sequential $load] && ![regexp {^(ICG|fakeram)} [[$load getMaster] getName]]} {
+          lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      if {[llength $sinks] > 0 && ![regexp {^clk_trunk} [$driver getName]]} {
+        lappend groups [list [$driver getName]/A $sinks]
+      }
+    }
+    set work $next
+  }
+  return $groups
+}
+
+# Delay buffers ahead of each group whose earliest register sees the clock
+# before the floor, one for each step or part of a step that it lies below
+proc lift_early_groups {groups floor step prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach group $groups {
+    lassign $group load_pin sinks
+    set arrivals {}
+    foreach name $sinks {
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set latency [tcl::mathfunc::min {*}$arrivals]
+    if {$latency >= $floor} {
+      continue
+    }
+    set owner [file dirname $load_pin]
+    lassign [[$block findInst $owner] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {set k 0} {$k < int(ceil(($floor - $latency) / $step))} {incr k} {
+      unset_dont_touch [get_cells $owner]
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $load_pin] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_out -location $location]
+      set_dont_touch [get_cells [list $owner [get_property $buffer full_name]]]
+      incr count
+    }
+  }
+  utl::report "Early leaves lifted: $count delay buffers"
+}

@@ -40,8 +40,15 @@ export POST_PDN_TCL        = $(FLOW_DIR)/bumps.tcl
 
 # Placement
 export PLACE_DENSITY          = 0.62
-export PRE_RESIZE_TCL         = $(FLOW_DIR)/signal_rc.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/place_resize.tcl
 export GPL_TIMING_DRIVEN      = 1
+# Timing-driven placement buffers and sizes at overflows of 0.3 and 0.18, while
+# the cells are still spread out, and by default keeps what it added. In release
+# 1.1's flow that was about 8,500 cells, for wires that the final placement
+# mostly does not have (three repeaters on a 90 um hop with 600 ps of slack).
+# Placement now only weights nets by timing, and the repair after it buffers
+# the placed design.
+export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
@@ -61,9 +68,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 5
 # Sign-off read setup 7 ps above the flow's last report on the whole tree. The
-# repair aims 20 ps further, for the release's 25 ps, and the aim cost sizing
-# and a few dozen cells.
-export SETUP_SLACK_MARGIN     = 20
+# repair aims 40 ps further, for the release's 25 ps, since the routed hold
+# repair may take setup slack down to 30 ps on the ports' encoders.
+export SETUP_SLACK_MARGIN     = 40
 
 # Routing
 export MIN_ROUTING_LAYER = M2

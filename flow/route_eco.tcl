@@ -1,32 +1,34 @@
-# Clock balance and hold repair on the routed layout
+# Clock balance, slew and hold repair on the routed layout
 # The balance after global routing reads clock wires from the global-route
 # estimate, which overstates the long trunk nets by 15 to 40 ps, the more the
-# further a group sits from the root. The groups at the east end (the
-# checker's gated registers) therefore come out up to 50 ps early once the
-# wires are drawn. The routed layout is extracted here, and each clk group
-# that is still early gets delay buffers ahead of its tap or gate.
+# further a group sits from the root. The routed layout is extracted here, and
+# each clk group, test clock or free-running leaf that is still early gets
+# delay buffers ahead of its gate, root or leaf buffer.
+# Slew is repaired on the same extraction, since a few nets that met the
+# limit on global-route wires end up to 50 ps over it once drawn.
 # Hold is first repaired after global routing, with 5 ps of margin on
 # estimated wires, and detailed routing can take that and more from a short
 # scan hop once the clock wires are drawn, so each endpoint that misses the
-# margin on extracted wires gets delay buffers here. The resets' removal checks of the scan modes,
-# which the layout constraints leave out, are mended last on their own
-# branches (reset_removal.tcl). Only the nets that these steps touched are
-# routed again.
+# routed margin on extracted wires gets delay buffers here. The resets'
+# removal checks of the scan modes, which the layout constraints leave out,
+# are mended last on their own branches (reset_removal.tcl). Only the nets
+# that these steps touched are routed again.
 set flow_dir [file dirname [info script]]
 source $flow_dir/regions.tcl
 source $flow_dir/clock_balance.tcl
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 set hold_slack [sta::worst_slack_cmd min]
 utl::report [format "Routed hold WNS before the repair: %.2f ps" [expr {$hold_slack * 1e12}]]
 report_checks -path_delay min -group_path_count 5 -format end
 
-# Places before the repair
+# Places and sizes before the repair
 set block [ord::get_db_block]
 set places {}
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 global_route -start_incremental
@@ -40,14 +42,43 @@ global_route -start_incremental
 # routed hold from 7.9 to 5.5 ps, too close to the 5 ps that the release
 # keeps, so the aim stays a buffer below.
 set_propagated_clock [all_clocks]
-balance_clock_groups [clock_groups $block] 1 clk_routed_delay "" 25.0
+balance_clock_groups [concat [clock_groups $block] [test_clock_groups $block]] 1 clk_routed_delay "" 25.0
+
+# Early leaves of clk's free-running tree
+# The gated branches are balanced to a sample of the free-running registers,
+# but a few of them still end 30 ps after clk's mean once drawn, and some
+# leaves near the trunks 30 ps before it, which spread clk's registers over
+# 66 ps against the plan's 60. Each free-running leaf with a register that
+# sees the clock more than 45 ps before the latest register gets a delay
+# buffer (about 20 ps at SS) ahead of its leaf buffer, for each 20 ps that
+# its earliest register lies early.
+set latest_register 0.0
+foreach pin [all_registers -edge_triggered -rise_clock [get_clocks clk] -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && $arrival > $latest_register} {
+    set latest_register $arrival
+  }
+}
+utl::report [format "Latest clk register: %.1f ps" $latest_register]
+lift_early_groups [free_leaf_groups $block] [expr {$latest_register - 45.0}] 20.0 clk_leaf_delay
 
 # Port budgets count from the register nearest the mean on the routed tree,
 # as in sign-off
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
-repair_timing -hold -hold_margin 5 -skip_cell_moves -verbose
+# Slew, capacitance and fanout on extracted wires
+repair_design -verbose
+
+# Hold on extracted wires
+# Sign-off has read hold up to 1.1 ps worse than this extraction, and the
+# release keeps 5 ps, so the routed repair aims at 8 ps. It may take setup
+# slack down to 30 ps only, since the delay buffers of a port's hold land on
+# the input net that also feeds the issue register's encoder.
+set routed_hold_margin 8
+set routed_setup_margin 30
+
+repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_setup_margin {*}[env_var_or_empty REPAIR_TOOL_ARGS] -verbose
 
 # Removal of the resets as the scan modes time them. The aim of 10 ps keeps
 # the margin that sign-off shows on the other hold checks; this session reads
@@ -66,7 +97,8 @@ check_placement
 set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+  set place [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $places $name] && [dict get $places $name] eq $place} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -91,3 +123,4 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 utl::report [format "Routed hold WNS after the repair: %.2f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 report_reset_removal "Reset removal after the repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -19,9 +19,12 @@ global_route -start_incremental
 # and the shared taps late, so the groups are balanced again on global-route
 # wires before the last repair. Delay buffers load the feeds that the taps
 # hang on, which moves the latest group as well, and three rounds are needed.
-# cfg_clk and tck follow clk's mean arrival as well (test_clock_groups).
+# cfg_clk and tck are left as the tree's step set them. Their small trees
+# hardly change once drawn, while this estimate puts clk's registers about 40
+# ps later than the drawn wires do, so a balance here left tck 42 ps after clk
+# in the routed layout. The routed stage balances them.
 set block [ord::get_db_block]
-balance_clock_groups [concat [clock_groups $block] [test_clock_groups $block]] 3 clk_route_delay -global_routing
+balance_clock_groups [clock_groups $block] 3 clk_route_delay -global_routing
 
 repair_design_helper
 repair_timing_helper {*}[env_var_or_empty REPAIR_TOOL_ARGS]
