@@ -71,11 +71,13 @@ read_sdc $::env(FLOW_SDC_FILE)
 repair_design -verbose
 
 # Hold on extracted wires
-# Sign-off has read hold up to 1.1 ps worse than this extraction, and the
-# release keeps 5 ps, so the routed repair aims at 8 ps. It may take setup
-# slack down to 30 ps only, since the delay buffers of a port's hold land on
-# the input net that also feeds the issue register's encoder.
-set routed_hold_margin 8
+# Sign-off reads clk's west trunk about 5 ps slower than this extraction, so
+# a scan hop from the east half into a register under the west trunk had
+# 9.6 ps here and 3.7 ps at sign-off. The release keeps 5 ps, so the routed
+# repair aims at 12 ps. It may take setup slack down to 30 ps only, since
+# the delay buffers of a port's hold land on the input net that also feeds
+# the issue register's encoder.
+set routed_hold_margin 12
 set routed_setup_margin 30
 
 repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $routed_setup_margin {*}[env_var_or_empty REPAIR_TOOL_ARGS] -verbose
