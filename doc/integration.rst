@@ -541,14 +541,13 @@ on them are estimates too.
 The clock insertion delays and the pins, outline and grid are read from the
 layout and rest on none of these.
 
-Release 1.2, not released
--------------------------
+Release 1.2
+-----------
 
 Release 1.2 is the same function, outline and pins on a new layout with
-fewer cells and less power. It is not signed off (the README says why), so
-the chip takes release 1.1. The figures of this section come from the layout
-that ``make signoff`` builds on main (``runs/022-signoff-1.2.rst``) and from
-the project's scripts on it.
+fewer cells and less power. The figures of this section come from the
+layout that ``make signoff`` builds on main (``runs/024-release-1.2.rst``)
+and from the project's scripts on it.
 
 * The abstract's pins equal 1.1's, shape for shape (``make
   abstract-pins-check``), so a floorplan made for 1.1 takes 1.2 as it is.
@@ -563,22 +562,24 @@ extraction, one corner a session):
 ===========  =========  ==================  =========  ==================
 clock        mean, SS   spread, SS          mean, FF   spread, FF
 ===========  =========  ==================  =========  ==================
-``clk``      386.7 ps   351.7 to 409.8 ps   235.3 ps   208.5 to 253.0 ps
-``cfg_clk``  408.4 ps   407.4 to 409.0 ps   242.3 ps   241.8 to 242.8 ps
-``tck``      394.1 ps   393.7 to 394.6 ps   237.1 ps   236.7 to 237.5 ps
+``clk``      360.2 ps   335.3 to 387.5 ps   216.8 ps   198.1 to 237.1 ps
+``cfg_clk``  367.9 ps   367.4 to 368.3 ps   218.1 ps   217.7 to 218.5 ps
+``tck``      375.9 ps   374.9 to 376.3 ps   221.9 ps   221.2 to 222.5 ps
 ===========  =========  ==================  =========  ==================
 
-The chip's tree should balance each clock pin to these means, about 90 ps
-earlier at SS than in 1.1, since the tree has no taps and no balance delays.
+The chip's tree should balance each clock pin to these means, about 115 ps
+earlier at SS than in 1.1, since the tree has no taps and few balance
+delays.
+
 The scan modes allow more skew between the clock pins than in 1.1 (``make
 handoff-skew``):
 
 ============  ======================  ========================  ==================================================
 pin           later than ``clk``      earlier than ``clk``      path that sets the limit
 ============  ======================  ========================  ==================================================
-``cfg_clk``   82.6 ps                 101.0 ps                  ``read_value`` to ``rdata_hold``; ``cfg_clk``
+``cfg_clk``   62.1 ps                 106.4 ps                  ``read_value`` to ``rdata_hold``; ``cfg_clk``
                                                                 reset synchronizer to ``u_sync_cfg_ready``
-``tck``       82.5 ps                 85.7 ps                   MBIST's fail bit to the TAP's status
+``tck``       62.4 ps                 102.4 ps                  MBIST's done bit to the TAP's status
                                                                 synchronizer; the TAP's clear toggle to its
                                                                 synchronizer
 ============  ======================  ========================  ==================================================

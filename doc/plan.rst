@@ -1088,6 +1088,67 @@ overflow, but the outline, the pins and the pairs facing their channels are
 fixed, and we found no orientation or spacing in the same row that frees
 that strip.
 
+Levers after the first whole sign-off
+-------------------------------------
+
+The first whole sign-off of 1.2 left the layout at 77,744 cells
+(``runs/022-signoff-1.2.rst``). We then counted the cells of that layout by
+the stage that added them, and found three more causes. The trials are in
+``runs/023-release-1.2-second-attempt.rst``.
+
+====  ================================================  =================================================
+id    lever, as built                                   gain
+====  ================================================  =================================================
+A6    global placement keeps none of its own buffers    76,278 cells against 77,750
+A7    the middle flop of each flop-to-flop chain holds  synthesis 60,335 to 58,416 cells
+      the complement
+A8    hold repair stops at its margin, and flops on     hold buffers about 3,100 to 1,600, slew and
+      long nets get a larger size before repair         capacitance buffers 3,244 to 2,036
+====  ================================================  =================================================
+
+**A6.** Timing-driven global placement buffers and sizes the design twice
+while it spreads the cells (at overflows of 0.3 and 0.18), and the layout
+tool keeps what it added by default. In the layout of trial 20 that step
+took the design from 60,323 to 69,942 cells, about 8,500 of them repair
+buffers, on wires that the final placement mostly does not have. The hop
+from ``u_input_delay.stage1[100]`` to ``stage2[100]``, 90 um long with 638
+ps of setup slack, carried five repeaters. Placement now only weights nets
+by timing (``GPL_KEEP_OVERFLOW`` of 0), and the repair after placement
+buffers the placed design.
+
+**A7.** The kit's scan flops give QN only, so a register that takes another
+register's value directly needs an inverter between them. Of the 7,397
+inverters on flop outputs in synthesis, 1,913 fed nothing but flop inputs:
+809 between the two stages of the checker's input delay, about 430 from its
+second stage into the checker, and 360 along the lookup's key and tag
+stages. The second stage of the delay line and the second key and tag stage
+now hold the complement, so neither hop around them needs an inverter
+(``lockstep_delay``, ``mmu_core``). The ports of both modules are
+unchanged, and ``make equiv-1.1`` proves both against 1.1, register by
+register with either polarity.
+
+**A8.** Two repair habits of the layout tool added cells that timing did not
+need. Its hold repair pads ends that already meet the margin: after global
+routing it met the 5 ps margin at 1,691 buffers and went on to 2,906,
+leaving the input ports 19 to 80 ps of hold slack. It now stops at the
+margin, and the routed stage aims at 8 ps, since sign-off reads hold up to
+2 ps below the flow. And every flop comes out of synthesis as the smallest
+scan cell, whose QN reaches the 320 ps slew limit at SS near 22 fF, about
+100 um of wire, so repair buffered 2,140 flop outputs with 4,286 cells.
+Before the placement's repair, each flop whose farthest load sees more than
+240 ps now takes the smallest larger size that brings it under
+(``flow/flop_drive.tcl``): 1,819 flops, 895 of them SDFHx2, 273 SDFHx3 and
+651 SDFHx4.
+
+The routed stage also repairs slew on extracted wires, which mended the two
+pins of the first whole sign-off, and it balances the clocks that the
+global-route estimate had misplaced. That estimate puts clk's registers
+about 40 ps later than the drawn wires do, so ``cfg_clk`` and ``tck`` are
+no longer balanced to it but to the drawn clk, and the leaves of clk's
+free-running tree whose earliest register lies more than 45 ps before the
+latest get a delay buffer for each 20 ps. That took clk's spread from 66.5
+to 56.4 ps, against the plan's 60 ps.
+
 Goals
 -----
 

@@ -49,16 +49,16 @@ chalkline_mmu-1.2,bench_storm_start_ns,4670
 chalkline_mmu-1.2,bench_tlb_hit_latency_cycles,9
 chalkline_mmu-1.2,bench_tlb_hit_translations_per_cycle,1
 chalkline_mmu-1.2,bench_utlb_hit_latency_cycles,5
-chalkline_mmu-1.2,cell_area_um2,13163.8
+chalkline_mmu-1.2,cell_area_um2,12697.6
 chalkline_mmu-1.2,core_area_um2,50317.6
 chalkline_mmu-1.2,die_area_um2,51534.3
-chalkline_mmu-1.2,excepted_endpoints,10968
+chalkline_mmu-1.2,excepted_endpoints,10964
 chalkline_mmu-1.2,exceptions,27
-chalkline_mmu-1.2,hold_slack_ns,0.008858
+chalkline_mmu-1.2,hold_slack_ns,0.006911
 chalkline_mmu-1.2,max_delays_ns,16.5
 chalkline_mmu-1.2,period_ns,1.25
-chalkline_mmu-1.2,power_mw,64.7977
-chalkline_mmu-1.2,setup_slack_ns,0.078821
-chalkline_mmu-1.2,synth_cells,60325
-chalkline_mmu-1.2,timed_endpoints,101738
-chalkline_mmu-1.2,wire_length_um,1.24282e+06
+chalkline_mmu-1.2,power_mw,64.4822
+chalkline_mmu-1.2,setup_slack_ns,0.056346
+chalkline_mmu-1.2,synth_cells,58406
+chalkline_mmu-1.2,timed_endpoints,101736
+chalkline_mmu-1.2,wire_length_um,1.14878e+06

@@ -64,6 +64,22 @@ make signoff 081a83f   --release, whole  +40.8     0           +10.1      not re
 1.2 trial 14           sign-off, slack   +55.3     0           +8.9       not read                     n/a    25,750 (51.2%)
 1.2 trial 17           GDS               +44       0           +7.9       7,528 edges                  0      25,692 (51.1%)
 1.2 trial 20           GDS               +82       0           +8.5       7,983 edges                  0      25,804 (51.3%)
+1.2 trial 21           GDS               +82       0           +8.5       7,983 edges                  0      25,804 (51.3%)
+1.2 trial 21           sign-off, slack   pass      0           pass       not read                     n/a    25,804 (51.3%)
+1.2 trial 22           GDS               +43       0           +5.9       6,070 edges                  0      25,754 (51.2%)
+1.2 trial 23           GDS               +41       0           +6.2       7,731 edges                  0      25,475 (50.6%)
+1.2 trial 24           GDS               +13       0           +8.0       3,787 edges                  0      25,354 (50.4%)
+1.2 trial 25           GDS               +49       0           +7.4       1,490 edges                  0      25,468 (50.6%)
+1.2 trial 25           sign-off, slack   +39.4     0           +6.0       not read                     n/a    25,468 (50.6%)
+1.2 trial 26           GDS               +49       0           +8.0       4,573 edges                  0      25,425 (50.5%)
+1.2 trial 27           GDS               +66       0           +3.0       4,626 edges                  0      25,457 (50.6%)
+1.2 trial 28           GDS               +37       0           +7.8       1,801 edges                  0      25,304 (50.3%)
+1.2 trial 29           GDS               +43       0           +7.7       4,859 edges                  0      25,322 (50.3%)
+1.2 trial 30           GDS               +43       0           +7.7       4,859 edges                  0      25,325 (50.3%)
+1.2 trial 31           GDS               +43       0           +7.7       4,859 edges                  0      25,326 (50.3%)
+1.2 trial 31           sign-off, slack   +58.1     0           +3.7       not read                     n/a    25,326 (50.3%)
+1.2 trial 32           GDS               +43       0           +10.5      4,859 edges                  0      25,338 (50.4%)
+1.2 trial 32           sign-off, slack   +56.3     0           +6.9       not read                     n/a    25,338 (50.4%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -84,7 +100,7 @@ Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``016-closing-signoff.rst``, ``017-reset-removal-eco.rst``,
 ``018-release-1.0.rst``, ``019-release-1.1-eco.rst``,
 ``020-measure-1.1.rst``, ``021-release-1.2-levers.rst``,
-``022-signoff-1.2.rst``. From
+``022-signoff-1.2.rst``, ``023-release-1.2-second-attempt.rst``. From
 scan closure 1 on, WNS and hold are the flow's final report on extracted
 wires, the overflow column gives the congested edges of the last global
 route, and DRC counts the router's markers, except on sign-off rows, where
@@ -105,6 +121,11 @@ error pair's cone rebuilt by the netlist update; and with the released cone
 kept, which is the layout of release 1.1 and of its first whole sign-off;
 and ``make signoff`` of the release commit ``081a83f`` from a clean
 checkout, with the release bars, which rebuilt it byte for byte.
-The 1.2 rows are the trials of ``021-release-1.2-levers.rst`` on four
-threads, each on the routed layout of its flow, with the area of every cell
-but fill, decap and taps, SRAMs included, against the core.
+The 1.2 rows are the trials of ``021-release-1.2-levers.rst`` and, from
+trial 21 on, of ``023-release-1.2-second-attempt.rst``, on four threads,
+each on the routed layout of its flow, with the area of every cell but
+fill, decap and taps, SRAMs included, against the core. Trial 21's
+sign-off row gives pass for its slack and electrical checks, whose figures
+were not kept because the run was stopped in its clock check. From trial
+21 on, the flow's hold leaves out the paths between the clocks, which the
+flow times with 55 ps of hold uncertainty.
