@@ -44,6 +44,15 @@ module tb_release12;
   localparam logic [27:0] ROOT_DOUBLE_SECOND = 28'h0FE_DCB4;
   localparam logic [47:0] PROBE_VA = 48'h5A7F_1234_5000;
 
+  // page tables of the invalidation test: four tables in a row from TABLE_ROOT, and one page
+  localparam logic [7:0] REG_INV_CMD = 8'h02;
+  localparam logic [7:0] VMID_TABLES = 8'h44;
+  localparam logic [15:0] ASID_HIGH = 16'h0411;
+  localparam logic [15:0] ASID_LOW = 16'h0011;
+  localparam logic [27:0] TABLE_ROOT = 28'h0C0_0100;
+  localparam logic [27:0] PAGE_OUT = 28'h0D0_0F37;
+  localparam logic [9:0] PAGE_ATTR = 10'h2A5;
+
   // TAP instructions and values
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
@@ -91,6 +100,8 @@ module tb_release12;
   logic [7:0] dreq_vmid = '0;
   logic axi_rvalid = 1'b0;
   logic [1:0] axi_rid = '0;
+  logic [63:0] axi_rdata = '0;
+  logic [1:0] axi_rresp = 2'b10;
   logic cfg_req = 1'b0;
   logic cfg_write = 1'b0;
   logic [7:0] cfg_addr = '0;
@@ -157,9 +168,9 @@ module tb_release12;
     .axi_arprot(axi_arprot),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
-    .axi_rdata(64'h0),
+    .axi_rdata(axi_rdata),
     .axi_rid(axi_rid),
-    .axi_rresp(2'b10),
+    .axi_rresp(axi_rresp),
     .axi_rlast(1'b1),
     .cfg_clk(cfg_clk),
     .cfg_rst_n(cfg_rst_n),
@@ -210,26 +221,46 @@ module tb_release12;
     previous = err_pair;
   end
 
-  // AXI slave that answers every descriptor read with SLVERR
+  // AXI slave. It answers every descriptor read with SLVERR, but while tables_on is set it serves the
+  // four tables from TABLE_ROOT, each pointing to the next, and a page at the last.
+  bit tables_on = 1'b0;
   int reads_seen = 0;
   logic [39:0] last_read_address = '0;
   logic [1:0] reply_ids[$];
+  logic [39:0] reply_addresses[$];
 
   always @(posedge clk) begin
     if (rst_n && axi_arvalid === 1'b1) begin
       reads_seen++;
       last_read_address = axi_araddr;
       reply_ids.push_back(axi_arid);
+      reply_addresses.push_back(axi_araddr);
     end
   end
 
+  function automatic logic [63:0] table_descriptor(logic [39:0] address);
+    logic [27:0] level;
+    level = address[39:12] - TABLE_ROOT;
+    if (level < 3) return {24'h0, TABLE_ROOT + level + 28'd1, 10'h0, 2'b11};
+    return {24'h0, PAGE_OUT, PAGE_ATTR, 2'b11};
+  endfunction
+
   initial begin
+    logic [39:0] address;
     forever begin
       @(negedge clk);
       axi_rvalid = 1'b0;
       if (reply_ids.size() > 0) begin
         repeat (3) @(negedge clk);
         axi_rid = reply_ids.pop_front();
+        address = reply_addresses.pop_front();
+        if (tables_on && address[39:12] >= TABLE_ROOT && address[39:12] <= TABLE_ROOT + 28'd3) begin
+          axi_rresp = 2'b00;
+          axi_rdata = table_descriptor(address);
+        end else begin
+          axi_rresp = 2'b10;
+          axi_rdata = '0;
+        end
         axi_rvalid = 1'b1;
         do @(posedge clk); while (axi_rready !== 1'b1);
       end
@@ -358,6 +389,63 @@ module tb_release12;
     else if (reads && last_read_address !== {root, PROBE_VA[47:39], 3'b000})
       miss($sformatf("%s: level-0 read at %h, expected root %h", what, last_read_address, root));
     @(negedge clk);
+  endtask
+
+  // One data-port translation of PROBE_VA that must find the page, with the descriptor reads it takes
+  task automatic expect_page(logic [15:0] asid, bit reads, string what);
+    int reads_before;
+    int cycles;
+    reads_before = reads_seen;
+    @(negedge clk);
+    dreq_va = PROBE_VA;
+    dreq_asid = asid;
+    dreq_vmid = VMID_TABLES;
+    dreq_valid = 1'b1;
+    cycles = 0;
+    while (dreq_ready !== 1'b1 && cycles < PORT_TIMEOUT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles >= PORT_TIMEOUT) miss($sformatf("%s: dreq_ready stayed low", what));
+    @(negedge clk);
+    dreq_valid = 1'b0;
+
+    cycles = 0;
+    while (dresp_valid !== 1'b1 && cycles < PORT_TIMEOUT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (cycles >= PORT_TIMEOUT) begin
+      miss($sformatf("%s: no response", what));
+      return;
+    end
+    if (dresp_fault !== 4'h0 || dresp_pa !== {PAGE_OUT, PROBE_VA[11:0]} || dresp_attr !== PAGE_ATTR)
+      miss($sformatf("%s: response fault %h pa %h attr %h, expected the page", what, dresp_fault, dresp_pa,
+                     dresp_attr));
+    if (reads && reads_seen == reads_before) miss($sformatf("%s: no descriptor read, expected a walk", what));
+    if (!reads && reads_seen != reads_before)
+      miss($sformatf("%s: %0d descriptor reads, expected a hit", what, reads_seen - reads_before));
+    @(negedge clk);
+  endtask
+
+  // Invalidation by an ASID with bit 10 set. Two contexts differ only in that bit, and both copies must
+  // remove the entry of the named ASID alone, or the compare of their held writes fails.
+  task automatic test_invalidate_high_asid();
+    tables_on = 1'b1;
+    write_context(4, 1'b1, {4'h0, TABLE_ROOT});
+    write_context(4, 1'b0, ctx_id_value(VMID_TABLES, ASID_HIGH));
+    write_context(5, 1'b1, {4'h0, TABLE_ROOT});
+    write_context(5, 1'b0, ctx_id_value(VMID_TABLES, ASID_LOW));
+    expect_page(ASID_HIGH, 1'b1, "first access under the high ASID");
+    expect_page(ASID_LOW, 1'b1, "first access under the low ASID");
+    expect_page(ASID_HIGH, 1'b0, "second access under the high ASID");
+    expect_page(ASID_LOW, 1'b0, "second access under the low ASID");
+
+    write_register(REG_INV_ID, {8'h0, VMID_TABLES, ASID_HIGH});
+    write_register(REG_INV_CMD, 32'h1);
+    expect_page(ASID_LOW, 1'b0, "low ASID after the invalidation of the high one");
+    expect_page(ASID_HIGH, 1'b1, "high ASID after its invalidation");
+    tables_on = 1'b0;
   endtask
 
   // A single-bit request waits through reads of every word and writes of other registers, and the
@@ -588,6 +676,7 @@ module tb_release12;
     expect_copy_flags(32'h0, 0, 0, "after reset");
     test_single_error_waits();
     test_double_error_stays();
+    test_invalidate_high_asid();
     test_memory_test_start();
 
     // Copy errors never start recovery, and the alternation ran throughout
