@@ -351,9 +351,8 @@ tried.
        ``SIGNOFF PASS``, its goals included. Otherwise 1.1 stays the
        released layout, and the README gives 1.2's best figures beside
        1.1's.
-     - the release run of the whole sign-off with ``--release``, which is
-       not made while a goal of 1.2 is missed (the placed-cell goal is
-       missed now)
+     - the release run of the whole sign-off with ``--release``
+       (``runs/024-release-1.2.rst``), made once every goal was met
    * - R23
      - Shared taps cannot cover a hop that crosses the clock root. If the
        crossing hop is a short one, the unshared part of the tree brings

@@ -14,12 +14,12 @@ The chip routes nothing over the block.
 We wrote these notes for the chip team, who take the block from its views
 alone. What happens at the ports is specified in the interface
 specification, and the plan explains how the block works inside and derives
-its sizes. These notes describe release 1.1, the released block. Layout and
-sign-off figures below come from the ECO layout of release 1.1 and its whole
-sign-off by ``make signoff`` from a clean checkout
-(``runs/019-release-1.1-eco.rst``), unless a figure names another run. Run
-names are those of the runs table. The last section gives what would change
-for the chip with release 1.2, which is not released.
+its sizes. The released block is release 1.2. Most of these notes were
+written for release 1.1, and their layout and sign-off figures come from its
+ECO layout and whole sign-off by ``make signoff`` from a clean checkout
+(``runs/019-release-1.1-eco.rst``), unless a figure names another run. The
+last section gives what changes for the chip with release 1.2, with its own
+figures. Run names are those of the runs table.
 
 Changes from release 1.0
 ------------------------
@@ -588,28 +588,29 @@ A chip that holds the three pins within 40 ps of each other, as these notes
 ask for 1.1, therefore holds 1.2 as well.
 
 Power by mode and the IR split, by ``make power`` on this layout with the
-report of its sign-off run, in the same way as for 1.1 above (SRAM power
+report of its release run, in the same way as for 1.1 above (SRAM power
 counted twice, so the figures are estimates and high ones):
 
+=================================  ========  =========  ==============
 part (mW)                          ``func``  ``mbist``  ``scan_shift``
 =================================  ========  =========  ==============
 SRAMs, Liberty's own figure        22.9      22.9       4.0
-clock tree                         6.2       6.3        2.8
-registers                          6.8       6.4        4.2
-other logic                        1.3       2.9        3.4
-total from Liberty                 37.2      38.5       14.3
+clock tree                         5.7       5.8        2.3
+registers                          7.1       6.6        4.5
+other logic                        1.2       2.9        2.8
+total from Liberty                 36.9      38.2       13.5
 SRAMs, the specification's figure  27.6      27.6       not added
-total                              64.8      66.1       14.3
+total                              64.5      65.8       13.5
 =================================  ========  =========  ==============
 
 ====  =========================  ===============  ================  =======================================
 rail  drop at the storm's power  at 1.25 times    left to the chip  worst point
 ====  =========================  ===============  ================  =======================================
-VDD   1.35% (9.42 mV)            1.68% (11.8 mV)  1.32% (9.2 mV)    u_tlb.g_way[2].g_bank[0].u_sram.u_macro
-VSS   1.58% (11.03 mV)           1.97% (13.8 mV)  1.03% (7.2 mV)    u_wcache.g_way[1].u_sram.u_macro
+VDD   1.34% (9.37 mV)            1.67% (11.7 mV)  1.33% (9.3 mV)    u_tlb.g_way[2].g_bank[0].u_sram.u_macro
+VSS   1.57% (11.00 mV)           1.96% (13.8 mV)  1.04% (7.2 mV)    u_wcache.g_way[1].u_sram.u_macro
 ====  =========================  ===============  ================  =======================================
 
-The storm draws 4.2 mW less than in 1.1, and a memory test 3.8 mW less,
-almost all of it in the clock tree and the registers. The drop is that of
-1.1 within 0.02% of VDD.
+The storm draws 4.5 mW less than in 1.1, and a memory test 4.1 mW less,
+most of it in the clock tree. The drop is that of 1.1 within 0.01% of
+VDD and VSS.
 

@@ -1033,8 +1033,9 @@ where the taps had given 52.6 ps. The clock gates are therefore balance
 groups aimed at a sample of clk's registers, after the tree and after
 global routing (about 120 delay buffers in all), which brings the spread to
 64 to 68 ps. Aiming the last balance, on extracted wires, 5 ps higher took
-it to 61 ps but the routed hold from +7.9 to +5.5 ps, so it stays as it is,
-and the 60 ps of the plan is missed by a few picoseconds.
+it to 61 ps but the routed hold from +7.9 to +5.5 ps, so it stays as it is.
+The early leaves of the free-running tree are now delayed on the routed
+wires instead (next section), which brings the spread to 56.4 ps.
 
 The scan modes time the three clocks together, and 1.1's integration notes
 let the chip skew their pins by up to 40.9 ps there. At the new hold margin
@@ -1153,44 +1154,41 @@ Goals
 -----
 
 The sign-off configuration holds the goals of 1.2 beside the locked limits.
-The 1.2 column gives the whole sign-off of the layout that main builds
-(``runs/022-signoff-1.2.rst``).
+The 1.2 columns give the first whole sign-off (``runs/022-signoff-1.2.rst``)
+and the release run (``runs/024-release-1.2.rst``).
 
-==================================  ===============  ==========  ==========
-figure                              goal             1.1         1.2
-==================================  ===============  ==========  ==========
-placed logic cells                  at most 72,000   85,438      77,744
-workload power (estimate)           at most 65.5 mW  68.95 mW    64.80 mW
-standard cells of that power        at most 15 mW    18.47 mW    14.32 mW
-setup at SS                         at least +25 ps  +40.8 ps    +78.8 ps
-hold, every mode at SS and FF       at least +5 ps   +10.1 ps    +8.9 ps
-==================================  ===============  ==========  ==========
+==================================  ===============  ==========  ==============  ==============
+figure                              goal             1.1         1.2, first      1.2, release
+==================================  ===============  ==========  ==============  ==============
+placed logic cells                  at most 72,000   85,438      77,744          71,770
+workload power (estimate)           at most 65.5 mW  68.95 mW    64.80 mW        64.48 mW
+setup at SS                         at least +25 ps  +40.8 ps    +78.8 ps        +56.3 ps
+hold, every mode at SS and FF       at least +5 ps   +10.1 ps    +8.9 ps         +6.9 ps
+==================================  ===============  ==========  ==============  ==============
 
-The placed-cell goal is missed. The best count of the trials is 76,008
-without A4 and 77,364 with it, and the layout that main builds holds
-77,744, against 72,000. Trial 7 keeps 58,545 cells of the
-synthesized netlist, so the layout may add about 13,500 cells, and it still
-adds 17,463. The table counts trial 7's final DEF with
+The table counts the final DEF of each layout with
 ``scripts/cell_breakdown.py``.
 
-=====================================  =======  =======
-cause                                  1.1      trial 7
-=====================================  =======  =======
-synthesized netlist                    58,795   58,545
-setup repair (rebuffer, split)         9,744    8,263
-hold repair                            6,927    2,803
-clock tree builder, trunk and taps     3,608    2,507
-slew, capacitance and fanout repair    1,377    1,498
-gate clones and remaps                 1,148    1,023
-``scan_en`` tree                       1,065    743
-port buffers                           409      390
-tie cells, lockup latches and other    1,220    214
-clock balance delay                    1,145    22
-logic cells                            85,438   76,008
-=====================================  =======  =======
+=====================================  =======  ==============  ==============
+cause                                  1.1      1.2, first      1.2, release
+=====================================  =======  ==============  ==============
+synthesized netlist                    58,795   58,347          56,656
+setup repair (rebuffer, split)         9,744    8,381           6,272
+slew, capacitance and fanout repair    1,377    2,543           1,910
+hold repair                            6,927    3,128           2,093
+clock tree builder, trunk and taps     3,608    2,526           1,772
+clock balance and leaf delays          1,145    192             230
+``scan_en`` tree                       1,065    541             536
+port buffers                           409      430             432
+gate clones and remaps                 1,148    1,453           1,671
+tie cells, lockup latches and other    1,220    203             198
+logic cells                            85,438   77,744          71,770
+=====================================  =======  ==============  ==============
 
 Setup repair on the long nets between the copies and the shared middle is
-still the largest part, followed by the hold buffers and the tree. 1.2 is
-released only when the whole sign-off ends in ``SIGNOFF PASS`` with its
-goals included. While a goal is missed, 1.1 stays the signed-off release,
-and the README gives 1.2's best figures beside 1.1's.
+still the largest part of what the layout adds. The goal is met by 230
+cells, which is less than the repair's own scatter: two layouts that
+differed only in a clock balance after global routing came out 1,128 cells
+apart. 1.2 is released only when the whole sign-off ends in ``SIGNOFF
+PASS`` with its goals included; the release run is
+``runs/024-release-1.2.rst``.

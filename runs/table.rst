@@ -80,6 +80,7 @@ make signoff 081a83f   --release, whole  +40.8     0           +10.1      not re
 1.2 trial 31           sign-off, slack   +58.1     0           +3.7       not read                     n/a    25,326 (50.3%)
 1.2 trial 32           GDS               +43       0           +10.5      4,859 edges                  0      25,338 (50.4%)
 1.2 trial 32           sign-off, slack   +56.3     0           +6.9       not read                     n/a    25,338 (50.4%)
+make signoff 4f7138f   --release, whole  +56.3     0           +6.9       not read                     0      25,338 (50.4%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -100,7 +101,8 @@ Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``016-closing-signoff.rst``, ``017-reset-removal-eco.rst``,
 ``018-release-1.0.rst``, ``019-release-1.1-eco.rst``,
 ``020-measure-1.1.rst``, ``021-release-1.2-levers.rst``,
-``022-signoff-1.2.rst``, ``023-release-1.2-second-attempt.rst``. From
+``022-signoff-1.2.rst``, ``023-release-1.2-second-attempt.rst``,
+``024-release-1.2.rst``. From
 scan closure 1 on, WNS and hold are the flow's final report on extracted
 wires, the overflow column gives the congested edges of the last global
 route, and DRC counts the router's markers, except on sign-off rows, where
@@ -128,4 +130,6 @@ fill, decap and taps, SRAMs included, against the core. Trial 21's
 sign-off row gives pass for its slack and electrical checks, whose figures
 were not kept because the run was stopped in its clock check. From trial
 21 on, the flow's hold leaves out the paths between the clocks, which the
-flow times with 55 ps of hold uncertainty.
+flow times with 55 ps of hold uncertainty. The last row is the release run
+of 1.2 from a clean checkout (``024-release-1.2.rst``), which rebuilt trial
+32 byte for byte.
