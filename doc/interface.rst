@@ -75,7 +75,12 @@ unless one of these was true after the previous edge:
 * the invalidation sweep that follows a reset or a memory test is running,
 * the memory test owns the SRAMs, or a start of it is waiting for the
   block to drain,
-* recovery is running (``RECOVERY_ACTIVE`` in ``STATUS``).
+* recovery is running (``RECOVERY_ACTIVE`` in ``STATUS``),
+* the requests held at a recovery are still being replayed. The replay
+  starts at the edge at which ``err_pair`` returns to 01 or 10 and issues
+  one request a cycle on each port, so with N the most requests that one
+  port replays, ready is high again at most N + 1 edges after that edge
+  (5 edges with 4 held).
 
 Latency
 ~~~~~~~
@@ -280,6 +285,11 @@ address        name              access    reset        fields
                                                         [9] ``COPY_CE``.
                                                         Live: [16] ``RECOVERY_ACTIVE``,
                                                         [17] ``SWEEP_ACTIVE``, [18] ``CMD_PENDING``
+                                                        (an ``INV_CMD``, context write or sweep has
+                                                        not completed). With no sticky bit set,
+                                                        ``STATUS`` reads 0x00060000 during a sweep,
+                                                        but 0x00020000 in the first cycle of the
+                                                        sweep after a memory test
 0x02           ``INV_CMD``       wo        0            [1:0] 0 all, 1 by ASID and VMID, 2 by VA, ASID and
                                                         VMID, 3 ignored
 0x03           ``INV_ID``        rw        0            [15:0] ASID, [23:16] VMID
@@ -300,9 +310,10 @@ address        name              access    reset        fields
 
 Here i runs from 0 to 7, so the context registers fill 0x08 to 0x17. A write
 of any value to a counter clears it. Counters are 32 bits wide and stop at
-0xFFFFFFFF. They count events of values that passed the lockstep compare, so
-work dropped by recovery is not counted, and work replayed after it is
-counted again. ``CNT_UTLB_HIT`` can advance by two in one cycle.
+0xFFFFFFFF. They count events of values that passed the lockstep compare. A
+walk counts once its start has passed the compare, even if recovery drops
+the walk later, and work replayed after a recovery counts again.
+``CNT_UTLB_HIT`` can advance by two in one cycle.
 
 ``STATUS.TLB_CE`` and the other array bits are set by any read of that
 structure that reports the error, on any way. ``CNT_CE`` and ``CNT_UE`` count
@@ -415,8 +426,10 @@ bit  injection
 2    double-bit error in the next main-TLB array write
 3    single-bit error in the next walk-cache array write
 4    double-bit error in the next walk-cache array write
-5    single-bit error in the next request accepted on either port
-6    double-bit error in the next request accepted on either port
+5    single-bit error in the next request accepted on either port, port 0 when both
+     accept at one edge
+6    double-bit error in the next request accepted on either port, port 0 when both
+     accept at one edge
 7    flip of root bit 0 of context 0 in the main copy only, which starts recovery
      at the next walk under context 0
 8    flip of PA bit 12 in the next released response, after its check bits were
@@ -466,17 +479,21 @@ An uncorrectable error in a stored request does not start recovery. Both
 copies see the same word, so they stay in step, and the request is answered
 with fault 4'hD.
 
-During recovery nothing leaves the block except AXI read requests that were
-already released. Both copies are flushed at one edge, and their micro-TLBs
-and walks are lost, while the main TLB and walk cache keep their contents.
+During recovery nothing leaves the block except responses and AXI read
+requests that passed the compare before the error. Such a response can
+still be presented at the edge at which ``err_pair`` first shows 00 or 11
+and at the two edges after it. Both copies are flushed at one edge, and
+their micro-TLBs and walks are lost, while the main TLB and walk cache keep
+their contents.
 Recovery waits until every outstanding AXI read has returned, drops those R
 beats, reloads both copies' context and control registers from the
 register file, restarts an invalidation or sweep that was pending, and
 replays, in order, every held request whose response has not been presented
 at the port. A response already presented (``iresp_valid`` high) stays until
-it is taken and is never repeated. A replayed
-request walks again from level 0 when it misses. ``CNT_RECOVERY`` advances
-by one for each recovery.
+it is taken and is never repeated. A replayed request is issued as a new
+one. It is looked up in the micro-TLB and the main TLB, and on a miss its
+walk starts from the deepest level held in the walk cache. ``CNT_RECOVERY``
+advances by one for each recovery.
 
 Memory test and TAP
 -------------------
@@ -509,11 +526,15 @@ ten SRAMs at once. Clear = 1 clears done and the fail bits. Capture-DR of
 ``MBIST_CTRL`` loads 0. Fail bit k + 2 of ``MBIST_STATUS`` belongs to macro
 k. Macros 0 to 7 are the main TLB (way w, set bit 8 = b is macro 2w + b), and
 macros 8 and 9 are walk-cache ways 0 and 1. Done and the fail bits stay until
-the next start or clear.
+the next start, a clear or a reset of the ``clk`` domain, and after that
+reset ``MBIST_STATUS`` reads 0.
 
-When a start arrives, both translation ports drop ready, the block completes
-every held request (their responses must be taken), and the test then takes
-the SRAMs. Running is high from the start to the end of the test. After the
+When a start arrives, both translation ports drop ready, the block waits
+until any recovery, command or sweep has ended and completes every held
+request (their responses must be taken), and the test then takes the SRAMs.
+Running is high from the start to the end of the test. A start is ignored
+while running is high, and clear must not be written then, because it would
+drop the fails already found. After the
 test ends, complete or aborted, the invalidation sweep runs and the ports
 become ready again. A pass takes about 2,600 ``clk`` cycles. Register reads
 are served during the test, and commands wait until the sweep after it has
@@ -546,9 +567,9 @@ reset          cleared                                outputs while asserted, an
                (held requests are lost without a      ``dresp_valid``, ``axi_arvalid``,
                response), AXI port (outstanding       ``axi_rready`` and ``cfg_ack`` are 0 at
                reads are forgotten), register file    once, and ``err_pair`` is 00. After release
-               to reset values, counters, status,     the sweep runs with ``SWEEP_ACTIVE`` high,
-               a running memory test                  and then the ports become ready. The SRAM
-                                                      contents are cleared by the sweep
+               to reset values, counters,             the sweep runs with ``SWEEP_ACTIVE`` high,
+               ``STATUS``, ``MBIST_STATUS``, a        and then the ports become ready. The SRAM
+               running memory test                    contents are cleared by the sweep
 ``cfg_rst_n``  request side of the register port      ``cfg_ack`` is 0. Registers keep their
                                                       values. A request already passed to the
                                                       ``clk`` side completes there, and only its

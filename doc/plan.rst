@@ -296,9 +296,10 @@ Recovery runs these steps:
 #. The register file reloads both shadows from its SEC-DED protected copy of
    the context table and ``CTRL``.
 #. A pending command is restarted.
-#. Each port queue replays, in order, every entry that has not reached its
-   output register. ``err_pair`` then alternates again and register
-   operations resume.
+#. ``err_pair`` alternates again and register operations resume. Each port
+   queue then replays, in order and one a cycle, every entry that has not
+   reached its output register, and both ports stay not ready until the
+   replay has been issued.
 
 An uncorrectable error in a stored request does not start recovery. Both
 copies decode the same codeword, so they stay in step, and the request is

@@ -142,7 +142,9 @@ specification.
    A command drops matching micro-TLB entries at its input edge.
 #. Recovery clears the checker's register delay line, so it reloads both shadows from the protected copy before the
    replay (review case 2). No register operation starts while recovery runs.
-#. A replayed request walks again without a main-TLB lookup, as the specification states, which is why rule 7 is needed.
+#. A replayed request is issued as a new one. It is looked up in the micro-TLB and the main TLB, and on a miss its
+   walk starts from the deepest level held in the walk cache, which recovery keeps. Rule 7 is still needed for a page
+   installed while its walk ran. The message model leaves this lookup out and treats every replayed request as a miss.
 #. A context write invalidates the walk cache only. Software must invalidate the ASID in the main TLB itself, and
    until then an old translation is a correct answer.
 
