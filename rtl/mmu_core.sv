@@ -114,6 +114,12 @@ module mmu_core
     return {1'b1, 2'(total - 3'd1)};
   endfunction
 
+  // Picks take the lowest index, so we keep only the earlier lap's candidates when there are any.
+  function automatic logic [DEPTH-1:0] by_age(logic [DEPTH-1:0] candidates,
+                                              logic [DEPTH-1:0] earlier);
+    return candidates & (earlier | {DEPTH{~|(candidates & earlier)}});
+  endfunction
+
   // shadow
   logic [CONTEXTS-1:0][CTX_DATA_W-1:0]              contexts;
   logic                                             utlb_en;
@@ -183,6 +189,18 @@ module mmu_core
   entry_state_t [PORTS-1:0][DEPTH-1:0]              entry_state;
   logic [PORTS-1:0][DEPTH-1:0][REQ_W-1:0]           entry_req;
   logic [PORTS-1:0][DEPTH-1:0][SLOT_W-1:0]          entry_slot;
+
+  // A port issues its tags in turn round the table, and req_tag keeps the last one between
+  // requests. The entries above it were issued before the tags wrapped, so they are the oldest.
+  logic [PORTS-1:0][DEPTH-1:0]                      earlier_lap;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        earlier_lap[p][i] = TAG_W'(i) > req_tag[p];
+      end
+    end
+  end
 
   // request decode and micro-TLB lookup
   logic [PORTS-1:0][REQ_W-1:0]                      req_data;
@@ -424,7 +442,7 @@ module mmu_core
   assign refill_wrote = refill_write;
   assign seq_read_result = s3_inv;
 
-  // Candidates for the main-TLB read, per port: a waiting entry first, else the new request.
+  // Candidates for the main-TLB read, per port: the oldest waiting entry, else the new request.
   // A new request asks before its decode is known, so the read of a corrupted one is dropped.
   // A micro-TLB hit that loses the response register to a main-TLB hit waits in the table,
   // which keeps the way compare out of the arbiter.
@@ -432,6 +450,8 @@ module mmu_core
   logic [PORTS-1:0]                                 lookup_out;
   logic [PORTS-1:0]                                 new_hit_out;
   logic [PORTS-1:0]                                 new_wants_read;
+  logic [PORTS-1:0][DEPTH-1:0]                      lookup_waiting;
+  logic [PORTS-1:0][DEPTH-1:0]                      lookup_order;
   logic [PORTS-1:0]                                 pick_valid;
   logic [PORTS-1:0][TAG_W-1:0]                      pick_tag;
   logic [PORTS-1:0]                                 port_wants;
@@ -443,12 +463,15 @@ module mmu_core
       lookup_out[p] = lookup_answer & (s3_port == p[0]);
       new_hit_out[p] = fast_hit[p] & ~lookup_out[p];
       new_wants_read[p] = req_valid[p] & ~(utlb_en & utlb_hit[p]);
-      pick_valid[p] = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        lookup_waiting[p][i] = entry_state[p][i] == E_LOOKUP;
+      end
+      lookup_order[p] = by_age(lookup_waiting[p], earlier_lap[p]);
+      pick_valid[p] = |lookup_waiting[p];
       pick_tag[p] = '0;
       port_key[p] = req_code[p][REQ_W-1:REQ_W-KEY_W];
       for (int i = DEPTH - 1; i >= 0; i--) begin
-        if (entry_state[p][i] == E_LOOKUP) begin
-          pick_valid[p] = 1'b1;
+        if (lookup_order[p][i]) begin
           pick_tag[p] = TAG_W'(i);
           port_key[p] = entry_req[p][i][REQ_W-1:REQ_W-KEY_W];
         end
@@ -519,6 +542,10 @@ module mmu_core
   end
 
   // answers from walks, double-error faults waiting for their port, and page offsets
+  logic [PORTS-1:0][DEPTH-1:0]                      answer_waiting;
+  logic [PORTS-1:0][DEPTH-1:0]                      answer_order;
+  logic [PORTS-1:0][DEPTH-1:0]                      held_waiting;
+  logic [PORTS-1:0][DEPTH-1:0]                      held_order;
   logic [PORTS-1:0]                                 answer_valid;
   logic [PORTS-1:0][TAG_W-1:0]                      answer_tag;
   logic [PORTS-1:0][SLOT_W-1:0]                     answer_slot;
@@ -530,22 +557,26 @@ module mmu_core
   always_comb begin
     slot_waiting = '0;
     for (int p = 0; p < PORTS; p++) begin
-      answer_valid[p] = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        answer_waiting[p][i] = (entry_state[p][i] == E_WAIT) & slot_answer[entry_slot[p][i]];
+        held_waiting[p][i] = entry_state[p][i] == E_FAULT_D;
+      end
+      answer_order[p] = by_age(answer_waiting[p], earlier_lap[p]);
+      held_order[p] = by_age(held_waiting[p], earlier_lap[p]);
+      answer_valid[p] = |answer_waiting[p];
       answer_tag[p] = '0;
-      held_valid[p] = 1'b0;
+      held_valid[p] = |held_waiting[p];
       held_tag[p] = '0;
       answer_slot[p] = '0;
       answer_offset[p] = '0;
       lookup_offset[p] = '0;
       for (int i = DEPTH - 1; i >= 0; i--) begin
-        if ((entry_state[p][i] == E_WAIT) & slot_answer[entry_slot[p][i]]) begin
-          answer_valid[p] = 1'b1;
+        if (answer_order[p][i]) begin
           answer_tag[p] = TAG_W'(i);
           answer_slot[p] = entry_slot[p][i];
           answer_offset[p] = entry_req[p][i][11:0];
         end
-        if (entry_state[p][i] == E_FAULT_D) begin
-          held_valid[p] = 1'b1;
+        if (held_order[p][i]) begin
           held_tag[p] = TAG_W'(i);
         end
         if (s3_tag == TAG_W'(i)) begin
