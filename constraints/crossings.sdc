@@ -1,24 +1,21 @@
 # Crossings and asynchronous inputs of the functional modes
 
 # Request and acknowledge of the register port
-# The handshake holds cfg_write, cfg_addr and cfg_wdata stable until the synchronized
-# request is seen, so a crossing wire only has to beat one clk period. We bound it
-# instead of cutting it, and drop the hold check, which means nothing between unrelated clocks.
+# The port's inputs are registered on cfg_clk, and the request, address and data
+# registers change at one edge. The request enters a two-flop synchronizer, and the
+# clk side loads address and data two clk edges after its first stage takes the
+# request. One clk period on every wire therefore has the data settled a period
+# before the load. The acknowledge level and the read data come back the same way.
+# We bound these wires instead of cutting them, and drop the hold check, which
+# means nothing between unrelated clocks.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
-# The register port's inputs go straight into the clk side (cfg_req into a
-# synchronizer, the rest into registers that the synchronized request loads).
-# Their bound counts from the cfg_clk edge outside, so it is the 4 ns port
-# budget plus the same one clk period.
-set_max_delay 5250 -ignore_clock_latency -from [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
-set_false_path -hold -from [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
-
 # cfg_ack is also held low by the clk reset, at once and without a clock, so that the
 # port never acknowledges while the clk side is in reset. That path ends at a port
-# with the 4 ns budget, so it gets the same bound as the inputs above.
+# with the 4 ns budget, so its bound is that budget plus one clk period.
 set_max_delay 5250 -ignore_clock_latency -from [get_clocks clk] -to [get_ports cfg_ack]
 set_max_delay 5250 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports cfg_ack]
 

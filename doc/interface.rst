@@ -254,9 +254,12 @@ holds them until ``cfg_ack`` rises. It then lowers ``cfg_req``, and the block
 lowers ``cfg_ack``. A new request may start once ``cfg_ack`` is low. A read,
 or a write that starts no command, is acknowledged within 8 ``cfg_clk``
 cycles of ``cfg_req`` rising. Writes to ``INV_CMD``, ``CTX_ID`` and
-``CTX_ROOT`` are acknowledged only when their command has completed. An
-access starts in the ``clk`` domain only while no recovery runs and the
-domain is out of reset, and once started it runs to its end. A read
+``CTX_ROOT`` are acknowledged only when their command has completed. A
+command cut by ``cfg_rst_n`` still runs to its completion, and the next
+access starts only then. Its 8 cycles count from the later of that
+completion and ``cfg_req`` rising. An access starts in the ``clk`` domain
+only while no recovery runs and the domain is out of reset, and once
+started it runs to its end. A read
 executes two ``clk`` edges after it starts, and a ``STATUS`` read returns
 the live bits (``RECOVERY_ACTIVE``, ``SWEEP_ACTIVE``, ``CMD_PENDING``) as they
 are at that edge. A read started in the last cycle before recovery can

@@ -107,12 +107,12 @@ request side and the TAP.
 In the scan modes the tester drives all three clocks together, and the
 crossings between them are timed as synchronous paths. The trees of
 ``cfg_clk`` and ``tck`` are small, so their registers would see the edge
-about 350 ps before those of ``clk``, and every crossing into ``clk`` and
-every register-port input would then miss hold by that much. A chain of
-delay buffers ahead of each of their roots brings their mean arrival to
-``clk``'s, and the layout keeps the hold checks across the clocks so that
-repair pads what skew and variation leave. The delay costs nothing in the
-functional mode, where the crossings are bounded without clock latency.
+about 350 ps before those of ``clk``, and every crossing into ``clk`` would
+then miss hold by that much. A chain of delay buffers ahead of each of their
+roots brings their mean arrival to ``clk``'s, and the layout keeps the hold
+checks across the clocks so that repair pads what skew and variation leave.
+The delay costs nothing in the functional mode, where the crossings are
+bounded without clock latency.
 
 At the slow corner the registers of one clock must see it within 60 ps of
 each other, no register may see ``clk`` later than 600 ps after the
@@ -123,8 +123,10 @@ of ``clk``'s. The SRAMs, the lockup latches of the scan chains and the falling-e
 ==============================  ==========  ==========  =============================================
 crossing                        from        to          method
 ==============================  ==========  ==========  =============================================
-``cfg_req``                     cfg_clk     clk         two-flop synchronizer, address and data
-                                                        stable while it is high
+``cfg_req``                     cfg_clk     clk         ``cfg_clk`` register, then a two-flop
+                                                        synchronizer. Address and data are
+                                                        registered with it and loaded two
+                                                        ``clk`` edges after its first stage
 acknowledge                     clk         cfg_clk     two-flop synchronizer, read data stable
                                                         while it is high
 ``clk`` reset                   clk         cfg_clk     two-flop synchronizer, holds ``cfg_ack`` low
@@ -356,18 +358,17 @@ group, so none of these bounds is used there.
 ==================================  ===========  =======  ===============================================
 from                                to           bound    reason
 ==================================  ===========  =======  ===============================================
-``cfg_clk``                         ``clk``      1.25 ns  ``cfg_req`` enters a two-flop synchronizer, and
-                                                          the handshake keeps address and data stable
-                                                          until the synchronized request is seen, so the
-                                                          wire only has to beat one ``clk`` period
+``cfg_clk``                         ``clk``      1.25 ns  the request, address and data registers
+                                                          change at one edge. The ``clk`` side loads
+                                                          address and data two edges after the
+                                                          synchronizer's first stage takes the
+                                                          request, so they have settled a period
+                                                          before the load
 ``clk``                             ``cfg_clk``  1.25 ns  acknowledge and read data, the same handshake
                                                           in the other direction
 ``tck``                             ``clk``      1.25 ns  MBIST start, a toggle into a synchronizer
 ``clk``                             ``tck``      1.25 ns  MBIST status, quasi-static while the TAP
                                                           reads it
-``cfg_req``, ``cfg_write``,         any          5.25 ns  these ports go straight into the ``clk`` side,
-``cfg_addr``, ``cfg_wdata``                               so the 4 ns port budget comes on top of the
-                                                          one-period bound
 ``clk``, ``rst_n``                  ``cfg_ack``  5.25 ns  the ``clk`` reset holds ``cfg_ack`` low through
                                                           the reset synchronizer's asynchronous clear,
                                                           which ends at a port with a 4 ns budget
@@ -376,6 +377,9 @@ from                                to           bound    reason
                                                           is bounded, to keep assertion prompt
 ``cfg_rst_n``                       any          10 ns    the same, within one ``cfg_clk`` period
 ==================================  ===========  =======  ===============================================
+
+The register port's inputs end at ``cfg_clk`` registers, so they are timed
+as ordinary inputs against their 4 ns budget and need no bound here.
 
 Scan inputs in the capturing modes
 ----------------------------------

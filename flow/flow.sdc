@@ -16,19 +16,17 @@ if {[llength $scan_inputs] > 0} {
 
 # Hold across the clocks
 # In the scan modes the tester drives clk, cfg_clk and tck together, so the
-# crossings between them, and the register port's inputs into the clk side,
-# have hold checks there. The functional constraints cut those checks, since
-# the clocks are unrelated there, and the layout's repair then never padded
-# them. The layout brings them back. The functional clocks' edges all meet at
-# time 0, so the hold relation across them is the scan modes' one once the
-# trees of cfg_clk and tck are balanced to clk's. The resets keep their
-# functional constraints, since a hold check on them here would pad the
-# paths that gate the ready outputs.
+# crossings between them have hold checks there. The functional constraints
+# cut those checks, since the clocks are unrelated there, and the layout's
+# repair then never padded them. The layout brings them back. The functional
+# clocks' edges all meet at time 0, so the hold relation across them is the
+# scan modes' one once the trees of cfg_clk and tck are balanced to clk's. The
+# resets keep their functional constraints, since a hold check on them here
+# would pad the paths that gate the ready outputs.
 unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 unset_path_exceptions -hold -from [get_clocks tck] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks tck]
-unset_path_exceptions -hold -from [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 
 # Clock pin skew for the chip
 # Release 1.1's integration notes let the chip skew the clk, cfg_clk and tck

@@ -1,11 +1,12 @@
 // Register file behind the cfg_clk request/acknowledge port.
-// The request is synchronized into clk, where we run one register access at a time and raise
-// an acknowledge level that is synchronized back; read data is captured on the cfg_clk side
-// when the acknowledge arrives. The context table and CTRL are kept as SEC-DED (60,53)
-// codewords, written to the copies' shadows on every change and streamed again, corrected,
-// when recovery asks for a reload. After each reset the stream writes the reset values into
-// the copy and both shadows, whose words take no reset. Invalidation and context writes are
-// acknowledged only after their command has completed.
+// The port's inputs are registered on cfg_clk and the request is synchronized into clk, where
+// we run one register access at a time and raise an acknowledge level that is synchronized
+// back; read data is captured on the cfg_clk side when the acknowledge arrives. The context
+// table and CTRL are kept as SEC-DED (60,53) codewords, written to the copies' shadows on
+// every change and streamed again, corrected, when recovery asks for a reload. After each
+// reset the stream writes the reset values into the copy and both shadows, whose words take
+// no reset. Invalidation and context writes are acknowledged only after their command has
+// completed.
 module reg_file
   import chalkline_pkg::*;
 (
@@ -102,6 +103,28 @@ module reg_file
   logic clk_rst_n;
   assign clk_rst_n = ~rst;
 
+  // port inputs on cfg_clk
+  // The pins only settle within the port budget, cfg_req perhaps long before the rest, so
+  // we register all four and let the clk side see the registers, which change together.
+  logic        port_req;
+  logic        port_write;
+  logic [7:0]  port_addr;
+  logic [31:0] port_wdata;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      port_req <= 1'b0;
+      port_write <= 1'b0;
+      port_addr <= '0;
+      port_wdata <= '0;
+    end else begin
+      port_req <= cfg_req;
+      port_write <= cfg_write;
+      port_addr <= cfg_addr;
+      port_wdata <= cfg_wdata;
+    end
+  end
+
   // crossings into clk
   logic req_sync;
   logic cfg_ready;
@@ -109,7 +132,7 @@ module reg_file
   sync_cell u_sync_req (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (cfg_req),
+    .d     (port_req),
     .q     (req_sync)
   );
 
@@ -127,6 +150,7 @@ module reg_file
   logic [31:0] op_wdata;
   logic [52:0] op_word;
   logic        ack_level;
+  logic        ack_dropped;
   logic [31:0] read_value;
 
   logic        reload_pending;
@@ -226,11 +250,13 @@ module reg_file
     if (rst) begin
       state <= IDLE;
       ack_level <= 1'b0;
+      ack_dropped <= 1'b0;
       cmd_req <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           ack_level <= 1'b0;
+          ack_dropped <= 1'b0;
           if (op_start) begin
             state <= FETCH;
           end
@@ -258,7 +284,9 @@ module reg_file
         end
 
         WAIT_COMPLETE: begin
-          if (cmd_complete) begin
+          if (cmd_complete && ack_dropped) begin
+            state <= IDLE;
+          end else if (cmd_complete) begin
             ack_level <= cfg_ready;
             state <= ACKNOWLEDGE;
           end
@@ -277,7 +305,12 @@ module reg_file
       endcase
 
       // A cfg_clk reset drops only the acknowledge. A command already handed to the
-      // shell is still seen through, because its copy write has been streamed.
+      // shell is still seen through, because its copy write has been streamed, and it
+      // ends without an acknowledge even if the reset is over by then.
+      if (!cfg_ready && state != IDLE) begin
+        ack_dropped <= 1'b1;
+      end
+
       if (!cfg_ready && (state == FETCH || state == ACKNOWLEDGE)) begin
         ack_level <= 1'b0;
         state <= IDLE;
@@ -327,9 +360,9 @@ module reg_file
       op_addr <= '0;
       op_wdata <= '0;
     end else begin
-      op_write <= cfg_write;
-      op_addr <= cfg_addr;
-      op_wdata <= cfg_wdata;
+      op_write <= port_write;
+      op_addr <= port_addr;
+      op_wdata <= port_wdata;
     end
   end
 
@@ -640,12 +673,15 @@ module reg_file
     .q     (clk_ready)
   );
 
+  // A reset shorter than the synchronizer can leave the acknowledge of the access that it
+  // cut on its way here. We take an acknowledge only while port_req shows a request, and
+  // port_req is still clear at the first edge after any reset.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n || !clk_ready) begin
       ack_seen <= 1'b0;
       rdata_hold <= '0;
     end else begin
-      ack_seen <= ack_sync;
+      ack_seen <= ack_sync & (ack_seen | port_req);
       if (ack_sync && !ack_seen) begin
         rdata_hold <= read_value;
       end else if (!ack_sync) begin

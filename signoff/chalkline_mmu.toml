@@ -69,9 +69,9 @@ reason = "descriptor bits 63 to 40 are ignored by the descriptor format, a one-b
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_req"]
+from = ["u_reg_file.port_req"]
 to = ["u_reg_file.u_sync_req.stage1"]
-reason = "four-phase request of the register port, held high until the acknowledge"
+reason = "four-phase request of the register port, registered on cfg_clk and held high until the acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -103,9 +103,9 @@ reason = "synchronized resets that clear the other domain's handshake flags asyn
 
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_write", "cfg_wdata", "cfg_addr"]
+from = ["u_reg_file.port_write", "u_reg_file.port_wdata", "u_reg_file.port_addr"]
 to = ["u_reg_file.op_write", "u_reg_file.op_wdata", "u_reg_file.op_addr"]
-reason = "the requester holds them stable while cfg_req is high, and the clk side loads them only after u_sync_req shows the request"
+reason = "loaded on cfg_clk at the same edges as port_req, so they are settled when it rises and held until the acknowledge; the constraints bound these wires to one clk period, and the clk side loads them two clk edges after u_sync_req's first stage takes the request"
 
 [[crossing]]
 scheme = "qualified"
@@ -122,7 +122,7 @@ reason = "the running bit of MBIST_STATUS is the OR of two clk flops that change
 [[crossing]]
 scheme = "other"
 from = ["cfg_rst_n"]
-to = ["u_reg_file.ack_seen", "u_reg_file.rdata_hold"]
+to = ["u_reg_file.ack_seen", "u_reg_file.rdata_hold", "u_reg_file.port_req", "u_reg_file.port_write", "u_reg_file.port_addr", "u_reg_file.port_wdata"]
 reason = "the cfg_clk reset reaches these registers through the reset synchronizer's asynchronous clear, so they enter reset at once and leave it two cfg_clk edges after cfg_rst_n rises"
 
 [[crossing]]
