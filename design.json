@@ -83,7 +83,7 @@
    "+test=errors +seed=1",
    "+test=errors +seed=2",
    "+test=resets",
-   "+test=mbist +sram_fault=u_tlb.g_way[1].g_bank[0],165,77,0,1,5600:u_wcache.g_way[1],90,63,1,5600,11000",
+   "+test=mbist +sram_fault=u_tlb.g_way[1].g_bank[0],165,77,0,1,5600:u_wcache.g_way[1],90,63,1,5600,11000:u_tlb.g_way[3].g_bank[1],255,100,1,15000,15600",
    "+test=hazards"
   ],
   "defines": [

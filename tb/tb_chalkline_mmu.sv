@@ -824,6 +824,50 @@ module tb_chalkline_mmu;
     cfg_ack_seen = (cfg_ack === 1'b1);
   end
 
+  // The last rise and fall of each port's ready, in clk edges, and the rises while counted
+  bit ready_counting = 1'b0;
+  int ready_rises[2];
+  longint ready_rise_edge[2];
+  longint ready_fall_edge[2];
+  logic ready_before[2];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (req_ready[p] === 1'b1 && ready_before[p] === 1'b0) begin
+        ready_rise_edge[p] = edge_count;
+        if (ready_counting) ready_rises[p]++;
+      end
+      if (req_ready[p] === 1'b0 && ready_before[p] === 1'b1) ready_fall_edge[p] = edge_count;
+      ready_before[p] = req_ready[p];
+    end
+  end
+
+  // Returns at a falling clk edge, once the watcher above has taken the fall
+  task automatic wait_ports_dropped(string what);
+    int edges;
+    edges = 0;
+    while ((req_ready[0] !== 1'b0 || req_ready[1] !== 1'b0) && edges < 64) begin
+      @(posedge clk);
+      edges++;
+    end
+    if (edges >= 64) miss($sformatf("a translation port is still ready 64 clk edges after %s", what));
+    @(negedge clk);
+  endtask
+
+  // Both ports ready for 16 edges in a row
+  task automatic wait_ports_settled(int limit_edges = 20000);
+    int steady;
+    int edges;
+    steady = 0;
+    edges = 0;
+    while (steady < 16 && edges < limit_edges) begin
+      @(posedge clk);
+      edges++;
+      steady = (req_ready[0] === 1'b1 && req_ready[1] === 1'b1) ? steady + 1 : 0;
+    end
+    if (steady < 16) miss("translation ports never settled ready");
+  endtask
+
   context_t contexts_saved[8];
 
   task automatic assert_rst_n(int edges);
@@ -845,17 +889,36 @@ module tb_chalkline_mmu;
   // register port
   bit cfg_busy = 1'b0;
 
+  // With cfg_skewed set, all four inputs are launched at a rising cfg_clk edge and reach the pins
+  // cfg_req_delay and cfg_data_delay after it, as the port's input budget allows.
+  bit cfg_skewed = 1'b0;
+  real cfg_req_delay = 0.0;
+  real cfg_data_delay = 0.0;
+
   task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, input int ack_limit, input bit immediate = 1'b0);
     int cycles;
     while (cfg_busy) @(negedge cfg_clk);
     cfg_busy = 1'b1;
-    @(negedge cfg_clk);
-    cfg_write = write;
-    cfg_addr = address;
-    cfg_wdata = data;
-    if (!immediate) @(negedge cfg_clk);
-    cfg_req = 1'b1;
+    if (cfg_skewed) begin
+      @(posedge cfg_clk);
+      fork
+        #(cfg_req_delay) cfg_req = 1'b1;
+        begin
+          #(cfg_data_delay);
+          cfg_write = write;
+          cfg_addr = address;
+          cfg_wdata = data;
+        end
+      join
+    end else begin
+      @(negedge cfg_clk);
+      cfg_write = write;
+      cfg_addr = address;
+      cfg_wdata = data;
+      if (!immediate) @(negedge cfg_clk);
+      cfg_req = 1'b1;
+    end
     cycles = 0;
     do begin
       @(negedge cfg_clk);
@@ -1231,6 +1294,8 @@ module tb_chalkline_mmu;
     if (axi_reads_total != reads_before) miss("INV_CMD kind 3 removed translations");
 
     test_port_order_mixed_hits(pages);
+    test_two_port_tlb_hits(pages);
+    test_cfg_skewed_inputs();
   endtask
 
   // random run with faults and AXI errors
@@ -2978,6 +3043,197 @@ module tb_chalkline_mmu;
     expect_clean_reset("after rst_n in test mode");
     wait_ports_ready();
     drain();
+
+    test_cfg_reset_cuts_command();
+    test_mbist_abort_all_ones();
+    test_trst_waiting_start();
+  endtask
+
+  // cfg_rst_n cuts an INV_CMD that the clk side has already taken. The command completes there and
+  // its acknowledge is lost, so the INV_ID write in the first cfg_clk cycle after the reset must
+  // be performed and acknowledged on its own.
+  task automatic test_cfg_reset_cuts_command();
+    logic [31:0] data;
+    logic ack_before;
+    int rises;
+    int cut_edges[2] = '{70, 350};
+    logic [31:0] written[2] = '{32'h00C5_3A7E, 32'h003C_A5E1};
+
+    begin_test("cfg_reset_cuts_command");
+    for (int trial = 0; trial < 2; trial++) begin
+      reg_write(REG_INV_ID, 32'h0011_2233);
+      cfg_busy = 1'b1;
+      @(negedge cfg_clk);
+      cfg_write = 1'b1;
+      cfg_addr = REG_INV_CMD;
+      cfg_wdata = 32'h0;
+      cfg_req = 1'b1;
+      repeat (cut_edges[trial]) @(posedge clk);
+
+      // under one cfg_clk cycle with no edge inside it, then four cycles
+      @(negedge cfg_clk);
+      #1.0;
+      cfg_rst_n = 1'b0;
+      cfg_req = 1'b0;
+      if (trial == 1) repeat (4) @(negedge cfg_clk);
+      #3.1;
+      cfg_rst_n = 1'b1;
+      cfg_busy = 1'b0;
+      cfg_access(1'b1, REG_INV_ID, written[trial], data, 0, 1'b1);
+      reg_expect(REG_INV_ID, 32'hFFFF_FFFF, written[trial],
+                 $sformatf("INV_ID written in the first cfg_clk cycle after cfg_rst_n cut an INV_CMD %0d clk edges in",
+                           cut_edges[trial]));
+    end
+
+    // No access follows the reset. The clocks are asynchronous, so the command can end at any clk
+    // edge of a cfg_clk cycle. Raising cfg_req up to three clk periods after the falling edge moves
+    // the command by whole clk cycles.
+    for (int shift = 0; shift < 4; shift++) begin
+      reg_write(REG_INV_ID, {8'h0, VMID_A, ASID_B});
+      cfg_busy = 1'b1;
+      @(negedge cfg_clk);
+      cfg_write = 1'b1;
+      cfg_addr = REG_INV_CMD;
+      cfg_wdata = 32'h1;
+      #(clk_period * shift);
+      cfg_req = 1'b1;
+      repeat (10) @(negedge cfg_clk);
+      #1.0;
+      cfg_rst_n = 1'b0;
+      cfg_req = 1'b0;
+      repeat (2) @(negedge cfg_clk);
+      #3.1;
+      cfg_rst_n = 1'b1;
+      rises = 0;
+      ack_before = cfg_ack;
+      repeat (640) begin
+        @(posedge clk);
+        if (cfg_ack === 1'b1 && ack_before !== 1'b1) rises++;
+        ack_before = cfg_ack;
+      end
+      if (rises != 0)
+        miss($sformatf("cfg_ack rose %0d times with cfg_req low after cfg_rst_n cut an INV_CMD raised %0d clk periods after the falling cfg_clk edge",
+                       rises, shift));
+      cfg_busy = 1'b0;
+    end
+    reg_expect(REG_ID, 32'hFFFF_FFFF, EXPECTED_ID, "ID after cfg_rst_n cut an INV_CMD");
+    end_test();
+  endtask
+
+  // trst_n aborts the memory test while word 255 of every macro holds all ones, the tag of the
+  // all-ones page, which waits at the instruction port. The ports must stay not ready until the
+  // sweep has cleared those words, so the page is walked.
+  task automatic test_mbist_abort_all_ones();
+    request_t probe;
+    logic [31:0] data;
+    logic unused;
+    logic [47:0] vas[2] = '{48'hFFFF_FFFF_F0EC, 48'hFFFF_FFEF_F0EC};
+    int waits[2] = '{900, 1550};
+    int pulses[2] = '{2, 37};
+
+    begin_test("mbist_abort_all_ones");
+    model.set_context(3, '{1'b1, 8'hFF, 16'hFFFF, model.allocate_table()});
+    program_context(3);
+    for (int trial = 0; trial < 2; trial++) begin
+      wait_ports_settled();
+      probe = context_request(3, vas[trial]);
+      model.map_page(model.contexts[3].root, probe.va, random_page(), 10'h0F0);
+      tap_instruction(IR_MBIST_CTRL);
+      tap_shift_dr(2, 32'h1, data);
+      wait_ports_dropped("the memory-test start");
+      repeat (waits[trial]) @(posedge clk);
+
+      ready_rises = '{0, 0};
+      ready_counting = 1'b1;
+      send(0, probe);
+      @(negedge clk);
+      #(clk_period * 0.2);
+      trst_n = 1'b0;
+      repeat (pulses[trial]) @(posedge clk);
+      #(clk_period * 0.3);
+      trst_n = 1'b1;
+      drain();
+      wait_ports_settled();
+      ready_counting = 1'b0;
+      for (int p = 0; p < 2; p++)
+        if (ready_rises[p] != 1)
+          miss($sformatf("port %0d ready rose %0d times after trst_n aborted the memory test %0d edges in, so it was ready before the sweep ended",
+                         p, ready_rises[p], waits[trial]));
+      tap_cycle(1'b0, 1'b0, unused);
+    end
+    end_test();
+  endtask
+
+  // trst_n meets a memory-test start that waits for a response held at the port. The start must be
+  // dropped, and the sweep brings the ports back in far less than a pass would take. The first
+  // trial pulses trst_n for 100 ns before the response is taken, the second holds it until after.
+  localparam int ABORTED_START_READY_LIMIT = 1500;
+
+  task automatic test_trst_waiting_start();
+    logic [31:0] data;
+    logic unused;
+    longint released;
+    int edges;
+
+    begin_test("trst_waiting_start");
+    for (int trial = 0; trial < 2; trial++) begin
+      resp_ready_percent[0] = 0;
+      send(0, '{make_va(4, 0, 0, 105), ASID_NONE, VMID_A});
+      edges = 0;
+      while (resp_valid[0] !== 1'b1 && edges < 500) begin
+        @(posedge clk);
+        edges++;
+      end
+      if (resp_valid[0] !== 1'b1) miss("no response was held before the memory-test start");
+      tap_instruction(IR_MBIST_CTRL);
+      tap_shift_dr(2, 32'h1, data);
+      if (trial == 1) begin
+        tap_instruction(IR_MBIST_STATUS);
+        tap_shift_dr(12, 32'h0, data);
+        if (data[1] !== 1'b1)
+          miss($sformatf("MBIST_STATUS reads %03h, not running, while the start waits for the drain", data[11:0]));
+      end
+      wait_ports_dropped("a memory-test start behind a held response");
+
+      #3.3;
+      trst_n = 1'b0;
+      if (trial == 0) begin
+        #100.0;
+        trst_n = 1'b1;
+        released = edge_count;
+        repeat (100) @(posedge clk);
+        resp_ready_percent[0] = 100;
+      end else begin
+        repeat (100) @(posedge clk);
+        resp_ready_percent[0] = 100;
+        repeat (200) @(posedge clk);
+        trst_n = 1'b1;
+        released = edge_count;
+      end
+
+      while (!(req_ready[0] === 1'b1 && req_ready[1] === 1'b1) && edge_count - released < 4 * ABORTED_START_READY_LIMIT)
+        @(posedge clk);
+      edges = int'(edge_count - released);
+      tap_cycle(1'b0, 1'b0, unused);
+
+      // A hung start is cleared by a reset of the clk domain, so that the run goes on.
+      if (edges >= 4 * ABORTED_START_READY_LIMIT) begin
+        miss($sformatf("the ports were not ready %0d clk cycles after trst_n rose over a waiting memory-test start", edges));
+        assert_rst_n(8);
+        wait_ports_ready();
+        restore_contexts();
+        continue;
+      end
+      if (edges > ABORTED_START_READY_LIMIT)
+        miss($sformatf("the ports came back %0d clk cycles after trst_n rose over a waiting memory-test start", edges));
+      tap_instruction(IR_MBIST_STATUS);
+      tap_shift_dr(12, 32'h0, data);
+      if (data[1:0] !== 2'b00)
+        miss($sformatf("MBIST_STATUS reads %03h after trst_n met a waiting start, expected done 0 and running 0",
+                       data[11:0]));
+      drain();
+    end
+    end_test();
   endtask
 
   // memory test through the TAP
@@ -2987,8 +3243,17 @@ module tb_chalkline_mmu;
     logic [3:0] captured;
     realtime start_time;
     int polls;
+    sram_fault_t faults[$];
+    sram_fault_t pass_faults[$];
+    sram_fault_t last_read_faults[$];
 
-    test_mbist_faults();
+    read_sram_faults(faults);
+    foreach (faults[i]) begin
+      if (faults[i].last - faults[i].first < MBIST_PASS_EDGES) last_read_faults.push_back(faults[i]);
+      else pass_faults.push_back(faults[i]);
+    end
+    test_mbist_faults(pass_faults);
+    foreach (last_read_faults[i]) test_mbist_last_read(last_read_faults[i]);
     standard_contexts();
     for (int i = 0; i < 8; i++) pages.push_back(new_page(i % 3, 17, 0, 0, i));
     foreach (pages[i]) send(i % 2, pages[i]);
@@ -3057,16 +3322,23 @@ module tb_chalkline_mmu;
     axi_latency_max = 24;
     drain();
 
+    test_mbist_command_waits();
     test_mbist_end_status();
   endtask
 
   // The SRAM models take +sram_fault=PATH,WORD,BIT,VALUE,FIRST,LAST, several joined by ':'. Reads
   // of WORD in the macro at or below the instance PATH return BIT as VALUE from clk edge FIRST up
-  // to edge LAST. The bench reads the same list and runs one pass inside each window, which must
-  // fail that macro alone, with a clear between passes. The last fail bit must stay after its
-  // window has closed, and the next pass, the first of test_mbist, has no fault and must report
-  // none.
+  // to edge LAST. The bench reads the same list and runs one pass inside each window of a pass or
+  // longer, which must fail that macro alone, with a clear between passes. The last fail bit must
+  // stay after its window has closed, and the next pass, the first of test_mbist, has no fault
+  // and must report none. A shorter window is meant for the last March element alone, and the
+  // bench places a pass over it as test_mbist_last_read describes.
   localparam int MACROS = 10;
+
+  // A pass takes about 2,600 clk edges from its start, which the IR and DR scans reach in 17 tck
+  // cycles of 32 clk edges each.
+  localparam int MBIST_PASS_EDGES = 2600;
+  localparam int MBIST_START_EDGES = 17 * 32;
 
   function automatic string macro_path(int macro);
     if (macro < 8) return $sformatf("u_tlb.g_way[%0d].g_bank[%0d].u_sram.u_macro", macro / 2, macro % 2);
@@ -3118,14 +3390,12 @@ module tb_chalkline_mmu;
     faults.sort(f) with (f.first);
   endtask
 
-  task automatic test_mbist_faults();
-    sram_fault_t faults[$];
+  task automatic test_mbist_faults(sram_fault_t faults[$]);
     logic [31:0] data;
     longint start_edge;
     longint closing;
     int polls;
 
-    read_sram_faults(faults);
     if (faults.size() == 0) return;
     closing = 0;
     foreach (faults[i]) if (faults[i].last > closing) closing = faults[i].last;
@@ -3168,6 +3438,95 @@ module tb_chalkline_mmu;
     tap_shift_dr(12, 32'h0, data);
     if (data[11:0] !== {10'(1 << faults[$].macro), 2'b01})
       miss($sformatf("MBIST_STATUS reads %03h after the fault window closed", data[11:0]));
+    end_test();
+  endtask
+
+  // A stuck bit that shows only in the last March element, so that the last read of the pass fails
+  // at its end. The pass is started to end about 300 clk edges into the window, which then opens
+  // after the last read of 0 in word 255 before that element and closes long before the readback.
+  // Every readback that shows done must show the macro's fail bit.
+  task automatic test_mbist_last_read(sram_fault_t fault);
+    logic [31:0] data;
+    logic [11:0] wanted;
+    longint target;
+    longint start_edge;
+    longint dropped;
+    int polls;
+
+    begin_test("mbist_last_read");
+    wanted = {10'(1 << fault.macro), 2'b01};
+    target = fault.first + 300 - MBIST_PASS_EDGES;
+    if (!tck_running) begin
+      start_tck();
+      tap_reset();
+    end
+    wait_ports_ready();
+    if (edge_count > target - MBIST_START_EDGES)
+      miss($sformatf("the pass for a fault from clk edge %0d must start at edge %0d, too soon after edge %0d",
+                     fault.first, target, edge_count));
+    while (edge_count < target - MBIST_START_EDGES) @(posedge clk);
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(2, 32'h1, data);
+    start_edge = edge_count;
+    wait_ports_dropped("the memory-test start");
+    dropped = ready_fall_edge[0];
+    if (start_edge > target + 64)
+      miss($sformatf("the pass for a fault from clk edge %0d started at edge %0d, wanted %0d", fault.first, start_edge,
+                     target));
+    tap_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      tap_shift_dr(12, 32'h0, data);
+      polls++;
+      if (data[1:0] === 2'b00)
+        miss($sformatf("MBIST_STATUS reads %03h after the start, neither done nor running", data[11:0]));
+      if (data[0] === 1'b1 && data[11:0] !== wanted)
+        miss($sformatf("MBIST_STATUS reads %03h after a pass whose last read failed in macro %0d, expected %03h",
+                       data[11:0], fault.macro, wanted));
+    end while (data[0] !== 1'b1 && polls < 60);
+    if (data[0] !== 1'b1) miss($sformatf("the pass with a fault in its last element never reported done, %03h", data[11:0]));
+    $display("mbist_last_read: macro %0d word %0d bit %0d stuck at %0d from clk edge %0d to %0d, pass from edge %0d, MBIST_STATUS %03h",
+             fault.macro, fault.word, fault.bit_index, fault.value, fault.first, fault.last, start_edge, data[11:0]);
+    wait_ports_settled();
+    plain_pass_edges = ready_rise_edge[0] - dropped;
+    end_test();
+  endtask
+
+  // A command written during the memory test must wait for the sweep after it, so the ports come
+  // back as after a pass with no command and the command is acknowledged later. The pass of
+  // test_mbist_last_read serves as the pass with no command when it has run.
+  localparam int MBIST_READY_SLACK = 16;
+  longint plain_pass_edges = 0;
+
+  task automatic test_mbist_command_waits();
+    logic [31:0] data;
+    longint dropped;
+    longint span;
+    string what[3] = '{"no command", "INV_CMD 0", "a CTX_ROOT(0) write"};
+
+    begin_test("mbist_command_waits");
+    for (int kind = plain_pass_edges > 0 ? 1 : 0; kind < 3; kind++) begin
+      wait_ports_settled();
+      tap_instruction(IR_MBIST_CTRL);
+      tap_shift_dr(2, 32'h1, data);
+      wait_ports_dropped("the memory-test start");
+      dropped = ready_fall_edge[0];
+      repeat (1000) @(posedge clk);
+      if (kind == 1) reg_write(REG_INV_CMD, 32'h0);
+      if (kind == 2) reg_write(ctx_root_address(0), {4'h0, model.contexts[0].root});
+      wait_ports_settled();
+      span = ready_rise_edge[0] - dropped;
+      if (kind == 0) begin
+        plain_pass_edges = span;
+        continue;
+      end
+      if (span > plain_pass_edges + MBIST_READY_SLACK)
+        miss($sformatf("the ports came back %0d clk edges after they dropped for the memory test with %s written during it, %0d with none",
+                       span, what[kind], plain_pass_edges));
+      if (cfg_ack_edge <= ready_rise_edge[0])
+        miss($sformatf("%s written during the memory test was acknowledged %0d clk edges before the ports came back after the sweep",
+                       what[kind], ready_rise_edge[0] - cfg_ack_edge));
+    end
     end_test();
   endtask
 
@@ -3593,6 +3952,94 @@ module tb_chalkline_mmu;
     end_test();
   endtask
 
+  // One lookup a cycle serves both ports, so from the first response on the pair must answer one
+  // translation a cycle, less at most one cycle in a hundred lost to arbitration. A port that waits
+  // for its oldest lookup stalls for about as long as its queue is deep. The data port starts 0
+  // and then 2 cycles after the instruction port, because how much is lost depends on that phase.
+  localparam int PAIR_STREAM = 500;
+  localparam real PAIR_RATE_MIN = 0.99;
+  localparam int PAIR_STALL_LIMIT = 12;
+
+  // Main-TLB hits on both ports on every cycle, with the micro-TLBs off
+  task automatic test_two_port_tlb_hits(request_t resident[$]);
+    int counted;
+    int answered;
+    int stall;
+    int longest;
+    int edges;
+    longint first_edge;
+    longint last_edge;
+    real rate;
+
+    begin_test("two_port_tlb_hits");
+    reg_write(REG_CTRL, 32'h2);
+    for (int p = 0; p < 2; p++) send(p, same_page(resident[p]));
+    drain();
+
+    for (int offset = 0; offset <= 2; offset += 2) begin
+      for (int n = 0; n < PAIR_STREAM; n++)
+        for (int p = 0; p < 2; p++) send(p, same_page(resident[p]), n == 0 && p == 1 ? offset : 0);
+      counted = responses_total[0] + responses_total[1];
+      answered = counted;
+      first_edge = 0;
+      last_edge = 0;
+      stall = 0;
+      longest = 0;
+      edges = 0;
+      while (!(port_idle(0) && port_idle(1)) && edges < 20 * PAIR_STREAM) begin
+        @(negedge clk);
+        edges++;
+        if (responses_total[0] + responses_total[1] != answered) begin
+          if (first_edge == 0) first_edge = edge_count;
+          last_edge = edge_count;
+          stall = 0;
+        end else if (first_edge != 0 && expected[0].size() > 0 && expected[1].size() > 0) begin
+          stall++;
+          if (stall > longest) longest = stall;
+        end else begin
+          stall = 0;
+        end
+        answered = responses_total[0] + responses_total[1];
+      end
+      drain();
+
+      rate = real'(answered - counted) / real'(last_edge - first_edge + 1);
+      $display("two_port_tlb_hits: data port %0d cycles behind, %0d main-TLB hits at %0.3f translations per cycle, longest stall %0d cycles",
+               offset, answered - counted, rate, longest);
+      if (rate < PAIR_RATE_MIN)
+        miss($sformatf("main-TLB hits on both ports, data port %0d cycles behind, gave %0.3f translations per cycle together, below %0.2f",
+                       offset, rate, PAIR_RATE_MIN));
+      if (longest >= PAIR_STALL_LIMIT)
+        miss($sformatf("no response for %0d cycles while both ports held main-TLB hits, data port %0d cycles behind",
+                       longest, offset));
+    end
+    reg_write(REG_CTRL, 32'h3);
+    end_test();
+  endtask
+
+  // All four register-port inputs leave the requester at one rising cfg_clk edge. cfg_req reaches
+  // the pins early and the others late, both within the port's input budget, so the block must
+  // not take the write bit, address or data of the read before.
+  task automatic test_cfg_skewed_inputs();
+    real req_delays[2] = '{0.05, 0.3};
+    real data_delays[2] = '{4.0, 3.8};
+
+    begin_test("cfg_skewed_inputs");
+    for (int trial = 0; trial < 2; trial++) begin
+      reg_write(REG_INV_ID, 32'h0012_3456);
+      reg_expect(REG_ID, 32'hFFFF_FFFF, EXPECTED_ID, "ID before a skewed write");
+      cfg_req_delay = req_delays[trial];
+      cfg_data_delay = data_delays[trial];
+      cfg_skewed = 1'b1;
+      reg_write(REG_INV_ID, 32'h00AB_CDEF);
+      cfg_skewed = 1'b0;
+      reg_expect(REG_INV_ID, 32'hFFFF_FFFF, 32'h00AB_CDEF,
+                 $sformatf("INV_ID written with cfg_req at %0.2f ns and the other inputs at %0.2f ns after the cfg_clk edge",
+                           cfg_req_delay, cfg_data_delay));
+    end
+    end_test();
+  endtask
+
   // run control
   task automatic finish_run();
     misses += err_violations;
@@ -3633,8 +4080,8 @@ module tb_chalkline_mmu;
       "random": watchdog_ns = 80000.0;
       "invalidate": watchdog_ns = 250000.0;
       "errors": watchdog_ns = 300000.0;
-      "resets": watchdog_ns = 60000.0;
-      "mbist": watchdog_ns = 100000.0;
+      "resets": watchdog_ns = 80000.0;
+      "mbist": watchdog_ns = 120000.0;
       "hazards": watchdog_ns = 100000.0;
       default: watchdog_ns = 1000.0;
     endcase
