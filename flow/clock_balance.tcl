@@ -229,33 +229,39 @@ proc test_clock_port_location {block port} {
   return [list $x $y]
 }
 
-# Leaves of clk's free-running tree: each tree buffer under the trunks, behind
-# no clock gate, that drives registers, with the registers on its net
-proc free_leaf_groups {block} {
+# Leaves of clk's tree: each tree buffer under the trunks, behind clock gates
+# too, with the registers that it drives
+proc leaf_groups {block} {
   set groups {}
   set work {}
   foreach name {clk_trunk_west clk_trunk_east} {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
-      lappend work $inst
+      lappend work [list $inst Y]
     }
   }
   while {[llength $work] > 0} {
     set next {}
-    foreach driver $work {
+    foreach item $work {
+      lassign $item driver output
       set sinks {}
-      foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      foreach iterm [[[$driver findITerm $output] getNet] getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
         set load [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
-          lappend next $load
-        } elseif {[copy_sequential $load] && ![regexp {^(ICG|fakeram)} [[$load getMaster] getName]]} {
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend next [list $load Y]
+        } elseif {[regexp {^ICG} $master]} {
+          if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend next [list $load GCLK]
+          }
+        } elseif {[copy_sequential $load] && ![regexp {^fakeram} $master]} {
           lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
         }
       }
-      if {[llength $sinks] > 0 && ![regexp {^clk_trunk} [$driver getName]]} {
+      if {[llength $sinks] > 0 && ![regexp {^ICG} [[$driver getMaster] getName]] && ![regexp {^clk_trunk} [$driver getName]]} {
         lappend groups [list [$driver getName]/A $sinks]
       }
     }

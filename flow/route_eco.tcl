@@ -2,7 +2,7 @@
 # The balance after global routing reads clock wires from the global-route
 # estimate, which overstates the long trunk nets by 15 to 40 ps, the more the
 # further a group sits from the root. The routed layout is extracted here, and
-# each clk group, test clock or free-running leaf that is still early gets
+# each clk group, test clock or leaf of clk that is still early gets
 # delay buffers ahead of its gate, root or leaf buffer.
 # Slew is repaired on the same extraction, since a few nets that met the
 # limit on global-route wires end up to 50 ps over it once drawn.
@@ -44,14 +44,15 @@ global_route -start_incremental
 set_propagated_clock [all_clocks]
 balance_clock_groups [concat [clock_groups $block] [test_clock_groups $block]] 1 clk_routed_delay "" 25.0
 
-# Early leaves of clk's free-running tree
+# Early leaves of clk
 # The gated branches are balanced to a sample of the free-running registers,
 # but a few of them still end 30 ps after clk's mean once drawn, and some
 # leaves near the trunks 30 ps before it, which spread clk's registers over
-# 66 ps against the plan's 60. Each free-running leaf with a register that
-# sees the clock more than 45 ps before the latest register gets a delay
-# buffer (about 20 ps at SS) ahead of its leaf buffer, for each 20 ps that
-# its earliest register lies early.
+# 66 ps against the plan's 60. A gated branch is balanced by its mean, so its
+# nearest leaf can still lie 10 ps before it. Each leaf, free-running or
+# behind a gate, with a register that sees the clock more than 45 ps before
+# the latest register gets a delay buffer (about 20 ps at SS) ahead of its
+# leaf buffer, for each 20 ps that its earliest register lies early.
 set latest_register 0.0
 foreach pin [all_registers -edge_triggered -rise_clock [get_clocks clk] -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
@@ -60,7 +61,7 @@ foreach pin [all_registers -edge_triggered -rise_clock [get_clocks clk] -clock_p
   }
 }
 utl::report [format "Latest clk register: %.1f ps" $latest_register]
-lift_early_groups [free_leaf_groups $block] [expr {$latest_register - 45.0}] 20.0 clk_leaf_delay
+lift_early_groups [leaf_groups $block] [expr {$latest_register - 45.0}] 20.0 clk_leaf_delay
 
 # Port budgets count from the register nearest the mean on the routed tree,
 # as in sign-off
