@@ -15,9 +15,11 @@ PNR_LOGS     = $(PNR_WORK)/logs/asap7/chalkline_mmu/base
 # bound keeps registers on port paths within sign-off's 30 ps of the mean.
 # Its leaves aim at 37.5 ps of slew at the registers unless told otherwise,
 # which gave five registers a buffer in release 1.1. At 50 ps (SS) the leaves
-# drive about twice as many, within sign-off's 60 ps at the typical corner.
-# At 60 ps the tree lost another 590 buffers, and hold repair added 1,240.
-PNR_CTS_ARGS ?= -max_skew 30 -max_slew 50
+# drive about twice as many. At 60 ps, on one placement, the tree needed 1,589
+# buffers instead of 2,527 and hold repair 2,115 instead of 2,469, since the
+# hold repair stops at its margin; the early leaves behind clock gates then
+# need delay buffers to keep clk's spread within 60 ps (flow/route_eco.tcl).
+PNR_CTS_ARGS ?= -max_skew 30 -max_slew 60
 
 # laypnr's timing repair also moves cells along late paths, and it ignores
 # the copy regions when it does. Detailed placement then drags those cells
