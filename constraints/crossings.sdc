@@ -23,8 +23,9 @@ set_max_delay 5250 -ignore_clock_latency -from [get_clocks clk] -to [get_ports c
 set_max_delay 5250 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports cfg_ack]
 
 # MBIST start toggle and status
-# The start is a tck toggle into a synchronizer and the status is quasi-static while
-# tck reads it, so the same one-period bound applies in both directions.
+# The start is a tck toggle into a synchronizer. Done and running change two clk periods
+# after the last fail bit, so with every status wire within one period a tck edge that
+# captures done 1 also captures the final fail bits.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

@@ -129,7 +129,8 @@ acknowledge                     clk         cfg_clk     two-flop synchronizer, r
                                                         while it is high
 ``clk`` reset                   clk         cfg_clk     two-flop synchronizer, holds ``cfg_ack`` low
 MBIST start                     tck         clk         toggle, two-flop synchronizer, edge detect
-MBIST status                    clk         tck         two-flop synchronizers, quasi-static
+MBIST status                    clk         tck         two-flop synchronizers, fail bits settle
+                                                        before done and running change
 ``trst_n``                      tck         clk         two-flop synchronizer, aborts MBIST
 ``rst_n``, ``cfg_rst_n``        pin         own clock   ``reset_sync``, asynchronous assert
 ==============================  ==========  ==========  =============================================
@@ -363,8 +364,10 @@ from                                to           bound    reason
 ``clk``                             ``cfg_clk``  1.25 ns  acknowledge and read data, the same handshake
                                                           in the other direction
 ``tck``                             ``clk``      1.25 ns  MBIST start, a toggle into a synchronizer
-``clk``                             ``tck``      1.25 ns  MBIST status, quasi-static while the TAP
-                                                          reads it
+``clk``                             ``tck``      1.25 ns  MBIST status. Each wire is within one period,
+                                                          and done and running change two periods after
+                                                          the last fail bit, so a capture that shows
+                                                          done 1 also shows the final fail bits
 ``cfg_req``, ``cfg_write``,         any          5.25 ns  these ports go straight into the ``clk`` side,
 ``cfg_addr``, ``cfg_wdata``                               so the 4 ns port budget comes on top of the
                                                           one-period bound

@@ -213,6 +213,7 @@ module chalkline_mmu
 
   // memory test
   logic                              mbist_start_req;
+  logic                              mbist_accept;
   logic                              mbist_clear;
   logic                              mbist_stop;
   logic                              mbist_start;
@@ -455,8 +456,10 @@ module chalkline_mmu
     .cmd_accept      (cmd_accept),
     .cmd_complete    (cmd_complete),
     .mbist_start_req (mbist_start_req),
+    .mbist_stop      (mbist_stop),
     .mbist_active    (mbist_active),
     .queues_empty    (&pq_empty),
+    .mbist_accept    (mbist_accept),
     .mbist_start     (mbist_start),
     .mbist_wait      (mbist_wait),
     .core_cmd_valid  (core_cmd_valid),
@@ -723,12 +726,14 @@ module chalkline_mmu
     .mbist_fail      (mbist_fail)
   );
 
+  // An accepted start clears done and the fail bits at once, so a start that trst_n cancels
+  // while it waits for the drain leaves no earlier result behind.
   mbist_ctrl u_mbist (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
     .start         (mbist_start),
-    .clear         (mbist_clear),
+    .clear         (mbist_clear | mbist_accept),
     .stop          (mbist_stop),
     .running       (mbist_running),
     .done          (mbist_done),

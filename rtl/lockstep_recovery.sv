@@ -37,8 +37,10 @@ module lockstep_recovery
 
   // memory test start after the block has drained
   input  logic                 mbist_start_req,
+  input  logic                 mbist_stop,
   input  logic                 mbist_active,
   input  logic                 queues_empty,
+  output logic                 mbist_accept,
   output logic                 mbist_start,
   output logic                 mbist_wait,
 
@@ -75,7 +77,6 @@ module lockstep_recovery
   logic [1:0]  settle;
 
   logic        sweep_wanted;
-  logic        mbist_active_q;
   logic        pending_sweep;
   logic        load_sweep;
   logic        load_request;
@@ -83,6 +84,7 @@ module lockstep_recovery
   logic        done;
   logic        drained;
   logic        mbist_launched;
+  logic        mbist_abort;
   logic [3:0]  drain_count;
 
   // detection
@@ -158,19 +160,19 @@ module lockstep_recovery
   assign load_request = (state == RUN) & ~detect & ~cmd_pending & ~mbist_active & ~mbist_wait & ~sweep_wanted & cmd_req;
   assign cmd_accept = load_request;
 
+  // The sweep is wanted from the first cycle of a test, so that it is already there on the edge
+  // that ends the test and no port or command slips in ahead of it.
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_wanted <= 1'b1;
-      mbist_active_q <= 1'b0;
       cmd_pending <= 1'b0;
       pending_sweep <= 1'b0;
       issue <= 1'b0;
       cmd_complete <= 1'b0;
     end else begin
-      mbist_active_q <= mbist_active;
       issue <= load_sweep | load_request | ((state == RESTART) & cmd_pending);
       cmd_complete <= done & ~pending_sweep;
-      if (mbist_active_q & ~mbist_active) begin
+      if (mbist_active | mbist_abort) begin
         sweep_wanted <= 1'b1;
       end
       if (done) begin
@@ -220,6 +222,11 @@ module lockstep_recovery
   // A start waits until every held response has been taken and the AXI port is idle, then
   // sixteen more cycles so that refill writes still in the hold line reach the arrays.
   assign drained = (state == RUN) & queues_empty & axi_idle & ~cmd_pending & ~sweep_wanted;
+  assign mbist_accept = mbist_start_req & ~mbist_active & ~mbist_wait;
+
+  // A TAP stop cancels a start that is still waiting. The engine ignores a start while it is
+  // stopped, so the wait would otherwise never end.
+  assign mbist_abort = mbist_wait & mbist_stop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,7 +236,7 @@ module lockstep_recovery
       drain_count <= '0;
     end else begin
       mbist_start <= 1'b0;
-      if (mbist_start_req & ~mbist_active & ~mbist_wait) begin
+      if (mbist_accept) begin
         mbist_wait <= 1'b1;
         mbist_launched <= 1'b0;
         drain_count <= '0;
@@ -247,8 +254,13 @@ module lockstep_recovery
       if (mbist_wait & mbist_launched & mbist_active) begin
         mbist_wait <= 1'b0;
       end
+      if (mbist_abort) begin
+        mbist_wait <= 1'b0;
+        mbist_start <= 1'b0;
+      end
     end
   end
-  assign sweep_active = sweep_wanted | pending_sweep;
+
+  assign sweep_active = (sweep_wanted & ~mbist_active) | pending_sweep;
 
 endmodule

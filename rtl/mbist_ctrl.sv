@@ -35,7 +35,7 @@ module mbist_ctrl (
   logic       phase;
   logic [7:0] address;
   logic       issuing;
-  logic [1:0] drain;
+  logic [2:0] drain;
 
   logic       two_ops;
   logic       descending;
@@ -59,7 +59,7 @@ module mbist_ctrl (
 
   clock_gate u_sequencer_gate (
     .clk     (clk),
-    .en      (rst | stop | start | issuing | (drain != 2'd0)),
+    .en      (rst | stop | start | issuing | (drain != 3'd0)),
     .test_en (scan_en),
     .gclk    (sequencer_clk)
   );
@@ -69,14 +69,14 @@ module mbist_ctrl (
     if (rst || stop) begin
       mbist_active <= 1'b0;
       issuing <= 1'b0;
-      drain <= 2'd0;
+      drain <= 3'd0;
       element <= 3'd0;
       phase <= 1'b0;
       address <= 8'd0;
     end else if (start) begin
       mbist_active <= 1'b1;
       issuing <= 1'b1;
-      drain <= 2'd0;
+      drain <= 3'd0;
       element <= 3'd0;
       phase <= 1'b0;
       address <= 8'd0;
@@ -91,13 +91,15 @@ module mbist_ctrl (
           element <= element + 3'd1;
           address <= (element == 3'd2 || element == 3'd3) ? 8'd255 : 8'd0;
         end else begin
+          // The last fail update comes three edges after the last operation. Done and running
+          // wait two edges more, so that a tck capture that sees done also sees the final fail bits.
           issuing <= 1'b0;
-          drain <= 2'd3;
+          drain <= 3'd5;
         end
       end
-    end else if (drain != 2'd0) begin
-      drain <= drain - 2'd1;
-      if (drain == 2'd1) begin
+    end else if (drain != 3'd0) begin
+      drain <= drain - 3'd1;
+      if (drain == 3'd1) begin
         mbist_active <= 1'b0;
       end
     end
@@ -136,12 +138,16 @@ module mbist_ctrl (
       // The wrappers clear their sticky flags on the edge after a start or
       // clear, so their old flags are kept out in that cycle.
       fail <= fail | (macro_fail & ~{10{mbist_clear}});
-      if (drain == 2'd1 && !stop) begin
+      if (drain == 3'd1 && !stop) begin
         done <= 1'b1;
       end
     end
   end
 
   assign running = mbist_active;
+
+  // fail bits settle before done
+  a_status_settled: assert property (@(posedge clk) disable iff (rst)
+    ($rose(done) || ($fell(running) && !$past(stop))) |-> $stable(fail) && $past($stable(fail)));
 
 endmodule

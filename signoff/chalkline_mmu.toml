@@ -75,8 +75,14 @@ reason = "four-phase request of the register port, held high until the acknowled
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.done", "u_mbist.fail", "u_reg_file.ack_level", "u_tap.clear_toggle", "u_tap.start_toggle"]
-reason = "MBIST status into tck, the register port's acknowledge level into cfg_clk, and the TAP's start and clear toggles into clk"
+from = ["u_reg_file.ack_level", "u_tap.clear_toggle", "u_tap.start_toggle"]
+reason = "the register port's acknowledge level into cfg_clk, and the TAP's start and clear toggles into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_mbist.fail"]
+to = ["u_tap.u_sync_status.stage1"]
+reason = "MBIST status into tck. Done changes two clk periods after the last fail bit and every wire is bounded to one period, so a capture that shows done 1 also shows the final fail bits"
 
 [[crossing]]
 scheme = "reset"
