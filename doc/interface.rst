@@ -64,7 +64,9 @@ Responses of one port leave in the order of their requests, faults and
 replays included. There is no ordering between the two ports. A port accepts
 one request and returns one response per cycle, so a stream of micro-TLB hits
 with ``iresp_ready`` held high is answered at one translation per cycle on
-each port.
+each port. The main TLB takes one lookup per cycle, so main-TLB hits of both
+ports together are answered at one translation per cycle, apart from the
+start of a stream.
 
 Each port holds up to 12 requests, from the edge that accepts a request to
 the edge at which its response is taken. ``ireq_ready`` is high at an edge
@@ -529,8 +531,10 @@ ten SRAMs at once. Clear = 1 clears done and the fail bits. Capture-DR of
 ``MBIST_CTRL`` loads 0. Fail bit k + 2 of ``MBIST_STATUS`` belongs to macro
 k. Macros 0 to 7 are the main TLB (way w, set bit 8 = b is macro 2w + b), and
 macros 8 and 9 are walk-cache ways 0 and 1. Done and the fail bits stay until
-the next start, a clear or a reset of the ``clk`` domain, and after that
-reset ``MBIST_STATUS`` reads 0.
+the next start arrives, a clear or a reset of the ``clk`` domain, and after
+that reset ``MBIST_STATUS`` reads 0. Done and running change two ``clk``
+cycles after the last fail bit, so a capture that shows done 1 also shows
+the final fail bits.
 
 When a start arrives, both translation ports drop ready, the block waits
 until any recovery, command or sweep has ended and completes every held
@@ -539,7 +543,9 @@ Running is high from the start to the end of the test. A start is ignored
 while running is high, and clear must not be written then, because it would
 drop the fails already found. After the
 test ends, complete or aborted, the invalidation sweep runs and the ports
-become ready again. A pass takes about 2,600 ``clk`` cycles. Register reads
+become ready again. If ``trst_n`` is asserted while the start still waits
+for the block to drain, the test does not run, the sweep follows as after
+an aborted test, and ``MBIST_STATUS`` reads done 0 and running 0. A pass takes about 2,600 ``clk`` cycles. Register reads
 are served during the test, and commands wait until the sweep after it has
 ended.
 
@@ -578,7 +584,8 @@ reset          cleared                                outputs while asserted, an
                                                       ``clk`` side completes there, and only its
                                                       acknowledge is lost
 ``trst_n``     TAP state, instruction register        The TAP is in Test-Logic-Reset with IDCODE
-               (IDCODE), ``MBIST_CTRL``               selected. A running memory test is aborted
+               (IDCODE), ``MBIST_CTRL``               selected. A running memory test, or a start
+                                                      that still waits for the drain, is aborted
                                                       and followed by the sweep. Translation is
                                                       otherwise not affected
 =============  =====================================  ============================================
@@ -624,6 +631,8 @@ Invalidation pending at an error     The command is restarted after recovery and
 Memory test start against traffic    The ports drop ready, held requests complete, and the test
                                      starts. Commands wait for the test and its sweep.
 ``rst_n`` during a memory test       The test is aborted. Done stays 0.
+``trst_n`` during a memory test or   The test is aborted or never starts. The sweep runs, and
+while its start waits                done stays 0.
 ===================================  ===========================================================
 
 Note that after an injected error or a recovery, a page can be walked more

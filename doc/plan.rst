@@ -224,8 +224,8 @@ data outside the cycle after a read.
 The SRAM contents are unknown after power-up, and the all-ones words that a
 March C- pass leaves are valid codewords. An invalidation sweep of all 512
 TLB sets and 256 walk-cache sets therefore runs after every reset of the
-``clk`` domain and after every MBIST run, complete or aborted, with the
-translation ports not ready. The sweep writes one set a cycle and the
+``clk`` domain, after every MBIST run, complete or aborted, and after a
+start that ``trst_n`` cancels, with the translation ports not ready. The sweep writes one set a cycle and the
 walk-cache sets alongside, so it takes about 520 cycles with the hold line.
 
 Translation and commands
@@ -235,7 +235,11 @@ A miss is compared with the four walk slots and with the unwritten refills
 (VA[47:12], ASID, VMID). On a match it waits for that walk, otherwise it
 takes a free slot. When all four slots are busy, misses wait in the request
 buffer of the core, which has room for every request that the port queues
-can hold. A walk looks up the context table when it starts, reads the walk
+can hold. Each port's request buffer serves its waiting entries oldest
+first. A port issues its tags in turn round the 12 entries, and the issue
+register keeps the last tag between requests, so every pick (a main-TLB
+read, a walk answer or a held fault) searches from the entry after that tag
+and wraps round. A walk looks up the context table when it starts, reads the walk
 cache, and issues one AXI read at a time with its slot number as the ID. A
 fault ends the walk without a refill.
 
