@@ -229,8 +229,10 @@ proc test_clock_port_location {block port} {
   return [list $x $y]
 }
 
-# Leaves of clk's tree: each tree buffer under the trunks, behind clock gates
-# too, with the registers that it drives
+# Leaves of clk's tree, behind clock gates too: each tree buffer under the
+# trunks that drives registers, and each clock gate that drives registers
+# without a tree buffer. A group is the pins that a delay buffer goes ahead
+# of, the cell that drives them, the buffer's cell and the registers.
 proc leaf_groups {block} {
   set groups {}
   set work {}
@@ -261,8 +263,13 @@ proc leaf_groups {block} {
           lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
         }
       }
-      if {[llength $sinks] > 0 && ![regexp {^ICG} [[$driver getMaster] getName]] && ![regexp {^clk_trunk} [$driver getName]]} {
-        lappend groups [list [$driver getName]/A $sinks]
+      if {[llength $sinks] == 0 || [regexp {^clk_trunk} [$driver getName]]} {
+        continue
+      }
+      if {$output eq "GCLK"} {
+        lappend groups [list $sinks [$driver getName] BUFx12_ASAP7_75t_L $sinks]
+      } else {
+        lappend groups [list [list [$driver getName]/A] [$driver getName] BUFx4_ASAP7_75t_L $sinks]
       }
     }
     set work $next
@@ -277,7 +284,7 @@ proc lift_early_groups {groups floor step prefix} {
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach group $groups {
-    lassign $group load_pin sinks
+    lassign $group load_pins owner cell sinks
     set arrivals {}
     foreach name $sinks {
       set arrival [get_property [get_pins $name] arrival_max_rise]
@@ -292,12 +299,11 @@ proc lift_early_groups {groups floor step prefix} {
     if {$latency >= $floor} {
       continue
     }
-    set owner [file dirname $load_pin]
     lassign [[$block findInst $owner] getLocation] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     for {set k 0} {$k < int(ceil(($floor - $latency) / $step))} {incr k} {
       unset_dont_touch [get_cells $owner]
-      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $load_pin] \
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] \
         -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_out -location $location]
       set_dont_touch [get_cells [list $owner [get_property $buffer full_name]]]
       incr count
