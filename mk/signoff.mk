@@ -1,5 +1,5 @@
 # Sign-off from a clean checkout
-# Release 1.2 is built as an ordinary flow: synthesis, the layout to GDS and
+# The block is built as an ordinary flow: synthesis, the layout to GDS and
 # the hand-off views, then the sign-off command beside the project's own
 # checks on the same layout.
 
@@ -9,8 +9,12 @@ SIGNOFF_PNR_THREADS := 4
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG ?= $(CONFIG)
-SIGNOFF_OUT ?= build/signoff/chalkline_mmu-1.2
-SIGNOFF_CHECKS = scan-sim scan-xprop scan-check pnr-final-checks xcheck abstract-route-check abstract-pins-check equiv-1.1
+SIGNOFF_OUT ?= build/signoff/chalkline_mmu-1.3
+# make equiv-1.1 showed that release 1.2 kept 1.1's function. The repairs
+# after 1.2 change the function of the register file, the memory-test
+# control, the recovery sequencer and the lookup order on purpose, so it
+# stays a check of tag 1.2 and is not run here.
+SIGNOFF_CHECKS = scan-sim scan-xprop scan-check pnr-final-checks xcheck abstract-route-check abstract-pins-check
 
 .PHONY: signoff signoff-build signoff-run signoff-checks cell-breakdown abstract-pins-check abstract-pins-check-broken
 

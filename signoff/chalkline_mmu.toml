@@ -1,5 +1,5 @@
 include = ["signoff/chalkline_mmu.limits.toml", "flow/power_sources.toml"]
-name = "chalkline_mmu-1.2"
+name = "chalkline_mmu-1.3"
 design = "design.json"
 patience = 3
 
@@ -177,7 +177,7 @@ min = 0.025
 figure = "hold_slack_ns"
 min = 0.005
 
-# Tests of release 1.2 in a bench of their own, since the locked bench stays as it is
+# Tests of release 1.2 in a bench of their own
 [[extra_bench]]
 top = "tb_release12"
 files = ["tests/cases/tb_release12.sv"]
