@@ -1046,7 +1046,7 @@ groups aimed at a sample of clk's registers, after the tree and after
 global routing (about 120 delay buffers in all), which brings the spread to
 64 to 68 ps. Aiming the last balance, on extracted wires, 5 ps higher took
 it to 61 ps but the routed hold from +7.9 to +5.5 ps, so it stays as it is.
-The early leaves of the free-running tree are now delayed on the routed
+The early leaves are now delayed on the routed
 wires instead (next section), which brings the spread to 56.4 ps.
 
 The scan modes time the three clocks together, and 1.1's integration notes
@@ -1157,10 +1157,13 @@ The routed stage also repairs slew on extracted wires, which mended the two
 pins of the first whole sign-off, and it balances the clocks that the
 global-route estimate had misplaced. That estimate puts clk's registers
 about 40 ps later than the drawn wires do, so ``cfg_clk`` and ``tck`` are
-no longer balanced to it but to the drawn clk, and the leaves of clk's
-free-running tree whose earliest register lies more than 45 ps before the
-latest get a delay buffer for each 20 ps. That took clk's spread from 66.5
-to 56.4 ps, against the plan's 60 ps.
+no longer balanced to it but to the drawn clk, and the leaves of clk whose
+earliest register lies more than 45 ps before the latest get a delay buffer
+for each 20 ps. That took clk's spread from 66.5 to 56.4 ps, against the
+plan's 60 ps. A leaf behind a clock gate counts too, and so do registers
+that hang on a gate without a tree buffer: a gated branch is balanced by
+its mean, and on the repaired RTL one such bank of 101 registers lay 73 ps
+before the latest register.
 
 Goals
 -----
