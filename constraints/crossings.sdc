@@ -1,11 +1,13 @@
 # Crossings and asynchronous inputs of the functional modes
 
 # Request and acknowledge of the register port
-# The port's inputs are registered on cfg_clk, and the request, address and data
-# registers change at one edge. The request enters a two-flop synchronizer, and the
-# clk side loads address and data two clk edges after its first stage takes the
-# request. One clk period on every wire therefore has the data settled a period
-# before the load. The acknowledge level and the read data come back the same way.
+# The port's inputs are registered on cfg_clk. Write, address and data change only at
+# an edge where no request is held, and they hold while the request is high. The
+# request enters a two-flop synchronizer, and the clk side may load them at any later
+# edge while the request is held, from the second edge after its first stage takes it.
+# It sees the request fall within two clk edges, long before the next cfg_clk edge.
+# One clk period on every wire therefore has them settled a period before any load.
+# The acknowledge level and the read data come back the same way.
 # We bound these wires instead of cutting them, and drop the hold check, which
 # means nothing between unrelated clocks.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -125,8 +125,11 @@ crossing                        from        to          method
 ==============================  ==========  ==========  =============================================
 ``cfg_req``                     cfg_clk     clk         ``cfg_clk`` register, then a two-flop
                                                         synchronizer. Address and data are
-                                                        registered with it and loaded two
-                                                        ``clk`` edges after its first stage
+                                                        registered only while no request is
+                                                        held and kept while it is. The ``clk``
+                                                        side loads them at any edge while the
+                                                        request is held, two or more edges
+                                                        after its first stage
 acknowledge                     clk         cfg_clk     two-flop synchronizer, read data stable
                                                         while it is high
 ``clk`` reset                   clk         cfg_clk     two-flop synchronizer, holds ``cfg_ack`` low
@@ -364,12 +367,13 @@ group, so none of these bounds is used there.
 ==================================  ===========  =======  ===============================================
 from                                to           bound    reason
 ==================================  ===========  =======  ===============================================
-``cfg_clk``                         ``clk``      1.25 ns  the request, address and data registers
-                                                          change at one edge. The ``clk`` side loads
-                                                          address and data two edges after the
-                                                          synchronizer's first stage takes the
-                                                          request, so they have settled a period
-                                                          before the load
+``cfg_clk``                         ``clk``      1.25 ns  write, address and data change only at an
+                                                          edge where no request is held. The ``clk``
+                                                          side may load them at any later edge while
+                                                          the request is held, from the second edge
+                                                          after the synchronizer's first stage takes
+                                                          it, so they have settled a period before
+                                                          every load
 ``clk``                             ``cfg_clk``  1.25 ns  acknowledge and read data, the same handshake
                                                           in the other direction
 ``tck``                             ``clk``      1.25 ns  MBIST start, a toggle into a synchronizer

@@ -156,7 +156,10 @@ module lockstep_recovery
 
   // pending command
   assign done = rel_cmd_done & release_enable & cmd_pending;
-  assign load_sweep = (state == RUN) & ~detect & ~cmd_pending & ~mbist_active & ~mbist_wait & sweep_wanted;
+
+  // A waiting start holds back new commands but not the sweep. Its drain waits for the sweep,
+  // and holding the sweep as well would lock both.
+  assign load_sweep = (state == RUN) & ~detect & ~cmd_pending & ~mbist_active & sweep_wanted;
   assign load_request = (state == RUN) & ~detect & ~cmd_pending & ~mbist_active & ~mbist_wait & ~sweep_wanted & cmd_req;
   assign cmd_accept = load_request;
 

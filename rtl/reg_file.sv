@@ -105,7 +105,9 @@ module reg_file
 
   // port inputs on cfg_clk
   // The pins only settle within the port budget, cfg_req perhaps long before the rest, so
-  // we register all four and let the clk side see the registers, which change together.
+  // we register all four and let the clk side see the registers. Write, address and data
+  // load only while port_req is clear and take no reset. The clk side can still start an
+  // access for two clk edges after port_req falls, so they must not change before then.
   logic        port_req;
   logic        port_write;
   logic [7:0]  port_addr;
@@ -114,11 +116,13 @@ module reg_file
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       port_req <= 1'b0;
-      port_write <= 1'b0;
-      port_addr <= '0;
-      port_wdata <= '0;
     end else begin
       port_req <= cfg_req;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (!port_req) begin
       port_write <= cfg_write;
       port_addr <= cfg_addr;
       port_wdata <= cfg_wdata;
@@ -652,6 +656,11 @@ module reg_file
 
   a_counter_index: assert property (@(posedge clk) disable iff (rst)
     (state == EXECUTE && op_is_counter) |-> op_counter < 3'(7));
+
+  // An access must load write, address and data that have not changed at this clk edge or
+  // the one before. Zero-delay simulation cannot show a load that catches a change halfway.
+  a_port_stable: assert property (@(posedge clk) disable iff (rst)
+    op_start |-> $stable({port_write, port_addr, port_wdata}) && $past($stable({port_write, port_addr, port_wdata})));
 
   // acknowledge back to cfg_clk
   logic ack_sync;

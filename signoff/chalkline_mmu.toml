@@ -111,7 +111,7 @@ reason = "synchronized resets that clear the other domain's handshake flags asyn
 scheme = "qualified"
 from = ["u_reg_file.port_write", "u_reg_file.port_wdata", "u_reg_file.port_addr"]
 to = ["u_reg_file.op_write", "u_reg_file.op_wdata", "u_reg_file.op_addr"]
-reason = "loaded on cfg_clk at the same edges as port_req, so they are settled when it rises and held until the acknowledge; the constraints bound these wires to one clk period, and the clk side loads them two clk edges after u_sync_req's first stage takes the request"
+reason = "loaded on cfg_clk only at edges where port_req was 0 and held while it is 1, so they change only at an edge where no request is held; the clk side may load them at any later edge while the request is held, from two clk edges after u_sync_req's first stage takes it, and the constraints bound these wires to one clk period, so they have settled before every load"
 
 [[crossing]]
 scheme = "qualified"
@@ -128,7 +128,7 @@ reason = "the running bit of MBIST_STATUS is the OR of two clk flops that change
 [[crossing]]
 scheme = "other"
 from = ["cfg_rst_n"]
-to = ["u_reg_file.ack_seen", "u_reg_file.rdata_hold", "u_reg_file.port_req", "u_reg_file.port_write", "u_reg_file.port_addr", "u_reg_file.port_wdata"]
+to = ["u_reg_file.ack_seen", "u_reg_file.rdata_hold", "u_reg_file.port_req"]
 reason = "the cfg_clk reset reaches these registers through the reset synchronizer's asynchronous clear, so they enter reset at once and leave it two cfg_clk edges after cfg_rst_n rises"
 
 [[crossing]]
