@@ -12,7 +12,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 POPPY = poppy sim --threads 4 --build-threads 4
 
-.PHONY: scan-sim scan-sim-broken scan-xprop scan-check xcheck xcheck-broken
+.PHONY: scan-sim scan-sim-broken scan-xprop scan-check xcheck xcheck-broken bench-assertions bench-assertions-broken
 
 # Cell models of all three Vt flavours, with a delay on flop outputs
 $(SIM_WORK)/cells.v: tests/scan/cell_models.tcl
@@ -87,3 +87,41 @@ scan-check:
 	mkdir -p $(SIM_WORK)
 	CHECK_LAYOUT=$(abspath $(SCAN_LAYOUT)) laypnr -exit -no_splash tests/scan/check_chains.tcl 2>&1 | \
 		grep -v '^\[INFO' | tee $(SIM_WORK)/check_chains.log; exit $${PIPESTATUS[0]}
+
+# The bench runs whose cases reach the design's ordering assertions (MBIST
+# status before done, register-port data stable at a load), in Poppy, which
+# checks concurrent assertions; the sign-off command's bench build leaves
+# them out
+BENCH_ASSERT_DIR = $(SIM_WORK)/bench-assertions
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_ASSERT_RUNS = $(shell python3 -c 'import json; print("\n".join(p.replace(" ", "@") for p in json.load(open("design.json"))["bench"]["plusargs"] if "mbist" in p or "resets" in p))')
+
+bench-assertions: $(SIM_WORK)/cells.v
+	mkdir -p $(BENCH_ASSERT_DIR)
+	@failed=0; for run in $(BENCH_ASSERT_RUNS); do \
+		name=$$(echo $$run | sed 's/@.*//; s/[^a-z=]//g'); \
+		$(POPPY) --timescale 1ns/1ps -DSRAM_TEST_MODE=chalkline_mmu.test_mode $(SIM_WORK)/cells.v $(SIM_SRAM_MODELS) \
+			$(RTL_FILES) $(BENCH_FILES) --top tb_chalkline_mmu $$(echo $$run | tr '@' ' ') +period_ns=1.25 \
+			> $(BENCH_ASSERT_DIR)/$$name.log 2>&1; status=$$?; \
+		last=$$(grep -v '^\s*$$' $(BENCH_ASSERT_DIR)/$$name.log | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS $$name"; \
+		else echo "FAIL $$name (exit $$status): $$last"; failed=1; fi; \
+	done; exit $$failed
+
+# The mbist run on a copy of the RTL whose done rises with the last fail
+# update; its assertion must fail
+BENCH_ASSERT_BROKEN_DIR = $(SIM_WORK)/bench-assertions-broken
+
+bench-assertions-broken: $(SIM_WORK)/cells.v
+	rm -rf $(BENCH_ASSERT_BROKEN_DIR)
+	mkdir -p $(BENCH_ASSERT_BROKEN_DIR)
+	cp $(RTL_FILES) $(BENCH_ASSERT_BROKEN_DIR)/
+	sed -i "s/drain <= 3'd5;/drain <= 3'd3;/" $(BENCH_ASSERT_BROKEN_DIR)/mbist_ctrl.sv
+	! cmp -s rtl/mbist_ctrl.sv $(BENCH_ASSERT_BROKEN_DIR)/mbist_ctrl.sv
+	@run=$$(echo "$(BENCH_ASSERT_RUNS)" | tr ' ' '\n' | grep mbist | tr '@' ' '); \
+	$(POPPY) --timescale 1ns/1ps -DSRAM_TEST_MODE=chalkline_mmu.test_mode $(SIM_WORK)/cells.v $(SIM_SRAM_MODELS) \
+		$(addprefix $(BENCH_ASSERT_BROKEN_DIR)/,$(notdir $(RTL_FILES))) $(BENCH_FILES) --top tb_chalkline_mmu $$run +period_ns=1.25 \
+		> $(BENCH_ASSERT_BROKEN_DIR)/mbist.log 2>&1; status=$$?; \
+	grep -m1 -A1 "assertion failed" $(BENCH_ASSERT_BROKEN_DIR)/mbist.log; \
+	if [ $$status -eq 0 ]; then echo "bench-assertions-broken: the RTL with done beside the last fail passed"; exit 1; fi; \
+	echo "bench-assertions-broken: the RTL with done beside the last fail failed, as it must"
