@@ -14,7 +14,7 @@ SIGNOFF_OUT ?= build/signoff/chalkline_mmu-1.3
 # after 1.2 change the function of the register file, the memory-test
 # control, the recovery sequencer and the lookup order on purpose, so it
 # stays a check of tag 1.2 and is not run here.
-SIGNOFF_CHECKS = scan-sim scan-xprop scan-check pnr-final-checks xcheck abstract-route-check abstract-pins-check
+SIGNOFF_CHECKS = scan-sim scan-xprop scan-check pnr-final-checks xcheck bench-assertions abstract-route-check abstract-pins-check
 
 .PHONY: signoff signoff-build signoff-run signoff-checks cell-breakdown abstract-pins-check abstract-pins-check-broken
 
