@@ -545,9 +545,11 @@ drop the fails already found. After the
 test ends, complete or aborted, the invalidation sweep runs and the ports
 become ready again. If ``trst_n`` is asserted while the start still waits
 for the block to drain, the test does not run, the sweep follows as after
-an aborted test, and ``MBIST_STATUS`` reads done 0 and running 0. A pass takes about 2,600 ``clk`` cycles. Register reads
-are served during the test, and commands wait until the sweep after it has
-ended.
+an aborted test, and ``MBIST_STATUS`` reads done 0 and running 0. A start
+that arrives while the ``clk`` domain is in reset is lost. A pass takes
+about 2,600 ``clk`` cycles. Commands wait until the sweep after the test has
+ended. Register reads are served during the test, except behind such a
+command, since the port runs one access at a time.
 
 Scan
 ----
@@ -561,9 +563,9 @@ port               dir  width  description
 ``scan_out``       out  20     chain outputs, tied to 0 before scan insertion
 =================  ===  =====  ==================================================
 
-In the scan modes ``clk`` and ``cfg_clk`` both come from the tester at
-100 MHz and are timed together. The chains shift on the rising edges of both
-clocks, with a lockup latch wherever a chain changes clock. The TAP is not
+In the scan modes ``clk``, ``cfg_clk`` and ``tck`` come from the tester at
+100 MHz and are timed together. The chains shift on the rising edges of
+``clk`` and ``cfg_clk``, with a lockup latch wherever a chain changes clock. The TAP is not
 in the chains.
 
 Resets of one domain
@@ -582,7 +584,10 @@ reset          cleared                                outputs while asserted, an
 ``cfg_rst_n``  request side of the register port      ``cfg_ack`` is 0. Registers keep their
                                                       values. A request already passed to the
                                                       ``clk`` side completes there, and only its
-                                                      acknowledge is lost
+                                                      acknowledge is lost. An access that the
+                                                      reset meets before the ``clk`` side starts
+                                                      it is performed whole or not at all, and
+                                                      which one is free
 ``trst_n``     TAP state, instruction register        The TAP is in Test-Logic-Reset with IDCODE
                (IDCODE), ``MBIST_CTRL``               selected. A running memory test, or a start
                                                       that still waits for the drain, is aborted

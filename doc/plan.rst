@@ -340,7 +340,7 @@ mode                clocks                                   held by case analys
 ``func``            clk 1.25 ns, cfg_clk 10 ns, tck 40 ns    ``test_mode`` 0, ``scan_en`` 0
 ``mbist``           as ``func``                              ``test_mode`` 0, ``scan_en`` 0, MBIST owns the
                                                              SRAM pins
-``scan_shift``      clk and cfg_clk 10 ns, timed together    ``test_mode`` 1, ``scan_en`` 1
+``scan_shift``      clk, cfg_clk and tck 10 ns, together     ``test_mode`` 1, ``scan_en`` 1
 ``scan_capture``    as ``scan_shift``                        ``test_mode`` 1, ``scan_en`` 0
 ==================  =======================================  ==============================================
 
