@@ -68,11 +68,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 5
 # Sign-off read setup 7 ps or more above the flow's last report on the whole
-# tree. The repair aims 30 ps beyond zero, for the 25 ps goal, and the routed
-# hold repair keeps setup above 30 ps too. An aim of 40 ps left the routed
-# layout 60 ps over zero and cost 570 to 860 more cells in two of three
-# pairs of layouts.
-export SETUP_SLACK_MARGIN     = 30
+# tree. The repair aims 40 ps further, for the 25 ps goal, since the routed
+# hold repair may take setup slack down to 30 ps. On the final netlist an aim
+# of 30 ps left +19.0 ps and +5.5 ps of hold on the flow's extraction, with
+# more cells (74,813 against 74,486 at 40 ps).
+export SETUP_SLACK_MARGIN     = 40
 
 # Routing
 export MIN_ROUTING_LAYER = M2
