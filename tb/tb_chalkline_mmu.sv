@@ -3047,6 +3047,7 @@ module tb_chalkline_mmu;
     test_cfg_reset_cuts_command();
     test_mbist_abort_all_ones();
     test_trst_waiting_start();
+    test_cfg_reset_held_write();
   endtask
 
   // cfg_rst_n cuts an INV_CMD that the clk side has already taken. The command completes there and
@@ -3117,6 +3118,118 @@ module tb_chalkline_mmu;
       cfg_busy = 1'b0;
     end
     reg_expect(REG_ID, 32'hFFFF_FFFF, EXPECTED_ID, "ID after cfg_rst_n cut an INV_CMD");
+    end_test();
+  endtask
+
+  // cfg_rst_n meets a CTX_ROOT(5) write that waits for recovery to end. Recovery waits for a walk
+  // read held at the AXI port, so its end follows the release of that read by a fixed number of
+  // edges, which a first trial without cfg_rst_n measures. The reset is then swept across that
+  // end in steps of 0.75 clk periods. Each time, CTX_ROOT(5) must read its old or its new value,
+  // and CTRL and STATUS, which the write bits cleared by the reset could address, must keep theirs.
+  task automatic test_cfg_reset_held_write();
+    request_t probe;
+    logic [31:0] data;
+    logic [31:0] old_root;
+    logic [31:0] new_root;
+    logic [31:0] inv_id;
+    realtime released_time;
+    realtime target;
+    longint released;
+    int settle;
+    int edges;
+    int performed;
+    int dropped;
+    real offset;
+
+    begin_test("cfg_reset_held_write");
+    standard_contexts();
+    reg_write(REG_STATUS, STATUS_STICKY);
+    reg_read(REG_INV_ID, inv_id);
+    recovery_allowed = 1'b1;
+    cfg_relaxed = 1'b1;
+    settle = 0;
+    performed = 0;
+    dropped = 0;
+    for (int trial = -1; trial < 13; trial++) begin
+      offset = -5.9 + 0.75 * trial;
+      old_root = {4'h0, model.contexts[5].root};
+      new_root = {4'h0, model.allocate_table()};
+
+      // a walk read held, then a mismatch
+      axi_hold_r = 1'b1;
+      probe = new_page(0, 40 + trial, 0, 0, 0);
+      send(trial % 2 == 0 ? 0 : 1, probe);
+      edges = 0;
+      while (axi_outstanding.size() == 0 && edges < 500) begin
+        @(posedge clk);
+        edges++;
+      end
+      if (axi_outstanding.size() == 0) miss("no walk read was outstanding before the mismatch");
+      reg_write(REG_ERR_INJ, 32'h01);
+
+      // the write waits for recovery
+      cfg_busy = 1'b1;
+      @(negedge cfg_clk);
+      cfg_write = 1'b1;
+      cfg_addr = ctx_root_address(5);
+      cfg_wdata = new_root;
+      cfg_req = 1'b1;
+      repeat (4) @(negedge cfg_clk);
+      if (cfg_ack === 1'b1) miss("the CTX_ROOT(5) write was acknowledged during recovery");
+      @(posedge clk);
+      released = edge_count;
+      released_time = $realtime;
+      axi_hold_r = 1'b0;
+
+      if (trial < 0) begin
+        edges = 0;
+        while (cfg_ack !== 1'b1 && edges < 2000) begin
+          @(posedge clk);
+          edges++;
+        end
+        if (cfg_ack !== 1'b1) miss("the CTX_ROOT(5) write held during recovery was never acknowledged");
+        settle = int'(code_return_edge - released);
+        if (settle <= 0) miss("recovery did not wait for the held walk read");
+        $display("cfg_reset_held_write: recovery ends %0d clk edges after the walk read is released", settle);
+        @(negedge cfg_clk);
+        cfg_req = 1'b0;
+        while (cfg_ack !== 1'b0) @(negedge cfg_clk);
+      end else begin
+        target = released_time + (settle + offset) * clk_period;
+        if (target > $realtime) #(target - $realtime);
+        cfg_rst_n = 1'b0;
+        cfg_req = 1'b0;
+        repeat (2) @(negedge cfg_clk);
+        #3.1;
+        cfg_rst_n = 1'b1;
+      end
+      cfg_busy = 1'b0;
+      wait_recovery_end();
+      drain();
+
+      // whole or nothing
+      reg_read(ctx_root_address(5), data);
+      if (data === new_root) begin
+        model.contexts[5].root = new_root[27:0];
+        if (trial >= 0) performed++;
+      end else if (data === old_root && trial >= 0) begin
+        dropped++;
+      end else begin
+        miss($sformatf("CTX_ROOT(5) reads %08h after cfg_rst_n %0.2f clk periods from the end of recovery, written %08h over %08h",
+                       data, settle + offset, new_root, old_root));
+        reg_write(ctx_root_address(5), old_root);
+      end
+      reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h3, $sformatf("CTRL after cfg_rst_n cut a held write at %0.2f", offset));
+      reg_expect(REG_STATUS, STATUS_STICKY, 32'h1, $sformatf("STATUS after cfg_rst_n cut a held write at %0.2f", offset));
+    end
+    recovery_allowed = 1'b0;
+    cfg_relaxed = 1'b0;
+    $display("cfg_reset_held_write: the write was performed in %0d trials and dropped in %0d", performed, dropped);
+    if (performed == 0 || dropped == 0) miss("the cfg_rst_n sweep did not cross the start of the held write");
+    expect_context(4, "after cfg_rst_n cut held writes");
+    expect_context(5, "after cfg_rst_n cut held writes");
+    reg_expect(REG_INV_ID, 32'hFFFF_FFFF, inv_id, "INV_ID after cfg_rst_n cut held writes");
+    reg_write(REG_STATUS, 32'h1);
     end_test();
   endtask
 
@@ -3323,6 +3436,7 @@ module tb_chalkline_mmu;
     drain();
 
     test_mbist_command_waits();
+    test_mbist_restart_behind_command();
     test_mbist_end_status();
   endtask
 
@@ -3527,6 +3641,85 @@ module tb_chalkline_mmu;
         miss($sformatf("%s written during the memory test was acknowledged %0d clk edges before the ports came back after the sweep",
                        what[kind], ready_rise_edge[0] - cfg_ack_edge));
     end
+    end_test();
+  endtask
+
+  // A memory-test start waits behind INV_CMD 0, trst_n drops it, and the tester repeats the start
+  // while the command still runs. The command, the sweep, the test and the sweep after it must all
+  // follow. A start that is stuck is cleared by a reset of the clk domain, so that the run goes on.
+  task automatic test_mbist_restart_behind_command();
+    logic [31:0] data;
+    logic unused;
+    int edges;
+    int polls;
+
+    begin_test("mbist_restart_behind_command");
+    wait_ports_settled();
+    tap_instruction(IR_MBIST_CTRL);
+
+    // INV_CMD 0 taken about 70 clk edges before the start
+    cfg_busy = 1'b1;
+    @(negedge tck);
+    fork
+      tap_shift_dr(2, 32'h1, data);
+      begin
+        repeat (5) @(posedge tck);
+        @(negedge cfg_clk);
+        cfg_write = 1'b1;
+        cfg_addr = REG_INV_CMD;
+        cfg_wdata = 32'h0;
+        cfg_req = 1'b1;
+      end
+    join
+    wait_ports_dropped("a memory-test start behind INV_CMD 0");
+
+    // trst_n, then the start again
+    #3.3;
+    trst_n = 1'b0;
+    #100.0;
+    trst_n = 1'b1;
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_instruction(IR_MBIST_CTRL);
+    tap_shift_dr(2, 32'h1, data);
+    if (cfg_ack === 1'b1) miss("INV_CMD 0 had ended before the start was repeated");
+
+    edges = 0;
+    while (cfg_ack !== 1'b1 && edges < 2000) begin
+      @(posedge clk);
+      edges++;
+    end
+    if (cfg_ack !== 1'b1) miss("INV_CMD 0 was not acknowledged after a repeated memory-test start");
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    edges = 0;
+    while (cfg_ack !== 1'b0 && edges < 100) begin
+      @(negedge cfg_clk);
+      edges++;
+    end
+    cfg_busy = 1'b0;
+
+    // the test runs and ends, then the sweep
+    tap_instruction(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      tap_shift_dr(12, 32'h0, data);
+      polls++;
+    end while (data[0] !== 1'b1 && polls < 12);
+    edges = 0;
+    while (!(req_ready[0] === 1'b1 && req_ready[1] === 1'b1) && edges < 2000) begin
+      @(posedge clk);
+      edges++;
+    end
+    if (data[11:0] !== 12'h001 || edges >= 2000) begin
+      miss($sformatf("the block hung after a start repeated behind INV_CMD 0: MBIST_STATUS reads %03h and the ports are %0sready",
+                     data[11:0], edges >= 2000 ? "not " : ""));
+      assert_rst_n(8);
+      wait_ports_ready();
+      restore_contexts();
+    end
+    reg_expect(REG_STATUS, STATUS_LIVE, 32'h0, "STATUS after a start repeated behind INV_CMD 0");
+    for (int i = 0; i < 4; i++) send(i % 2, new_page(i % 3, 30, 0, 0, i));
+    drain();
     end_test();
   endtask
 
