@@ -388,6 +388,85 @@ tried.
        the clocks 55 ps of hold uncertainty
        (``runs/021-release-1.2-levers.rst``, trial 20)
 
+Repairs after release 1.2
+-------------------------
+
+A read of release 1.2 found six faults at the ports (a memory test and its
+sweep, a waiting memory-test start and ``trst_n``, a command cut by
+``cfg_rst_n``, register-port inputs sampled early, lookups out of age order,
+and the status crossing into ``tck``). Each was mended with a test that
+fails on 1.2 (``runs/025-repairs-after-1.2.rst``). One reviewer then read the
+repaired plan and specification against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 31 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R26
+     - An ``INV_CMD`` runs, a memory-test start waits for it, ``trst_n``
+       cancels the start and leaves the sweep owed, and a second start
+       arrives before the command ends. The sweep waits for the start and
+       the start's drain waits for the sweep, so both ports stay not ready
+       until a reset. A recovery that spans the end of a test, with a start
+       right after it, reaches the same state.
+     - high
+     - The sweep loads while a start waits. New commands still wait for the
+       start, whose drain waits for the sweep.
+     - ``mbist_restart_behind_command`` in ``+test=mbist``, which hung on
+       the RTL before the fix
+   * - R27
+     - ``cfg_rst_n`` clears the registered write bit, address and data
+       while the ``clk`` side may still start a held access for two
+       ``clk`` edges, so a skew between those wires can load a mixed
+       access (a write of ``CTX_ID(5)`` for a write of ``CTX_ROOT(5)``).
+     - medium
+     - The reset clears only the registered request. Write bit, address and
+       data load only at a ``cfg_clk`` edge with no request held and keep
+       their values while one is held. The assertion ``a_port_stable``
+       checks that they are stable at every load.
+     - ``cfg_reset_held_write`` in ``+test=resets`` checks at the ports that
+       the held write is done whole or not at all over 13 reset times, and
+       ``make bench-assertions`` checks ``a_port_stable``. The scenario
+       does not reach the two-edge window: with the data registers cleared
+       by the reset again, the assertion stayed quiet, so no test was seen
+       to fail on this fault (open, listed in the README)
+   * - R28
+     - ``trst_n`` reaches the ``clk`` side through the TAP's stop, which is
+       asserted asynchronously, and the recovery sequencer now reads it. A
+       stop that rises close to a ``clk`` edge can be taken by some flops
+       and not others, so a cancelled start may leave the old done bit or
+       skip its sweep. No translation goes wrong, since the SRAMs were not
+       touched.
+     - low
+     - None in this round. The stop would need a plain synchronizer ahead
+       of the recovery sequencer. The 1.25 ns bound on ``trst_n`` keeps the
+       wires short but cannot order the flops.
+     - open, listed in the README
+   * - R29
+     - A ``clk`` reset clears done and the fail bits at one edge, so a
+       ``tck`` capture inside the skew between their wires can read done 1
+       with the fail bits already clear.
+     - low
+     - None in this round. The reset clears everything the tester reads,
+       and a capture within two ``tck`` cycles of a ``clk`` reset is not
+       defined by the specification.
+     - open, listed in the README
+   * - R30
+     - The specification left out ``tck`` in the scan modes, a start that
+       arrives during a ``clk`` reset, reads behind a command that waits for
+       a memory test, and an access that ``cfg_rst_n`` meets before the
+       ``clk`` side starts it.
+     - low
+     - The interface specification now states each of them. The bound on
+       the access after a cut command still counts from the command's
+       completion, which the ports do not show.
+     - document change; the last point open
+
 Protocol models
 ---------------
 
