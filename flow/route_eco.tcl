@@ -24,12 +24,43 @@ set hold_slack [sta::worst_slack_cmd min]
 utl::report [format "Routed hold WNS before the repair: %.2f ps" [expr {$hold_slack * 1e12}]]
 report_checks -path_delay min -group_path_count 5 -format end
 
-# Places and sizes before the repair
-set block [ord::get_db_block]
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# Places and sizes of every cell, and the wires of every net that meets a
+# new, moved or resized cell drawn again after a repair
+proc cell_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
 }
+
+proc clear_changed_wires {block places} {
+  set rerouted {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $place} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[lsearch -exact $rerouted [$net getName]] < 0} {
+        lappend rerouted [$net getName]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  return [llength $rerouted]
+}
+
+set block [ord::get_db_block]
+set places [cell_places $block]
 
 global_route -start_incremental
 
@@ -96,29 +127,7 @@ source $flow_dir/regions_update.tcl
 detailed_placement
 check_placement
 
-# Wires of every net that meets a new or moved cell are drawn again
-set rerouted {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set place [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $places $name] && [dict get $places $name] eq $place} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[lsearch -exact $rerouted [$net getName]] < 0} {
-      lappend rerouted [$net getName]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-}
-utl::report "Nets routed again after the balance and hold repair: [llength $rerouted]"
+utl::report "Nets routed again after the balance and hold repair: [clear_changed_wires $block $places]"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
@@ -126,4 +135,22 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 utl::report [format "Routed hold WNS after the repair: %.2f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 report_reset_removal "Reset removal after the repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Slew after the hold repair
+# The hold repair slows paths by sizing their drivers down, and the drawn
+# wires of the cells it added can run longer than the estimate, so a pin can
+# end over the limit again (0.39 ns at one pin at sign-off). One more round
+# of repair on the new extraction mends it, with its nets drawn again.
+set places [cell_places $block]
+global_route -start_incremental
+repair_design -verbose
+source $flow_dir/regions_update.tcl
+detailed_placement
+check_placement
+utl::report "Nets routed again after the second slew repair: [clear_changed_wires $block $places]"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+utl::report [format "Routed hold WNS after the second slew repair: %.2f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
