@@ -441,12 +441,16 @@ cycle of every test.
 test                  what it does
 ====================  =========================================================================
 ``+test=workload``    sustained mixed traffic with a translation storm, the throughput figure
-``+test=latency``     uncontended micro-TLB and main-TLB hits, a main-TLB hit stream on one port
+``+test=latency``     uncontended micro-TLB and main-TLB hits, main-TLB hit streams on one and on
+                      both ports, register-port inputs arriving late within their budget
 ``+test=random``      random traffic with random gaps in every ready input
 ``+test=invalidate``  invalidations and context writes against walks in flight
 ``+test=errors``      every ``ERR_INJ`` case, mismatches during an invalidation and the sweep
-``+test=resets``      each reset alone in mid-traffic, and an access in the first cycle after it
-``+test=mbist``       MBIST through the TAP from a random start, and a run aborted by ``trst_n``
+``+test=resets``      each reset alone in mid-traffic, and an access in the first cycle after it,
+                      ``cfg_rst_n`` against a running command and a held write, ``trst_n``
+                      against a memory test and a waiting start
+``+test=mbist``       MBIST through the TAP from a random start, a run aborted by ``trst_n``,
+                      commands and a repeated start during a test, a fail at the last read
 ``+test=hazards``     same page on both ports, lookups at every offset around a held refill
 ====================  =========================================================================
 
