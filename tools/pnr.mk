@@ -15,11 +15,11 @@ PNR_LOGS     = $(PNR_WORK)/logs/asap7/chalkline_mmu/base
 # bound keeps registers on port paths within sign-off's 30 ps of the mean.
 # Its leaves aim at 37.5 ps of slew at the registers unless told otherwise,
 # which gave five registers a buffer in release 1.1. At 50 ps (SS) the leaves
-# drive about twice as many. At 60 ps the tree of the final netlist needed
-# 2,015 buffers instead of 2,680 and hold repair 2,194 instead of 2,381 (the
-# hold repair stops at its margin), with 73,059 logic cells against 74,486.
-# The tree then leaves some leaves behind clock gates early, which the routed
-# stage delays (flow/route_eco.tcl).
+# drive about twice as many, within sign-off's 60 ps at the typical corner.
+# At 60 ps the tree of the final netlist needed 2,015 buffers instead of
+# 2,680 and hold repair 2,194 instead of 2,381 (the hold repair stops at its
+# margin), with 73,061 logic cells against 74,486, but 8 register clock pins
+# then saw up to 68.9 ps at the typical corner, over sign-off's 60 ps.
 PNR_CTS_ARGS ?= -max_skew 30 -max_slew 60
 
 # laypnr's timing repair also moves cells along late paths, and it ignores
