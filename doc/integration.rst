@@ -14,12 +14,13 @@ The chip routes nothing over the block.
 We wrote these notes for the chip team, who take the block from its views
 alone. What happens at the ports is specified in the interface
 specification, and the plan explains how the block works inside and derives
-its sizes. The released block is release 1.2. Most of these notes were
+its sizes. The released block is release 1.2, and main builds 1.2 with the
+repairs after it. Most of these notes were
 written for release 1.1, and their layout and sign-off figures come from its
 ECO layout and whole sign-off by ``make signoff`` from a clean checkout
 (``runs/019-release-1.1-eco.rst``), unless a figure names another run. The
-last section gives what changes for the chip with release 1.2, with its own
-figures. Run names are those of the runs table.
+last section gives what changes for the chip with release 1.2 and the
+repairs, with the figures of the repaired block's layout. Run names are those of the runs table.
 
 Changes from release 1.0
 ------------------------
@@ -541,20 +542,27 @@ on them are estimates too.
 The clock insertion delays and the pins, outline and grid are read from the
 layout and rest on none of these.
 
-Release 1.2
------------
+Release 1.2 and the repairs after it
+------------------------------------
 
-Release 1.2 is the same function, outline and pins on a new layout with
-fewer cells and less power. The figures of this section come from the
-layout that ``make signoff`` builds on main (``runs/024-release-1.2.rst``)
-and from the project's scripts on it.
+Release 1.2 is 1.1's function, outline and pins on a new layout with fewer
+cells and less power. The block that main builds now is 1.2 with six
+repairs at the ports and two from the review of them (``doc/design_review.rst``,
+``runs/025-repairs-after-1.2.rst``), on a new layout. The figures of this
+section come from that layout, which ``make signoff`` builds on main, and
+from the project's scripts on it.
 
 * The abstract's pins equal 1.1's, shape for shape (``make
-  abstract-pins-check``), so a floorplan made for 1.1 takes 1.2 as it is.
-* The SRAMs' clock pins hang on the register tree, no longer a tree depth
-  early, so the Liberty abstracts' minimum clock tree path of ``clk`` is
-  that of the registers.
-* Every function at the ports is 1.1's (``make equiv-1.1``).
+  abstract-pins-check``), so a floorplan made for 1.1 takes the block as it
+  is.
+* The SRAMs' clock pins hang on the register tree, so the Liberty
+  abstracts' minimum clock tree path of ``clk`` is that of the registers.
+* The register port's inputs end at ``cfg_clk`` registers. They are timed
+  as ordinary inputs against the 4 ns budget, with a hold check, and the
+  5.25 ns bound of 1.1 on them is gone.
+* ``trst_n`` cancels a memory-test start that still waits for the drain,
+  and done and running of ``MBIST_STATUS`` change two ``clk`` cycles after
+  the last fail bit. The TAP sequence of the memory test is unchanged.
 
 The clock insertion delays by ``make pnr-clock-insertion`` (the flow's
 extraction, one corner a session):
@@ -562,12 +570,12 @@ extraction, one corner a session):
 ===========  =========  ==================  =========  ==================
 clock        mean, SS   spread, SS          mean, FF   spread, FF
 ===========  =========  ==================  =========  ==================
-``clk``      360.2 ps   335.3 to 387.5 ps   216.8 ps   198.1 to 237.1 ps
-``cfg_clk``  367.9 ps   367.4 to 368.3 ps   218.1 ps   217.7 to 218.5 ps
-``tck``      375.9 ps   374.9 to 376.3 ps   221.9 ps   221.2 to 222.5 ps
+``clk``      397.4 ps   379.7 to 426.6 ps   240.1 ps   223.1 to 270.3 ps
+``cfg_clk``  391.2 ps   387.5 to 398.6 ps   227.0 ps   222.9 to 234.2 ps
+``tck``      399.9 ps   399.6 to 400.3 ps   236.4 ps   236.1 to 236.8 ps
 ===========  =========  ==================  =========  ==================
 
-The chip's tree should balance each clock pin to these means, about 115 ps
+The chip's tree should balance each clock pin to these means, about 80 ps
 earlier at SS than in 1.1, since the tree has no taps and few balance
 delays.
 
@@ -577,40 +585,39 @@ handoff-skew``):
 ============  ======================  ========================  ==================================================
 pin           later than ``clk``      earlier than ``clk``      path that sets the limit
 ============  ======================  ========================  ==================================================
-``cfg_clk``   62.1 ps                 106.4 ps                  ``read_value`` to ``rdata_hold``; ``cfg_clk``
+``cfg_clk``   57.5 ps                 71.8 ps                   ``read_value`` to ``rdata_hold``; ``cfg_clk``
                                                                 reset synchronizer to ``u_sync_cfg_ready``
-``tck``       62.4 ps                 102.4 ps                  MBIST's done bit to the TAP's status
+``tck``       65.1 ps                 75.6 ps                   MBIST's fail bit to the TAP's status
                                                                 synchronizer; the TAP's clear toggle to its
                                                                 synchronizer
 ============  ======================  ========================  ==================================================
 
 A chip that holds the three pins within 40 ps of each other, as these notes
-ask for 1.1, therefore holds 1.2 as well.
+ask for 1.1, therefore holds this block as well.
 
 Power by mode and the IR split, by ``make power`` on this layout with the
-report of its release run, in the same way as for 1.1 above (SRAM power
-counted twice, so the figures are estimates and high ones):
+report of its sign-off run of ``7e12168``, in the same way as for 1.1 above
+(SRAM power counted twice, so the figures are estimates and high ones):
 
 =================================  ========  =========  ==============
 part (mW)                          ``func``  ``mbist``  ``scan_shift``
 =================================  ========  =========  ==============
 SRAMs, Liberty's own figure        22.9      22.9       4.0
-clock tree                         5.7       5.8        2.3
-registers                          7.1       6.6        4.5
-other logic                        1.2       2.9        2.8
-total from Liberty                 36.9      38.2       13.5
+clock tree                         5.5       5.6        2.5
+registers                          7.2       6.7        4.6
+other logic                        1.5       3.2        3.2
+total from Liberty                 37.1      38.4       14.3
 SRAMs, the specification's figure  27.6      27.6       not added
-total                              64.5      65.8       13.5
+total                              64.7      66.0       14.3
 =================================  ========  =========  ==============
 
 ====  =========================  ===============  ================  =======================================
 rail  drop at the storm's power  at 1.25 times    left to the chip  worst point
 ====  =========================  ===============  ================  =======================================
-VDD   1.34% (9.37 mV)            1.67% (11.7 mV)  1.33% (9.3 mV)    u_tlb.g_way[2].g_bank[0].u_sram.u_macro
-VSS   1.57% (11.00 mV)           1.96% (13.8 mV)  1.04% (7.2 mV)    u_wcache.g_way[1].u_sram.u_macro
+VDD   1.34% (9.38 mV)            1.68% (11.7 mV)  1.32% (9.3 mV)    u_tlb.g_way[2].g_bank[0].u_sram.u_macro
+VSS   1.57% (10.97 mV)           1.96% (13.7 mV)  1.04% (7.3 mV)    u_tlb.g_way[0].g_bank[1].u_sram.u_macro
 ====  =========================  ===============  ================  =======================================
 
-The storm draws 4.5 mW less than in 1.1, and a memory test 4.1 mW less,
-most of it in the clock tree. The drop is that of 1.1 within 0.01% of
-VDD and VSS.
+The storm draws 0.2 mW more than in release 1.2 and 4.3 mW less than in
+1.1, and the drop is 1.2's within 0.01% of VDD and VSS.
 

@@ -81,6 +81,21 @@ make signoff 081a83f   --release, whole  +40.8     0           +10.1      not re
 1.2 trial 32           GDS               +43       0           +10.5      4,859 edges                  0      25,338 (50.4%)
 1.2 trial 32           sign-off, slack   +56.3     0           +6.9       not read                     n/a    25,338 (50.4%)
 make signoff 4f7138f   --release, whole  +56.3     0           +6.9       not read                     0      25,338 (50.4%)
+repairs 1.2 rebuilt    GDS               +43       0           +10.5      4,859 edges                  0      25,338 (50.4%)
+repairs core           GDS               +65       0           +11.9      3,762 edges                  0      25,514 (50.7%)
+repairs t1             GDS               +34       0           +11.9      2,337 edges                  0      25,647 (51.0%)
+repairs t1s60          GDS               +26       0           +12.0      2,061 edges                  0      25,404 (50.5%)
+repairs t1m30          GDS               +16       0           +11.7      1,791 edges                  0      25,648 (51.0%)
+repairs t1s60g         GDS               +31       0           +12.0      2,061 edges                  0      25,427 (50.5%)
+repairs f1             GDS               +64       0           +11.3      1,690 edges                  0      25,621 (50.9%)
+repairs fb             GDS               +64       0           +11.3      1,690 edges                  0      25,623 (50.9%)
+repairs fa             GDS               +61       0           +11.6      6,296 edges                  0      25,633 (50.9%)
+repairs ga             GDS               +37       0           +10.4      1,549 edges                  0      25,614 (50.9%)
+repairs gb             GDS               +32       0           +11.3      945 edges                    0      25,601 (50.9%)
+repairs m30            GDS               +19       0           +5.5       5,931 edges                  0      25,783 (51.2%)
+repairs h40            GDS               +63       0           +11.3      9,502 edges                  0      25,789 (51.3%)
+repairs h40s60         GDS               +67       0           +11.3      5,543 edges                  0      25,583 (50.8%)
+make signoff 7e12168   sign-off, whole   +74.4     0           +6.5       not read                     0      25,583 (50.8%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -102,7 +117,7 @@ Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``018-release-1.0.rst``, ``019-release-1.1-eco.rst``,
 ``020-measure-1.1.rst``, ``021-release-1.2-levers.rst``,
 ``022-signoff-1.2.rst``, ``023-release-1.2-second-attempt.rst``,
-``024-release-1.2.rst``. From
+``024-release-1.2.rst``, ``025-repairs-after-1.2.rst``. From
 scan closure 1 on, WNS and hold are the flow's final report on extracted
 wires, the overflow column gives the congested edges of the last global
 route, and DRC counts the router's markers, except on sign-off rows, where
@@ -132,4 +147,8 @@ were not kept because the run was stopped in its clock check. From trial
 21 on, the flow's hold leaves out the paths between the clocks, which the
 flow times with 55 ps of hold uncertainty. The last row is the release run
 of 1.2 from a clean checkout (``024-release-1.2.rst``), which rebuilt trial
-32 byte for byte.
+32 byte for byte. The repairs rows are the layouts of
+``025-repairs-after-1.2.rst``, on four threads, with the same columns: first
+the 1.2 flow on the 1.2 RTL, which rebuilt the released DEF byte for byte,
+then the layouts of the repaired RTL, whose names that record explains,
+and the whole sign-off of h40s60's flow from a clean checkout.
