@@ -60,9 +60,119 @@ proc clear_changed_wires {block places} {
 }
 
 set block [ord::get_db_block]
-set places [cell_places $block]
+set dbu [$block getDbUnitsPerMicron]
 
+# Clock leaves over the slew aim
+# The tree builder estimates leaf wires on M5, and a leaf drawn lower with far
+# registers can end well over its 60 ps aim: in the first layout of the
+# repaired RTL one leaf of 15 registers reached 77 ps at SS, and 69 ps at the
+# typical corner against sign-off's 60. Each leaf buffer with a clock pin over
+# 60 ps at SS gets a twin on its input net, placed among the half of its pins
+# that lie further along the leaf's longer side, which it then drives.
+set leaf_slew_limit 60.0
+set_propagated_clock [all_clocks]
+set clock_pins [all_registers -edge_triggered -clock_pins]
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend clock_pins [get_pins [$inst getName]/CLK]
+  }
+}
+set slow_leaves {}
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $leaf_slew_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]
+        && [lsearch -exact $slow_leaves [$driver getInst]] < 0} {
+      lappend slow_leaves [$driver getInst]
+    }
+  }
+}
+
+set places [cell_places $block]
 global_route -start_incremental
+set twin_count 0
+foreach leaf $slow_leaves {
+  set leaf_net [[$leaf findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      set sinks {}
+      break
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set leaf_position [expr {$axis == 1 ? $leaf_x : $leaf_y}]
+  set half [expr {[llength $sinks] / 2}]
+  set low [lrange $sinks 0 [expr {$half - 1}]]
+  set high [lrange $sinks $half end]
+  set low_mid [lindex $low end $axis]
+  set high_mid [lindex $high 0 $axis]
+  set far [expr {abs($leaf_position - $low_mid) > abs($leaf_position - $high_mid) ? $low : $high}]
+  if {[llength $far] == 0} {
+    continue
+  }
+
+  set name clk_leaf_twin_$twin_count
+  set twin [odb::dbInst_create $block [$leaf getMaster] $name]
+  set twin_net [odb::dbNet_create $block ${name}_out]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    set kept [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $twin_net
+    [$iterm getInst] setDoNotTouch $kept
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  $twin setDoNotTouch [$leaf isDoNotTouch]
+  if {[$leaf getGroup] ne "NULL"} {
+    [$leaf getGroup] addInst $twin
+  }
+  set wire [$leaf_net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  utl::report "Leaf [$leaf getName]: [llength $far] of [llength $sinks] clock pins to $name"
+  incr twin_count
+}
+utl::report "Clock leaves split for slew: $twin_count"
+if {$twin_count > 0} {
+  source $flow_dir/regions_update.tcl
+  detailed_placement
+  check_placement
+  utl::report "Nets routed again after the leaf split: [clear_changed_wires $block $places]"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  set places [cell_places $block]
+  global_route -start_incremental
+}
 
 # Clock groups on extracted wires
 # One round, aimed one delay buffer (25 ps) below the latest group, or below
