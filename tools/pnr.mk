@@ -18,8 +18,9 @@ PNR_LOGS     = $(PNR_WORK)/logs/asap7/chalkline_mmu/base
 # drive about twice as many, within sign-off's 60 ps at the typical corner.
 # At 60 ps the tree of the final netlist needed 2,015 buffers instead of
 # 2,680 and hold repair 2,194 instead of 2,381 (the hold repair stops at its
-# margin), with 73,061 logic cells against 74,486, but 8 register clock pins
-# then saw up to 68.9 ps at the typical corner, over sign-off's 60 ps.
+# margin), with 73,061 logic cells against 74,486. A few leaves drawn on the
+# lower layers end above the aim, up to 69 ps at the typical corner against
+# sign-off's 60, and the routed stage splits those (flow/route_eco.tcl).
 PNR_CTS_ARGS ?= -max_skew 30 -max_slew 60
 
 # laypnr's timing repair also moves cells along late paths, and it ignores
