@@ -92,7 +92,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup alone: hold waits for global-route wires, since the placement's
-# estimate of the clock's wires is further off than the hold margin
+# estimate of the clock's wires is further off than the hold margin. The
+# layout tool still pads the ends that miss hold by far here (1,338 buffers
+# on the final netlist), so the delay cells are freed already at this step.
+# The platform's list of cells to avoid bars them with the weak *xp* logic
+# cells, and hold repair then pads with BUFx2 and BUFx4 at about 15 ps each:
+# 2,178 hold cells in the final netlist's layout, 917 of them on the input
+# ports' nets. With HB1 to HB4 the same flow needed 1,293 to 1,381.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing_helper -setup {*}[env_var_or_empty REPAIR_TOOL_ARGS]
 
 source $flow_dir/regions_update.tcl

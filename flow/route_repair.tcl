@@ -26,6 +26,8 @@ global_route -start_incremental
 set block [ord::get_db_block]
 balance_clock_groups [clock_groups $block] 3 clk_route_delay -global_routing
 
+# The stage sets the list of cells to avoid again
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_design_helper
 repair_timing_helper {*}[env_var_or_empty REPAIR_TOOL_ARGS]
 source $flow_dir/regions_update.tcl
