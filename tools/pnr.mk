@@ -26,10 +26,12 @@ PNR_CTS_ARGS ?= -max_skew 30 -max_slew 60
 # laypnr's timing repair also moves cells along late paths, and it ignores
 # the copy regions when it does. Detailed placement then drags those cells
 # back into their regions, up to 300 um, so the hooks' repairs move none.
-# Its hold repair also pads ends that already meet the margin: after global
+# Its hold repair also padded ends that already met the margin: after global
 # routing it reached the 5 ps margin at 1,691 buffers and went on to 2,906,
-# which left the input ports 19 to 80 ps of hold. -hold_missed_only stops it
-# at the margin.
+# which left the input ports 19 to 80 ps of hold. -hold_missed_only stopped
+# it at the margin. laypnr 0.25.0 accepts the option without effect
+# (LPN-0003), and its repair after global routing now ends at the margin by
+# itself (+5.2 ps against 5 ps on the final netlist).
 PNR_REPAIR_ARGS ?= -skip_cell_moves -hold_missed_only
 
 # The netlist and SDC are copied in by hand and marked old (-o), so the
