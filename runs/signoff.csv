@@ -70,16 +70,16 @@ chalkline_mmu-1.3,bench_storm_start_ns,4750
 chalkline_mmu-1.3,bench_tlb_hit_latency_cycles,9
 chalkline_mmu-1.3,bench_tlb_hit_translations_per_cycle,1
 chalkline_mmu-1.3,bench_utlb_hit_latency_cycles,5
-chalkline_mmu-1.3,cell_area_um2,12946.1
+chalkline_mmu-1.3,cell_area_um2,12737.8
 chalkline_mmu-1.3,core_area_um2,50317.6
 chalkline_mmu-1.3,die_area_um2,51534.3
 chalkline_mmu-1.3,excepted_endpoints,10808
 chalkline_mmu-1.3,exceptions,25
-chalkline_mmu-1.3,hold_slack_ns,0.007048
+chalkline_mmu-1.3,hold_slack_ns,0.006337
 chalkline_mmu-1.3,max_delays_ns,16.5
 chalkline_mmu-1.3,period_ns,1.25
-chalkline_mmu-1.3,power_mw,64.8295
-chalkline_mmu-1.3,setup_slack_ns,0.072912
+chalkline_mmu-1.3,power_mw,64.7703
+chalkline_mmu-1.3,setup_slack_ns,0.051286
 chalkline_mmu-1.3,synth_cells,58893
 chalkline_mmu-1.3,timed_endpoints,101961
-chalkline_mmu-1.3,wire_length_um,1.32082e+06
+chalkline_mmu-1.3,wire_length_um,1.30951e+06
