@@ -4,10 +4,10 @@ set flow_dir [file dirname [info script]]
 
 # Price of speed in area
 # The repairs' default price, 1.2% of cell area for 1% of the period, left
-# setup 50 ps above its 25 ps goal at sign-off (+72.9 ps at c9a565e). At half
-# that price, with the delay cells for hold, the flow placed 71,569 logic
-# cells against 72,160 and kept +33.8 ps on its last report. The setting is
-# stored in the database, so every later step keeps it.
+# setup about 48 ps above its 25 ps goal at sign-off (+72.9 ps at c9a565e).
+# At half that price, with the delay cells for hold, the flow placed 71,569
+# logic cells against 72,160 and kept +33.8 ps on its last report. The
+# setting is stored in the database, so every later step keeps it.
 set_opt_config -area_per_period 0.6
 source $flow_dir/regions.tcl
 
