@@ -548,9 +548,10 @@ Release 1.2 and the repairs after it
 Release 1.2 is 1.1's function, outline and pins on a new layout with fewer
 cells and less power. The block that main builds now is 1.2 with six
 repairs at the ports and two from the review of them (``doc/design_review.rst``,
-``runs/025-repairs-after-1.2.rst``), on a new layout. The figures of this
-section come from that layout, which ``make signoff`` builds on main, and
-from the project's scripts on it.
+``runs/025-repairs-after-1.2.rst``), on a new layout
+(``runs/026-clock-leaves-and-hold-cells.rst``). The figures of this section
+come from that layout, which ``make signoff`` builds on main and signed off
+at ``6b472e9``, and from the project's scripts on it.
 
 * The abstract's pins equal 1.1's, shape for shape (``make
   abstract-pins-check``), so a floorplan made for 1.1 takes the block as it
@@ -570,9 +571,9 @@ extraction, one corner a session):
 ===========  =========  ==================  =========  ==================
 clock        mean, SS   spread, SS          mean, FF   spread, FF
 ===========  =========  ==================  =========  ==================
-``clk``      397.4 ps   379.7 to 426.6 ps   240.1 ps   223.1 to 270.3 ps
-``cfg_clk``  391.2 ps   387.5 to 398.6 ps   227.0 ps   222.9 to 234.2 ps
-``tck``      399.9 ps   399.6 to 400.3 ps   236.4 ps   236.1 to 236.8 ps
+``clk``      394.1 ps   368.8 to 423.4 ps   238.5 ps   224.3 to 266.2 ps
+``cfg_clk``  374.0 ps   372.3 to 378.4 ps   215.6 ps   214.0 to 219.2 ps
+``tck``      400.4 ps   399.9 to 400.6 ps   238.0 ps   237.5 to 238.3 ps
 ===========  =========  ==================  =========  ==================
 
 The chip's tree should balance each clock pin to these means, about 80 ps
@@ -585,9 +586,9 @@ handoff-skew``):
 ============  ======================  ========================  ==================================================
 pin           later than ``clk``      earlier than ``clk``      path that sets the limit
 ============  ======================  ========================  ==================================================
-``cfg_clk``   57.5 ps                 71.8 ps                   ``read_value`` to ``rdata_hold``; ``cfg_clk``
-                                                                reset synchronizer to ``u_sync_cfg_ready``
-``tck``       65.1 ps                 75.6 ps                   MBIST's fail bit to the TAP's status
+``cfg_clk``   61.2 ps                 85.0 ps                   ``read_value`` to ``rdata_hold``; the
+                                                                register port's ``port_wdata`` to ``op_wdata``
+``tck``       57.8 ps                 64.6 ps                   MBIST's active bit to the TAP's status
                                                                 synchronizer; the TAP's clear toggle to its
                                                                 synchronizer
 ============  ======================  ========================  ==================================================
@@ -596,28 +597,28 @@ A chip that holds the three pins within 40 ps of each other, as these notes
 ask for 1.1, therefore holds this block as well.
 
 Power by mode and the IR split, by ``make power`` on this layout with the
-report of its sign-off run of ``7e12168``, in the same way as for 1.1 above
+report of its sign-off run of ``6b472e9``, in the same way as for 1.1 above
 (SRAM power counted twice, so the figures are estimates and high ones):
 
 =================================  ========  =========  ==============
 part (mW)                          ``func``  ``mbist``  ``scan_shift``
 =================================  ========  =========  ==============
 SRAMs, Liberty's own figure        22.9      22.9       4.0
-clock tree                         5.5       5.6        2.5
+clock tree                         5.6       5.6        2.2
 registers                          7.2       6.7        4.6
 other logic                        1.5       3.2        3.2
-total from Liberty                 37.1      38.4       14.3
+total from Liberty                 37.2      38.5       13.9
 SRAMs, the specification's figure  27.6      27.6       not added
-total                              64.7      66.0       14.3
+total                              64.8      66.1       13.9
 =================================  ========  =========  ==============
 
 ====  =========================  ===============  ================  =======================================
 rail  drop at the storm's power  at 1.25 times    left to the chip  worst point
 ====  =========================  ===============  ================  =======================================
 VDD   1.34% (9.38 mV)            1.68% (11.7 mV)  1.32% (9.3 mV)    u_tlb.g_way[2].g_bank[0].u_sram.u_macro
-VSS   1.57% (10.97 mV)           1.96% (13.7 mV)  1.04% (7.3 mV)    u_tlb.g_way[0].g_bank[1].u_sram.u_macro
+VSS   1.57% (10.98 mV)           1.96% (13.7 mV)  1.04% (7.3 mV)    u_tlb.g_way[0].g_bank[1].u_sram.u_macro
 ====  =========================  ===============  ================  =======================================
 
-The storm draws 0.2 mW more than in release 1.2 and 4.3 mW less than in
+The storm draws 0.3 mW more than in release 1.2 and 4.2 mW less than in
 1.1, and the drop is 1.2's within 0.01% of VDD and VSS.
 

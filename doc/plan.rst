@@ -1044,7 +1044,8 @@ buffers in the same placement. The skew of the single tree is higher, and
 sign-off's setup fell to +15.3 ps at ``dreq_va[1]``. Setup repair therefore
 aims 20 ps beyond zero (``SETUP_SLACK_MARGIN``), which cost 25 cells and
 brought sign-off's setup to +63.4 ps. A leaf slew of 60 ps took 589 more
-tree buffers out but added 1,238 hold buffers, so we keep 50 ps.
+tree buffers out but added 1,238 hold buffers, so release 1.2 keeps 50 ps
+(the repaired RTL's layout is in the last section).
 
 The single tree spreads clk's registers further than the taps did. The
 builder left the west copy's gated branches up to 45 ps early and the
@@ -1215,3 +1216,40 @@ differed only in a clock balance after global routing came out 1,128 cells
 apart. 1.2 is released only when the whole sign-off ends in ``SIGNOFF
 PASS`` with its goals included; the release run is
 ``runs/024-release-1.2.rst``.
+
+Layout of the repaired RTL
+--------------------------
+
+The repairs after 1.2 grew synthesis by about 490 cells (58,416 to 58,893),
+and the first layouts of the repaired RTL placed 73,061 to 74,813 logic
+cells. Three changes to the flow brought the layout back under the goal
+(``runs/025-repairs-after-1.2.rst``, ``runs/026-clock-leaves-and-hold-cells.rst``):
+
+* The tree's leaves aim at 60 ps of slew at SS, which needs about 650 fewer
+  tree buffers than 50 ps. A leaf that the router draws on the lower layers
+  can still end over sign-off's 60 ps at TT, so the routed stage gives each
+  tree buffer whose clock pins see more than 60 ps at SS a twin on its input
+  net, which drives the far half of its pins.
+* Hold repair may use the delay cells HB1 to HB4, which the platform's list
+  of cells to avoid had barred together with the weak ``*xp*`` logic cells.
+  The hold cells fell from about 2,180 to about 1,300, most of them on the
+  input ports' nets, whose capture registers behind the queues' clock gates
+  see the clock 30 to 37 ps after the ports' reference register at FF.
+* The repairs pay half their default area for speed (0.6% of cell area for
+  1% of the period), since setup had ended about 48 ps above its goal.
+
+The whole sign-off of that layout passed with its goals
+(``runs/026-clock-leaves-and-hold-cells.rst``):
+
+==================================  ===============  ==============  ==============
+figure                              goal             1.2, release    repaired RTL
+==================================  ===============  ==============  ==============
+placed logic cells                  at most 72,000   71,770          71,569
+workload power (estimate)           at most 65.5 mW  64.48 mW        64.77 mW
+setup at SS                         at least +25 ps  +56.3 ps        +51.3 ps
+hold, every mode at SS and FF       at least +5 ps   +6.9 ps         +6.3 ps
+==================================  ===============  ==============  ==============
+
+The repair's scatter between layouts of one netlist is still up to 1,500
+cells, so the cell goal is met by less than that scatter.
+

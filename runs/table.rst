@@ -96,6 +96,19 @@ repairs m30            GDS               +19       0           +5.5       5,931 
 repairs h40            GDS               +63       0           +11.3      9,502 edges                  0      25,789 (51.3%)
 repairs h40s60         GDS               +67       0           +11.3      5,543 edges                  0      25,583 (50.8%)
 make signoff 7e12168   sign-off, whole   +74.4     0           +6.5       not read                     0      25,583 (50.8%)
+leaves                 GDS               +64       0           +11.5      5,543 edges                  0      25,586 (50.8%)
+make signoff c9a565e   sign-off, whole   +72.9     0           +7.0       not read                     0      25,586 (50.8%)
+leaves ss              GDS               +44       0           +11.8      11,523 edges                 0      25,495 (50.7%)
+leaves np              GDS               +71       0           +7.4       2,022 edges                  0      25,578 (50.8%)
+leaves ssnp            GDS               +50       0           +7.8       1,222 edges                  0      25,604 (50.9%)
+leaves b1              GDS               +18       0           +5.1       7,288 edges                  0      25,765 (51.2%)
+leaves b2              GDS               +39       0           +5.4       7,377 edges                  0      25,693 (51.1%)
+leaves hb              GDS               +24       0           +11.8      5,320 edges                  0      25,491 (50.7%)
+leaves ng              GDS               +0.4      0           +11.7      4,642 edges                  0      25,592 (50.9%)
+leaves sb              GDS               +26       0           +11.7      11,387 edges                 0      25,380 (50.4%)
+leaves ap              GDS               +34       0           +11.9      6,814 edges                  0      25,378 (50.4%)
+leaves apo             GDS               +27       0           +9.2       10,818 edges                 0      25,497 (50.7%)
+make signoff 6b472e9   sign-off, whole   +51.3     0           +6.3       not read                     0      25,378 (50.4%)
 =====================  ================  ========  ==========  =========  ===========================  =====  =============
 
 From the placement repair on, hold is the fast-corner slack after hold
@@ -117,7 +130,8 @@ Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``018-release-1.0.rst``, ``019-release-1.1-eco.rst``,
 ``020-measure-1.1.rst``, ``021-release-1.2-levers.rst``,
 ``022-signoff-1.2.rst``, ``023-release-1.2-second-attempt.rst``,
-``024-release-1.2.rst``, ``025-repairs-after-1.2.rst``. From
+``024-release-1.2.rst``, ``025-repairs-after-1.2.rst``,
+``026-clock-leaves-and-hold-cells.rst``. From
 scan closure 1 on, WNS and hold are the flow's final report on extracted
 wires, the overflow column gives the congested edges of the last global
 route, and DRC counts the router's markers, except on sign-off rows, where
@@ -151,4 +165,8 @@ of 1.2 from a clean checkout (``024-release-1.2.rst``), which rebuilt trial
 ``025-repairs-after-1.2.rst``, on four threads, with the same columns: first
 the 1.2 flow on the 1.2 RTL, which rebuilt the released DEF byte for byte,
 then the layouts of the repaired RTL, whose names that record explains,
-and the whole sign-off of h40s60's flow from a clean checkout.
+and the whole sign-off of h40s60's flow from a clean checkout. The leaves
+rows are the layouts of ``026-clock-leaves-and-hold-cells.rst``, on four
+threads: leaves is the flow with the split clock leaves, the others change
+it as that record's table says, and ap's flow is the committed one. The
+two sign-off rows are the whole runs of that record.
