@@ -1232,9 +1232,10 @@ cells. Three changes to the flow brought the layout back under the goal
   net, which drives the far half of its pins.
 * Hold repair may use the delay cells HB1 to HB4, which the platform's list
   of cells to avoid had barred together with the weak ``*xp*`` logic cells.
-  The hold cells fell from about 2,180 to about 1,300, most of them on the
-  input ports' nets, whose capture registers behind the queues' clock gates
-  see the clock 30 to 37 ps after the ports' reference register at FF.
+  The hold cells fell from about 2,180 to about 1,300. About half of that
+  is on the input ports' nets, whose capture registers sit behind the
+  queues' clock gates and saw the clock 30 and 37 ps after the ports'
+  reference register at FF on the two paths that we read.
 * The repairs pay half their default area for speed (0.6% of cell area for
   1% of the period), since setup had ended about 48 ps above its goal.
 

@@ -49,9 +49,11 @@ Where the cells went
 ``scripts/cell_breakdown.py`` on that layout counted 2,178 hold cells, and
 917 of them sat on the nets of 188 input ports, about five for each bit of
 ``ireq_va``, ``dreq_va`` and ``axi_rdata``. The ports' capture registers sit
-behind the queues' clock gates, and at FF they see the clock 30 to 37 ps
-after the reference register of the port budgets, so an input that arrives
-at the edge needs that much delay and the 10 ps uncertainty on top. The hold
+behind the queues' clock gates. On the two hold paths that we read in the
+flow's report, from ``dreq_va[20]`` and ``ireq_asid[3]``, the capture
+register sees the clock 30 and 37 ps after the reference register of the
+port budgets at FF, so an input that arrives at the edge needs that much
+delay and the 10 ps uncertainty on top. The hold
 repair padded these nets with BUFx2 and BUFx4, about 15 ps each at FF,
 because the platform's list of cells to avoid (``*xp*``) also bars the delay
 cells HB1 to HB4. The routed stage never set that list, and its repair had
@@ -59,7 +61,8 @@ already used 354 HB cells.
 
 The flow now frees the delay cells in the steps after the tree and after
 global routing (``flow/cts_repair.tcl``, ``flow/route_repair.tcl``). On three
-placements the hold cells fell to 1,327, 1,381 and 1,293, all HB cells, and
+placements the hold cells fell to 1,327, 1,381 and 1,293, almost all of
+them HB cells, and
 on the same placement without them hold took 2,165. The layout tool's setup
 repair after the tree also pads hold ends that miss by far, although the
 flow asks it for setup alone: 1,338 buffers there on the committed flow, 118
