@@ -81,8 +81,9 @@ The layouts
 -----------
 
 Cells as above, setup and hold from the flow's last report on extracted
-wires. ``leaves`` is the committed flow with the split leaves, the
-start of every other row.
+wires. ``leaves`` is the flow with the split leaves, the start of every
+other row. ss and ssnp ran before the split was written, so their routed
+stage splits no leaf. On ``leaves`` the split added 18 cells.
 
 ==========  ================================================  ======  ============  ====  ========
 layout      change from ``leaves``                            cells   hold cells    WNS   hold
@@ -94,7 +95,7 @@ ssnp        both                                              73,677  2,156     
 b1          tree's gate balance aimed 25 ps low               75,547  2,548         +18   +5.1
 b2          b1, and the global-route balance too              74,291  2,368         +39   +5.4
 hb          delay cells for hold                              72,160  1,327         +24   +11.8
-ng          hb, no slew repair on global routes               73,840  2,149         +0.4  +11.7
+ng          no slew repair on global routes                   73,840  2,149         +0.4  +11.7
 sb          hb, placement repair told to add no buffers (2)   71,661  1,381         +26   +11.7
 ap          hb, half the price of speed                       71,569  1,293         +34   +11.9
 apo         ap's placement, no delay cells                    72,857  2,165         +27   +9.2
