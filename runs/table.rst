@@ -131,7 +131,8 @@ Records: ``first-placement.rst``, ``002-placement-timing.rst``,
 ``020-measure-1.1.rst``, ``021-release-1.2-levers.rst``,
 ``022-signoff-1.2.rst``, ``023-release-1.2-second-attempt.rst``,
 ``024-release-1.2.rst``, ``025-repairs-after-1.2.rst``,
-``026-clock-leaves-and-hold-cells.rst``. From
+``026-clock-leaves-and-hold-cells.rst``,
+``027-empty-pending-list.rst``. From
 scan closure 1 on, WNS and hold are the flow's final report on extracted
 wires, the overflow column gives the congested edges of the last global
 route, and DRC counts the router's markers, except on sign-off rows, where
